@@ -1,0 +1,362 @@
+.. ======================================================================
+.. specification.rst: decoder function, clocking and floorplan
+.. ======================================================================
+
+#######################################
+Chimborazo-VSD search decoder datasheet
+#######################################
+
+1. Design
+=========
+
+The block ``vsd`` is the search decoder of an automotive voice-command
+SoC. After the wake word the chip replays the buffered command audio
+through its acoustic scorer far faster than real time. For every frame
+the scorer streams 1,024 senone scores into the decoder. The decoder
+advances every live token of a static HMM network of 1,024 states by one
+frame, prunes the network to a programmed number of active groups within
+the beam, and reports the frame's best word end. The frame time of this
+block therefore sets the response delay of the voice command.
+
+The network is a list of HMM states, four consecutive states forming a
+group. State ``s`` belongs to group ``s >> 2`` and is updated by lane
+``s & 3``. Four lanes update one group per cycle. Words of the grammar
+are chains of states. When a token leaves a word's last state it enters
+the first state of every successor word, as listed in the cross-word
+fan-out table.
+
+The block is implemented in sky130 (``sky130_fd_sc_hd``) on a 12.0 ns
+core clock, with ten OpenRAM 1RW+1R macros. It is one flat level.
+
+1.1 Main figures
+----------------
+
+The figures below are those of the implemented design.
+
+========================================  ==========================
+Item                                      Value
+========================================  ==========================
+States, groups                            1,024, 256
+Lanes (``LANES``)                         4
+Senones per frame                         1,024, four per beat
+Token score                               16 bits, larger is better
+Core clock ``clk``                        12.0 ns (83.3 MHz)
+Register clock ``aclk``                   24.0 ns, ``clk`` / 2
+Frame period, fully active                at most 520 + F cycles
+SRAM macros                               10
+========================================  ==========================
+
+F is the number of fan-out slots issued in the frame.
+
+2. Arithmetic
+=============
+
+2.1 Scores
+----------
+
+Token scores are unsigned 16-bit log-domain values in which a larger
+value is a better path. The value 0 means that the state holds no
+token. Senone scores, transition penalties and entry penalties are
+8-bit costs that are subtracted.
+
+Two operations are used throughout. Both keep 0 as "no token" and never
+wrap.
+
+=================  ===================================================
+Operation          Definition
+=================  ===================================================
+``sub(x, c)``      0 if ``x`` = 0, else ``max(1, x - c)``
+``rebase(x)``      0 if ``x`` = 0, else ``min(0xFFFF, x + offset)``
+=================  ===================================================
+
+The offset of frame t is ``0xFFFF - best(t-1)``, where ``best(t-1)`` is
+the largest next-frame score written in frame t-1, so that the previous
+frame's best reads 0xFFFF. The offset is 0 in frame 0 and after a frame
+in which no score was written.
+
+2.2 State update
+----------------
+
+In frame t every requested group is updated once. For state
+``s = 4g + l`` the decoder computes:
+
+.. code-block:: text
+
+   cur(s)  = rebase(token_cur[s])  if active_cur[g]  else 0
+   stay    = sub(cur(s), self_penalty[s])
+   enter   = sub(cur(s-1), forward_penalty[s-1])
+             (0 when s = 0 or state s is word-initial)
+   new     = sub(max(stay, enter), senone[t][senone_id[s]])
+   value   = new  if new >= floor  else 0
+   floor   = max(1, 0xFFFF - 510 - BEAM)
+
+``cur(s-1)`` is taken from group ``(s-1) >> 2`` with its own active bit.
+The forward arc from a word-final state is absent by the same rule,
+because the state that follows a word-final state is word-initial in
+every grammar that the loader accepts (section 4.1). The floor admits
+every state that can lie within ``BEAM`` of the frame's best, whatever
+that best turns out to be, since one frame costs at most 255 + 255.
+The exact beam is applied by the pruning step (section 2.5).
+
+2.3 Word exits and fan-out
+--------------------------
+
+A word-final state whose ``cur(s)`` is non-zero exits in frame t with the
+exit score ``x = cur(s)``. The exit reads the fan-out list that starts
+at the entry index held in the state's forward-penalty field, entry by
+entry, up to and including the entry marked last. The entry index wraps
+from 255 to 0.
+
+Every exit writes one backpointer record with the frame number, the word
+id of its list's first entry, and ``x``. Every entry not marked record
+only issues a fan-out slot to its target state ``s`` with the entry score
+``e = sub(x, entry_penalty)``. The slot then pays the target's acoustic
+cost of frame t:
+
+.. code-block:: text
+
+   new    = sub(e, senone[t][senone_id[s]])
+   value  = new  if new >= floor  else 0
+
+The entry score is formed from the exit's current score, before the
+costs of frame t, so that a path that leaves a word after frame t-1 and
+enters its successor in frame t pays only the successor's acoustic cost
+for frame t.
+
+2.4 Next-frame tokens
+---------------------
+
+Every value computed in frame t for state ``s`` (one from its group, if
+the group is requested, and one from each slot that targets it) is
+merged by maximum:
+
+.. code-block:: text
+
+   token_next[s]  = max of every value for s in frame t, 0 if none
+   active_next[g] = 1 if any token_next[4g + l] is non-zero
+   best(t)        = max of every token_next[s]
+
+The result does not depend on the order in which groups and slots reach
+a state. A group whose ``active_next`` bit is clear reads as no token
+whatever its memory words hold.
+
+2.5 Pruning
+-----------
+
+At the end of frame t the groups with ``active_next`` set are pruned to
+at most ``MAX_ACTIVE`` groups within the beam. Each group is placed in
+one bin by its best score ``b(g) = max over l of token_next[4g + l]``:
+
+.. code-block:: text
+
+   bin(x) = min(31, (0xFFFF - x) >> BIN_SHIFT)
+
+With ``bb = bin(best(t))``, the bins from ``bb`` to
+``edge = min(31, bb + (BEAM >> BIN_SHIFT))`` are within the beam. The
+limit is ``L = MAX_ACTIVE`` clamped to 1 to 256. Walking from bin 0 up
+to ``edge`` and adding the number of groups in each bin, the first bin
+at which the running count exceeds L is the cut bin ``c``. Groups in
+bins below ``c`` are kept. In bin ``c``, ``L`` less the groups already
+kept are admitted: first the best group, then the rest of the bin in
+ascending group index. When no bin exceeds L, every group up to
+``edge`` is kept. All other groups are cleared.
+
+The best group is the lowest-index group whose ``b(g)`` equals
+``best(t)``. It always survives, and exactly ``min(L, groups within
+the beam)`` groups stay active. The kept groups form ``active_cur`` of
+frame t+1, and their ``token_next`` words become ``token_cur``.
+
+``BIN_SHIFT`` should be chosen so that 31 bins span ``BEAM`` + 510.
+With a smaller shift, groups that fall in bin 31 are still counted, and
+are within the beam only when ``edge`` is 31.
+
+2.6 Word ends
+-------------
+
+Each frame sends one word end on the word-end output: the backpointer
+record with the largest score written in that frame. Among equal
+scores, the exit from the lowest state index is sent. A frame without
+an exit sends its frame number with word id 0 and score 0.
+
+3. Operation
+============
+
+3.1 Utterance
+-------------
+
+The host loads the network and the fan-out table over AXI4-Lite, sets
+the beam, the pruning limit and the start list, and writes the start
+bit. The decoder then clears both active-group bitmaps, sets its frame
+counter and backpointer count to 0, and raises ``score_ready``.
+
+Frame 0 begins with an exit of score 0xFFFF from the fan-out list at
+``START_LIST``. It writes a backpointer record and issues its slots, so
+the first words of the grammar enter with ``0xFFFF - entry_penalty``
+less their frame-0 acoustic cost. Frame 0 updates no group.
+
+The utterance ends when the host writes the stop bit. The frame whose
+first beat has been accepted is completed, its word end is sent, and
+the decoder becomes idle.
+
+3.2 Frame sequence
+------------------
+
+A frame has three phases:
+
+1. Score load. The decoder accepts 256 beats, one per cycle while the
+   scorer offers them, and writes beat ``w`` into word ``w`` of both
+   senone copies.
+2. Update. The group scanner issues every requested group in ascending
+   order, one per cycle. A group is requested when it or the group
+   below it is active (``active_cur | active_cur << 1``). Fan-out slots
+   take the issue slot ahead of groups.
+3. Frame end. The bitmaps swap, the token half-word parity flips, the
+   offset of the next frame is taken from ``best(t)``, and the word end
+   is offered.
+
+The next frame's score load starts once every senone read of the frame
+has been issued, including those of its last fan-out slots. The write
+drain, the pruning merge and the word-end offer overlap that load. A
+frame's update may begin before its last beat has been written, because
+its first senone read comes three cycles after the group is issued.
+
+In a sustained fully active workload, with a beat offered every cycle
+and ``word_end_ready`` high, the frame period from one frame's first
+accepted beat to the next frame's is at most 520 + F cycles.
+
+3.3 Stalls
+----------
+
+The scorer may pause at any beat. The word-end output holds one word
+end. When the word end of frame t has not been taken by the time that
+of frame t+1 is ready, the decoder accepts no beat of frame t+2 until
+it is taken.
+
+3.4 Resets
+----------
+
+The block has two reset domains. ``rst_n`` resets the ``clk`` domain:
+the decoder, its settings and the clock-domain half of the register
+bridge. ``aresetn`` resets the ``aclk`` domain: the AXI4-Lite slave,
+its half of the bridge, the interrupt registers and ``irq``. Each reset
+is asserted asynchronously and released through its own two-stage
+synchroniser. Memory contents are never reset.
+
+A reset of one domain alone acts as follows.
+
+* ``rst_n`` alone ends any utterance. ``score_ready`` and
+  ``word_end_valid`` go low, the settings return to their reset values
+  and the decoder is idle when the reset ends. ``score_ready`` stays low
+  until the host writes the start bit. AXI accesses to ``aclk``
+  registers and to unmapped addresses still complete, while accesses to
+  every other address wait with their address ready low until the clock
+  domain has left reset. An access accepted before the reset waits and
+  completes afterwards. ``IRQ_STATUS.done`` is set if an utterance was
+  running.
+* ``aresetn`` alone ends any AXI access in progress and clears the
+  interrupt registers. The decoder, its settings and the utterance in
+  progress are unchanged. A write whose address and data were accepted
+  before the reset may or may not take effect.
+
+Every flip-flop whose output crosses between the two clocks is reset
+synchronously by its own domain's synchronised reset, so that it changes
+only on its own clock edge and the crossing stays a timed path. In
+``test_mode`` the synchronisers are bypassed and both resets come from
+the pins.
+
+4. Memories
+===========
+
+4.1 Record formats
+------------------
+
+The network has one 32-bit record per state.
+
+========  ============================================================
+Bits      Field
+========  ============================================================
+9:0       senone id
+17:10     self-loop penalty
+25:18     forward penalty, or the fan-out entry index in a word-final
+          state
+26        word-initial
+27        word-final
+31:28     0
+========  ============================================================
+
+A state that follows a word-final state must be word-initial, and state
+0 must be word-initial.
+
+The fan-out table has 256 entries of 32 bits.
+
+========  ============================================================
+Bits      Field
+========  ============================================================
+9:0       target state
+17:10     entry penalty
+24:18     word id of the exiting word
+25        last entry of the list
+26        record only, no slot
+31:27     0
+========  ============================================================
+
+A backpointer record and a word end have the same format.
+
+========  ============================================================
+Bits      Field
+========  ============================================================
+31:23     frame number modulo 512
+22:16     word id
+15:0      exit score
+========  ============================================================
+
+4.2 Macros
+----------
+
+The ten macros are used as follows. Lane ``l`` works on state
+``4g + l``.
+
+===========================  =========  ===================================
+Instance                     Macro      Contents
+===========================  =========  ===================================
+``u_net0``, ``u_net1``       512 x 32   records of lanes 0-1 and 2-3, word
+                                        ``2g + (l & 1)``
+``u_token0`` .. ``u_token3`` 256 x 32   lane ``l`` tokens, word ``g``, one
+                                        half-word per frame parity
+``u_senone0``, ``u_senone1`` 256 x 32   senone ``4w + k`` in byte ``k`` of
+                                        word ``w``, two copies
+``u_fanout``                 256 x 32   fan-out table
+``u_backptr``                512 x 32   backpointer ring
+===========================  =========  ===================================
+
+In frame parity p the current token is half ``p`` (bits 15:0 for p = 0)
+and the next token is the other half, written with a two-byte mask.
+
+5. Clocking
+===========
+
+======  =========  =========  ==========================================
+Clock   func       shift      Notes
+======  =========  =========  ==========================================
+clk     12.0 ns    40.0 ns    core clock
+aclk    24.0 ns    40.0 ns    divided from ``clk`` outside the block
+======  =========  =========  ==========================================
+
+``aclk`` is synchronous to ``clk``. Its rising edges coincide with every
+other rising edge of ``clk`` at the pins, so every transfer between the
+domains is a timed path with no synchroniser. In shift mode both clocks
+come from the tester in phase.
+
+6. Test
+=======
+
+Every flip-flop is a scan flip-flop. Chains 0 to 6 hold ``clk``
+flip-flops and chain 7 the ``aclk`` flip-flops, so no chain mixes
+clocks. Clock gates take their test enable from ``scan_en``.
+
+============  =========  =========================================
+Mode          test_mode  scan_en
+============  =========  =========================================
+func          0          0
+shift         1          1
+============  =========  =========================================

@@ -1,0 +1,86 @@
+.. ======================================================================
+.. design_review.rst: findings against the decoder plan
+.. ======================================================================
+
+##################
+Plan review record
+##################
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements
+alone. Each finding below was shown with a concrete failing case. The
+first table holds the findings of the first round (DR-1 to DR-11). The
+second holds six cases from a second reading of the plan (DR-12 to
+DR-17), each of which held against the plan as first written.
+
+The "covered by" column names the testbench run (``+test=NAME``) or the
+flow run that shows the fix.
+
+2. First round
+==============
+
+The findings of the first round are listed below.
+
+=====  ========  ================================================  ================================================  ==============================
+Id     Severity  Failing case                                      Fix                                               Covered by
+=====  ========  ================================================  ================================================  ==============================
+DR-1   serious   Pruning counted states against a limit on         Each group is counted once, in the lane and bin   ``prune`` (MAX_ACTIVE 1, a
+                 groups. MAX_ACTIVE 64 with 40 live groups in bin  of its best score, and moved when an item raises  value inside one bin, 256),
+                 0 cleared every group, and 256 kept only 64.      it. The merge keeps whole bins, then admits the   checked against the model
+                                                                   cut bin's groups up to the limit.
+DR-2   serious   The token read-modify-write window is five items  Every item compares its group with every write    ``rmw``, distances 1 to 8
+                 deep, but only a slot behind a slot was           still pending and takes the newest match.
+                 bypassed. A group five cycles after a slot lost
+                 the slot's entry.
+DR-3   serious   Beam and limit sat in ``aclk`` registers, so an   Settings are ``clk`` registers that only          ``reset_bus``
+                 ``aresetn`` pulse changed them mid-utterance.     ``rst_n`` resets.
+DR-4   serious   The SRAM supply rings are framed by met4          met5 straps at the top's pitch cross every macro  ``check_power_grid`` in the
+                 blockage, so met4 straps cannot reach them, and   and drop onto its ring by via4.                   power-grid stage, on both
+                 rings fed by their own pins fail                                                                    outlines
+                 ``check_power_grid``.
+DR-5   serious   Five macro rows leave about 295 um for six gaps   The bands hold only pin buffers, capture and      trial placement and global
+                 (250 um in the shorter outline), too little for   address registers. Lane logic sits in the west    route of both outlines
+                 the lane logic.                                   strip.
+DR-6   minor     Bins measured from the previous best left bins    Bins span the beam plus the largest one-frame     ``cost``
+                 0 to 8 empty with a large step cost.              cost of 510, and the beam edge is placed from
+                                                                   the bin of the frame's best.
+DR-7   minor     The frame budget was 544 + F cycles against       The next load starts once the last senone read    ``workload``, figure
+                 512 + F.                                          is issued and the rest overlaps it.               ``frame_cycles``
+DR-8   minor     An ``rst_n`` pulse in mid-frame made the next     ``score_ready`` stays low until the start bit,    ``reset_core``
+                 beat the first of a new frame.                    and the scorer restarts at a frame boundary.
+DR-9   minor     A read of the backpointer word being written has  The read waits one cycle and returns the new      ``backptr``
+                 no defined result.                                record.
+DR-10  minor     ``wmask0`` carries the same 0.04 ns slew limit    Every pin with the limit is listed as a macro     sign-off ``electrical`` and
+                 as ``addr0`` and ``addr1``.                       pin with its reason.                              ``sdc``
+DR-11  minor     The strip and the widest row left 67 um of the    Keep-outs are sized from each edge's pins, at     floorplan check and
+                 core width for four side keep-outs.               least 14 um at the sides, and the strip narrows.  ``check_placement``
+=====  ========  ================================================  ================================================  ==============================
+
+3. Second reading
+=================
+
+The cases of the second reading are listed below.
+
+=====  ========  ================================================  ================================================  ==============================
+Id     Severity  Failing case                                      Fix                                               Covered by
+=====  ========  ================================================  ================================================  ==============================
+DR-12  serious   An entry score formed from the exit's new score   The entry score is formed from the exit's         model self-check, every case
+                 paid the frame's acoustic cost twice at every     rebased current score, before the frame's costs.  against the model
+                 word boundary (65,485 where 65,525 is right).
+DR-13  serious   Slots of the last group's exit read their         The next score load waits until the last slot's   ``workload``, ``rmw``
+                 senone after the next frame's first beats had     senone read is issued. Exits are found from the
+                 overwritten it.                                   current token in S, so the wait is short.
+DR-14  serious   Two slots six cycles apart on one token word:     Every write stays in the bypass until the cycle   ``rmw``, distances 1 to 8
+                 the second read the word on the edge that the     after it lands, so distance six and seven come
+                 first wrote it, outside the bypass.               from the bypass.
+DR-15  serious   MAX_ACTIVE 1 with two groups in bin 0 kept the    The best group is registered and admitted first,  ``prune``, model self-check
+                 lower-index group and cleared the best one.       then the cut bin in index order.
+DR-16  serious   ``aresetn`` alone cleared the bridge's data       Every flip-flop whose output crosses between the  ``reset_bus``, ``reset_core``
+                 flip-flops while its request still read 1 at      clocks is reset synchronously by its own domain,
+                 ``clk``, writing a corrupt setting.               so it changes only on its own clock edge.
+DR-17  serious   A settings write during ``rst_n`` completed with  Accesses to every ``clk`` register and window     ``reset_core``
+                 OKAY while the register behind it was in reset.   wait with the address ready low until the clock
+                                                                   domain leaves reset.
+=====  ========  ================================================  ================================================  ==============================

@@ -105,7 +105,8 @@ A word-final state whose ``cur(s)`` is non-zero exits in frame t with the
 exit score ``x = cur(s)``. The exit reads the fan-out list that starts
 at the entry index held in the state's forward-penalty field, entry by
 entry, up to and including the entry marked last. The entry index wraps
-from 255 to 0.
+from 255 to 0. Every list must hold a last entry, because a list without
+one is read without end and stalls the decoder.
 
 Every exit writes one backpointer record with the frame number, the word
 id of its list's first entry, and ``x``. Every entry not marked record

@@ -1,7 +1,21 @@
 {
   "top": "vsd",
   "files": [
-    "rtl/vsd.sv"
+    "rtl/vsd_pkg.sv",
+    "rtl/axi_regs.sv",
+    "rtl/clock_gate.sv",
+    "rtl/fanout_unit.sv",
+    "rtl/frame_control.sv",
+    "rtl/group_scanner.sv",
+    "rtl/mem_bridge.sv",
+    "rtl/prune_merge.sv",
+    "rtl/reset_sync.sv",
+    "rtl/score_input.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/state_lane.sv",
+    "rtl/vsd.sv",
+    "rtl/word_end_recorder.sv"
   ],
   "inc": [],
   "clocks": [

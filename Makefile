@@ -1,0 +1,36 @@
+# ======================================================================
+# Makefile: decoder model, tests, flow and sign-off
+# ======================================================================
+
+THREADS ?= 8
+CONFIG  ?= signoff/vsd.toml
+
+include flow/flow.mk
+
+.PHONY: cases model-check function early check-floorplan ci signoff
+
+# ======================================================================
+# Model and test cases
+# ======================================================================
+
+cases:
+	python3 model/make_cases.py
+
+model-check:
+	python3 model/vsd_model.py --check
+
+# ======================================================================
+# Sign-off groups used while working
+# ======================================================================
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+early: $(RESULT_DIR)/3_place_gp.odb
+	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff/early-$(OUTLINE)
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+ci: model-check function place-gp early check-floorplan

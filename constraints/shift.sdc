@@ -1,0 +1,16 @@
+# ======================================================================
+# shift.sdc: scan shift mode constraints
+# ======================================================================
+
+set clk_period  40.0
+set aclk_period 40.0
+
+# The tester holds test_mode high, so both resets come from the pins
+# past their synchronisers.
+set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds scan_en high, so the flops shift and every clock
+# gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.tcl]

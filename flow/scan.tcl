@@ -1,0 +1,206 @@
+# ======================================================================
+# scan.tcl: scan flop replacement and chain stitching
+# ======================================================================
+
+# The procedures are not named scan_replace, so that OpenROAD's own
+# command of that name stays available.
+
+# ======================================================================
+# Replacement, after the floorplan
+# ======================================================================
+
+proc replace_scan_flops {} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} [[$inst getMaster] getName] -> cell]} {
+      lappend flops $inst $cell
+    }
+  }
+
+  foreach {inst cell} $flops {
+    set name [$inst getName]
+    set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$cell]
+    if {$twin eq "NULL"} {
+      error "no scan twin for sky130_fd_sc_hd__$cell ($name)"
+    }
+    set origin [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $pins {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SCE] connect $scan_enable
+    $scan setOrient $orient
+    $scan setLocation {*}$origin
+    $scan setPlacementStatus $status
+  }
+
+  puts "scan: [expr {[llength $flops] / 2}] flops replaced by their scan twins"
+}
+
+# ======================================================================
+# Stitching, after global placement
+# ======================================================================
+
+# the clock port of a flop, traced back through buffers and clock gates
+proc scan_clock_port {net} {
+  while {[$net getBTermCount] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      error "clock net [$net getName] is driven by [$driver getName], which is no buffer or clock gate"
+    }
+    set net [$input getNet]
+  }
+  return [[$net get1stBTerm] getName]
+}
+
+# serpentine order in bands twice the mean flop spacing high
+proc scan_order {flops} {
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set band   [expr {max(1, int(2.0 * sqrt(double($width) * $height / [llength $flops])))}]
+
+  set keyed {}
+  foreach inst $flops x $xs y $ys {
+    set row [expr {($y - $bottom) / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# the first stage of a reset synchroniser, whose D is tied
+proc scan_first_stage {inst} {
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+
+  # Domains
+  set domains [dict create clk {} aclk {}]
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set port [scan_clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domains $port]} {
+      error "[$inst getName] is clocked from $port, which has no chain"
+    }
+    dict lappend domains $port $inst
+  }
+
+  # Chains 0 to 6 share the clk flops, chain 7 takes the aclk flops
+  set clk_flops [scan_order [dict get $domains clk]]
+  set count     [llength $clk_flops]
+  set chains    {}
+  for {set index 0} {$index < 7} {incr index} {
+    set first [expr {$index * $count / 7}]
+    set last  [expr {($index + 1) * $count / 7 - 1}]
+    lappend chains [lrange $clk_flops $first $last]
+  }
+  lappend chains [scan_order [dict get $domains aclk]]
+
+  set index 0
+  foreach chain $chains {
+    # A first stage at the end would drive scan_out as well as its
+    # second stage, so it swaps places with the nearest other flop.
+    set end [expr {[llength $chain] - 1}]
+    if {[scan_first_stage [lindex $chain $end]]} {
+      for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
+        if {![scan_first_stage [lindex $chain $other]]} break
+      }
+      if {$other < 0} {
+        error "chain $index holds only synchroniser first stages"
+      }
+      set moved [lindex $chain $other]
+      set chain [lreplace $chain $other $other [lindex $chain $end]]
+      set chain [lreplace $chain $end $end $moved]
+    }
+
+    # Scan input
+    set port   [$block findBTerm "scan_in\[$index\]"]
+    set source [$port getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_in\[$index\]"]
+      $port connect $source
+    }
+
+    # Flops
+    foreach inst $chain {
+      [$inst findITerm SCD] connect $source
+      set output [$inst findITerm Q]
+      set source [$output getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $source
+      }
+    }
+
+    # Scan output, whose tie from the RTL is removed
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set dead [list [$port getNet]]
+    $port disconnect
+    $port connect $source
+    while {[llength $dead]} {
+      set dead [lassign $dead net]
+      if {$net eq "NULL" || [$net getBTermCount] > 0} continue
+      set drivers {}
+      set loaded  0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } else {
+          set loaded 1
+        }
+      }
+      if {$loaded} continue
+      foreach driver $drivers {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend dead [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $net
+    }
+
+    puts "scan: chain $index holds [llength $chain] flops"
+    incr index
+  }
+}

@@ -1,0 +1,137 @@
+# ======================================================================
+# setup.tcl: libraries, corners and parasitic estimates
+# ======================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rcx_dir      $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set views_dir    $::env(VIEWS_DIR)
+set result_dir   $::env(RESULT_DIR)
+set outline      $::env(OUTLINE)
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+set macro_masters {
+  sky130_sram_1kbyte_1rw1r_32x256_8
+  sky130_sram_2kbyte_1rw1r_32x512_8
+}
+
+set lef_files [list \
+  $platform_dir/lef/sky130_fd_sc_hd.tlef \
+  $platform_dir/lef/sky130_fd_sc_hd_merged.lef]
+foreach master $macro_masters {
+  lappend lef_files $views_dir/$master.lef
+}
+
+# Corners
+# The SRAMs have only a typical view, so it stands in at every corner.
+define_corners slow fast typical
+
+array set corner_lib {
+  slow     sky130_fd_sc_hd__ss_100C_1v60.lib
+  fast     sky130_fd_sc_hd__ff_n40C_1v95.lib
+  typical  sky130_fd_sc_hd__tt_025C_1v80.lib
+}
+array set corner_rcx {
+  slow     rules.openrcx.sky130A.max.calibre
+  fast     rules.openrcx.sky130A.min.calibre
+  typical  rules.openrcx.sky130A.nom.calibre
+}
+
+foreach corner {slow fast typical} {
+  read_liberty -corner $corner $cell_lib_dir/$corner_lib($corner)
+  foreach master $macro_masters {
+    read_liberty -corner $corner $views_dir/${master}_TT_1p8V_25C.lib
+  }
+}
+
+# ----------------------------------------------------------------------
+# Cells and layers
+# ----------------------------------------------------------------------
+
+set site_name      unithd
+set tap_master     sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master     sky130_fd_sc_hd__conb_1
+set filler_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# met5 carries only the power grid
+set signal_layers  met1-met4
+set clock_layers   met3-met4
+set top_layer      met4
+
+# ----------------------------------------------------------------------
+# Stage loading
+# ----------------------------------------------------------------------
+
+# Cells left out, layers and parasitic estimates of a linked design
+proc prepare_design {} {
+  set_dont_use {
+    sky130_fd_sc_hd__probe_p_8
+    sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_*
+  }
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc load_stage {stage} {
+  read_db $::result_dir/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  prepare_design
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# Cell area (taps included, fill and decap left out) over the placeable
+# area, which is the core less every macro's keep-out box.
+proc utilization {} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set placeable [expr {double([$core dx]) * [$core dy]}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lassign [[odb::dbStringProperty_find $inst keepout] getValue] x0 y0 x1 y1
+      set dx [expr {min($x1, [$core xMax]) - max($x0, [$core xMin])}]
+      set dy [expr {min($y1, [$core yMax]) - max($y0, [$core yMin])}]
+      set placeable [expr {$placeable - double($dx) * $dy}]
+    } elseif {[$master getType] ne "CORE_SPACER" && ![string match *__decap_* [$master getName]]} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [list [expr {$cell_area / $dbu / $dbu}] [expr {$placeable / $dbu / $dbu}] \
+    [expr {100.0 * $cell_area / $placeable}]]
+}
+
+proc report_figures {stage} {
+  lassign [utilization] cell_area placeable percent
+  puts [format "%-10s cell area %10.0f um2  placeable %10.0f um2  utilization %5.1f %%" \
+    $stage $cell_area $placeable $percent]
+  foreach {corner check} {slow max fast min} {
+    set scene [sta::find_scene $corner]
+    puts [format "%-10s %-4s %-5s wns %8.3f ns  tns %10.3f ns" $stage $corner \
+      [expr {$check eq "max" ? "setup" : "hold"}] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
+  }
+}
+
+# Layout picture without the supply nets, optionally with a heat map
+proc save_layout_image {path {heatmap {}}} {
+  set options {}
+  foreach control {Nets/Power Nets/Ground Instances/Physical/Welltap} {
+    lappend options -display_option [list $control false]
+  }
+  if {$heatmap ne {}} {
+    lappend options -display_option [list "Heat Maps/$heatmap" true]
+  }
+  save_image -width 1600 {*}$options $path
+}

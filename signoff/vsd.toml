@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# vsd.toml: decoder sign-off, base outline
+# ----------------------------------------------------------------------
+
+include = "signoff/vsd.limits.toml"
+design  = "design.json"
+patience = 4
+
+# aclk is clk divided by two outside the block, in phase
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/vsd/synth/vsd_synth.v"
+odb   = "build/vsd/base/6_final.odb"
+gds   = "build/vsd/base/6_final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/vsd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/vsd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
+reason = "OpenRAM's Liberty sets a 0.04 ns transition limit on these pins that no sky130_fd_sc_hd driver meets; they are held to the SDC's limit"
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+# ======================================================================
+# Resets
+# ======================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronisers so that the tester controls both resets"
+
+# ======================================================================
+# Power
+# ======================================================================
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,1151 @@
+// ======================================================================
+// vsd_tb.sv: self-checking testbench of the search decoder
+// ======================================================================
+
+module vsd_tb;
+
+  // ====================================================================
+  // Sizes, limits and register map
+  // ====================================================================
+
+  localparam int STATES          = 1024;
+  localparam int FANOUT_ENTRIES  = 256;
+  localparam int BEATS           = 256;
+  localparam int RING            = 512;
+  localparam int MAX_FRAMES      = 512;
+  localparam int MAX_RECORDS     = 65536;
+  localparam int FRAME_BOUND     = 520;
+  localparam int AXI_TIMEOUT     = 4000;
+  localparam int WAIT_TIMEOUT    = 40000;
+  localparam int ERROR_LIMIT     = 20;
+
+  localparam int WORKLOAD_FRAMES = 40;
+
+  localparam logic [13:0] ADDR_ID         = 14'h0000;
+  localparam logic [13:0] ADDR_CONTROL    = 14'h0004;
+  localparam logic [13:0] ADDR_STATUS     = 14'h0008;
+  localparam logic [13:0] ADDR_BEAM       = 14'h000C;
+  localparam logic [13:0] ADDR_PRUNE      = 14'h0010;
+  localparam logic [13:0] ADDR_START_LIST = 14'h0014;
+  localparam logic [13:0] ADDR_FRAMES     = 14'h0018;
+  localparam logic [13:0] ADDR_BP_COUNT   = 14'h001C;
+  localparam logic [13:0] ADDR_IRQ_STATUS = 14'h0020;
+  localparam logic [13:0] ADDR_IRQ_ENABLE = 14'h0024;
+  localparam logic [13:0] NETWORK_BASE    = 14'h1000;
+  localparam logic [13:0] FANOUT_BASE     = 14'h2000;
+  localparam logic [13:0] BACKPTR_BASE    = 14'h3000;
+
+  localparam logic [31:0] ID_VALUE         = 32'h5653_4401;
+  localparam logic [31:0] BEAM_RESET       = 32'h0000_0400;
+  localparam logic [31:0] PRUNE_RESET      = 32'h0006_0100;
+  localparam logic [31:0] BEAM_MASK        = 32'h0000_FFFF;
+  localparam logic [31:0] PRUNE_MASK       = 32'h000F_01FF;
+  localparam logic [31:0] START_LIST_MASK  = 32'h0000_00FF;
+  localparam logic [31:0] CONTROL_START    = 32'h1;
+  localparam logic [31:0] CONTROL_STOP     = 32'h2;
+  localparam logic [31:0] STATUS_RUNNING   = 32'h1;
+  localparam logic [31:0] STATUS_STOPPING  = 32'h3;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  real  period_ns = 12.0;
+  real  skew_ns   = 3.0;
+  logic clk       = 1'b0;
+  logic aclk      = 1'b0;
+
+  // aclk toggles in the same step as the clk rising edge, so both domains sample before either updates
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.0;
+    skew_ns = period_ns / 4.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk  = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ====================================================================
+  // Device under test
+  // ====================================================================
+
+  logic        rst_n          = 1'b0;
+  logic        aresetn        = 1'b0;
+  logic        score_valid    = 1'b0;
+  logic        score_ready;
+  logic [31:0] score_data     = '0;
+  logic        word_end_valid;
+  logic        word_end_ready = 1'b0;
+  logic [31:0] word_end_data;
+  logic [13:0] axi_awaddr     = '0;
+  logic        axi_awvalid    = 1'b0;
+  logic        axi_awready;
+  logic [31:0] axi_wdata      = '0;
+  logic [3:0]  axi_wstrb      = '0;
+  logic        axi_wvalid     = 1'b0;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready     = 1'b0;
+  logic [13:0] axi_araddr     = '0;
+  logic        axi_arvalid    = 1'b0;
+  logic        axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rvalid;
+  logic        axi_rready     = 1'b0;
+  logic        irq;
+  logic        scan_en        = 1'b0;
+  logic        test_mode      = 1'b0;
+  logic [7:0]  scan_in        = '0;
+  logic [7:0]  scan_out;
+
+  vsd dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
+    .score_valid    (score_valid),
+    .score_ready    (score_ready),
+    .score_data     (score_data),
+    .word_end_valid (word_end_valid),
+    .word_end_ready (word_end_ready),
+    .word_end_data  (word_end_data),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_araddr     (axi_araddr),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .irq            (irq),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ====================================================================
+  // Errors and verdict
+  // ====================================================================
+
+  string test_name       = "workload";
+  int    error_count     = 0;
+  int    word_ends_checked = 0;
+  int    records_checked = 0;
+  bit    bench_started   = 1'b0;
+
+  task automatic finish_run();
+    @(negedge clk);
+    $display("%s: %0d word ends and %0d backpointer records checked, %0d errors, %0.1f us",
+             test_name, word_ends_checked, records_checked, error_count, $realtime / 1000.0);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  task automatic report_error(input string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (error_count == ERROR_LIMIT)
+      finish_run();
+  endtask
+
+  task automatic fatal(input string message);
+    report_error(message);
+    finish_run();
+  endtask
+
+  `include "axi_master.svh"
+  `include "case_data.svh"
+
+  // ====================================================================
+  // Score source and word-end sink
+  // ====================================================================
+
+  bit      scorer_enabled     = 1'b0;
+  int      beats_accepted     = 0;
+  int      beat_limit         = 0;
+  int      score_gap_percent  = 0;
+  realtime first_beat_time [MAX_FRAMES];
+  realtime ready_low_until    = 0.0;
+  bit      expect_score_idle  = 1'b1;
+
+  int          word_ends_taken        = 0;
+  int          word_end_limit         = 0;
+  int          word_end_ready_percent = 100;
+  int          word_end_hold_at       = -1;
+  bit          word_end_held          = 1'b0;
+  logic [31:0] word_end_held_data     = '0;
+  int          core_reset_edges       = 0;
+
+  task automatic take_word_end();
+    if (word_ends_taken >= word_end_limit)
+      report_error($sformatf("unexpected word end 0x%08h after %0d frames", word_end_data, word_end_limit));
+    else if (word_end_data !== case_word_end[word_ends_taken])
+      report_error($sformatf("case %s frame %0d: word end 0x%08h, expected 0x%08h",
+                             case_name, word_ends_taken, word_end_data, case_word_end[word_ends_taken]));
+    word_ends_taken++;
+    word_ends_checked++;
+  endtask
+
+  task automatic accept_beat();
+    int frame;
+    int beat;
+    int issues;
+
+    frame = beats_accepted / BEATS;
+    beat  = beats_accepted % BEATS;
+    if (beat == 0)
+      first_beat_time[frame] = $realtime;
+    if (frame > word_ends_taken + 1)
+      report_error($sformatf("beat %0d of frame %0d accepted while the word end of frame %0d is not taken",
+                             beat, frame, word_ends_taken));
+    beats_accepted++;
+
+    // every issue of the update takes a cycle before the next load can start
+    if (beat == BEATS - 1) begin
+      issues          = requested_groups(frame) + fanout_slots(frame);
+      ready_low_until = $realtime + (issues - 4) * period_ns;
+    end
+  endtask
+
+  function automatic logic pick_word_end_ready();
+    if (word_end_hold_at == word_ends_taken)
+      return 1'b0;
+    return (word_end_ready_percent >= 100) || (int'($urandom % 100) < word_end_ready_percent);
+  endfunction
+
+  // The sink takes before the source accepts, so a word end taken in the cycle of a beat counts for it.
+  initial begin
+    bit accepted;
+
+    foreach (first_beat_time[f])
+      first_beat_time[f] = 0.0;
+    forever begin
+      @(posedge clk);
+      accepted = score_valid && score_ready;
+
+      // reset
+      if (!rst_n) begin
+        core_reset_edges++;
+        word_end_held = 1'b0;
+        if (core_reset_edges >= 2 && (score_ready || word_end_valid))
+          report_error($sformatf("score_ready %b, word_end_valid %b while rst_n is low", score_ready, word_end_valid));
+      end else begin
+        core_reset_edges = 0;
+      end
+
+      // word end
+      if (rst_n && bench_started) begin
+        if (word_end_held && (!word_end_valid || word_end_data !== word_end_held_data))
+          report_error($sformatf("word end 0x%08h withdrawn or changed before it was taken", word_end_held_data));
+        if (word_end_valid && word_end_ready)
+          take_word_end();
+        word_end_held      = word_end_valid && !word_end_ready;
+        word_end_held_data = word_end_data;
+      end
+
+      // score beat
+      if (bench_started) begin
+        if (score_ready && expect_score_idle)
+          report_error("score_ready high while the decoder is idle");
+        if (score_ready && $realtime <= ready_low_until)
+          report_error($sformatf("score_ready high %0.0f cycles after the last beat of frame %0d",
+                                 ($realtime - first_beat_time[beats_accepted / BEATS - 1]) / period_ns - (BEATS - 1),
+                                 beats_accepted / BEATS - 1));
+        if (accepted)
+          accept_beat();
+      end
+
+      // drive
+      #(skew_ns);
+      word_end_ready = pick_word_end_ready();
+      if (!scorer_enabled || beats_accepted >= beat_limit)
+        score_valid = 1'b0;
+      else if (!(score_valid && !accepted))
+        score_valid = (score_gap_percent == 0) || (int'($urandom % 100) >= score_gap_percent);
+      score_data = score_valid ? case_scores[beats_accepted] : '0;
+    end
+  end
+
+  // ====================================================================
+  // AXI protocol monitor
+  // ====================================================================
+
+  initial begin
+    int          write_outstanding;
+    int          read_outstanding;
+    int          bus_reset_edges;
+    bit          b_held;
+    bit          r_held;
+    logic [1:0]  b_held_response;
+    logic [31:0] r_held_data;
+    logic [1:0]  r_held_response;
+
+    write_outstanding = 0;
+    read_outstanding  = 0;
+    bus_reset_edges   = 0;
+    b_held            = 1'b0;
+    r_held            = 1'b0;
+    forever begin
+      @(posedge aclk);
+      if (!aresetn) begin
+        bus_reset_edges++;
+        write_outstanding = 0;
+        read_outstanding  = 0;
+        b_held            = 1'b0;
+        r_held            = 1'b0;
+        if (bus_reset_edges >= 2 && bench_started &&
+            (axi_awready || axi_wready || axi_bvalid || axi_bresp != 2'b00 || axi_arready ||
+             axi_rvalid || axi_rdata != '0 || axi_rresp != 2'b00 || irq))
+          report_error("AXI output or irq high while aresetn is low");
+      end else if (bench_started) begin
+        bus_reset_edges = 0;
+
+        // held responses
+        if (b_held && (!axi_bvalid || axi_bresp !== b_held_response))
+          report_error("write response withdrawn or changed before it was taken");
+        if (r_held && (!axi_rvalid || axi_rdata !== r_held_data || axi_rresp !== r_held_response))
+          report_error("read response withdrawn or changed before it was taken");
+
+        // responses follow requests
+        if (axi_bvalid && write_outstanding == 0)
+          report_error("write response without a write");
+        if (axi_rvalid && read_outstanding == 0)
+          report_error("read response without a read");
+        if (axi_bvalid && axi_bready && write_outstanding > 0)
+          write_outstanding--;
+        if (axi_rvalid && axi_rready && read_outstanding > 0)
+          read_outstanding--;
+
+        // write address and data together
+        if (axi_awready !== axi_wready)
+          report_error($sformatf("axi_awready %b and axi_wready %b differ", axi_awready, axi_wready));
+        if ((axi_awvalid && axi_awready) != (axi_wvalid && axi_wready))
+          report_error("write address and data accepted in different cycles");
+        if (axi_awvalid && axi_awready && axi_wvalid && axi_wready)
+          write_outstanding++;
+        if (axi_arvalid && axi_arready)
+          read_outstanding++;
+        if (write_outstanding + read_outstanding > 1)
+          report_error("more than one AXI access in service");
+
+        b_held          = axi_bvalid && !axi_bready;
+        b_held_response = axi_bresp;
+        r_held          = axi_rvalid && !axi_rready;
+        r_held_data     = axi_rdata;
+        r_held_response = axi_rresp;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Waiting
+  // ====================================================================
+
+  task automatic clk_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+    #(skew_ns);
+  endtask
+
+  task automatic aclk_cycles(input int count);
+    repeat (count)
+      @(posedge aclk);
+    #(skew_ns);
+  endtask
+
+  task automatic wait_beats(input int count);
+    int waited;
+
+    waited = 0;
+    while (beats_accepted < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > WAIT_TIMEOUT)
+        fatal($sformatf("case %s: %0d of %0d beats accepted after %0d cycles",
+                        case_name, beats_accepted, count, WAIT_TIMEOUT));
+    end
+    #(skew_ns);
+  endtask
+
+  task automatic wait_word_ends(input int count);
+    int waited;
+
+    waited = 0;
+    while (word_ends_taken < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > WAIT_TIMEOUT)
+        fatal($sformatf("case %s: %0d of %0d word ends after %0d cycles",
+                        case_name, word_ends_taken, count, WAIT_TIMEOUT));
+    end
+    #(skew_ns);
+  endtask
+
+  // ====================================================================
+  // Utterance
+  // ====================================================================
+
+  realtime stop_accept_time;
+  realtime stop_response_time;
+  bit      irq_enabled = 1'b0;
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(ADDR_STATUS, status);
+    if ((status & ~STATUS_STOPPING) != '0 || status == 32'h2)
+      report_error($sformatf("STATUS reads 0x%08h", status));
+  endtask
+
+  task automatic start_utterance(input int frames);
+    beats_accepted    = 0;
+    word_ends_taken   = 0;
+    beat_limit        = frames * BEATS;
+    word_end_limit    = frames;
+    ready_low_until   = 0.0;
+    expect_score_idle = 1'b0;
+    scorer_enabled    = 1'b1;
+    write_register(ADDR_CONTROL, CONTROL_START);
+  endtask
+
+  task automatic stop_utterance(input logic [31:0] control);
+    write_register(ADDR_CONTROL, control);
+    stop_accept_time   = write_accept_time;
+    stop_response_time = write_response_time;
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    int          polls;
+
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > WAIT_TIMEOUT / 16)
+        fatal($sformatf("case %s: still running %0d polls after STOP", case_name, polls));
+    end while (status[0]);
+    expect_score_idle = 1'b1;
+  endtask
+
+  task automatic set_irq_enable(input bit enable);
+    write_register(ADDR_IRQ_ENABLE, {31'b0, enable});
+    irq_enabled = enable;
+  endtask
+
+  // irq may follow its registers a cycle late
+  task automatic check_irq(input logic expected, input string situation);
+    aclk_cycles(2);
+    if (irq !== expected)
+      report_error($sformatf("irq %b %s", irq, situation));
+  endtask
+
+  task automatic check_done_and_clear();
+    read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
+    check_irq(irq_enabled, "with IRQ_STATUS.done set");
+    write_register(ADDR_IRQ_STATUS, 32'h1);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    check_irq(1'b0, "after IRQ_STATUS.done was cleared");
+  endtask
+
+  // Returns the number of frames decoded, after checking everything observable against the case.
+  task automatic finish_utterance(output int frames);
+    int frames_required;
+
+    wait_idle();
+    clk_cycles(64);
+    scorer_enabled = 1'b0;
+
+    // frames started before STOP complete, and none starts after its response
+    frames = (beats_accepted + BEATS - 1) / BEATS;
+    frames_required = 0;
+    for (int f = 0; f < frames; f++)
+      if (first_beat_time[f] < stop_accept_time)
+        frames_required = f + 1;
+    if (beats_accepted % BEATS != 0)
+      report_error($sformatf("case %s: utterance ended after beat %0d of frame %0d",
+                             case_name, beats_accepted % BEATS - 1, frames - 1));
+    if (frames > 0 && first_beat_time[frames - 1] > stop_response_time)
+      report_error($sformatf("case %s: frame %0d started after STOP was answered", case_name, frames - 1));
+    if (frames < frames_required)
+      report_error($sformatf("case %s: %0d frames decoded, %0d had started before STOP",
+                             case_name, frames, frames_required));
+
+    // counters, word ends and records
+    read_expect(ADDR_FRAMES, frames, OKAY);
+    wait_word_ends(frames);
+    read_expect(ADDR_BP_COUNT, records_before[frames] > 32'hFFFF ? 32'hFFFF : records_before[frames], OKAY);
+    check_ring(records_before[frames]);
+    if (word_end_valid)
+      report_error($sformatf("case %s: word end 0x%08h offered after the last frame", case_name, word_end_data));
+    check_done_and_clear();
+  endtask
+
+  task automatic run_utterance(input int frames);
+    int decoded;
+
+    start_utterance(frames);
+    wait_beats(frames * BEATS);
+    stop_utterance(CONTROL_STOP);
+    finish_utterance(decoded);
+    if (decoded != frames)
+      report_error($sformatf("case %s: %0d frames decoded, %0d sent", case_name, decoded, frames));
+  endtask
+
+  task automatic prepare_case(input string name);
+    load_case(name);
+    load_grammar();
+    write_settings();
+  endtask
+
+  // ====================================================================
+  // Test: workload and frame period
+  // ====================================================================
+
+  task automatic test_workload();
+    int frames;
+    int worst;
+    int worst_cycles;
+    int worst_slots;
+    int cycles;
+
+    prepare_case("workload");
+    frames = case_frame_count < WORKLOAD_FRAMES ? case_frame_count : WORKLOAD_FRAMES;
+    run_utterance(frames);
+
+    // fully active frames, each followed by a frame of its own
+    worst = -1;
+    for (int f = 0; f + 1 < frames; f++)
+      if (requested_groups(f) == 256) begin
+        cycles = int'((first_beat_time[f + 1] - first_beat_time[f]) / period_ns + 0.5);
+        if (worst < 0 || cycles - fanout_slots(f) > worst_cycles - worst_slots) begin
+          worst        = f;
+          worst_cycles = cycles;
+          worst_slots  = fanout_slots(f);
+        end
+      end
+    if (worst < 0)
+      fatal($sformatf("case workload: no fully active frame among the first %0d", frames - 1));
+    $display("frame %0d: %0d cycles with %0d fan-out slots", worst, worst_cycles, worst_slots);
+    $display("FIGURE frame_cycles %0d", worst_cycles);
+    $display("FIGURE fanout_entries %0d", worst_slots);
+    if (worst_cycles - worst_slots > FRAME_BOUND)
+      report_error($sformatf("frame %0d takes %0d cycles with %0d fan-out slots, bound %0d + slots",
+                             worst, worst_cycles, worst_slots, FRAME_BOUND));
+  endtask
+
+  // ====================================================================
+  // Test: grammar load and register access
+  // ====================================================================
+
+  task automatic check_reset_values();
+    read_expect(ADDR_ID,         ID_VALUE,    OKAY);
+    read_expect(ADDR_CONTROL,    32'h0,       OKAY);
+    read_expect(ADDR_STATUS,     32'h0,       OKAY);
+    read_expect(ADDR_BEAM,       BEAM_RESET,  OKAY);
+    read_expect(ADDR_PRUNE,      PRUNE_RESET, OKAY);
+    read_expect(ADDR_START_LIST, 32'h0,       OKAY);
+    read_expect(ADDR_FRAMES,     32'h0,       OKAY);
+    read_expect(ADDR_BP_COUNT,   32'h0,       OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'h0,       OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h0,       OKAY);
+  endtask
+
+  task automatic check_strobes(input logic [13:0] address, input logic [31:0] mask);
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [31:0] bytes;
+
+    value = 32'h0;
+    write_register(address, value);
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      pattern = $urandom;
+      bytes   = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      write_expect(address, pattern, 4'(strobe), OKAY);
+      value = ((value & ~bytes) | (pattern & bytes)) & mask;
+      read_expect(address, value, OKAY);
+    end
+  endtask
+
+  task automatic test_load();
+    logic [31:0] data;
+    logic [31:0] ring_word;
+    logic [1:0]  response;
+    logic [13:0] unmapped [8];
+
+    check_reset_values();
+    check_irq(1'b0, "after reset");
+
+    // grammar load and read-back with response back-pressure
+    load_case("basic");
+    load_grammar();
+    axi_ready_percent = 60;
+    for (int s = 0; s < STATES; s++)
+      read_expect(NETWORK_BASE + 14'(4 * s), case_network[s], OKAY);
+    for (int i = 0; i < FANOUT_ENTRIES; i++)
+      read_expect(FANOUT_BASE + 14'(4 * i), case_fanout[i], OKAY);
+    axi_ready_percent = 100;
+
+    // read/write registers and reserved bits
+    write_register(ADDR_BEAM, 32'hFFFF_FFFF);
+    read_expect(ADDR_BEAM, BEAM_MASK, OKAY);
+    write_register(ADDR_PRUNE, 32'hFFFF_FFFF);
+    read_expect(ADDR_PRUNE, PRUNE_MASK, OKAY);
+    write_register(ADDR_START_LIST, 32'hFFFF_FFFF);
+    read_expect(ADDR_START_LIST, START_LIST_MASK, OKAY);
+    write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    read_expect(ADDR_IRQ_ENABLE, 32'h1, OKAY);
+    irq_enabled = 1'b1;
+    write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    check_irq(1'b0, "with IRQ_STATUS.done clear");
+    set_irq_enable(1'b0);
+
+    // read-only registers
+    write_register(ADDR_ID, 32'h0);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_FRAMES, 32'hFFFF_FFFF);
+    write_register(ADDR_BP_COUNT, 32'hFFFF_FFFF);
+    read_expect(ADDR_ID,       ID_VALUE, OKAY);
+    read_expect(ADDR_STATUS,   32'h0,    OKAY);
+    read_expect(ADDR_FRAMES,   32'h0,    OKAY);
+    read_expect(ADDR_BP_COUNT, 32'h0,    OKAY);
+
+    // byte strobes
+    check_strobes(ADDR_BEAM,       BEAM_MASK);
+    check_strobes(ADDR_PRUNE,      PRUNE_MASK);
+    check_strobes(ADDR_START_LIST, START_LIST_MASK);
+    check_strobes(ADDR_IRQ_ENABLE, 32'h1);
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    check_strobes(NETWORK_BASE + 14'h0FFC, 32'hFFFF_FFFF);
+    check_strobes(NETWORK_BASE + 14'h0A28, 32'hFFFF_FFFF);
+    check_strobes(FANOUT_BASE + 14'h03FC, 32'hFFFF_FFFF);
+    check_strobes(FANOUT_BASE + 14'h0154, 32'hFFFF_FFFF);
+    write_register(NETWORK_BASE + 14'h0FFC, case_network[1023]);
+    write_register(NETWORK_BASE + 14'h0A28, case_network[650]);
+    write_register(FANOUT_BASE + 14'h03FC, case_fanout[255]);
+    write_register(FANOUT_BASE + 14'h0154, case_fanout[85]);
+
+    // address bits 1:0 ignored
+    write_register(ADDR_BEAM | 14'h3, 32'h0000_1357);
+    read_expect(ADDR_BEAM | 14'h2, 32'h0000_1357, OKAY);
+    read_expect(ADDR_ID | 14'h1, ID_VALUE, OKAY);
+    write_register(NETWORK_BASE + 14'h001E, 32'h0ACE_1234);
+    read_expect(NETWORK_BASE + 14'h001C, 32'h0ACE_1234, OKAY);
+    read_expect(NETWORK_BASE + 14'h001D, 32'h0ACE_1234, OKAY);
+    write_register(NETWORK_BASE + 14'h001C, case_network[7]);
+    write_register(FANOUT_BASE + 14'h0011, 32'h0123_4567);
+    read_expect(FANOUT_BASE + 14'h0013, 32'h0123_4567, OKAY);
+    write_register(FANOUT_BASE + 14'h0010, case_fanout[4]);
+
+    // unmapped addresses, including the aliases of every window
+    unmapped = '{14'h0028, 14'h0040, 14'h0FFC, 14'h2400, 14'h2FFC, 14'h3800, 14'h3FFC, 14'h080C};
+    write_register(ADDR_BEAM, 32'h0000_2468);
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], 32'h0, DECERR);
+      write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, DECERR);
+    end
+    read_expect(ADDR_ID,         ID_VALUE,        OKAY);
+    read_expect(ADDR_BEAM,       32'h0000_2468,   OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h0,           OKAY);
+    read_expect(ADDR_CONTROL,    32'h0,           OKAY);
+    read_expect(FANOUT_BASE,     case_fanout[0],  OKAY);
+    read_expect(FANOUT_BASE + 14'h03FC, case_fanout[255], OKAY);
+
+    // backpointer window is read-only
+    read_register(BACKPTR_BASE + 14'h0044, ring_word);
+    write_expect(BACKPTR_BASE + 14'h0044, ~ring_word, 4'hF, SLVERR);
+    read_expect(BACKPTR_BASE + 14'h0044, ring_word, OKAY);
+    read_register(BACKPTR_BASE + 14'h07FC, ring_word);
+    write_expect(BACKPTR_BASE + 14'h07FC, ~ring_word, 4'hF, SLVERR);
+    read_expect(BACKPTR_BASE + 14'h07FC, ring_word, OKAY);
+
+    // a write and a read offered together: the write first
+    write_register(ADDR_START_LIST, 32'h11);
+    fork
+      axi_write(ADDR_START_LIST, 32'h22, 4'hF, response);
+      axi_read_address(ADDR_START_LIST);
+    join
+    if (response !== OKAY)
+      report_error($sformatf("write offered with a read: response %s", response_name(response)));
+    if (read_accept_time <= write_accept_time)
+      report_error("a read offered with a write was accepted first");
+    axi_read_data(data, response);
+    if (data !== 32'h22 || response !== OKAY)
+      report_error($sformatf("read offered with a write: 0x%08h %s, expected 0x00000022 OKAY",
+                             data, response_name(response)));
+
+    // write address and data offered apart are accepted together
+    axi_awaddr  = ADDR_START_LIST;
+    axi_awvalid = 1'b1;
+    aclk_cycles(6);
+    write_expect(ADDR_START_LIST, 32'h33, 4'hF, OKAY);
+    read_expect(ADDR_START_LIST, 32'h33, OKAY);
+    axi_wdata  = 32'h44;
+    axi_wstrb  = 4'hF;
+    axi_wvalid = 1'b1;
+    aclk_cycles(6);
+    write_expect(ADDR_START_LIST, 32'h44, 4'hF, OKAY);
+    read_expect(ADDR_START_LIST, 32'h44, OKAY);
+
+    // CONTROL while idle: reads 0, STOP and a strobe-less START do nothing
+    write_register(ADDR_CONTROL, CONTROL_STOP);
+    write_register(ADDR_CONTROL, CONTROL_START | CONTROL_STOP);
+    write_expect(ADDR_CONTROL, CONTROL_START, 4'h0, OKAY);
+    write_expect(ADDR_CONTROL, CONTROL_START, 4'hE, OKAY);
+    read_expect(ADDR_CONTROL, 32'h0, OKAY);
+    read_expect(ADDR_STATUS,  32'h0, OKAY);
+    clk_cycles(20);
+    read_expect(ADDR_STATUS,  32'h0, OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+  endtask
+
+  // ====================================================================
+  // Test: back-pressure on both streams
+  // ====================================================================
+
+  task automatic test_basic();
+    int frames;
+    int hold;
+    int decoded;
+
+    prepare_case("basic");
+    frames = case_frame_count;
+    hold   = 2;
+    if (frames < hold + 3)
+      fatal($sformatf("case basic: %0d frames, the word-end hold needs %0d", frames, hold + 3));
+
+    // random gaps, with the word end of frame hold kept back
+    score_gap_percent      = 30;
+    word_end_ready_percent = 50;
+    word_end_hold_at       = hold;
+    start_utterance(frames);
+    wait_beats((hold + 2) * BEATS);
+    clk_cycles(BEATS + 2 * FRAME_BOUND);
+    if (beats_accepted != (hold + 2) * BEATS)
+      report_error($sformatf("%0d beats accepted with the word end of frame %0d held, expected %0d",
+                             beats_accepted, hold, (hold + 2) * BEATS));
+    if (!word_end_valid || word_end_data !== case_word_end[hold])
+      report_error($sformatf("word end of frame %0d not offered while held (valid %b, 0x%08h)",
+                             hold, word_end_valid, word_end_data));
+    word_end_hold_at = -1;
+
+    wait_beats(frames * BEATS);
+    stop_utterance(CONTROL_STOP);
+    finish_utterance(decoded);
+    if (decoded != frames)
+      report_error($sformatf("case basic: %0d frames decoded, %0d sent", decoded, frames));
+    clk_cycles(200);
+  endtask
+
+  // ====================================================================
+  // Tests: pruning, read-modify-write and costs
+  // ====================================================================
+
+  task automatic run_case(input string name);
+    prepare_case(name);
+    run_utterance(case_frame_count);
+  endtask
+
+  task automatic test_prune();
+    run_case("prune_one");
+    run_case("prune_bin");
+    run_case("prune_all");
+  endtask
+
+  // ====================================================================
+  // Test: control while running
+  // ====================================================================
+
+  function automatic int busiest_frame(input int first, input int last);
+    int best;
+
+    best = first;
+    for (int f = first; f <= last; f++)
+      if (requested_groups(f) + fanout_slots(f) > requested_groups(best) + fanout_slots(best))
+        best = f;
+    return best;
+  endfunction
+
+  task automatic test_control();
+    int          frames;
+    int          load_stop;
+    int          update_stop;
+    int          decoded;
+    logic [31:0] status;
+
+    prepare_case("basic");
+    frames = case_frame_count;
+    if (frames < 5)
+      fatal($sformatf("case basic: %0d frames, the control test needs 5", frames));
+    load_stop   = frames / 2;
+    update_stop = busiest_frame(1, frames - 2);
+
+    // refused writes and reads while running
+    set_irq_enable(1'b0);
+    start_utterance(frames);
+    wait_beats(BEATS + 10);
+    write_register(ADDR_CONTROL, CONTROL_START);
+    write_expect(ADDR_BEAM,       32'h0000_1234, 4'hF, SLVERR);
+    write_expect(ADDR_PRUNE,      32'h000A_0005, 4'hF, SLVERR);
+    write_expect(ADDR_START_LIST, 32'h0000_00A5, 4'hF, SLVERR);
+    write_expect(NETWORK_BASE + 14'h0014, ~case_network[5], 4'hF, SLVERR);
+    write_expect(FANOUT_BASE + 14'h000C,  ~case_fanout[3],  4'hF, SLVERR);
+    write_expect(BACKPTR_BASE,            32'h0,            4'hF, SLVERR);
+    read_expect(NETWORK_BASE + 14'h0014, 32'h0, SLVERR);
+    read_expect(FANOUT_BASE + 14'h000C,  32'h0, SLVERR);
+    check_settings();
+    read_status(status);
+    if (status != STATUS_RUNNING)
+      report_error($sformatf("STATUS 0x%08h while running, expected 0x1", status));
+
+    // STOP during a load
+    wait_beats(load_stop * BEATS + 100);
+    stop_utterance(CONTROL_STOP);
+    read_status(status);
+    if (status != STATUS_STOPPING)
+      report_error($sformatf("STATUS 0x%08h after STOP in a load, expected 0x3", status));
+    finish_utterance(decoded);
+    if (decoded != load_stop + 1)
+      report_error($sformatf("STOP in the load of frame %0d: %0d frames decoded", load_stop, decoded));
+    read_expect(NETWORK_BASE + 14'h0014, case_network[5], OKAY);
+    read_expect(FANOUT_BASE + 14'h000C,  case_fanout[3],  OKAY);
+    check_settings();
+
+    // irq follows IRQ_ENABLE, and IRQ_STATUS is write-one-to-clear with strobes
+    start_utterance(1);
+    wait_beats(BEATS);
+    stop_utterance(CONTROL_STOP);
+    wait_idle();
+    wait_word_ends(1);
+    read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
+    check_irq(1'b0, "with IRQ_ENABLE clear");
+    set_irq_enable(1'b1);
+    check_irq(1'b1, "with IRQ_STATUS.done and IRQ_ENABLE set");
+    write_register(ADDR_IRQ_STATUS, 32'h0);
+    write_expect(ADDR_IRQ_STATUS, 32'h1, 4'hE, OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
+    set_irq_enable(1'b0);
+    check_irq(1'b0, "after IRQ_ENABLE was cleared");
+    set_irq_enable(1'b1);
+    check_done_and_clear();
+
+    // START and STOP together during an update
+    start_utterance(frames);
+    wait_beats((update_stop + 1) * BEATS);
+    check_irq(1'b0, "while running");
+    stop_utterance(CONTROL_START | CONTROL_STOP);
+    if (beats_accepted > (update_stop + 1) * BEATS)
+      $display("STOP in the update of frame %0d met the first beat of frame %0d", update_stop, update_stop + 1);
+    finish_utterance(decoded);
+    if (beats_accepted == (update_stop + 1) * BEATS && decoded != update_stop + 1)
+      report_error($sformatf("STOP in the update of frame %0d: %0d frames decoded", update_stop, decoded));
+    set_irq_enable(1'b0);
+
+    // CONTROL while idle
+    scorer_enabled = 1'b1;
+    beats_accepted = 0;
+    write_register(ADDR_CONTROL, CONTROL_STOP);
+    write_register(ADDR_CONTROL, CONTROL_START | CONTROL_STOP);
+    clk_cycles(20);
+    read_expect(ADDR_STATUS, 32'h0, OKAY);
+    scorer_enabled = 1'b0;
+  endtask
+
+  // ====================================================================
+  // Test: core reset alone
+  // ====================================================================
+
+  task automatic test_reset_core();
+    int          frame;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          decoded;
+
+    prepare_case("restart");
+    frame = case_frame_count > 3 ? 2 : case_frame_count - 1;
+    set_irq_enable(1'b1);
+
+    // rst_n after beat 137 of a frame, with the source still offering
+    start_utterance(case_frame_count);
+    beat_limit = frame * BEATS + 138;
+    wait_beats(beat_limit);
+    if (word_ends_taken != frame)
+      report_error($sformatf("%0d word ends before the reset in frame %0d", word_ends_taken, frame));
+    rst_n          = 1'b0;
+    beat_limit     = case_frame_count * BEATS;
+    word_end_limit = 0;
+    clk_cycles(2);
+    expect_score_idle = 1'b1;
+
+    // aclk registers and unmapped addresses answer during the reset
+    read_expect(ADDR_ID,         ID_VALUE, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h1,    OKAY);
+    write_register(ADDR_IRQ_ENABLE, 32'h1);
+    read_expect(14'h0100, 32'h0, DECERR);
+    write_expect(14'h2800, 32'h1, 4'hF, DECERR);
+
+    // clk registers wait until the domain has left reset
+    axi_araddr  = ADDR_BEAM;
+    axi_arvalid = 1'b1;
+    repeat (8) begin
+      @(posedge aclk);
+      if (axi_arready)
+        report_error("read of BEAM accepted while rst_n is low");
+    end
+    #(skew_ns);
+    rst_n = 1'b1;
+    axi_read_address(ADDR_BEAM);
+    axi_read_data(data, response);
+    if (data !== BEAM_RESET || response !== OKAY)
+      report_error($sformatf("BEAM after rst_n: 0x%08h %s, expected 0x%08h OKAY", data, response_name(response), BEAM_RESET));
+    if (beats_accepted != frame * BEATS + 138)
+      report_error($sformatf("%0d beats accepted across rst_n, expected %0d", beats_accepted, frame * BEATS + 138));
+
+    // settings and counters at reset values, done set by the ended utterance
+    check_reset_values_after_core_reset();
+    clk_cycles(100);
+    check_done_and_clear();
+
+    // a read accepted before an idle reset completes afterwards
+    axi_read_address(ADDR_FRAMES);
+    rst_n = 1'b0;
+    clk_cycles(6);
+    rst_n = 1'b1;
+    axi_read_data(data, response);
+    if (data !== 32'h0 || response !== OKAY)
+      report_error($sformatf("FRAMES read across rst_n: 0x%08h %s", data, response_name(response)));
+
+    // accesses in the first aclk cycles after release
+    for (int delay = 0; delay < 4; delay++) begin
+      write_register(ADDR_START_LIST, 32'h5A);
+      rst_n = 1'b0;
+      clk_cycles(5);
+      rst_n = 1'b1;
+      aclk_cycles(delay);
+      write_register(ADDR_BEAM, 32'h0000_0100 + delay);
+      read_expect(ADDR_BEAM,       32'h0000_0100 + delay, OKAY);
+      read_expect(ADDR_START_LIST, 32'h0,                 OKAY);
+      read_expect(ADDR_IRQ_STATUS, 32'h0,                 OKAY);
+    end
+
+    // the case decoded from the start
+    scorer_enabled = 1'b0;
+    write_settings();
+    start_utterance(case_frame_count);
+    wait_beats(case_frame_count * BEATS);
+    stop_utterance(CONTROL_STOP);
+    finish_utterance(decoded);
+    if (decoded != case_frame_count)
+      report_error($sformatf("case restart: %0d frames decoded, %0d sent", decoded, case_frame_count));
+  endtask
+
+  task automatic check_reset_values_after_core_reset();
+    read_expect(ADDR_STATUS,     32'h0,       OKAY);
+    read_expect(ADDR_BEAM,       BEAM_RESET,  OKAY);
+    read_expect(ADDR_PRUNE,      PRUNE_RESET, OKAY);
+    read_expect(ADDR_START_LIST, 32'h0,       OKAY);
+    read_expect(ADDR_FRAMES,     32'h0,       OKAY);
+    read_expect(ADDR_BP_COUNT,   32'h0,       OKAY);
+    read_expect(ADDR_CONTROL,    32'h0,       OKAY);
+  endtask
+
+  // ====================================================================
+  // Test: bus reset alone
+  // ====================================================================
+
+  task automatic bus_reset(input int aclk_count);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b0;
+    aresetn     = 1'b0;
+    irq_enabled = 1'b0;
+    aclk_cycles(aclk_count);
+  endtask
+
+  task automatic test_reset_bus();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          frames;
+    int          decoded;
+
+    prepare_case("basic");
+    frames = case_frame_count;
+    if (frames < 6)
+      fatal($sformatf("case basic: %0d frames, the bus reset test needs 6", frames));
+
+    // an empty utterance sets done
+    expect_score_idle = 1'b0;
+    write_register(ADDR_CONTROL, CONTROL_START);
+    write_register(ADDR_CONTROL, CONTROL_STOP);
+    wait_idle();
+    read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
+    set_irq_enable(1'b1);
+    check_irq(1'b1, "with IRQ_STATUS.done and IRQ_ENABLE set");
+
+    // aresetn with a read in flight, then a read in the first cycle after release
+    start_utterance(frames);
+    wait_beats(2 * BEATS + 50);
+    axi_read_address(ADDR_BP_COUNT);
+    bus_reset(5);
+    aresetn = 1'b1;
+    axi_read(ADDR_ID, data, response);
+    if (data !== ID_VALUE || response !== OKAY)
+      report_error($sformatf("ID read after aresetn: 0x%08h %s", data, response_name(response)));
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h0, OKAY);
+    check_irq(1'b0, "after aresetn");
+
+    // aresetn with a write in flight, then a write in the first cycle after release
+    wait_beats(4 * BEATS + 50);
+    axi_write_address(ADDR_BEAM, 32'h0000_00AB, 4'hF);
+    bus_reset(4);
+    aresetn = 1'b1;
+    set_irq_enable(1'b1);
+    read_expect(ADDR_IRQ_ENABLE, 32'h1, OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    check_irq(1'b0, "after aresetn with IRQ_STATUS.done clear");
+
+    // the utterance goes on unchanged
+    wait_beats(frames * BEATS);
+    stop_utterance(CONTROL_STOP);
+    finish_utterance(decoded);
+    if (decoded != frames)
+      report_error($sformatf("case basic: %0d frames decoded, %0d sent", decoded, frames));
+    check_settings();
+  endtask
+
+  // ====================================================================
+  // Test: backpointer reads while written
+  // ====================================================================
+
+  logic [31:0] ring_before  [RING];
+  int          ring_version [RING];
+  int          ring_reads       = 0;
+  int          ring_changes     = 0;
+
+  task automatic check_ring_read(input int index, input logic [31:0] data);
+    int found;
+
+    // the oldest version not older than the last one seen
+    found = -2;
+    if (ring_version[index] < 0 && data === ring_before[index])
+      found = -1;
+    for (int r = index; found == -2 && r < case_record_count; r += RING)
+      if (r >= ring_version[index] && data === case_backptr[r + 1])
+        found = r;
+    ring_reads++;
+    if (found == -2)
+      report_error($sformatf("backpointer index %0d read 0x%08h while written: neither an earlier nor a later record",
+                             index, data));
+    else begin
+      if (found != ring_version[index])
+        ring_changes++;
+      ring_version[index] = found;
+    end
+  endtask
+
+  task automatic test_backptr();
+    logic [31:0] count;
+    logic [31:0] data;
+    int          frames;
+    int          decoded;
+    int          index;
+
+    prepare_case("basic");
+    frames = case_frame_count;
+    for (int i = 0; i < RING; i++) begin
+      ring_version[i] = -1;
+      if (i <= case_record_count)
+        read_register(BACKPTR_BASE + 14'(4 * i), ring_before[i]);
+    end
+
+    // the next index to be written and the last one written, in turn
+    start_utterance(frames);
+    while (beats_accepted < frames * BEATS) begin
+      read_register(ADDR_BP_COUNT, count);
+      for (int k = 0; k < 3; k++) begin
+        index = (int'(count) + (k == 1 ? RING - 1 : 0)) % RING;
+        read_register(BACKPTR_BASE + 14'(4 * index), data);
+        check_ring_read(index, data);
+      end
+    end
+    $display("%0d backpointer reads while written, %0d saw a record change", ring_reads, ring_changes);
+    if (ring_changes == 0)
+      report_error("no backpointer read saw a record change");
+    stop_utterance(CONTROL_STOP);
+    finish_utterance(decoded);
+    if (decoded != frames)
+      report_error($sformatf("case basic: %0d frames decoded, %0d sent", decoded, frames));
+  endtask
+
+  // ====================================================================
+  // Test selection
+  // ====================================================================
+
+  initial begin
+    int unsigned seed;
+    realtime     limit;
+
+    void'($value$plusargs("test=%s", test_name));
+    seed = 32'h5653_4400;
+    for (int i = 0; i < test_name.len(); i++)
+      seed = seed * 31 + test_name[i];
+    void'($urandom(seed));
+
+    // both domains from reset
+    @(posedge aclk);
+    #(skew_ns);
+    aclk_cycles(4);
+    rst_n   = 1'b1;
+    aresetn = 1'b1;
+    aclk_cycles(3);
+    bench_started = 1'b1;
+
+    case (test_name)
+      "workload":   test_workload();
+      "load":       test_load();
+      "basic":      test_basic();
+      "prune":      test_prune();
+      "rmw":        run_case("rmw");
+      "cost":       run_case("cost");
+      "control":    test_control();
+      "reset_core": test_reset_core();
+      "reset_bus":  test_reset_bus();
+      "backptr":    test_backptr();
+      default:      report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #(5_000_000.0);
+    fatal($sformatf("watchdog: %s still running", test_name));
+  end
+
+endmodule

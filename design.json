@@ -56,7 +56,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=load",
+      "+test=basic",
+      "+test=prune",
+      "+test=rmw",
+      "+test=cost",
+      "+test=control",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=backptr"
     ]
   },
   "spec": "doc/specification.rst",

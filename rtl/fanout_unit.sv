@@ -74,12 +74,12 @@ module fanout_unit
   assign group_release = item_group5 && exit_valid == '0;
   assign group_allowed = reserved_q < (EXIT_BITS+1)'(EXIT_DEPTH);
 
-  // the start list is an exit of score 0xFFFF
+  // start exit
   always_comb begin
     if (start_exit) begin
-      push_mask  = GROUP_STATES'(1);
-      push_index = '0;
-      push_score = '0;
+      push_mask     = GROUP_STATES'(1);
+      push_index    = '0;
+      push_score    = '0;
       push_index[0] = start_list;
       push_score[0] = TOP_SCORE;
     end else begin
@@ -174,7 +174,8 @@ module fanout_unit
   assign head_lane      = 2'(lowest_index(16'(head_remaining)));
   assign head_final     = (head_remaining & ~(GROUP_STATES'(1) << head_lane)) == '0;
 
-  // a read is made only when its slot is sure of a place in the slot queue
+  // A read is made only when its slot is sure of a place in the slot
+  // queue.
   assign in_flight = 3'(read1_q) + 3'(read2_q) + 3'(read3_q) + 3'(read4_q);
   assign credit    = 32'(slot_count_q) + 32'(in_flight) < SLOT_DEPTH;
   assign read_go   = list_valid_q && credit;
@@ -256,7 +257,7 @@ module fanout_unit
   assign slot_push    = read4_q && !entry4_q[RECORD_BIT];
   assign entry_score4 = cost_sub(score4_q, entry4_q[PENALTY_LSB +: 8]);
 
-  // the first entry of a list carries the word id of the exit's record
+  // The first entry of a list carries the word id of the exit's record.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       record_valid <= 1'b0;

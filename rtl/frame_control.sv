@@ -83,16 +83,16 @@ module frame_control
   // Frame sequence
   // ======================================================================
 
-  // A group may issue in the cycle that sees the last beat written, since
-  // its senone read comes six cycles later.
+  // A group may issue in the cycle after the last beat is accepted, since
+  // its senone read comes six edges later, after the beat is written.
   assign update_go      = state_q == FRAME_LOAD && load_done && ready_q;
   assign update_enable  = state_q == FRAME_UPDATE || update_go;
   assign start_exit     = update_go && first_frame_q;
   assign issue_complete = state_q == FRAME_UPDATE && groups_done && !fanout_busy;
 
-  // The next load starts once the last senone read of the frame has been
-  // issued, three cycles after the last item, and while the word-end
-  // output is free for the frame after it.
+  // The next load opens in the fourth cycle after the last item, so that
+  // its first beat is written one edge after the last senone read of the
+  // frame. It also waits for a free word-end output.
   assign tail_done  = state_q == FRAME_TAIL && quiet_q == 2'd3;
   assign next_load  = tail_done && !stop_pending && !word_end_valid && !word_end_pending;
   assign stop_done  = state_q == FRAME_STOP && !drain_q && ready_q && !word_end_pending;
@@ -187,7 +187,7 @@ module frame_control
         drain_q <= 1'b0;
       end
 
-      // Frame end: the next frame rebases on this frame's best.
+      // frame counters and offset
       if (clear) begin
         frames <= 16'd0;
         offset <= 16'd0;

@@ -63,7 +63,7 @@ module group_scanner
   logic [15:0]       search;
   logic [3:0]        search_block;
 
-  // a group is requested when it or the group below it is active
+  // requested groups
   assign requested = active_cur | {active_cur[GROUPS-2:0], 1'b0};
 
   always_comb begin
@@ -72,7 +72,9 @@ module group_scanner
     end
   end
 
-  // issue choice
+  // Slots go first only when their queue fills or no group can issue, so
+  // that the exits of the last groups are found while earlier slots still
+  // wait and the frame ends without an idle tail.
   assign group_ready     = update_enable && group_allowed && remaining_q != 16'd0;
   assign slot_take       = slot_valid && (slot_pressure || !group_ready);
   assign group_take      = group_ready && !slot_take;
@@ -153,15 +155,17 @@ module group_scanner
   end
 
   always_ff @(posedge clk) begin
+    // issue register
     group_q[1] <= slot_take ? slot_target[9:2] : {block_q, lowest_index(remaining_q)};
     slot_q[1]  <= slot_take;
     lane_q[1]  <= slot_target[1:0];
     score_q[1] <= slot_score;
 
-    // active bits of the group and of the group below
+    // active lookups
     active_q[2]  <= active_cur[group_q[1]];
     follows_q[2] <= group_q[1] != 8'd0 && active_cur[group_q[1] - 8'd1];
 
+    // stage shift
     for (int n = 2; n <= LAST_STAGE; n++) begin
       group_q[n] <= group_q[n-1];
     end

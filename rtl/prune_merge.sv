@@ -24,6 +24,7 @@ module prune_merge
   output logic [GROUPS-1:0]             active_cur
 );
 
+  // largest score of a group
   function automatic logic [15:0] group_best(input logic [GROUP_STATES-1:0][15:0] scores);
     logic ge01;
     logic ge02;
@@ -120,7 +121,7 @@ module prune_merge
   logic [7:0]  best_group_q;
   logic        best_raise;
 
-  // lowest group index on equal scores
+  // lowest index on ties
   assign best_raise = valid11 && best_new11 != 16'd0
                       && (best_new11 > best_q || (best_new11 == best_q && group11 < best_group_q));
 

@@ -39,7 +39,7 @@ module score_input
   assign accept    = score_valid && score_ready;
   assign last_beat = accept && beat_q == 8'd255;
 
-  // STOP before the first beat of a frame ends the load unstarted
+  // STOP before the first beat of a frame ends the load unstarted.
   assign cancel = score_ready && stop_pending && beat_q == 8'd0 && !accept;
 
   always_ff @(posedge clk or negedge reset_n) begin

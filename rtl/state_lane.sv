@@ -65,7 +65,8 @@ module state_lane
   assign rebased     = rebase(token_cur5, offset);
   assign slot_target = item_slot5 && item_lane5 == 2'(LANE);
 
-  // a slot enters its target lane with the entry score and no cost of its own
+  // A slot enters its target lane as a current score that pays no cost
+  // of its own.
   always_comb begin
     if (item_slot5) begin
       current = slot_target ? item_score5 : 16'd0;
@@ -74,6 +75,7 @@ module state_lane
     end
   end
 
+  // word exit
   assign exit_valid = item_valid5 && !item_slot5 && item_active5 && final5 && token_cur5 != 16'd0;
   assign exit_index = forward_cost5;
   assign exit_score = rebased;
@@ -161,7 +163,8 @@ module state_lane
   logic [15:0] old_score;
   logic        raises;
 
-  // the item one cycle ahead on the same group is taken from its merge
+  // The item one cycle ahead on the same group comes straight from its
+  // merge.
   assign old_score = same_item9 ? history_q[1] : candidate9;
   assign raises    = new9 >= floor_score && new9 > old_score;
 

@@ -41,7 +41,7 @@ module vsd
   output logic [7:0]  scan_out
 );
 
-  // scan chains are stitched after synthesis
+  // scan inserted after synthesis
   assign scan_out = 8'd0;
 
   // ======================================================================
@@ -566,7 +566,7 @@ module vsd
     end
   end
 
-  // senone word of each state read
+  // senone reads
   assign senone_read = net_read4;
 
   for (genvar l = 0; l < LANES; l++) begin : g_senone_read

@@ -49,20 +49,18 @@ package vsd_pkg;
   // Score arithmetic
   // ----------------------------------------------------------------------
 
-  // sub(x, c): no token stays no token, a live token never drops below 1
+  // The floor of 1 is decided from the operands, beside the subtraction.
   function automatic logic [15:0] cost_sub(input logic [15:0] score, input logic [7:0] cost);
-    logic [16:0] difference;
-
-    difference = {1'b0, score} - {9'd0, cost};
     if (score == 16'd0) begin
       cost_sub = 16'd0;
-    end else if (difference[16] || difference[15:0] == 16'd0) begin
+    end else if (score <= {8'd0, cost}) begin
       cost_sub = 16'd1;
     end else begin
-      cost_sub = difference[15:0];
+      cost_sub = score - {8'd0, cost};
     end
   endfunction
 
+  // rebase on the previous best
   function automatic logic [15:0] rebase(input logic [15:0] score, input logic [15:0] offset);
     logic [16:0] sum;
 

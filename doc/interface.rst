@@ -119,7 +119,8 @@ Offset  Name         Domain  Access  Reset         Fields
 0x0C    BEAM         clk     RW      0x0000_0400   [15:0] beam
 0x10    PRUNE        clk     RW      0x0006_0100   [8:0] MAX_ACTIVE, [19:16] BIN_SHIFT
 0x14    START_LIST   clk     RW      0             [7:0] fan-out index of the start list
-0x18    FRAMES       clk     RO      0             [15:0] frames ended in this utterance
+0x18    FRAMES       clk     RO      0             [15:0] frames ended in this utterance,
+                                                   modulo 65,536
 0x1C    BP_COUNT     clk     RO      0             [15:0] records written, saturating; the
                                                    next record goes to BP_COUNT mod 512
 0x20    IRQ_STATUS   aclk    W1C     0             [0] done
@@ -128,7 +129,9 @@ Offset  Name         Domain  Access  Reset         Fields
 
 ``irq`` is high while ``IRQ_STATUS.done`` and ``IRQ_ENABLE`` bit 0 are
 both set. ``IRQ_STATUS.done`` is set whenever ``STATUS.running`` falls,
-whether after a stop or because ``rst_n`` ended an utterance.
+whether after a stop or because ``rst_n`` ended an utterance. When the
+event and a write of 1 to clear fall in one cycle, the bit stays set.
+CONTROL acts only when ``axi_wstrb[0]`` is set.
 
 BEAM, PRUNE and START_LIST can be written only while the decoder is
 idle. A write while it runs is refused with SLVERR. MAX_ACTIVE values
@@ -142,7 +145,8 @@ Write                        Effect
 START while idle             starts an utterance
 START while running          none
 STOP while running           the utterance ends after the frame whose first
-                             beat has been accepted
+                             beat has been accepted; a load not yet begun is
+                             cancelled
 STOP while idle              none
 START and STOP together      STOP alone
 ===========================  ==============================================

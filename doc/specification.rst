@@ -196,8 +196,10 @@ the first words of the grammar enter with ``0xFFFF - entry_penalty``
 less their frame-0 acoustic cost. Frame 0 updates no group.
 
 The utterance ends when the host writes the stop bit. The frame whose
-first beat has been accepted is completed, its word end is sent, and
-the decoder becomes idle.
+first beat has been accepted is completed, and a load whose first beat
+has not been accepted is cancelled. The decoder becomes idle
+(``STATUS.running`` falls) once the last frame's word end has been
+placed in the output, whether or not it has been taken.
 
 3.2 Frame sequence
 ------------------
@@ -210,7 +212,9 @@ A frame has three phases:
 2. Update. The group scanner issues every requested group in ascending
    order, one per cycle. A group is requested when it or the group
    below it is active (``active_cur | active_cur << 1``). Fan-out slots
-   take the issue slot ahead of groups.
+   share the issue slot with the groups. Groups go first until four
+   slots are waiting or no group is left, because the order changes no
+   result (section 2.4) and this order leaves the shortest tail.
 3. Frame end. The bitmaps swap, the token half-word parity flips, the
    offset of the next frame is taken from ``best(t)``, and the word end
    is offered.
@@ -229,9 +233,9 @@ accepted beat to the next frame's is at most 520 + F cycles.
 ----------
 
 The scorer may pause at any beat. The word-end output holds one word
-end. When the word end of frame t has not been taken by the time that
-of frame t+1 is ready, the decoder accepts no beat of frame t+2 until
-it is taken.
+end, and one more waits inside the decoder. The score load of a frame
+does not start while the word end of the frame two before it has not
+been taken.
 
 3.4 Resets
 ----------
@@ -252,7 +256,9 @@ A reset of one domain alone acts as follows.
   registers and to unmapped addresses still complete, while accesses to
   every other address wait with their address ready low until the clock
   domain has left reset. An access accepted before the reset waits and
-  completes afterwards. ``IRQ_STATUS.done`` is set if an utterance was
+  is performed after it, again if it had already been performed before
+  the reset. A read of an ``aclk`` register may then be served ahead of
+  a waiting write. ``IRQ_STATUS.done`` is set if an utterance was
   running.
 * ``aresetn`` alone ends any AXI access in progress and clears the
   interrupt registers. The decoder, its settings and the utterance in

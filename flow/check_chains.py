@@ -7,7 +7,7 @@ import re
 import sys
 
 OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "COUT", "SUM"}
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp)_\d+$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 CHAINS = 8

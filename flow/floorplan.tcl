@@ -218,18 +218,17 @@ tapcell -distance 14 -tapcell_master $tap_master
 # Pins
 # ======================================================================
 
-# Ports of a group in order: a scalar by name, a bus from bit 0 up.
+# Ports of a group in order: a scalar by name, a bus from bit 0 up
 proc group_ports {names} {
   set ports {}
   foreach name $names {
-    set bterm [$::block findBTerm $name]
-    if {$bterm ne "NULL"} {
+    if {[$::block findBTerm $name] ne "NULL"} {
       lappend ports $name
       continue
     }
     set bits {}
     foreach bterm [$::block getBTerms] {
-      if {[regexp "^[string map {[ \\\\[} $name]\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> bit]} {
+      if {[regexp {^(.+)\[([0-9]+)\]$} [$bterm getName] -> base bit] && $base eq $name} {
         lappend bits [list $bit [$bterm getName]]
       }
     }
@@ -247,7 +246,7 @@ proc place_edge_pins {ports layer_name edge start pitch} {
   set layer  [[ord::get_db_tech] findLayer $layer_name]
   set width  [expr {double([$layer getWidth]) / $::dbu}]
   set depth  1.0
-  set offset [expr {$start}]
+  set offset $start
   foreach port $ports {
     if {$edge eq "west"} {
       place_pin -pin_name $port -layer $layer_name -location [list [expr {$depth / 2}] $offset] \
@@ -261,16 +260,16 @@ proc place_edge_pins {ports layer_name edge start pitch} {
   return $offset
 }
 
-# West pins, south to north, eight met3 tracks apart (5.44 um), with four
-# tracks more between groups. These are the scorer's facing pins and keep
-# their place in both outlines.
-#   group      ports, each bus from bit 0                        y (um)
-#   score      score_valid score_ready score_data               850.34 -  1029.86
-#   word end   word_end_valid word_end_ready word_end_data     1032.58 -  1212.10
-#   AXI write  axi_awaddr axi_awvalid axi_awready axi_wdata    1214.82 -  1549.38
+# West pins, south to north, on met3, eight tracks apart (5.44 um) and
+# four tracks more between groups. They face the scorer and keep their
+# place in both outlines.
+#   group      ports, each bus from bit 0                         y (um)
+#   score      score_valid score_ready score_data                 850.34 - 1029.86
+#   word end   word_end_valid word_end_ready word_end_data       1038.02 - 1217.54
+#   AXI write  axi_awaddr axi_awvalid axi_awready axi_wdata      1225.70 - 1535.78
 #              axi_wstrb axi_wvalid axi_wready axi_bresp
 #              axi_bvalid axi_bready
-#   AXI read   axi_araddr axi_arvalid axi_arready axi_rdata    1552.10 -  1840.42
+#   AXI read   axi_araddr axi_arvalid axi_arready axi_rdata      1543.94 - 1821.38
 #              axi_rresp axi_rvalid axi_rready
 set west_groups {
   {score_valid score_ready score_data}
@@ -284,7 +283,12 @@ foreach group $west_groups {
   set y [expr {$y + 2.72}]
 }
 
-# South pins, west to east in the strip, twenty met2 tracks apart (9.2 um)
+# South pins, west to east under the strip, on met2, twenty tracks
+# apart (9.2 um)
+#   ports                                                    x (um)
+#   clk aclk rst_n aresetn irq scan_en test_mode              60.03 - 115.23
+#   scan_in[0:7]                                             124.43 - 188.83
+#   scan_out[0:7]                                            198.03 - 262.43
 set south_ports [group_ports {clk aclk rst_n aresetn irq scan_en test_mode scan_in scan_out}]
 place_edge_pins $south_ports met2 south 60.03 9.2
 

@@ -7,8 +7,8 @@ load_stage 4_place
 
 # Capacity held back for the detailed router, which needs room on met1
 # and met2 to reach the cell pins
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 

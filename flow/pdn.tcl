@@ -32,8 +32,8 @@ set strap_offset    90.0  ;# um
 
 set rail_width       0.48
 set column_width     1.6
-set column_pitch    27.14
-set column_offset   13.57
+set column_pitch    54.28
+set column_offset   27.14
 
 define_pdn_grid -name core -voltage_domains Core -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins

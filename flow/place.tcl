@@ -12,7 +12,11 @@ load_stage 3_pdn
 # conb_1 beside some cells breaks npc.2 in the GDS
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The resizer takes delay cells for plain buffers unless they are left
+# out. Only this stage leaves them out, since hold repair needs them.
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+
+global_placement -timing_driven -density 0.42 -pad_left 1 -pad_right 1
 
 # ======================================================================
 # Scan chains and repair
@@ -23,13 +27,13 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 source [file dirname [info script]]/scan.tcl
 stitch_scan_chains
 
-# The scan enable and the synchronised resets reach thousands of pins.
-# A fanout limit makes repair_design build trees for them, not chains.
-set_max_fanout 24 [current_design]
-
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design
+
+# The scan enable and the synchronised resets reach thousands of pins,
+# so repair_design buffers by gain, which builds trees for them where a
+# slew repair alone strings buffers into a chain.
+repair_design -buffer_gain 4.0
 
 # ======================================================================
 # Detailed placement

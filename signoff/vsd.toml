@@ -39,8 +39,34 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/vsd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
-name   = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
+name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "OpenRAM's Liberty sets a 0.04 ns transition limit on these pins that no sky130_fd_sc_hd driver meets; they are held to the SDC's limit"
+
+# ======================================================================
+# Port budgets beyond the specification's
+# ======================================================================
+
+# The interrupt goes to the same interconnect as the AXI4-Lite slave.
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 13.2]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name    = "*"
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
 
 # ======================================================================
 # Scan

@@ -18,7 +18,7 @@
   int          case_record_count;
   int          records_before [MAX_FRAMES + 1];
 
-  // contents of the decoder's windows as last written
+  // windows as last written
   logic [31:0] loaded_network [STATES];
   logic [31:0] loaded_fanout  [FANOUT_ENTRIES];
   bit          grammar_loaded = 1'b0;
@@ -57,7 +57,7 @@
     if (case_record_count < 1 || case_record_count > MAX_RECORDS)
       fatal($sformatf("case %s: %0d records, the testbench holds 1 to %0d", name, case_record_count, MAX_RECORDS));
 
-    // records per frame, from the frame numbers modulo 512
+    // records per frame
     foreach (count[f])
       count[f] = 0;
     frame = 0;
@@ -111,14 +111,13 @@
   // Backpointer ring
   // ====================================================================
 
-  task automatic check_ring(input int records);
-    int          first;
+  // Records first to last - 1, which must all still be in the ring.
+  task automatic check_records(input int first, input int last);
     int          wrong;
     logic [31:0] data;
 
-    first = records > RING ? records - RING : 0;
     wrong = 0;
-    for (int r = first; r < records; r++) begin
+    for (int r = first; r < last; r++) begin
       read_register(BACKPTR_BASE + 14'(4 * (r % RING)), data);
       if (data !== case_backptr[r + 1]) begin
         wrong++;
@@ -129,5 +128,5 @@
     end
     if (wrong > 4)
       report_error($sformatf("case %s: %0d backpointer records wrong in all", case_name, wrong));
-    records_checked += records - first;
+    records_checked += last - first;
   endtask

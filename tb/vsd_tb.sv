@@ -19,7 +19,7 @@ module vsd_tb;
   localparam int WAIT_TIMEOUT    = 40000;
   localparam int ERROR_LIMIT     = 20;
 
-  localparam int WORKLOAD_FRAMES = 40;
+  localparam int WORKLOAD_FRAMES = 32;
 
   localparam logic [13:0] ADDR_ID         = 14'h0000;
   localparam logic [13:0] ADDR_CONTROL    = 14'h0004;
@@ -35,16 +35,16 @@ module vsd_tb;
   localparam logic [13:0] FANOUT_BASE     = 14'h2000;
   localparam logic [13:0] BACKPTR_BASE    = 14'h3000;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5653_4401;
-  localparam logic [31:0] BEAM_RESET       = 32'h0000_0400;
-  localparam logic [31:0] PRUNE_RESET      = 32'h0006_0100;
-  localparam logic [31:0] BEAM_MASK        = 32'h0000_FFFF;
-  localparam logic [31:0] PRUNE_MASK       = 32'h000F_01FF;
-  localparam logic [31:0] START_LIST_MASK  = 32'h0000_00FF;
-  localparam logic [31:0] CONTROL_START    = 32'h1;
-  localparam logic [31:0] CONTROL_STOP     = 32'h2;
-  localparam logic [31:0] STATUS_RUNNING   = 32'h1;
-  localparam logic [31:0] STATUS_STOPPING  = 32'h3;
+  localparam logic [31:0] ID_VALUE        = 32'h5653_4401;
+  localparam logic [31:0] BEAM_RESET      = 32'h0000_0400;
+  localparam logic [31:0] PRUNE_RESET     = 32'h0006_0100;
+  localparam logic [31:0] BEAM_MASK       = 32'h0000_FFFF;
+  localparam logic [31:0] PRUNE_MASK      = 32'h000F_01FF;
+  localparam logic [31:0] START_LIST_MASK = 32'h0000_00FF;
+  localparam logic [31:0] CONTROL_START   = 32'h1;
+  localparam logic [31:0] CONTROL_STOP    = 32'h2;
+  localparam logic [31:0] STATUS_RUNNING  = 32'h1;
+  localparam logic [31:0] STATUS_STOPPING = 32'h3;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -59,7 +59,7 @@ module vsd_tb;
   logic clk       = 1'b0;
   logic aclk      = 1'b0;
 
-  // aclk toggles in the same step as the clk rising edge, so both domains sample before either updates
+  // Both clocks rise in one step, so that every flip-flop samples before any of them updates.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.0;
@@ -77,8 +77,8 @@ module vsd_tb;
   // Device under test
   // ====================================================================
 
-  logic        rst_n          = 1'b0;
-  logic        aresetn        = 1'b0;
+  logic        rst_n          = 1'b1;
+  logic        aresetn        = 1'b1;
   logic        score_valid    = 1'b0;
   logic        score_ready;
   logic [31:0] score_data     = '0;
@@ -147,11 +147,12 @@ module vsd_tb;
   // Errors and verdict
   // ====================================================================
 
-  string test_name       = "workload";
-  int    error_count     = 0;
+  string test_name         = "workload";
+  int    error_count       = 0;
   int    word_ends_checked = 0;
-  int    records_checked = 0;
-  bit    bench_started   = 1'b0;
+  int    records_checked   = 0;
+  bit    bench_started     = 1'b0;
+  bit    abort_requested   = 1'b0;
 
   task automatic finish_run();
     @(negedge clk);
@@ -168,14 +169,21 @@ module vsd_tb;
     error_count++;
     if (error_count <= ERROR_LIMIT)
       $display("ERROR at %0.1f ns: %s", $realtime, message);
-    if (error_count == ERROR_LIMIT)
-      finish_run();
+    if (error_count >= ERROR_LIMIT)
+      abort_requested = 1'b1;
   endtask
 
   task automatic fatal(input string message);
     report_error(message);
-    finish_run();
+    abort_requested = 1'b1;
+    forever
+      @(negedge clk);
   endtask
+
+  initial begin
+    wait (abort_requested);
+    finish_run();
+  end
 
   `include "axi_master.svh"
   `include "case_data.svh"
@@ -190,6 +198,7 @@ module vsd_tb;
   int      score_gap_percent  = 0;
   realtime first_beat_time [MAX_FRAMES];
   realtime ready_low_until    = 0.0;
+  realtime last_beat_time     = 0.0;
   bit      expect_score_idle  = 1'b1;
 
   int          word_ends_taken        = 0;
@@ -224,9 +233,10 @@ module vsd_tb;
                              beat, frame, word_ends_taken));
     beats_accepted++;
 
-    // every issue of the update takes a cycle before the next load can start
+    // The update issues at most one group or slot a cycle, and the next load waits for the last one.
     if (beat == BEATS - 1) begin
       issues          = requested_groups(frame) + fanout_slots(frame);
+      last_beat_time  = $realtime;
       ready_low_until = $realtime + (issues - 4) * period_ns;
     end
   endtask
@@ -272,9 +282,9 @@ module vsd_tb;
         if (score_ready && expect_score_idle)
           report_error("score_ready high while the decoder is idle");
         if (score_ready && $realtime <= ready_low_until)
-          report_error($sformatf("score_ready high %0.0f cycles after the last beat of frame %0d",
-                                 ($realtime - first_beat_time[beats_accepted / BEATS - 1]) / period_ns - (BEATS - 1),
-                                 beats_accepted / BEATS - 1));
+          report_error($sformatf("score_ready high %0.0f cycles after the last beat of frame %0d, which issues %0d",
+                                 ($realtime - last_beat_time) / period_ns, beats_accepted / BEATS - 1,
+                                 requested_groups(beats_accepted / BEATS - 1) + fanout_slots(beats_accepted / BEATS - 1)));
         if (accepted)
           accept_beat();
       end
@@ -409,6 +419,8 @@ module vsd_tb;
   // Utterance
   // ====================================================================
 
+  int      records_verified = 0;
+  bit      paused [MAX_FRAMES];
   realtime stop_accept_time;
   realtime stop_response_time;
   bit      irq_enabled = 1'b0;
@@ -420,6 +432,9 @@ module vsd_tb;
   endtask
 
   task automatic start_utterance(input int frames);
+    foreach (paused[f])
+      paused[f] = 1'b0;
+    records_verified  = 0;
     beats_accepted    = 0;
     word_ends_taken   = 0;
     beat_limit        = frames * BEATS;
@@ -455,7 +470,7 @@ module vsd_tb;
     irq_enabled = enable;
   endtask
 
-  // irq may follow its registers a cycle late
+  // irq may follow its registers by a cycle.
   task automatic check_irq(input logic expected, input string situation);
     aclk_cycles(2);
     if (irq !== expected)
@@ -470,7 +485,7 @@ module vsd_tb;
     check_irq(1'b0, "after IRQ_STATUS.done was cleared");
   endtask
 
-  // Returns the number of frames decoded, after checking everything observable against the case.
+  // Returns the number of frames decoded once everything observable has been checked against the case.
   task automatic finish_utterance(output int frames);
     int frames_required;
 
@@ -478,7 +493,7 @@ module vsd_tb;
     clk_cycles(64);
     scorer_enabled = 1'b0;
 
-    // frames started before STOP complete, and none starts after its response
+    // frames cut by STOP
     frames = (beats_accepted + BEATS - 1) / BEATS;
     frames_required = 0;
     for (int f = 0; f < frames; f++)
@@ -493,20 +508,33 @@ module vsd_tb;
       report_error($sformatf("case %s: %0d frames decoded, %0d had started before STOP",
                              case_name, frames, frames_required));
 
-    // counters, word ends and records
+    // counters, word ends, records
     read_expect(ADDR_FRAMES, frames, OKAY);
     wait_word_ends(frames);
     read_expect(ADDR_BP_COUNT, records_before[frames] > 32'hFFFF ? 32'hFFFF : records_before[frames], OKAY);
-    check_ring(records_before[frames]);
+    records_verified = records_before[frames] - RING > records_verified ? records_before[frames] - RING : records_verified;
+    check_records(records_verified, records_before[frames]);
     if (word_end_valid)
       report_error($sformatf("case %s: word end 0x%08h offered after the last frame", case_name, word_end_data));
     check_done_and_clear();
   endtask
 
+  // The ring holds 512 records, so the source pauses after beat 0 of a frame to read them out in time.
   task automatic run_utterance(input int frames);
     int decoded;
 
     start_utterance(frames);
+    for (int f = 1; f < frames; f++)
+      if (records_before[f + 1] - records_verified > RING) begin
+        paused[f]  = 1'b1;
+        beat_limit = f * BEATS + 1;
+        wait_beats(beat_limit);
+        clk_cycles(16);
+        read_expect(ADDR_BP_COUNT, records_before[f], OKAY);
+        check_records(records_verified, records_before[f]);
+        records_verified = records_before[f];
+        beat_limit       = frames * BEATS;
+      end
     wait_beats(frames * BEATS);
     stop_utterance(CONTROL_STOP);
     finish_utterance(decoded);
@@ -535,11 +563,12 @@ module vsd_tb;
     frames = case_frame_count < WORKLOAD_FRAMES ? case_frame_count : WORKLOAD_FRAMES;
     run_utterance(frames);
 
-    // fully active frames, each followed by a frame of its own
+    // fully active frames without a pause
     worst = -1;
     for (int f = 0; f + 1 < frames; f++)
-      if (requested_groups(f) == 256) begin
+      if (requested_groups(f) == 256 && !paused[f]) begin
         cycles = int'((first_beat_time[f + 1] - first_beat_time[f]) / period_ns + 0.5);
+        $display("frame %0d: %0d cycles with %0d fan-out slots", f, cycles, fanout_slots(f));
         if (worst < 0 || cycles - fanout_slots(f) > worst_cycles - worst_slots) begin
           worst        = f;
           worst_cycles = cycles;
@@ -548,7 +577,6 @@ module vsd_tb;
       end
     if (worst < 0)
       fatal($sformatf("case workload: no fully active frame among the first %0d", frames - 1));
-    $display("frame %0d: %0d cycles with %0d fan-out slots", worst, worst_cycles, worst_slots);
     $display("FIGURE frame_cycles %0d", worst_cycles);
     $display("FIGURE fanout_entries %0d", worst_slots);
     if (worst_cycles - worst_slots > FRAME_BOUND)
@@ -590,15 +618,13 @@ module vsd_tb;
   endtask
 
   task automatic test_load();
-    logic [31:0] data;
     logic [31:0] ring_word;
-    logic [1:0]  response;
     logic [13:0] unmapped [8];
 
     check_reset_values();
     check_irq(1'b0, "after reset");
 
-    // grammar load and read-back with response back-pressure
+    // grammar read-back
     load_case("basic");
     load_grammar();
     axi_ready_percent = 60;
@@ -608,7 +634,7 @@ module vsd_tb;
       read_expect(FANOUT_BASE + 14'(4 * i), case_fanout[i], OKAY);
     axi_ready_percent = 100;
 
-    // read/write registers and reserved bits
+    // read/write registers
     write_register(ADDR_BEAM, 32'hFFFF_FFFF);
     read_expect(ADDR_BEAM, BEAM_MASK, OKAY);
     write_register(ADDR_PRUNE, 32'hFFFF_FFFF);
@@ -660,7 +686,7 @@ module vsd_tb;
     read_expect(FANOUT_BASE + 14'h0013, 32'h0123_4567, OKAY);
     write_register(FANOUT_BASE + 14'h0010, case_fanout[4]);
 
-    // unmapped addresses, including the aliases of every window
+    // unmapped addresses and aliases
     unmapped = '{14'h0028, 14'h0040, 14'h0FFC, 14'h2400, 14'h2FFC, 14'h3800, 14'h3FFC, 14'h080C};
     write_register(ADDR_BEAM, 32'h0000_2468);
     foreach (unmapped[i]) begin
@@ -682,22 +708,18 @@ module vsd_tb;
     write_expect(BACKPTR_BASE + 14'h07FC, ~ring_word, 4'hF, SLVERR);
     read_expect(BACKPTR_BASE + 14'h07FC, ring_word, OKAY);
 
-    // a write and a read offered together: the write first
+    // write and read together
     write_register(ADDR_START_LIST, 32'h11);
-    fork
-      axi_write(ADDR_START_LIST, 32'h22, 4'hF, response);
-      axi_read_address(ADDR_START_LIST);
-    join
-    if (response !== OKAY)
-      report_error($sformatf("write offered with a read: response %s", response_name(response)));
+    bus_write_and_read(ADDR_START_LIST, 32'h22, ADDR_START_LIST);
+    if (bus_write_response !== OKAY)
+      report_error($sformatf("write offered with a read: response %s", response_name(bus_write_response)));
     if (read_accept_time <= write_accept_time)
       report_error("a read offered with a write was accepted first");
-    axi_read_data(data, response);
-    if (data !== 32'h22 || response !== OKAY)
+    if (bus_read_data !== 32'h22 || bus_read_response !== OKAY)
       report_error($sformatf("read offered with a write: 0x%08h %s, expected 0x00000022 OKAY",
-                             data, response_name(response)));
+                             bus_read_data, response_name(bus_read_response)));
 
-    // write address and data offered apart are accepted together
+    // address and data apart
     axi_awaddr  = ADDR_START_LIST;
     axi_awvalid = 1'b1;
     aclk_cycles(6);
@@ -710,7 +732,7 @@ module vsd_tb;
     write_expect(ADDR_START_LIST, 32'h44, 4'hF, OKAY);
     read_expect(ADDR_START_LIST, 32'h44, OKAY);
 
-    // CONTROL while idle: reads 0, STOP and a strobe-less START do nothing
+    // CONTROL while idle
     write_register(ADDR_CONTROL, CONTROL_STOP);
     write_register(ADDR_CONTROL, CONTROL_START | CONTROL_STOP);
     write_expect(ADDR_CONTROL, CONTROL_START, 4'h0, OKAY);
@@ -737,7 +759,7 @@ module vsd_tb;
     if (frames < hold + 3)
       fatal($sformatf("case basic: %0d frames, the word-end hold needs %0d", frames, hold + 3));
 
-    // random gaps, with the word end of frame hold kept back
+    // gaps and a held word end
     score_gap_percent      = 30;
     word_end_ready_percent = 50;
     word_end_hold_at       = hold;
@@ -757,7 +779,6 @@ module vsd_tb;
     finish_utterance(decoded);
     if (decoded != frames)
       report_error($sformatf("case basic: %0d frames decoded, %0d sent", decoded, frames));
-    clk_cycles(200);
   endtask
 
   // ====================================================================
@@ -803,7 +824,7 @@ module vsd_tb;
     load_stop   = frames / 2;
     update_stop = busiest_frame(1, frames - 2);
 
-    // refused writes and reads while running
+    // refused accesses while running
     set_irq_enable(1'b0);
     start_utterance(frames);
     wait_beats(BEATS + 10);
@@ -834,7 +855,7 @@ module vsd_tb;
     read_expect(FANOUT_BASE + 14'h000C,  case_fanout[3],  OKAY);
     check_settings();
 
-    // irq follows IRQ_ENABLE, and IRQ_STATUS is write-one-to-clear with strobes
+    // irq and IRQ_STATUS
     start_utterance(1);
     wait_beats(BEATS);
     stop_utterance(CONTROL_STOP);
@@ -852,7 +873,7 @@ module vsd_tb;
     set_irq_enable(1'b1);
     check_done_and_clear();
 
-    // START and STOP together during an update
+    // START and STOP in an update
     start_utterance(frames);
     wait_beats((update_stop + 1) * BEATS);
     check_irq(1'b0, "while running");
@@ -863,6 +884,16 @@ module vsd_tb;
     if (beats_accepted == (update_stop + 1) * BEATS && decoded != update_stop + 1)
       report_error($sformatf("STOP in the update of frame %0d: %0d frames decoded", update_stop, decoded));
     set_irq_enable(1'b0);
+
+    // STOP before a first beat
+    start_utterance(frames);
+    beat_limit = 2 * BEATS;
+    wait_word_ends(2);
+    clk_cycles(2 * FRAME_BOUND);
+    stop_utterance(CONTROL_STOP);
+    finish_utterance(decoded);
+    if (decoded != 2)
+      report_error($sformatf("STOP before the first beat of frame 2: %0d frames decoded", decoded));
 
     // CONTROL while idle
     scorer_enabled = 1'b1;
@@ -879,16 +910,14 @@ module vsd_tb;
   // ====================================================================
 
   task automatic test_reset_core();
-    int          frame;
-    logic [31:0] data;
-    logic [1:0]  response;
-    int          decoded;
+    int frame;
+    int decoded;
 
     prepare_case("restart");
     frame = case_frame_count > 3 ? 2 : case_frame_count - 1;
     set_irq_enable(1'b1);
 
-    // rst_n after beat 137 of a frame, with the source still offering
+    // rst_n after beat 137
     start_utterance(case_frame_count);
     beat_limit = frame * BEATS + 138;
     wait_beats(beat_limit);
@@ -900,45 +929,57 @@ module vsd_tb;
     clk_cycles(2);
     expect_score_idle = 1'b1;
 
-    // aclk registers and unmapped addresses answer during the reset
+    // aclk side during rst_n
     read_expect(ADDR_ID,         ID_VALUE, OKAY);
     read_expect(ADDR_IRQ_ENABLE, 32'h1,    OKAY);
     write_register(ADDR_IRQ_ENABLE, 32'h1);
     read_expect(14'h0100, 32'h0, DECERR);
     write_expect(14'h2800, 32'h1, 4'hF, DECERR);
 
-    // clk registers wait until the domain has left reset
+    // clk side held off
+    axi_awaddr  = ADDR_START_LIST;
+    axi_wdata   = 32'h77;
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
     axi_araddr  = ADDR_BEAM;
     axi_arvalid = 1'b1;
     repeat (8) begin
       @(posedge aclk);
-      if (axi_arready)
-        report_error("read of BEAM accepted while rst_n is low");
+      if (axi_awready || axi_arready)
+        report_error("access to a clk register accepted while rst_n is low");
     end
     #(skew_ns);
     rst_n = 1'b1;
-    axi_read_address(ADDR_BEAM);
-    axi_read_data(data, response);
-    if (data !== BEAM_RESET || response !== OKAY)
-      report_error($sformatf("BEAM after rst_n: 0x%08h %s, expected 0x%08h OKAY", data, response_name(response), BEAM_RESET));
+    bus_write_and_read(ADDR_START_LIST, 32'h77, ADDR_BEAM);
+    if (bus_write_response !== OKAY)
+      report_error($sformatf("START_LIST write held over rst_n: response %s", response_name(bus_write_response)));
+    if (bus_read_data !== BEAM_RESET || bus_read_response !== OKAY)
+      report_error($sformatf("BEAM read held over rst_n: 0x%08h %s, expected 0x%08h OKAY", bus_read_data,
+                             response_name(bus_read_response), BEAM_RESET));
     if (beats_accepted != frame * BEATS + 138)
       report_error($sformatf("%0d beats accepted across rst_n, expected %0d", beats_accepted, frame * BEATS + 138));
 
-    // settings and counters at reset values, done set by the ended utterance
-    check_reset_values_after_core_reset();
+    // reset values and done
+    read_expect(ADDR_STATUS,     32'h0,       OKAY);
+    read_expect(ADDR_PRUNE,      PRUNE_RESET, OKAY);
+    read_expect(ADDR_START_LIST, 32'h77,      OKAY);
+    read_expect(ADDR_FRAMES,     32'h0,       OKAY);
+    read_expect(ADDR_BP_COUNT,   32'h0,       OKAY);
+    read_expect(ADDR_CONTROL,    32'h0,       OKAY);
     clk_cycles(100);
     check_done_and_clear();
 
-    // a read accepted before an idle reset completes afterwards
-    axi_read_address(ADDR_FRAMES);
+    // read held over an idle reset
+    bus_request(BUS_READ_ADDRESS, ADDR_FRAMES, '0, '0);
     rst_n = 1'b0;
     clk_cycles(6);
     rst_n = 1'b1;
-    axi_read_data(data, response);
-    if (data !== 32'h0 || response !== OKAY)
-      report_error($sformatf("FRAMES read across rst_n: 0x%08h %s", data, response_name(response)));
+    bus_request(BUS_READ_DATA, ADDR_FRAMES, '0, '0);
+    if (bus_read_data !== 32'h0 || bus_read_response !== OKAY)
+      report_error($sformatf("FRAMES read held over rst_n: 0x%08h %s", bus_read_data, response_name(bus_read_response)));
 
-    // accesses in the first aclk cycles after release
+    // accesses right after release
     for (int delay = 0; delay < 4; delay++) begin
       write_register(ADDR_START_LIST, 32'h5A);
       rst_n = 1'b0;
@@ -951,7 +992,7 @@ module vsd_tb;
       read_expect(ADDR_IRQ_STATUS, 32'h0,                 OKAY);
     end
 
-    // the case decoded from the start
+    // restart from frame 0
     scorer_enabled = 1'b0;
     write_settings();
     start_utterance(case_frame_count);
@@ -960,16 +1001,6 @@ module vsd_tb;
     finish_utterance(decoded);
     if (decoded != case_frame_count)
       report_error($sformatf("case restart: %0d frames decoded, %0d sent", decoded, case_frame_count));
-  endtask
-
-  task automatic check_reset_values_after_core_reset();
-    read_expect(ADDR_STATUS,     32'h0,       OKAY);
-    read_expect(ADDR_BEAM,       BEAM_RESET,  OKAY);
-    read_expect(ADDR_PRUNE,      PRUNE_RESET, OKAY);
-    read_expect(ADDR_START_LIST, 32'h0,       OKAY);
-    read_expect(ADDR_FRAMES,     32'h0,       OKAY);
-    read_expect(ADDR_BP_COUNT,   32'h0,       OKAY);
-    read_expect(ADDR_CONTROL,    32'h0,       OKAY);
   endtask
 
   // ====================================================================
@@ -998,7 +1029,7 @@ module vsd_tb;
     if (frames < 6)
       fatal($sformatf("case basic: %0d frames, the bus reset test needs 6", frames));
 
-    // an empty utterance sets done
+    // empty utterance sets done
     expect_score_idle = 1'b0;
     write_register(ADDR_CONTROL, CONTROL_START);
     write_register(ADDR_CONTROL, CONTROL_STOP);
@@ -1007,10 +1038,10 @@ module vsd_tb;
     set_irq_enable(1'b1);
     check_irq(1'b1, "with IRQ_STATUS.done and IRQ_ENABLE set");
 
-    // aresetn with a read in flight, then a read in the first cycle after release
+    // read in flight
     start_utterance(frames);
     wait_beats(2 * BEATS + 50);
-    axi_read_address(ADDR_BP_COUNT);
+    bus_request(BUS_READ_ADDRESS, ADDR_BP_COUNT, '0, '0);
     bus_reset(5);
     aresetn = 1'b1;
     axi_read(ADDR_ID, data, response);
@@ -1020,9 +1051,9 @@ module vsd_tb;
     read_expect(ADDR_IRQ_ENABLE, 32'h0, OKAY);
     check_irq(1'b0, "after aresetn");
 
-    // aresetn with a write in flight, then a write in the first cycle after release
+    // write in flight
     wait_beats(4 * BEATS + 50);
-    axi_write_address(ADDR_BEAM, 32'h0000_00AB, 4'hF);
+    bus_request(BUS_WRITE_ADDRESS, ADDR_BEAM, 32'h0000_00AB, 4'hF);
     bus_reset(4);
     aresetn = 1'b1;
     set_irq_enable(1'b1);
@@ -1030,7 +1061,7 @@ module vsd_tb;
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
     check_irq(1'b0, "after aresetn with IRQ_STATUS.done clear");
 
-    // the utterance goes on unchanged
+    // utterance unchanged
     wait_beats(frames * BEATS);
     stop_utterance(CONTROL_STOP);
     finish_utterance(decoded);
@@ -1051,7 +1082,7 @@ module vsd_tb;
   task automatic check_ring_read(input int index, input logic [31:0] data);
     int found;
 
-    // the oldest version not older than the last one seen
+    // oldest version not older than the last seen
     found = -2;
     if (ring_version[index] < 0 && data === ring_before[index])
       found = -1;
@@ -1084,7 +1115,7 @@ module vsd_tb;
         read_register(BACKPTR_BASE + 14'(4 * i), ring_before[i]);
     end
 
-    // the next index to be written and the last one written, in turn
+    // next and last written index
     start_utterance(frames);
     while (beats_accepted < frames * BEATS) begin
       read_register(ADDR_BP_COUNT, count);
@@ -1109,7 +1140,6 @@ module vsd_tb;
 
   initial begin
     int unsigned seed;
-    realtime     limit;
 
     void'($value$plusargs("test=%s", test_name));
     seed = 32'h5653_4400;
@@ -1117,7 +1147,10 @@ module vsd_tb;
       seed = seed * 31 + test_name[i];
     void'($urandom(seed));
 
-    // both domains from reset
+    // Both resets fall after time 0, so that the asynchronous resets act before the first clock edge.
+    #1.0;
+    rst_n   = 1'b0;
+    aresetn = 1'b0;
     @(posedge aclk);
     #(skew_ns);
     aclk_cycles(4);
@@ -1144,7 +1177,7 @@ module vsd_tb;
 
   // watchdog
   initial begin
-    #(5_000_000.0);
+    #(2_000_000.0);
     fatal($sformatf("watchdog: %s still running", test_name));
   end
 

@@ -365,5 +365,10 @@ clocks. Clock gates take their test enable from ``scan_en``.
 Mode          test_mode  scan_en
 ============  =========  =========================================
 func          0          0
+capture       1          0
 shift         1          1
 ============  =========  =========================================
+
+In capture mode the decoder works as in func mode, except that both
+resets come straight from their pins, so a domain leaves reset one
+cycle earlier.

@@ -3,6 +3,7 @@
 # make_cases.py: test grammars, score streams and expected results
 # ======================================================================
 
+import copy
 import os
 import random
 import sys
@@ -282,6 +283,44 @@ def local_grammar(seed, start_size, total=250, window=(-3, 10)):
     return grammar
 
 
+# ----------------------------------------------------------------------
+# Dense grammar for pruning
+# ----------------------------------------------------------------------
+
+def dense_grammar(seed, start_size, lists=16, total=250, repeats=3):
+    # Words of 2 to 5 states put a word end in nearly every group, so that
+    # a group kept or cleared by the pruning changes the records of the
+    # next frame. The word ends share a few long lists, which re-enter
+    # most words in every frame and keep the network nearly fully active.
+    rng = random.Random(seed)
+    grammar = Grammar()
+    grammar.chains = make_chains(rng, 2, 5)
+    grammar.states = make_states(rng, grammar.chains, (0, 8), (0, 8))
+    count = len(grammar.chains)
+    assert lists < model.START_WORD
+    grammar.words = [[chain] for chain in range(count)]
+    firsts = [first for first, _ in grammar.chains]
+
+    # Shared lists that enter every word at least once
+    order = list(range(count))
+    rng.shuffle(order)
+    room = total - start_size
+    targets = (order * repeats)[:room]
+    rng.shuffle(targets)
+    bounds = [0] + sorted(rng.sample(range(1, room), lists - 1)) + [room]
+    for index in range(lists):
+        grammar.lists["l%d" % index] = [(firsts[chain], rng.randint(0, 16), index + 1, False)
+                                        for chain in targets[bounds[index]:bounds[index + 1]]]
+
+    step = count / start_size
+    grammar.lists["start"] = [(firsts[int(k * step)], rng.randint(0, 16), model.START_WORD, False)
+                              for k in range(start_size)]
+    keys = ["start"] + ["l%d" % index for index in range(lists)]
+    layout(grammar, keys, "l%d" % (lists // 2))
+    finish(grammar, {chain: "l%d" % rng.randrange(lists) for chain in range(count)})
+    return grammar
+
+
 # ======================================================================
 # Scores
 # ======================================================================
@@ -303,19 +342,83 @@ def true_path(rng, grammar, frames, start_key, dwell=(1, 3), first=None):
     return path[:frames]
 
 
+# A list of backgrounds gives one range per frame, in turn.
 def make_scores(rng, grammar, paths, frames, background, good_extra=6, extra_range=None):
     stream = []
     for t in range(frames):
-        costs = [rng.randint(*background) for _ in range(1024)]
+        frame_background = background[t % len(background)] if isinstance(background, list) \
+            else background
+        costs = [rng.randint(*frame_background) for _ in range(1024)]
         for _ in range(good_extra):
-            costs[rng.randrange(1024)] = rng.randint(*(extra_range or background))
+            costs[rng.randrange(1024)] = rng.randint(*(extra_range or frame_background))
         for path, cost_range in paths:
             if t < len(path):
                 costs[grammar.states[path[t]]["senone"]] = rng.randint(*cost_range)
         assert all(0 <= cost <= 255 for cost in costs)
-        stream.append([costs[4 * w] | costs[4 * w + 1] << 8 | costs[4 * w + 2] << 16
-                       | costs[4 * w + 3] << 24 for w in range(model.BEATS)])
+        stream.append(pack_beats(costs))
     return stream
+
+
+def pack_beats(costs):
+    return [costs[4 * w] | costs[4 * w + 1] << 8 | costs[4 * w + 2] << 16 | costs[4 * w + 3] << 24
+            for w in range(model.BEATS)]
+
+
+# ----------------------------------------------------------------------
+# Best group placement
+# ----------------------------------------------------------------------
+
+# The pruning pass marks the best group by its position in a block of
+# eight groups. From frame `first` on, the best of each frame is moved to
+# a group at the next position of `positions`: the best reachable state
+# of that group costs 0, and every state that would still beat it costs
+# 255. Of the first `tries` groups that can be made best, the one with the
+# most cleared groups 8, 16, 32, 64 or 128 groups away is taken.
+def steer_best(case, positions, first=2, tries=4):
+    grammar = case.grammar
+    senone = [model.State.decode(value).senone for value in grammar.network]
+    decoder = model.Decoder(grammar.network, grammar.fanout, case.settings)
+    stream = []
+    for t, beats in enumerate(case.scores):
+        costs = model.senone_costs(beats)
+        if t >= first:
+            position = positions[(t - first) % len(positions)]
+            reach = copy.deepcopy(decoder).step(pack_beats([0] * model.STATES)).token_next
+            leaders = {}
+            for s in range(model.STATES):
+                if (s >> 2) % 8 == position and reach[s] > leaders.get(s >> 2, (0, 0))[0]:
+                    leaders[s >> 2] = (reach[s], s)
+            chosen = None
+            for _, target in sorted(leaders.values(), reverse=True)[:tries]:
+                steered = make_best(decoder, costs, senone, target)
+                if steered and (chosen is None or steered[0] > chosen[0]):
+                    chosen = steered
+            if chosen:
+                costs = chosen[1]
+        stream.append(pack_beats(costs))
+        decoder.step(stream[-1])
+    return stream
+
+
+def make_best(decoder, costs, senone, target):
+    group = target >> 2
+    costs = list(costs)
+    costs[senone[target]] = 0
+    for _ in range(40):
+        frame = copy.deepcopy(decoder).step(pack_beats(costs))
+        if frame.pruning.best_group == group:
+            kept = set(frame.kept)
+            cleared = [group ^ (8 << k) for k in range(5)
+                       if (group ^ (8 << k)) in frame.active and (group ^ (8 << k)) not in kept]
+            return len(cleared), costs
+        level = frame.token_next[target]
+        above = [s for s in range(model.STATES) if s >> 2 != group
+                 and (frame.token_next[s], -(s >> 2)) >= (level, -group)]
+        if any(senone[s] == senone[target] for s in above):
+            return None
+        for s in above:
+            costs[senone[s]] = 255
+    return None
 
 
 # ======================================================================
@@ -400,6 +503,34 @@ def build_cases():
     settings = model.Settings(beam=0x280, max_active=24, bin_shift=6,
                               start_list=base.heads[key])
     cases.append(ordinary_case("restart", base, 602, 8, settings, start_key=key))
+
+    # Cut bins across frames. Narrow and wide cost ranges take turns, so
+    # that the cut moves from bin to bin. In prune_fine the beam ends 30
+    # bins below the best, and frame 9, whose costs are all 200 or more
+    # off the paths, leaves nearly every group in bin 31 while the best
+    # stays in bin 0. In prune_coarse the beam reaches bin 31 in every
+    # frame.
+    grammar = dense_grammar(seed=701, start_size=40)
+    settings = model.Settings(beam=120, max_active=200, bin_shift=2,
+                              start_list=grammar.heads["start"])
+    case = ordinary_case("prune_fine", grammar, 802, 16, settings,
+                         background=[(0, 12), (0, 20), (0, 16), (0, 30), (0, 10), (0, 40),
+                                     (0, 3), (0, 90), (0, 14), (200, 255), (0, 60), (0, 200),
+                                     (0, 24), (0, 120), (0, 8), (0, 50)],
+                         good=(0, 2), rivals=4, rival=(0, 6), dwell=(1, 1),
+                         extra=40, extra_range=(0, 4))
+    case.scores = steer_best(case, [6, 1, 4, 7, 2, 5, 0, 3, 6, 6, 3, 6, 2, 5])
+    cases.append(case)
+    settings = model.Settings(beam=0x200, max_active=150, bin_shift=4,
+                              start_list=grammar.heads["start"])
+    case = ordinary_case("prune_coarse", grammar, 702, 14, settings,
+                         background=[(0, 20), (0, 30), (0, 20), (0, 40), (0, 16), (0, 60),
+                                     (0, 12), (0, 90), (0, 24), (0, 140), (0, 10), (0, 200),
+                                     (0, 255), (0, 30)],
+                         good=(0, 2), rivals=4, rival=(0, 6), dwell=(1, 1),
+                         extra=40, extra_range=(0, 4))
+    case.scores = steer_best(case, [7, 2, 5, 0, 3, 6, 6, 3, 6, 2, 5, 6, 1, 4])
+    cases.append(case)
     return cases
 
 
@@ -562,6 +693,7 @@ def summary(case):
     lines.append("  kept      " + " ".join(str(len(frame.kept)) for frame in results))
     lines.append("  bb/edge/c " + " ".join("%d/%d/%d" % (frame.pruning.bb, frame.pruning.edge,
                                                          frame.pruning.cut) for frame in results))
+    lines.append("  best group " + " ".join(str(frame.pruning.best_group) for frame in results))
     lines.append("  best high in cut bin: %s" % best_high_frames(case))
     lines.append(features(case))
     return "\n".join(lines)
@@ -626,6 +758,26 @@ def check_cases(cases):
     if not any(frame.pruning.edge < 31 and frame.pruning.counts[31] for frame in cost) or \
             not any(frame.pruning.edge == 31 and frame.pruning.counts[31] for frame in cost):
         problems.append("cost does not use bin 31 both inside and outside the beam")
+
+    fine = by_name["prune_fine"]
+    coarse = by_name["prune_coarse"]
+    if fine.settings.beam >> fine.settings.bin_shift != 30 or \
+            not any(frame.pruning.bb == 0 and frame.pruning.cut < 0 and frame.pruning.counts[31]
+                    for frame in fine.results):
+        problems.append("prune_fine never clears bin 31 by the beam with the best in bin 0")
+    if coarse.settings.beam >> coarse.settings.bin_shift <= 31:
+        problems.append("prune_coarse does not clamp the beam to 31 bins")
+    for case in (fine, coarse):
+        cuts = {frame.pruning.cut for frame in case.results if frame.pruning.cut >= 0}
+        if len(cuts) < 5:
+            problems.append("%s cuts in only %d bins" % (case.name, len(cuts)))
+        if len({tuple(frame.kept) for frame in case.results}) < len(case.results):
+            problems.append("%s keeps the same groups in two frames" % case.name)
+    if any(not any(frame.pruning.counts[index] for frame in fine.results)
+           for index in range(model.BINS)):
+        problems.append("prune_fine leaves a bin empty in every frame")
+    if len({frame.pruning.best_group % 8 for case in (fine, coarse) for frame in case.results}) < 8:
+        problems.append("prune_fine and prune_coarse miss a block position of the best group")
 
     rmw = by_name["rmw"]
     for latency in range(2, 8):

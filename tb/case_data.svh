@@ -40,8 +40,11 @@
     int    frame;
     int    count [MAX_FRAMES];
 
+    // A missing file leaves its array as the last case loaded it, so the counts are cleared first.
     case_name = name;
     folder    = {"tests/cases/", name, "/"};
+    case_settings[3] = '0;
+    case_backptr[0]  = '0;
     $readmemh({folder, "network.hex"},  case_network);
     $readmemh({folder, "fanout.hex"},   case_fanout);
     $readmemh({folder, "settings.hex"}, case_settings);

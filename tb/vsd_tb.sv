@@ -431,13 +431,13 @@ module vsd_tb;
       report_error($sformatf("STATUS reads 0x%08h", status));
   endtask
 
-  task automatic start_utterance(input int frames);
+  task automatic start_utterance(input int frames, input int first_beats = -1);
     foreach (paused[f])
       paused[f] = 1'b0;
     records_verified  = 0;
     beats_accepted    = 0;
     word_ends_taken   = 0;
-    beat_limit        = frames * BEATS;
+    beat_limit        = first_beats < 0 ? frames * BEATS : first_beats;
     word_end_limit    = frames;
     ready_low_until   = 0.0;
     expect_score_idle = 1'b0;
@@ -794,6 +794,8 @@ module vsd_tb;
     run_case("prune_one");
     run_case("prune_bin");
     run_case("prune_all");
+    run_case("prune_fine");
+    run_case("prune_coarse");
   endtask
 
   // ====================================================================
@@ -895,6 +897,17 @@ module vsd_tb;
     if (decoded != 2)
       report_error($sformatf("STOP before the first beat of frame 2: %0d frames decoded", decoded));
 
+    // STOP while the source pauses after the first 2^k beats of a load
+    for (int k = 0; k < 8; k++) begin
+      start_utterance(1, 1 << k);
+      wait_beats(1 << k);
+      stop_utterance(CONTROL_STOP);
+      beat_limit = BEATS;
+      finish_utterance(decoded);
+      if (decoded != 1)
+        report_error($sformatf("STOP with %0d beats of frame 0 accepted: %0d frames decoded", 1 << k, decoded));
+    end
+
     // CONTROL while idle
     scorer_enabled = 1'b1;
     beats_accepted = 0;
@@ -909,9 +922,55 @@ module vsd_tb;
   // Test: core reset alone
   // ====================================================================
 
+  // Counts aclk edges from the release of one reset pin to the handshake of a read of a register in that
+  // pin's domain. The read of a clk register waits through rst_n, while the read of an aclk register is
+  // offered after the first edge at which aresetn is high, as AXI requires.
+  task automatic release_to_read(input bit bus_pin, output int edges);
+    logic [13:0] address;
+    logic [31:0] expected;
+
+    address  = bus_pin ? ADDR_ID : ADDR_FRAMES;
+    expected = bus_pin ? ID_VALUE : 32'h0;
+    axi_araddr = address;
+    if (bus_pin) begin
+      bus_reset(4);
+      aresetn = 1'b1;
+    end else begin
+      axi_arvalid = 1'b1;
+      rst_n       = 1'b0;
+      aclk_cycles(4);
+      rst_n = 1'b1;
+    end
+
+    edges = 0;
+    forever begin
+      @(posedge aclk);
+      edges++;
+      if (axi_arvalid && axi_arready)
+        break;
+      if (edges > 16)
+        fatal($sformatf("read 0x%04h not accepted %0d aclk cycles after the reset", address, edges));
+      if (bus_pin && edges == 1) begin
+        #(skew_ns);
+        axi_arvalid = 1'b1;
+      end
+    end
+    #(skew_ns);
+    axi_arvalid = 1'b0;
+
+    bus_request(BUS_READ_DATA, address, '0, '0);
+    if (bus_read_data !== expected || bus_read_response !== OKAY)
+      report_error($sformatf("read 0x%04h after the reset: 0x%08h %s, expected 0x%08h OKAY", address,
+                             bus_read_data, response_name(bus_read_response), expected));
+  endtask
+
   task automatic test_reset_core();
     int frame;
     int decoded;
+    int core_edges;
+    int bus_edges;
+    int core_bypass_edges;
+    int bus_bypass_edges;
 
     prepare_case("restart");
     frame = case_frame_count > 3 ? 2 : case_frame_count - 1;
@@ -992,7 +1051,25 @@ module vsd_tb;
       read_expect(ADDR_IRQ_STATUS, 32'h0,                 OKAY);
     end
 
-    // restart from frame 0
+    // In test mode both resets come from the pins, without the synchronisers' two cycles. Each read is
+    // then accepted one aclk cycle earlier: two clk cycles for rst_n, and for aresetn two aclk cycles
+    // less the first, in which the read may not yet be offered.
+    release_to_read(1'b0, core_edges);
+    release_to_read(1'b1, bus_edges);
+    test_mode = 1'b1;
+    release_to_read(1'b0, core_bypass_edges);
+    release_to_read(1'b1, bus_bypass_edges);
+    $display("read after reset release, aclk cycles: rst_n %0d, %0d in test mode; aresetn %0d, %0d in test mode",
+             core_edges, core_bypass_edges, bus_edges, bus_bypass_edges);
+    if (core_bypass_edges != core_edges - 1)
+      report_error($sformatf("FRAMES read %0d aclk cycles after rst_n in test mode, %0d in func mode",
+                             core_bypass_edges, core_edges));
+    if (bus_bypass_edges != bus_edges - 1)
+      report_error($sformatf("ID read %0d aclk cycles after aresetn in test mode, %0d in func mode",
+                             bus_bypass_edges, bus_edges));
+    set_irq_enable(1'b1);
+
+    // restart from frame 0, in test mode
     scorer_enabled = 1'b0;
     write_settings();
     start_utterance(case_frame_count);

@@ -75,6 +75,7 @@ module axi_regs (
   logic        idle;
   logic        write_to_clk;
   logic        read_to_clk;
+  logic        write_select;
   logic        write_accept;
   logic        read_accept;
   logic        write_unmapped;
@@ -94,13 +95,15 @@ module axi_regs (
 
   // A read whose target is free goes ahead of a write that waits for the
   // bridge, to keep the aclk registers readable while clk is in reset.
-  assign write_accept   = idle && axi_awvalid && axi_wvalid && (bridge_free || !write_to_clk);
-  assign read_accept    = idle && axi_arvalid && (bridge_free || !read_to_clk) && !write_accept;
+  assign write_select   = axi_awvalid && axi_wvalid && (bridge_free || !write_to_clk);
+  assign write_accept   = idle && write_select;
+  assign read_accept    = idle && axi_arvalid && (bridge_free || !read_to_clk) && !write_select;
 
-  // bridge command
+  // The command is chosen without the response handshakes in idle, which
+  // arrive late, since the bridge takes it only with bridge_start.
   assign bridge_start   = (write_accept && write_to_clk) || (read_accept && read_to_clk);
-  assign bridge_write   = write_accept;
-  assign bridge_address = write_accept ? axi_awaddr : axi_araddr;
+  assign bridge_write   = write_select;
+  assign bridge_address = write_select ? axi_awaddr : axi_araddr;
   assign bridge_wdata   = axi_wdata;
   assign bridge_wstrb   = axi_wstrb;
 

@@ -138,18 +138,26 @@ module fanout_unit
 
   // Lists are read one entry per cycle, the lanes of a queue entry in
   // ascending order, and the next list starts in the cycle after the last
-  // entry of the previous one.
+  // entry of the previous one. The last bits are looked up from the
+  // index register, each entry's as it is read and the next entry's one
+  // cycle ahead. A list of one entry is therefore known to end one cycle
+  // after its read, and the next list starts a cycle later.
   logic                    list_valid_q;
   logic [7:0]              list_index_q;
+  logic [7:0]              next_index_q;
+  logic                    list_last_q;
+  logic                    first_end_q;
   logic [15:0]             list_score_q;
   logic                    list_first_q;
   logic [GROUP_STATES-1:0] taken_q;
   logic [GROUP_STATES-1:0] head_remaining;
   logic [1:0]              head_lane;
   logic                    head_final;
+  logic [7:0]              head_index;
   logic                    credit;
   logic                    read_go;
   logic                    list_end;
+  logic                    list_over;
   logic                    list_load;
 
   logic                    read1_q;
@@ -173,14 +181,16 @@ module fanout_unit
   assign head_remaining = entry_mask[exit_read_q] & ~taken_q;
   assign head_lane      = 2'(lowest_index(16'(head_remaining)));
   assign head_final     = (head_remaining & ~(GROUP_STATES'(1) << head_lane)) == '0;
+  assign head_index     = entry_index[exit_read_q][head_lane];
 
   // A read is made only when its slot is sure of a place in the slot
   // queue.
   assign in_flight = 3'(read1_q) + 3'(read2_q) + 3'(read3_q) + 3'(read4_q);
   assign credit    = 32'(slot_count_q) + 32'(in_flight) < SLOT_DEPTH;
-  assign read_go   = list_valid_q && credit;
-  assign list_end  = read_go && table_last_q[list_index_q];
-  assign list_load = exit_count_q != '0 && (!list_valid_q || list_end);
+  assign list_over = list_valid_q && first_end_q;
+  assign read_go   = list_valid_q && !first_end_q && credit;
+  assign list_end  = read_go && !list_first_q && list_last_q;
+  assign list_load = exit_count_q != '0 && (!list_valid_q || list_end || list_over);
   assign exit_pop  = list_load && head_final;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -191,7 +201,7 @@ module fanout_unit
       if (list_load) begin
         list_valid_q <= 1'b1;
         taken_q      <= head_final ? '0 : (taken_q | (GROUP_STATES'(1) << head_lane));
-      end else if (list_end) begin
+      end else if (list_end || list_over) begin
         list_valid_q <= 1'b0;
       end
     end
@@ -199,12 +209,17 @@ module fanout_unit
 
   always_ff @(posedge clk) begin
     if (list_load) begin
-      list_index_q <= entry_index[exit_read_q][head_lane];
+      list_index_q <= head_index;
+      next_index_q <= head_index + 8'd1;
       list_score_q <= entry_score[exit_read_q][head_lane];
       list_first_q <= 1'b1;
+      first_end_q  <= 1'b0;
     end else if (read_go) begin
-      list_index_q <= list_index_q + 8'd1;
+      list_index_q <= next_index_q;
+      next_index_q <= next_index_q + 8'd1;
+      list_last_q  <= table_last_q[next_index_q];
       list_first_q <= 1'b0;
+      first_end_q  <= list_first_q && table_last_q[list_index_q];
     end
   end
 

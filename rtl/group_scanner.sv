@@ -24,6 +24,7 @@ module group_scanner
   output logic               issue_slot,
   output logic [7:0]         issue_group,
   output logic [1:0]         issue_lane,
+  output logic               active_group4,
   output logic               item_valid5,
   output logic               item_slot5,
   output logic [1:0]         item_lane5,
@@ -32,11 +33,12 @@ module group_scanner
   output logic               group_valid7,
   output logic               item_slot7,
   output logic               item_follows7,
-  output logic [7:0]         item_group8,
-  output logic [HISTORY-1:0] history_select8,
-  output logic               same_item9,
+  output logic [7:0]         item_group6,
+  output logic [HISTORY-1:0] history_match7,
+  output logic               same_item8,
   output logic               item_valid10,
-  output logic [7:0]         item_group10
+  output logic [7:0]         item_group10,
+  output logic               superseded10
 );
 
   localparam int LAST_STAGE = 8 + HISTORY;
@@ -191,26 +193,30 @@ module group_scanner
   // The item in stage 7 is compared with the items that will sit in
   // history places 1 to HISTORY one cycle later. The newest match wins,
   // and the item right ahead of it is compared separately for the merge.
-  logic [HISTORY-1:0] history_match;
-  logic               same_next;
-  logic               same_item8;
-
+  // Every lane registers its own copy of both results, so that no single
+  // flop drives the selects of all four lanes.
   always_comb begin
-    history_match = '0;
+    history_match7 = '0;
     for (int k = HISTORY; k >= 1; k--) begin
       if (valid_q[8+k] && group_q[8+k] == group_q[7]) begin
-        history_match = HISTORY'(1) << (k - 1);
+        history_match7 = HISTORY'(1) << (k - 1);
       end
     end
   end
 
-  assign same_next = valid_q[8] && group_q[8] == group_q[7];
-
   always_ff @(posedge clk) begin
-    history_select8 <= history_match;
-    same_item8      <= same_next;
-    same_item9      <= same_item8;
+    same_item8 <= valid_q[8] && group_q[8] == group_q[7];
   end
+
+  // ======================================================================
+  // Token write
+  // ======================================================================
+
+  // The token read of a new item on its group's word would meet, on one
+  // edge, the write of the item nine places ahead, and the macro leaves
+  // such a read undefined. That write is dropped, because the new item
+  // takes its value from the bypass and writes a score at least as high.
+  assign superseded10 = valid_q[1] && group_q[1] == group_q[10];
 
   // ======================================================================
   // Outputs
@@ -227,6 +233,7 @@ module group_scanner
   assign issue_slot    = slot_q[1];
   assign issue_group   = group_q[1];
   assign issue_lane    = lane_q[1];
+  assign active_group4 = valid_q[4] && !slot_q[4] && active_q[4];
   assign item_valid5   = valid_q[5];
   assign item_slot5    = slot_q[5];
   assign item_lane5    = lane_q[5];
@@ -235,7 +242,7 @@ module group_scanner
   assign group_valid7  = valid_q[7] && !slot_q[7];
   assign item_slot7    = slot_q[7];
   assign item_follows7 = follows_q[7];
-  assign item_group8   = group_q[8];
+  assign item_group6   = group_q[6];
   assign item_valid10  = valid_q[10];
   assign item_group10  = group_q[10];
 

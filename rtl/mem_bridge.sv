@@ -75,7 +75,9 @@ module mem_bridge (
   logic        response_error;
   logic [31:0] response_rdata;
 
-  // request and held command
+  // The command is sampled in every cycle without a request and held
+  // with it, so that the late AXI handshakes in bridge_start reach only
+  // the request flop.
   always_ff @(posedge aclk) begin
     if (!aclk_reset_n) begin
       request         <= 1'b0;
@@ -85,7 +87,7 @@ module mem_bridge (
       request_wstrb   <= 4'd0;
     end else begin
       request <= bridge_start || (request && !acknowledge);
-      if (bridge_start) begin
+      if (!request) begin
         request_write   <= bridge_write;
         request_address <= bridge_address;
         request_wdata   <= bridge_wdata;

@@ -16,8 +16,8 @@ module prune_merge
   input  logic [7:0]                    item_group10,
   input  logic [GROUP_STATES-1:0][15:0] merged_scores10,
   input  logic [GROUP_STATES-1:0][15:0] old_scores10,
-  input  logic [7:0]                    lookup_group8,
-  output logic                          lookup_active8,
+  input  logic [7:0]                    lookup_group6,
+  output logic                          lookup_active7,
   input  logic                          merge_start,
   output logic                          merge_done,
   output logic [15:0]                   frame_best,
@@ -58,9 +58,18 @@ module prune_merge
   logic              next_set;
   logic              keep_write;
   logic [4:0]        keep_block;
+  logic              valid11;
+  logic [7:0]        group11;
+  logic [15:0]       best_new11;
 
-  assign next_set       = item_valid10 && merged_scores10 != '0;
-  assign lookup_active8 = active_next[lookup_group8];
+  // The bit is set a stage after the merge and read two stages before the
+  // lane uses it. Every item whose set is not yet seen then still sits in
+  // the token bypass, which overrides the bit.
+  assign next_set = valid11 && best_new11 != 16'd0;
+
+  always_ff @(posedge clk) begin
+    lookup_active7 <= active_next[lookup_group6];
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -69,7 +78,7 @@ module prune_merge
       active_next <= '0;
     end else begin
       if (next_set) begin
-        active_next[item_group10] <= 1'b1;
+        active_next[group11] <= 1'b1;
       end
       if (keep_write) begin
         active_next[PASS_WIDTH*keep_block +: PASS_WIDTH] <= '0;
@@ -81,9 +90,6 @@ module prune_merge
   // Group best and bins
   // ======================================================================
 
-  logic        valid11;
-  logic [7:0]  group11;
-  logic [15:0] best_new11;
   logic [15:0] best_old11;
   logic        valid12;
   logic [7:0]  group12;
@@ -225,6 +231,7 @@ module prune_merge
   logic [7:0]   merge_group_q;
   logic [4:0]   edge_bin_q;
   logic [4:0]   walk_bin_q;
+  logic [8:0]   walk_count_q;
   logic [8:0]   cumulative_q;
   logic         found_q;
   logic [4:0]   cut_bin_q;
@@ -238,17 +245,17 @@ module prune_merge
   logic [8:0]   quota;
   logic [4:0]   cut_bin;
 
-  logic                       pass2_valid;
-  logic [4:0]                 pass2_block;
-  logic [PASS_WIDTH-1:0]      keep_base2;
-  logic [PASS_WIDTH-1:0]      admit_candidates2;
-  logic [PASS_WIDTH-1:0][2:0] admit_rank2;
-  logic [3:0]                 admit_total2;
+  logic                       pass3_valid;
+  logic [4:0]                 pass3_block;
+  logic [PASS_WIDTH-1:0]      keep_base3;
+  logic [PASS_WIDTH-1:0]      admit_candidates3;
+  logic [PASS_WIDTH-1:0][2:0] admit_rank3;
+  logic [3:0]                 admit_total3;
 
   assign beam_steps = beam >> bin_shift;
   assign beam_bins  = (beam_steps > 16'd31) ? 5'd31 : beam_steps[4:0];
   assign edge_sum   = {1'b0, best_bin_q} + {1'b0, beam_bins};
-  assign walk_sum   = {1'b0, cumulative_q} + {1'b0, bin_counts[walk_bin_q]};
+  assign walk_sum   = {1'b0, cumulative_q} + {1'b0, walk_count_q};
 
   // When no bin runs over the limit, every bin up to the edge is kept.
   assign cut_bin = found_q ? cut_bin_q : edge_bin_q;
@@ -291,6 +298,7 @@ module prune_merge
     end
   end
 
+  // Each bin count is read a cycle ahead of its step in the walk.
   always_ff @(posedge clk) begin
     case (state_q)
       MERGE_IDLE: begin
@@ -300,6 +308,7 @@ module prune_merge
       MERGE_EDGE: begin
         edge_bin_q   <= (edge_sum > 6'd31) ? 5'd31 : edge_sum[4:0];
         walk_bin_q   <= 5'd0;
+        walk_count_q <= bin_counts[0];
         cumulative_q <= 9'd0;
         found_q      <= 1'b0;
       end
@@ -311,6 +320,7 @@ module prune_merge
         end
         cumulative_q <= walk_sum[8:0];
         walk_bin_q   <= walk_bin_q + 5'd1;
+        walk_count_q <= bin_counts[walk_bin_q + 5'd1];
       end
       MERGE_QUOTA: begin
         cut_bin_q    <= cut_bin;
@@ -324,32 +334,45 @@ module prune_merge
       end
     endcase
     if (keep_write) begin
-      remaining_q <= (remaining_q > 9'(admit_total2)) ? remaining_q - 9'(admit_total2) : 9'd0;
+      remaining_q <= (remaining_q > 9'(admit_total3)) ? remaining_q - 9'(admit_total3) : 9'd0;
     end
   end
 
   // ----------------------------------------------------------------------
-  // Pass, first stage: bins of eight groups
+  // Pass, first stage: block select
+  // ----------------------------------------------------------------------
+
+  logic                       pass2_valid;
+  logic [4:0]                 pass2_block;
+  logic [PASS_WIDTH-1:0]      block_next2;
+  logic [PASS_WIDTH-1:0][4:0] pass_bins2;
+
+  always_ff @(posedge clk) begin
+    pass2_block <= pass_block_q;
+    block_next2 <= active_next[PASS_WIDTH*pass_block_q +: PASS_WIDTH];
+    for (int i = 0; i < PASS_WIDTH; i++) begin
+      pass_bins2[i] <= group_bins[{pass_block_q, 3'(i)}];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Pass, second stage: bins of eight groups
   // ----------------------------------------------------------------------
 
   // The best group is always kept. The rest of the cut bin is admitted in
   // ascending group order while the limit allows.
-  logic [PASS_WIDTH-1:0]      block_next;
-  logic [PASS_WIDTH-1:0][7:0] pass_groups;
-  logic [PASS_WIDTH-1:0][4:0] pass_bins;
+  logic [PASS_WIDTH-1:0]      best_place;
   logic [PASS_WIDTH-1:0]      keep_base;
   logic [PASS_WIDTH-1:0]      admit_candidates;
   logic [PASS_WIDTH-1:0][2:0] admit_rank;
   logic [3:0]                 admit_total;
 
   always_comb begin
-    block_next  = active_next[PASS_WIDTH*pass_block_q +: PASS_WIDTH];
     admit_total = 4'd0;
     for (int i = 0; i < PASS_WIDTH; i++) begin
-      pass_groups[i]      = {pass_block_q, 3'(i)};
-      pass_bins[i]        = group_bins[pass_groups[i]];
-      keep_base[i]        = block_next[i] && (pass_bins[i] < cut_bin_q || pass_groups[i] == merge_group_q);
-      admit_candidates[i] = block_next[i] && pass_bins[i] == cut_bin_q && pass_groups[i] != merge_group_q;
+      best_place[i]       = {pass2_block, 3'(i)} == merge_group_q;
+      keep_base[i]        = block_next2[i] && (pass_bins2[i] < cut_bin_q || best_place[i]);
+      admit_candidates[i] = block_next2[i] && pass_bins2[i] == cut_bin_q && !best_place[i];
       admit_rank[i]       = admit_total[2:0];
       admit_total         = admit_total + 4'(admit_candidates[i]);
     end
@@ -358,35 +381,37 @@ module prune_merge
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pass2_valid <= 1'b0;
+      pass3_valid <= 1'b0;
       merge_done  <= 1'b0;
     end else begin
       pass2_valid <= state_q == MERGE_PASS && !clear;
-      merge_done  <= pass2_valid && pass2_block == 5'd31 && !clear;
+      pass3_valid <= pass2_valid && !clear;
+      merge_done  <= pass3_valid && pass3_block == 5'd31 && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    pass2_block       <= pass_block_q;
-    keep_base2        <= keep_base;
-    admit_candidates2 <= admit_candidates;
-    admit_rank2       <= admit_rank;
-    admit_total2      <= admit_total;
+    pass3_block       <= pass2_block;
+    keep_base3        <= keep_base;
+    admit_candidates3 <= admit_candidates;
+    admit_rank3       <= admit_rank;
+    admit_total3      <= admit_total;
   end
 
   // ----------------------------------------------------------------------
-  // Pass, second stage: admission and current bitmap
+  // Pass, third stage: admission and current bitmap
   // ----------------------------------------------------------------------
 
   logic [PASS_WIDTH-1:0] keep;
 
   always_comb begin
     for (int i = 0; i < PASS_WIDTH; i++) begin
-      keep[i] = keep_base2[i] || (admit_candidates2[i] && 9'(admit_rank2[i]) < remaining_q);
+      keep[i] = keep_base3[i] || (admit_candidates3[i] && 9'(admit_rank3[i]) < remaining_q);
     end
   end
 
-  assign keep_write = pass2_valid;
-  assign keep_block = pass2_block;
+  assign keep_write = pass3_valid;
+  assign keep_block = pass3_block;
 
   for (genvar b = 0; b < PASS_BLOCKS; b++) begin : g_cur
     logic                  block_clk;

@@ -14,16 +14,16 @@ module state_lane
   input  logic [31:0]        net_record,
   input  logic [31:0]        token_word,
   input  logic [31:0]        senone_word,
-  input  logic               item_valid5,
+  input  logic               active_group4,
   input  logic               item_slot5,
   input  logic [1:0]         item_lane5,
   input  logic [15:0]        item_score5,
   input  logic               item_active5,
   input  logic               item_slot7,
   input  logic [15:0]        enter_score7,
-  input  logic [HISTORY-1:0] history_select8,
-  input  logic               next_active8,
-  input  logic               same_item9,
+  input  logic [HISTORY-1:0] history_match7,
+  input  logic               next_active7,
+  input  logic               same_item8,
   output logic               exit_valid,
   output logic [7:0]         exit_index,
   output logic [15:0]        exit_score,
@@ -36,22 +36,24 @@ module state_lane
   // Stage 5: record and token from the macros
   // ======================================================================
 
+  logic [15:0] token_cur;
   logic [15:0] token_cur5;
   logic [15:0] token_next5;
   logic [7:0]  self_cost5;
   logic [7:0]  forward_cost5;
   logic        initial5;
-  logic        final5;
   logic [1:0]  senone_byte5;
 
+  assign token_cur = parity ? token_word[31:16] : token_word[15:0];
+
   always_ff @(posedge clk) begin
-    token_cur5    <= parity ? token_word[31:16] : token_word[15:0];
+    token_cur5    <= token_cur;
     token_next5   <= parity ? token_word[15:0] : token_word[31:16];
     self_cost5    <= net_record[SELF_LSB +: 8];
     forward_cost5 <= net_record[FORWARD_LSB +: 8];
     initial5      <= net_record[INITIAL_BIT];
-    final5        <= net_record[FINAL_BIT];
     senone_byte5  <= net_record[SENONE_LSB +: 2];
+    exit_valid    <= active_group4 && net_record[FINAL_BIT] && token_cur != 16'd0;
   end
 
   // ======================================================================
@@ -76,7 +78,6 @@ module state_lane
   end
 
   // word exit
-  assign exit_valid = item_valid5 && !item_slot5 && item_active5 && final5 && token_cur5 != 16'd0;
   assign exit_index = forward_cost5;
   assign exit_score = rebased;
 
@@ -117,17 +118,21 @@ module state_lane
   // Stage 8: best path into the state
   // ======================================================================
 
-  logic [15:0] enter;
-  logic [15:0] path8;
-  logic [15:0] token_next8;
-  logic [7:0]  senone_cost8;
+  logic [15:0]        enter;
+  logic [15:0]        path8;
+  logic [15:0]        token_next8;
+  logic [7:0]         senone_cost8;
+  logic [HISTORY-1:0] history_select8;
+  logic               next_active8;
 
   assign enter = (item_slot7 || initial7) ? 16'd0 : enter_score7;
 
   always_ff @(posedge clk) begin
-    path8        <= score_max(stay7, enter);
-    token_next8  <= token_next7;
-    senone_cost8 <= senone_word[8*senone_byte7 +: 8];
+    path8           <= score_max(stay7, enter);
+    token_next8     <= token_next7;
+    senone_cost8    <= senone_word[8*senone_byte7 +: 8];
+    history_select8 <= history_match7;
+    next_active8    <= next_active7;
   end
 
   // ======================================================================
@@ -138,6 +143,7 @@ module state_lane
   logic [15:0] candidate;
   logic [15:0] new9;
   logic [15:0] candidate9;
+  logic        same_item9;
 
   // A pending write of the same group replaces the word read from the
   // macro, which missed it. Without one, a clear next-frame bit means the
@@ -154,6 +160,7 @@ module state_lane
   always_ff @(posedge clk) begin
     new9       <= cost_sub(path8, senone_cost8);
     candidate9 <= candidate;
+    same_item9 <= same_item8;
   end
 
   // ======================================================================

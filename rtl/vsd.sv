@@ -240,6 +240,7 @@ module vsd
   logic               issue_slot;
   logic [7:0]         issue_group;
   logic [1:0]         issue_lane;
+  logic               active_group4;
   logic               item_valid5;
   logic               item_slot5;
   logic [1:0]         item_lane5;
@@ -248,11 +249,12 @@ module vsd
   logic               group_valid7;
   logic               item_slot7;
   logic               item_follows7;
-  logic [7:0]         item_group8;
-  logic [HISTORY-1:0] history_select8;
-  logic               same_item9;
+  logic [7:0]         item_group6;
+  logic [HISTORY-1:0] history_match7;
+  logic               same_item8;
   logic               item_valid10;
   logic [7:0]         item_group10;
+  logic               superseded10;
 
   group_scanner u_group_scanner (
     .clk             (clk),
@@ -274,6 +276,7 @@ module vsd
     .issue_slot      (issue_slot),
     .issue_group     (issue_group),
     .issue_lane      (issue_lane),
+    .active_group4   (active_group4),
     .item_valid5     (item_valid5),
     .item_slot5      (item_slot5),
     .item_lane5      (item_lane5),
@@ -282,11 +285,12 @@ module vsd
     .group_valid7    (group_valid7),
     .item_slot7      (item_slot7),
     .item_follows7   (item_follows7),
-    .item_group8     (item_group8),
-    .history_select8 (history_select8),
-    .same_item9      (same_item9),
+    .item_group6     (item_group6),
+    .history_match7  (history_match7),
+    .same_item8      (same_item8),
     .item_valid10    (item_valid10),
-    .item_group10    (item_group10)
+    .item_group10    (item_group10),
+    .superseded10    (superseded10)
   );
 
   // ======================================================================
@@ -303,7 +307,7 @@ module vsd
   logic [LANES-1:0][15:0] exit_score;
   logic [LANES-1:0][15:0] merged_score10;
   logic [LANES-1:0][15:0] old_score10;
-  logic                   next_active8;
+  logic                   next_active7;
   logic [15:0]            carry_q;
 
   // Lane 0 enters from lane 3 of the group below, which is the group item
@@ -332,16 +336,16 @@ module vsd
       .net_record      (net_record4[l]),
       .token_word      (token_word4[l]),
       .senone_word     (senone_word7[l]),
-      .item_valid5     (item_valid5),
+      .active_group4   (active_group4),
       .item_slot5      (item_slot5),
       .item_lane5      (item_lane5),
       .item_score5     (item_score5),
       .item_active5    (item_active5),
       .item_slot7      (item_slot7),
       .enter_score7    (enter_score7[l]),
-      .history_select8 (history_select8),
-      .next_active8    (next_active8),
-      .same_item9      (same_item9),
+      .history_match7  (history_match7),
+      .next_active7    (next_active7),
+      .same_item8      (same_item8),
       .exit_valid      (exit_valid[l]),
       .exit_index      (exit_index[l]),
       .exit_score      (exit_score[l]),
@@ -367,8 +371,8 @@ module vsd
     .item_group10    (item_group10),
     .merged_scores10 (merged_score10),
     .old_scores10    (old_score10),
-    .lookup_group8   (item_group8),
-    .lookup_active8  (next_active8),
+    .lookup_group6   (item_group6),
+    .lookup_active7  (next_active7),
     .merge_start     (frame_end),
     .merge_done      (merge_done),
     .frame_best      (frame_best),
@@ -539,7 +543,7 @@ module vsd
         net_csb1[m] <= !lane_read[2*m+1];
       end
       for (int l = 0; l < LANES; l++) begin
-        token_csb0[l] <= !item_valid10;
+        token_csb0[l] <= !(item_valid10 && !superseded10);
         token_csb1[l] <= !issue_valid;
       end
       net_read2 <= lane_read;

@@ -26,11 +26,11 @@ model-check:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
-early: $(RESULT_DIR)/3_place_gp.odb
+early: $(RESULT_DIR)/4_place.odb
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff/early-$(OUTLINE)
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-ci: model-check function place-gp early check-floorplan
+ci: model-check function place early check-floorplan

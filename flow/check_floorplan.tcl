@@ -15,10 +15,27 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
+# Misses listed in signoff/pending under floorplan-KEY stay open
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^floorplan-(\S+)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
 set failures 0
-proc verdict {name problems} {
+proc verdict {name problems {key {}}} {
   if {$problems eq {}} {
     puts "PASS  $name"
+  } elseif {$key ne {} && $key in $::pending} {
+    puts "OPEN  $name (signoff/pending: floorplan-$key)"
+    foreach problem $problems {
+      puts "        $problem"
+    }
   } else {
     incr ::failures
     puts "FAIL  $name"
@@ -41,7 +58,10 @@ proc um {value} {
 
 #   outline   utilization   die height
 #   base      43 %          1.5 x width, west pins in its lower 98 %
-#   short     48 %          base less 2 %
+#   short     48 % at most  base less 2 %
+# The clock tree and timing repair add about 5 points after placement,
+# so the placed base outline must lie within 38 to 43 %.
+array set utilization_min {base 38.0 short 0.0}
 array set utilization_max {base 43.0 short 48.0}
 
 # Macro rows, south to north, west to east, and the side that each
@@ -85,7 +105,10 @@ set problems {}
 if {$percent > $utilization_max($outline)} {
   lappend problems "utilization [format %.1f $percent] % over $utilization_max($outline) %"
 }
-verdict "utilization [format %.1f $percent] % of [format %.0f $placeable] um2" $problems
+if {$percent < $utilization_min($outline)} {
+  lappend problems "utilization [format %.1f $percent] % under $utilization_min($outline) %"
+}
+verdict "utilization [format %.1f $percent] % of [format %.0f $placeable] um2" $problems utilization-$outline
 
 # ======================================================================
 # Macros

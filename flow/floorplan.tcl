@@ -48,35 +48,43 @@ set macro_rows {
 }
 
 # Widths, west to east (um)
-#   item          base     derivation
-#   margin        10.12    die edge to core, room for the east pins' wires
-#   strip        330.28    interface, control and lane arithmetic
-#   keep-out      14.26    west edge of the left column, 9 or 10 pins
-#   512 x 32     683.10    u_net0, u_backptr, u_net1
-#   gap           60.26    keep-outs of 14.26 and 31.74 of rows
-#   256 x 32     479.78    flush with the core's east edge, no rows beside it
-#   core        1567.68
-#   die         1587.92
+#   item        width     derivation
+#   margin       10.12    die edge to core, room for the east pins' wires
+#   strip       400.20    interface, control and lane arithmetic
+#   keep-out     14.26    west edge of the left column, 9 or 10 pins
+#   512 x 32    683.10    u_net0, u_backptr, u_net1
+#   gap         130.18    keep-outs of 14.26 and 101.66 of rows, kept for
+#                         the vertical wires between the bands
+#   256 x 32    479.78    flush with the core's east edge, no rows beside it
+#   core       1707.52
+#   die        1727.76
+# Trial global routes of the short outline overflowed over the macros of
+# rows 2 to 4: with a 330 um strip and a 60 um gap by 30,000 (vertical
+# wires between bands), and with the gap at 130 um by 10,000 beside the
+# strip's crowded middle. The strip was widened for that, and the die
+# height, at 1.5 times the width, grows with it.
 set core_margin_x  10.12
-set strip_width    330.28
-set column_gap     60.26
+set strip_width    400.20
+set column_gap     130.18
 
 # Heights, south to north (um). Channels are the space between macro rows
 # (band 1 between rows 1 and 2) and along the south and north core edges,
 # keep-outs included. Every SRAM's top edge is moved up to 0.8 um above a
 # multiple of 6.9 um, where its pins were found to route, so a channel
 # grows by up to 6.9 um. The short outline takes 8.16 um from each.
-#   channel   base    short   macro ports facing it
-#   south     40.80   32.64   u_token0/1 port 0
-#   band 1    62.56   54.40   u_token0/1 port 1, u_net0 and u_senone0 port 0
-#   band 2    62.56   54.40   u_net0 and u_senone0 port 1, u_backptr and u_fanout port 0
-#   band 3    43.52   35.36   port 1 of u_backptr, u_fanout, u_net1, u_senone1
-#   band 4    62.56   54.40   u_net1 and u_senone1 port 0, u_token2/3 port 1
-#   north     rest    rest    u_token2/3 port 0
+#   channel   base     short   macro ports facing it
+#   south      48.96   40.80   u_token0/1 port 0
+#   band 1     89.76   81.60   u_token0/1 port 1, u_net0 and u_senone0 port 0
+#   band 2    114.24  106.08   u_net0 and u_senone0 port 1, u_backptr and u_fanout port 0
+#   band 3    114.24  106.08   port 1 of u_backptr, u_fanout, u_net1, u_senone1
+#   band 4     89.76   81.60   u_net1 and u_senone1 port 0, u_token2/3 port 1
+#   north      rest    rest    u_token2/3 port 0 (55.1 and 44.8)
+# Bands 2 and 3 carry most of the strip's wires to the east column and
+# were the most crowded in a trial global route, so they are the widest.
 set core_margin_y  10.88
 array set channel_heights {
-  base   {40.80 62.56 62.56 43.52 62.56}
-  short  {32.64 54.40 54.40 35.36 54.40}
+  base   {48.96  89.76 114.24 114.24 89.76}
+  short  {40.80  81.60 106.08 106.08 81.60}
 }
 set die_width  [expr {2 * $core_margin_x + $strip_width + 14.26 + 683.10 + $column_gap + 479.78}]
 set die_height [snap [expr {1.5 * $die_width}] $row_height]
@@ -163,8 +171,19 @@ foreach owner [lsort [array names macro]] {
   set ky1 [expr {$core_y0 + [snap [expr {$y1 + $depth(north) - $core_y0}] $row_height ceil]}]
   set keepout [list [dbu $kx0] [dbu $ky0] [dbu $kx1] [dbu $ky1]]
   odb::dbStringProperty_create $inst keepout $keepout
+  set keepout_box($owner) $keepout
   lappend keepouts $keepout
 }
+
+# The gap between the macro columns of rows 2 to 4 carries the vertical
+# wires between bands, so a soft blockage keeps logic out of it and lets
+# only repair buffers in.
+set gap_x0 [lindex $keepout_box(u_net0) 2]
+set gap_x1 [lindex $keepout_box(u_senone0) 0]
+set gap_y0 [[$macro(u_senone0) getBBox] yMin]
+set gap_y1 [[$macro(u_net1) getBBox] yMax]
+set gap_blockage [odb::dbBlockage_create $block $gap_x0 $gap_y0 $gap_x1 $gap_y1]
+$gap_blockage setSoft
 
 # Rows are cut at the keep-outs. A piece under 14 um could take no tap,
 # so the outline must leave none.

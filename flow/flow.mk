@@ -73,7 +73,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 $(SYNTH_DIR)/synth.stamp: FORCE
 	$(call content_stamp,$(RTL_FILES) flow/synth.tcl)
 
-$(SYNTH_DIR)/vsd_synth.v: $(SYNTH_DIR)/synth.stamp $(VIEWS)
+$(SYNTH_DIR)/vsd_synth.v: $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
 	TMPDIR=/tmp SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) yosys -c flow/synth.tcl 2>&1 \
 	  | tee $(SYNTH_DIR)/synth.log

@@ -7,15 +7,15 @@ load_stage 4_place
 
 # Capacity held back for the detailed router, which needs room on met1
 # and met2 to reach the cell pins
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-file delete $result_dir/reports/congestion.rpt
 # The clock nets are routed once the tree is built, so the ideal clock
 # net, with thousands of sinks, is left out here.
-global_route -congestion_iterations 100 -verbose -allow_congestion \
+file delete $result_dir/reports/congestion.rpt
+global_route -congestion_iterations 50 -verbose -allow_congestion \
   -skip_large_fanout_nets 1000 -congestion_report_file $result_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing

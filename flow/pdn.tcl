@@ -22,25 +22,26 @@ set_voltage_domain -name Core -power VPWR -ground VGND
 # ======================================================================
 
 # The top continues these met5 straps over the block, and they are the
-# block's supply pins. Each pitch holds one VPWR and one VGND strap,
-# centred at y = offset and y = offset + pitch / 2 from the die's south
-# edge.
-#   name            value   unit
-set strap_width      3.2  ;# um
-set strap_pitch    180.0  ;# um
-set strap_offset    90.0  ;# um
+# block's supply pins. Each pitch holds one VPWR and one VGND strap, the
+# VPWR strap centred at the offset from the die's south edge and the
+# VGND strap half a pitch above it (um).
+set strap_width    3.2
+set strap_pitch  180.0
+set strap_offset  90.0
 
-set rail_width       0.48
-set column_width     1.6
-set column_pitch    54.28
-set column_offset   27.14
+set rail_width     0.48
+set column_width   1.6
+set column_pitch  54.28
+set column_offset 27.14
+
+# pdngen counts strap offsets from the core
+set core_y0 [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
 define_pdn_grid -name core -voltage_domains Core -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $column_width -pitch $column_pitch -offset $column_offset
 add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $strap_pitch \
-  -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-  -offset [expr {$strap_offset - [[[ord::get_db_block] getCoreArea] yMin] / 1000.0}] \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [expr {$strap_offset - $core_y0}] \
   -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

@@ -29,11 +29,7 @@ stitch_scan_chains
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-
-# The scan enable and the synchronised resets reach thousands of pins,
-# so repair_design buffers by gain, which builds trees for them where a
-# slew repair alone strings buffers into a chain.
-repair_design -buffer_gain 4.0
+repair_design
 
 # ======================================================================
 # Detailed placement

@@ -53,10 +53,9 @@ foreach corner {slow fast typical} {
 # Cells and layers
 # ----------------------------------------------------------------------
 
-set site_name      unithd
-set tap_master     sky130_fd_sc_hd__tapvpwrvgnd_1
-set tie_master     sky130_fd_sc_hd__conb_1
-set filler_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set site_name   unithd
+set tap_master  sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master  sky130_fd_sc_hd__conb_1
 
 # met5 carries only the power grid
 set signal_layers  met1-met4

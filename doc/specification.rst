@@ -372,3 +372,48 @@ shift         1          1
 In capture mode the decoder works as in func mode, except that both
 resets come straight from their pins, so a domain leaves reset one
 cycle earlier.
+
+7. Floorplan
+============
+
+The die is a rectangle whose west side is 1.5 times its south side. The
+macros fill its east part in five rows of two, with the 512 x 32 macros
+in the west column. A strip along the west edge holds the interfaces,
+the control, the group scanner, the pruning merge and the lane
+arithmetic. The bands between macro rows hold only what must sit at the
+macros: their address, mask and write-data registers and the registers
+that capture their read data.
+
+=====  ======================  ==================  ========================
+Row    Macros, west to east    Orientation         Port facing the band
+=====  ======================  ==================  ========================
+1      u_token0, u_token1      R0                  port 1 faces band 1
+2      u_net0, u_senone0       R0                  port 0 faces band 1
+3      u_backptr, u_fanout     R0                  port 0 faces band 2
+4      u_net1, u_senone1       MX                  port 0 faces band 4
+5      u_token2, u_token3      MX                  port 1 faces band 4
+=====  ======================  ==================  ========================
+
+The sizes below are those of the current floorplan. The width is the
+sum of the strip, the keep-outs and the two macro columns, and the
+height follows from the aspect ratio.
+
+==========================  ==========  ==========================================
+Item                        Size (um)   Derivation
+==========================  ==========  ==========================================
+Strip                       400.20      interface, control and lane logic
+Gap between columns         130.18      vertical wires between the bands
+Bands 1 and 4               89.76       one port edge of each row beside it
+Bands 2 and 3               114.24      the strip's wires to the east column
+Keep-out, port edges        25.2        one met3 track for every two pins
+Keep-out, side edges        14.0        no row under 14 um beside a macro
+Die, base outline           1,727.76    by 2,592.16
+Die, shorter outline        1,727.76    by 2,540.48, 2% off the north edge
+==========================  ==========  ==========================================
+
+Utilization is the standard-cell area, taps included and fill and decap
+excluded, over the core less the macros and their keep-outs. The
+specification's targets are 43% in the base outline and at most 48% in
+the shorter one. The current floorplan was widened to remove global
+routing overflow, and its utilization lies far below 43%. The records of
+the runs give the figures.

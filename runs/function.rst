@@ -32,7 +32,7 @@ cut in bins 3 to 31 with the best group at every position of its block,
 the ``reset_core`` run measures the reset release in ``test_mode``, and
 the ``control`` run stops one-frame utterances after 1 to 128 beats.
 
-2. function-2, commit 6f7fb18
+2. function-2, commit 36e4ecb
 =============================
 
 The same checks on the RTL after the timing changes, with the new

@@ -20,10 +20,10 @@ synth-1                 66d89c6  synthesis     n/a       n/a         n/a      n/
 short-place-1           66d89c6  placement     -4.389    -266.2      +0.050   n/a         n/a    362,728    `short outline <short.rst>`_
 short-groute-2          note 1   global route  -6.314    -797.5      +0.053   10,257      n/a    443,402    `short outline <short.rst>`_
 short-groute-3          note 1   global route  -7.074    -162.5      +0.102   775         n/a    366,565    `short outline <short.rst>`_
-function-2              6f7fb18  RTL checks    n/a       n/a         n/a      n/a         n/a    n/a        `function <function.rst>`_
-BASE_ROW
+short-place-4           0e9bb4f  placement     +0.136    0.0         +0.096   n/a         n/a    371,661    `short outline <short.rst>`_
+function-2              36e4ecb  RTL checks    n/a       n/a         n/a      n/a         n/a    n/a        `function <function.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  =====  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
-between commits 66d89c6 and 6f7fb18, while the timing changes were
+between commits 66d89c6 and 36e4ecb, while the timing changes were
 being made. Their figures place the floorplan changes, not the RTL.

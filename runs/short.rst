@@ -26,13 +26,16 @@ fell into five classes, all in the RTL:
    -0.34   4  axi_rready -> u_mem_bridge.request_wdata                   AXI arbitration
    -0.24   2  u_fanout_unit.list_index_q -> u_fanout_unit.reserved_q     fan-out list index
 
-The bypass compared the item's group with nine pending writes and
-selected among them in one stage, from one group flop that fanned out
-to all four lanes across the strip. The fix (commit 6f7fb18) computes
-the match a stage ahead from per-lane copies of the group and registers
-it one-hot, counts the pruning pass over two stages and registers the
-AXI arbitration. The bench still passes, and the frame period is still
-517 + F cycles.
+The bypass path ran from the item's group through the 256-entry lookup
+of the next-frame bitmap into the candidate mux of all four lanes, in
+one stage. The fix (commit 36e4ecb) looks the bit up a stage earlier
+and gives each lane its own registered select and next bit, splits the
+pruning pass into three stages, reads each bin count a cycle ahead in
+the cut-bin walk, takes the fan-out list ends from flops and keeps the
+AXI handshakes away from the bridge's data registers. The bench still
+passes, and the frame period is still 517 + F cycles. A placement of
+the base outline with that RTL gave every one of these classes a
+positive slack, the worst +2.9 ns.
 
 2. short-groute-2: overflow over the macros
 ===========================================
@@ -81,17 +84,33 @@ must reach. The larger die bought the lower overflow, so it is not the
 answer. The next floorplan must place the logic that talks to the east
 column nearer to it and keep the die at the size that 43% gives.
 
-=================  ===============  ===============  ===============
-Figure             short-place-1    short-groute-2   short-groute-3
-=================  ===============  ===============  ===============
-Die (um)           1,588 x 2,335    1,658 x 2,437    1,728 x 2,540
-Utilization        32.2%            30.7%            20.5%
-Placed WNS (ns)    -4.39            +0.13            -0.63
-Routed WNS (ns)    not routed       -6.31            -7.07
-Overflow           not routed       10,257           775
-=================  ===============  ===============  ===============
+4. short-place-4: RTL timing changes placed
+==========================================
 
-.. image:: pictures/short-place-3.png
+The same floorplan with the RTL of commit 36e4ecb (flow of commit
+0e9bb4f) placed with a positive slack in functional mode:
+
+.. code-block:: text
+
+   place func cell area     371661 um2  placeable    1795553 um2  utilization  20.7 %
+   place func slow setup wns    0.136 ns  tns      0.000 ns
+   place func fast hold  wns    0.096 ns  tns      0.000 ns
+
+The static drop at placement, with 4 mW in each SRAM and the cells at
+the tool's default activity, fed over every met5 strap, was 1.56 mV on
+VPWR (0.09%) and 1.03 mV on VGND (0.06%). It is an estimate.
+
+=================  ===============  ===============  ===============  ===============
+Figure             short-place-1    short-groute-2   short-groute-3   short-place-4
+=================  ===============  ===============  ===============  ===============
+Die (um)           1,588 x 2,335    1,658 x 2,437    1,728 x 2,540    1,728 x 2,540
+Utilization        32.2%            30.7%            20.5%            20.7%
+Placed WNS (ns)    -4.39            +0.13            -0.63            +0.14
+Routed WNS (ns)    not routed       -6.31            -7.07            not routed
+Overflow           not routed       10,257           775              not routed
+=================  ===============  ===============  ===============  ===============
+
+.. image:: pictures/short-place-4.png
    :width: 400
 
 Nothing here was checked by the sign-off tool beyond the early run,

@@ -37,5 +37,5 @@ so LANES stays at 4. The pruning merge is the largest unit, since the
 256 x 5-bit best-bin rows, the 256-bit bitmaps and four 32 x 9-bit
 histograms are flip-flops.
 
-After the timing changes (commit 6f7fb18) synthesis gives 32,639 cells
+After the timing changes (commit 36e4ecb) synthesis gives 32,639 cells
 and 271,000 um2, with 6,919 flip-flops.

@@ -223,7 +223,8 @@ The next frame's score load starts once every senone read of the frame
 has been issued, including those of its last fan-out slots. The write
 drain, the pruning merge and the word-end offer overlap that load. A
 frame's update may begin before its last beat has been written, because
-its first senone read comes three cycles after the group is issued.
+its first senone read comes several cycles after the group is issued,
+after the last beat has been written.
 
 In a sustained fully active workload, with a beat offered every cycle
 and ``word_end_ready`` high, the frame period from one frame's first

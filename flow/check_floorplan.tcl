@@ -28,10 +28,12 @@ if {[file exists signoff/pending]} {
 }
 
 set failures 0
+set opens    0
 proc verdict {name problems {key {}}} {
   if {$problems eq {}} {
     puts "PASS  $name"
   } elseif {$key ne {} && $key in $::pending} {
+    incr ::opens
     puts "OPEN  $name (signoff/pending: floorplan-$key)"
     foreach problem $problems {
       puts "        $problem"
@@ -352,4 +354,4 @@ if {$failures > 0} {
   puts "floorplan check: $failures failed on $database"
   exit 1
 }
-puts "floorplan check: all passed on $database"
+puts "floorplan check: passed on $database, $opens open"

@@ -1,0 +1,66 @@
+.. ======================================================================
+.. base.rst: placement of the base outline
+.. ======================================================================
+
+######################
+Base outline placement
+######################
+
+1. base-place-1, commit 0e9bb4f
+===============================
+
+The base outline was placed with the floorplan that the shorter
+outline's trials led to (die 1,727.76 x 2,592.16 um, strip 400 um, gap
+between the macro columns 130 um) and the RTL with the timing changes.
+Placement took 26 minutes on six threads.
+
+.. code-block:: text
+
+   place func cell area     371996 um2  placeable    1879175 um2  utilization  19.8 %
+   place func slow setup wns    0.704 ns  tns      0.000 ns
+   place func fast hold  wns    0.132 ns  tns      0.000 ns
+
+Setup is met at placement with ideal clocks, and every RTL path class of
+the first trial is positive. The static drop estimate at placement, with
+4 mW in each SRAM, was 1.41 mV on VPWR (0.08%) and 1.18 mV on VGND
+(0.07%), fed over every met5 strap.
+
+The floorplan check passes every item but utilization, which is 19.8%
+against 43%:
+
+.. code-block:: text
+
+   PASS  outline aspect 1.500 (base)
+   OPEN  utilization 19.8 % of 1879175 um2 (signoff/pending: floorplan-utilization-base)
+   PASS  macro rows, order and orientation
+   PASS  keep-outs sized from the edge pins
+   PASS  no cell in a keep-out
+   PASS  rows of 14 um or more, clear of keep-outs
+   PASS  pin sides, layers and order
+   PASS  signals on met1 to met4 only
+
+The sign-off tool's early run on this database passes lock, sdc,
+constrained, exceptions and the tap rule.
+
+The die is 2.2 times the area that the macros need, because the trials
+on the shorter outline traded area for global-route overflow. The cause
+of the overflow is the wires between the west strip and the east macro
+column, which cross SRAMs that block met1 to met4. A floorplan at the
+size that 43% gives needs that traffic shortened, for example by
+placing each lane's capture and address registers and the logic that
+uses them in the bands beside their macros, not in the strip. This
+base outline was not globally routed in this run.
+
+===================  ================
+Figure               base-place-1
+===================  ================
+Die (um)             1,728 x 2,592
+Utilization          19.8%
+Placed WNS (ns)      +0.704
+Placed TNS (ns)      0.0
+Hold WNS, ff (ns)    +0.132
+IR drop, VPWR        0.08% (estimate)
+===================  ================
+
+.. image:: pictures/base-place-1.png
+   :width: 400

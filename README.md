@@ -9,7 +9,7 @@ frame's best word end. It is built in sky130 (`sky130_fd_sc_hd`) on an
 83.3 MHz core clock with ten OpenRAM 1RW+1R macros, and is delivered in
 two outlines: the base outline and one 2% shorter at the north edge.
 
-![Placed shorter outline](runs/pictures/short-place-4.png)
+![Placed base outline](runs/pictures/base-place-1.png)
 
 The design is **not signed off**. The register-transfer function, its
 testbench and the reference model are complete; the physical flow
@@ -29,12 +29,12 @@ tool has judged the RTL checks and the early constraint checks only.
 | Coverage | 90% lines and branches | passed | function-2, 36e4ecb | met |
 | Mutants | 26 of 30, control 14 of 20 | 28 of 30, 20 of 20 | function-2, 36e4ecb | met |
 | Size | about 34,000 cells | 32,639 with the SRAMs | synth-1, 36e4ecb | met |
-| Setup, clk 12.0 ns, ss 1.60 V 100 C, 5% OCV, 0.36 ns | WNS >= 0 after routing | +0.14 ns placed (short); -7.07 ns after global route on the earlier RTL (short) | short-place-4, 0e9bb4f; short-groute-3 | open |
-| Hold, 50 ps, ff | WNS >= 0 | +0.096 ns placed, ideal clocks (short) | short-place-4, 0e9bb4f | open (no clock tree yet) |
+| Setup, clk 12.0 ns, ss 1.60 V 100 C, 5% OCV, 0.36 ns | WNS >= 0 after routing | +0.704 ns placed (base), +0.136 ns placed (short); -7.07 ns after global route on the earlier RTL (short) | base-place-1, short-place-4, 0e9bb4f; short-groute-3 | open |
+| Hold, 50 ps, ff | WNS >= 0 | +0.132 ns placed, ideal clocks (base) | base-place-1, 0e9bb4f | open (no clock tree yet) |
 | Port budgets (4.8, 6.0, 13.2 ns) | constrained and met | constrained; the early run passes lock, sdc, constrained, exceptions and taps | short-place-4, 0e9bb4f | open (slack not judged) |
-| Utilization, base | 43% | about 20% placed (shorter outline: 20.7%) | short-place-4, 0e9bb4f | open |
+| Utilization, base | 43% | 19.8% placed | base-place-1, 0e9bb4f | open |
 | Utilization, shorter outline | at most 48% | 20.7% placed | short-place-4, 0e9bb4f | met at placement |
-| Static IR drop | within 3% per rail | 0.09% VPWR, 0.06% VGND (estimate at placement, 4 mW per SRAM) | short-place-4, 0e9bb4f | open (not judged by sign-off) |
+| Static IR drop | within 3% per rail | 0.08% VPWR, 0.07% VGND (estimate at placement, 4 mW per SRAM) | base-place-1, 0e9bb4f | open (not judged by sign-off) |
 | Global route | no overflow | 775 (short) | short-groute-3 | open |
 | Kept-edge pins, shorter outline | unchanged west, south, east | pins placed by one script for both outlines; comparison script not written | | open |
 | Sign-off | SIGNOFF PASS, both outlines | not run past the early checks | | open |

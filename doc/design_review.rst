@@ -72,9 +72,11 @@ DR-12  serious   An entry score formed from the exit's new score   The entry sco
 DR-13  serious   Slots of the last group's exit read their         The next score load waits until the last slot's   ``workload``, ``rmw``
                  senone after the next frame's first beats had     senone read is issued. Exits are found from the
                  overwritten it.                                   current token in S, so the wait is short.
-DR-14  serious   Two slots six cycles apart on one token word:     Every write stays in the bypass until the cycle   ``rmw``, distances 1 to 8
-                 the second read the word on the edge that the     after it lands, so distance six and seven come
-                 first wrote it, outside the bypass.               from the bypass.
+DR-14  serious   Two slots six cycles apart on one token word:     Every write stays in the bypass until it lands.   ``rmw``, distances 1 to 8
+                 the second read the word on the edge that the     A write that would land on the edge on which a
+                 first wrote it, outside the bypass.               later item reads that word is dropped, because
+                                                                   that item takes the value from the bypass and
+                                                                   writes one at least as high.
 DR-15  serious   MAX_ACTIVE 1 with two groups in bin 0 kept the    The best group is registered and admitted first,  ``prune``, model self-check
                  lower-index group and cleared the best one.       then the cut bin in index order.
 DR-16  serious   ``aresetn`` alone cleared the bridge's data       Every flip-flop whose output crosses between the  ``reset_bus``, ``reset_core``

@@ -2,9 +2,9 @@
 .. integration.rst: notes for chip integration
 .. ======================================================================
 
-########################
+#########################
 Decoder integration notes
-########################
+#########################
 
 1. Block
 ========
@@ -45,17 +45,17 @@ with four more tracks between groups. Each bus runs from bit 0 at the
 south end. The table lists the groups from south to north, with the
 distance of the first and last pin centre from the die's south edge.
 
-==========  ============================================================  ===================
-Group       Ports, in order                                               y (um)
-==========  ============================================================  ===================
-score       ``score_valid``, ``score_ready``, ``score_data``              850.34 - 1029.86
-word end    ``word_end_valid``, ``word_end_ready``, ``word_end_data``     1038.02 - 1217.54
-AXI write   ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``,             1225.70 - 1535.78
-            ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``,
-            ``axi_bresp``, ``axi_bvalid``, ``axi_bready``
-AXI read    ``axi_araddr``, ``axi_arvalid``, ``axi_arready``,             1543.94 - 1821.38
-            ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rready``
-==========  ============================================================  ===================
+==========  ====================================================================  =================
+Group       Ports, in order                                                       y (um)
+==========  ====================================================================  =================
+score       ``score_valid``, ``score_ready``, ``score_data``                      850.34 - 1029.86
+word end    ``word_end_valid``, ``word_end_ready``, ``word_end_data``             1038.02 - 1217.54
+AXI write   ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``, ``axi_wdata``,      1225.70 - 1535.78
+            ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``, ``axi_bresp``,
+            ``axi_bvalid``, ``axi_bready``
+AXI read    ``axi_araddr``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata``,      1543.94 - 1821.38
+            ``axi_rresp``, ``axi_rvalid``, ``axi_rready``
+==========  ====================================================================  =================
 
 The south pins are on met2, twenty tracks (9.2 um) apart, from west to
 east: ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``irq``, ``scan_en``,

@@ -2,9 +2,9 @@
 .. interface.rst: ports, registers and ordering rules
 .. ======================================================================
 
-######################
+#################
 Decoder interface
-######################
+#################
 
 1. Ports
 ========

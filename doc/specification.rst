@@ -324,18 +324,18 @@ Bits      Field
 The ten macros are used as follows. Lane ``l`` works on state
 ``4g + l``.
 
-===========================  =========  ===================================
-Instance                     Macro      Contents
-===========================  =========  ===================================
-``u_net0``, ``u_net1``       512 x 32   records of lanes 0-1 and 2-3, word
-                                        ``2g + (l & 1)``
-``u_token0`` .. ``u_token3`` 256 x 32   lane ``l`` tokens, word ``g``, one
-                                        half-word per frame parity
-``u_senone0``, ``u_senone1`` 256 x 32   senone ``4w + k`` in byte ``k`` of
-                                        word ``w``, two copies
-``u_fanout``                 256 x 32   fan-out table
-``u_backptr``                512 x 32   backpointer ring
-===========================  =========  ===================================
+============================  =========  ===================================
+Instance                      Macro      Contents
+============================  =========  ===================================
+``u_net0``, ``u_net1``        512 x 32   records of lanes 0-1 and 2-3, word
+                                         ``2g + (l & 1)``
+``u_token0`` to ``u_token3``  256 x 32   lane ``l`` tokens, word ``g``, one
+                                         half-word per frame parity
+``u_senone0``, ``u_senone1``  256 x 32   senone ``4w + k`` in byte ``k`` of
+                                         word ``w``, two copies
+``u_fanout``                  256 x 32   fan-out table
+``u_backptr``                 512 x 32   backpointer ring
+============================  =========  ===================================
 
 In frame parity p the current token is half ``p`` (bits 15:0 for p = 0)
 and the next token is the other half, written with a two-byte mask.

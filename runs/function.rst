@@ -2,9 +2,9 @@
 .. function.rst: sign-off function group on the RTL
 .. ======================================================================
 
-##########################
+###############################
 RTL checks by the sign-off tool
-##########################
+###############################
 
 1. function-1, commit 66d89c6
 =============================

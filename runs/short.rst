@@ -85,7 +85,7 @@ answer. The next floorplan must place the logic that talks to the east
 column nearer to it and keep the die at the size that 43% gives.
 
 4. short-place-4: RTL timing changes placed
-==========================================
+===========================================
 
 The same floorplan with the RTL of commit 36e4ecb (flow of commit
 0e9bb4f) placed with a positive slack in functional mode:

@@ -2,9 +2,9 @@
 .. synthesis.rst: first synthesis and the lane count
 .. ======================================================================
 
-#######################
+########################
 Synthesis and cell count
-#######################
+########################
 
 1. synth-1, commit 66d89c6
 ==========================

@@ -78,7 +78,10 @@ VPWR offset        90.0 um     strap centre from the die's south edge
 VGND offset        180.0 um    VPWR offset plus half the pitch
 =================  ==========  ===========================================
 
-The SRAM supply rings are reached only by via4 from these straps. The
+Where no main strap crosses a band, the grid adds a short met5 strap of
+the same width inside that band, so met5 is not purely at the fixed
+pitch there. The SRAM supply rings are reached only by via4 from these
+straps. The
 static IR drop limit of 3% on each rail is shared between the levels,
 because their drops add: the block's own drop is measured from its met5
 straps, and the top must deliver the supply at those straps within the

@@ -62,5 +62,27 @@ Hold WNS, ff (ns)    +0.132
 IR drop, VPWR        0.08% (estimate)
 ===================  ================
 
+2. base-groute-1, commit 0e9bb4f
+================================
+
+Global routing of that placement (met1 to met4, layer adjustments
+0.25, 0.20, 0.10 and 0.10) left 68 overflows:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage (%)   Total Overflow
+   met1    526970     147017    27.90%       4
+   met2    514478     197619    38.41%      55
+   met3    413066      69115    16.73%       9
+   met4    278283      47360    17.02%       0
+
+   groute func slow setup wns   -3.370 ns  tns     -5.731 ns
+   groute func fast hold  wns    0.135 ns  tns      0.000 ns
+
+The remaining overflow lies in tiles of no capacity over the left-column
+SRAMs beside the strip's crowded middle and in band 2's west half. The
+setup miss comes from detoured nets, and the flow repairs no timing
+after global route yet. The database was kept as 5_groute_congested.odb.
+
 .. image:: pictures/base-place-1.png
    :width: 400

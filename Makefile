@@ -7,7 +7,7 @@ CONFIG  ?= signoff/vsd.toml
 
 include flow/flow.mk
 
-.PHONY: cases model-check function early check-floorplan ci signoff
+.PHONY: cases model-check function early check-floorplan picture ci signoff
 
 # ======================================================================
 # Model and test cases
@@ -28,6 +28,13 @@ function:
 
 early: $(RESULT_DIR)/4_place.odb
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff/early-$(OUTLINE)
+
+# Layout picture of a saved stage for a run record
+STAGE   ?= 4_place
+PICTURE ?= $(RESULT_DIR)/reports/$(STAGE)_small.png
+
+picture: $(RESULT_DIR)/$(STAGE).odb
+	STAGE=$(STAGE) PICTURE=$(PICTURE) openroad -exit -no_init flow/picture.tcl
 
 # ======================================================================
 # Continuous integration

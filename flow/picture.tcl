@@ -4,9 +4,4 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage $::env(STAGE)
-
-set options {}
-foreach control {Nets/Power Nets/Ground Instances/Physical/Welltap} {
-  lappend options -display_option [list $control false]
-}
-save_image -width 800 {*}$options $::env(PICTURE)
+save_layout_image $::env(PICTURE) {} 800

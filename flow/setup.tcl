@@ -124,7 +124,7 @@ proc report_figures {stage} {
 }
 
 # Layout picture without the supply nets, optionally with a heat map
-proc save_layout_image {path {heatmap {}}} {
+proc save_layout_image {path {heatmap {}} {width 1600}} {
   set options {}
   foreach control {Nets/Power Nets/Ground Instances/Physical/Welltap} {
     lappend options -display_option [list $control false]
@@ -132,5 +132,5 @@ proc save_layout_image {path {heatmap {}}} {
   if {$heatmap ne {}} {
     lappend options -display_option [list "Heat Maps/$heatmap" true]
   }
-  save_image -width 1600 {*}$options $path
+  save_image -width $width {*}$options $path
 }

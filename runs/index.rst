@@ -21,6 +21,7 @@ short-place-1           66d89c6  placement     -4.389    -266.2      +0.050   n/
 short-groute-2          note 1   global route  -6.314    -797.5      +0.053   10,257      n/a    443,402    `short outline <short.rst>`_
 short-groute-3          note 1   global route  -7.074    -162.5      +0.102   775         n/a    366,565    `short outline <short.rst>`_
 short-place-4           0e9bb4f  placement     +0.136    0.0         +0.096   n/a         n/a    371,661    `short outline <short.rst>`_
+short-groute-4          0e9bb4f  global route  -1.857    -23.3       +0.100   1,484       n/a    371,661    `short outline <short.rst>`_
 base-place-1            0e9bb4f  placement     +0.704    0.0         +0.132   n/a         n/a    371,996    `base outline <base.rst>`_
 base-groute-1           0e9bb4f  global route  -3.370    -5.7        +0.135   68          n/a    371,996    `base outline <base.rst>`_
 function-2              36e4ecb  RTL checks    n/a       n/a         n/a      n/a         n/a    n/a        `function <function.rst>`_

@@ -96,6 +96,21 @@ The same floorplan with the RTL of commit 36e4ecb (flow of commit
    place func slow setup wns    0.136 ns  tns      0.000 ns
    place func fast hold  wns    0.096 ns  tns      0.000 ns
 
+Global routing of this placement (short-groute-4) left 1,484
+overflows, more than short-groute-3's 775 on the earlier netlist, and
+-1.86 ns of setup slack:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage (%)   Total Overflow
+   met1    506179     166104    32.82%      486
+   met2    495098     214215    43.27%      854
+   met3    396854      65537    16.51%      114
+   met4    267978      41951    15.65%       30
+
+Most of it lies over u_net0 and u_backptr and in the west half of
+band 2, beside the strip's crowded middle.
+
 The static drop at placement, with 4 mW in each SRAM and the cells at
 the tool's default activity, fed over every met5 strap, was 1.56 mV on
 VPWR (0.09%) and 1.03 mV on VGND (0.06%). It is an estimate.
@@ -106,8 +121,8 @@ Figure             short-place-1    short-groute-2   short-groute-3   short-plac
 Die (um)           1,588 x 2,335    1,658 x 2,437    1,728 x 2,540    1,728 x 2,540
 Utilization        32.2%            30.7%            20.5%            20.7%
 Placed WNS (ns)    -4.39            +0.13            -0.63            +0.14
-Routed WNS (ns)    not routed       -6.31            -7.07            not routed
-Overflow           not routed       10,257           775              not routed
+Routed WNS (ns)    not routed       -6.31            -7.07            -1.86
+Overflow           not routed       10,257           775              1,484
 =================  ===============  ===============  ===============  ===============
 
 .. image:: pictures/short-place-4.png

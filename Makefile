@@ -7,7 +7,7 @@ CONFIG  ?= signoff/vsd.toml
 
 include flow/flow.mk
 
-.PHONY: cases model-check function early check-floorplan picture ci signoff
+.PHONY: cases model-check function early check-floorplan picture ci signoff signoff-run
 
 # ======================================================================
 # Model and test cases
@@ -24,7 +24,7 @@ model-check:
 # ======================================================================
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 early: $(RESULT_DIR)/4_place.odb
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff/early-$(OUTLINE)
@@ -37,7 +37,40 @@ picture: $(RESULT_DIR)/$(STAGE).odb
 	STAGE=$(STAGE) PICTURE=$(PICTURE) openroad -exit -no_init flow/picture.tcl
 
 # ======================================================================
+# Netlist simulations
+# ======================================================================
+
+NETLIST_FINAL ?= $(RESULT_DIR)/6_final.v
+
+scan-shift: $(NETLIST_FINAL)
+	@mkdir -p $(RESULT_DIR)/reports
+	python3 flow/scan_shift.py $(NETLIST_FINAL) 2>&1 | tee $(RESULT_DIR)/reports/scan_shift.rpt
+
+four-state: $(NETLIST_FINAL)
+	@mkdir -p $(RESULT_DIR)/reports
+	flow/four_state.sh $(NETLIST_FINAL) 2>&1 | tee $(RESULT_DIR)/reports/four_state.rpt
+
+.PHONY: scan-shift four-state
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 
 ci: model-check function place early check-floorplan
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# Every result from the netlist to the GDS, then the command and the
+# project's own scripts on the final database and netlist. Each step runs
+# even when one before it failed, and the target fails if any did. It
+# takes hours and runs outside CI.
+signoff: $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.v
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/vsd || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	exit $$status

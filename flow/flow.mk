@@ -5,11 +5,12 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-OUTLINE ?= base
-THREADS ?= 8
+OUTLINE    ?= base
+THREADS    ?= 8
 
-PDK_ROOT  ?= /opt/pdk
-FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= python3
+FLOW_HOME  ?= /opt/orfs/flow
 
 BUILD_DIR  := build/vsd
 RESULT_DIR := $(BUILD_DIR)/$(OUTLINE)
@@ -18,12 +19,13 @@ SYNTH_DIR  := $(BUILD_DIR)/synth
 NETLIST    := $(SYNTH_DIR)/vsd_synth.v
 SDC_FILE   := $(firstword $(wildcard constraints/flow.sdc) constraints/func.sdc)
 FUNC_SDC   := constraints/func.sdc
+SHIFT_SDC  := constraints/shift.sdc
 SDC_INPUTS := $(SDC_FILE) $(FUNC_SDC) $(wildcard constraints/*.tcl)
 
 # OpenROAD's pictures need no display
 QT_QPA_PLATFORM := offscreen
 
-export OUTLINE THREADS PDK_ROOT FLOW_HOME RESULT_DIR VIEWS_DIR NETLIST SDC_FILE FUNC_SDC QT_QPA_PLATFORM
+export OUTLINE THREADS PDK_ROOT FLOW_HOME RESULT_DIR VIEWS_DIR NETLIST SDC_FILE FUNC_SDC SHIFT_SDC QT_QPA_PLATFORM
 
 # ======================================================================
 # Macro views
@@ -99,26 +101,90 @@ $(RESULT_DIR)/4_place.stamp: $(RESULT_DIR)/3_pdn.odb FORCE
 $(RESULT_DIR)/4_place.odb: $(RESULT_DIR)/4_place.stamp
 	$(call run_openroad,place)
 
-# Global route
-$(RESULT_DIR)/5_groute.stamp: $(RESULT_DIR)/4_place.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/4_place.stamp flow/setup.tcl flow/groute.tcl $(SDC_INPUTS))
+# Global route, repair and antenna diodes
+$(RESULT_DIR)/5_groute.stamp: $(RESULT_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/4_cts.stamp flow/setup.tcl flow/groute.tcl $(SDC_INPUTS) $(SHIFT_SDC))
 
 $(RESULT_DIR)/5_groute.odb: $(RESULT_DIR)/5_groute.stamp
 	$(call run_openroad,groute)
+
+# Detailed route
+$(RESULT_DIR)/5_route.stamp: $(RESULT_DIR)/5_groute.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/5_groute.stamp flow/setup.tcl flow/route.tcl $(SDC_INPUTS))
+
+$(RESULT_DIR)/5_route.odb: $(RESULT_DIR)/5_route.stamp
+	$(call run_openroad,route)
+
+# Fill, final database, netlist and parasitics
+$(RESULT_DIR)/6_final.stamp: $(RESULT_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/5_route.stamp flow/setup.tcl flow/finish.tcl $(SDC_INPUTS) $(SHIFT_SDC))
+
+$(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v: $(RESULT_DIR)/6_final.stamp
+	$(call run_openroad,finish)
+
+# GDS: the DEF streamed with the cells' and the SRAMs' layouts. KLayout's
+# technology file takes the LEFs by absolute path.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS     := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+CELL_LEFS    := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+$(RESULT_DIR)/klayout.lyt: $(VIEWS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	  --output $@ --lef-files $(CELL_LEFS) $(filter %.lef,$(VIEWS)) --reference-dir $(RESULT_DIR)
+
+$(RESULT_DIR)/6_final.gds: $(RESULT_DIR)/6_final.def $(RESULT_DIR)/klayout.lyt
+	klayout -zz -rd design_name=vsd -rd in_def=$< -rd in_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(RESULT_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RESULT_DIR)/logs/gds.log
+
+# Clock trees and repair
+$(RESULT_DIR)/4_cts.stamp: $(RESULT_DIR)/4_place.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/4_place.stamp flow/setup.tcl flow/cts.tcl $(SDC_INPUTS) $(SHIFT_SDC))
+
+$(RESULT_DIR)/4_cts.odb: $(RESULT_DIR)/4_cts.stamp
+	$(call run_openroad,cts)
 
 synth:     $(NETLIST)
 floorplan: $(RESULT_DIR)/2_floorplan.odb
 pdn:       $(RESULT_DIR)/3_pdn.odb
 place:     $(RESULT_DIR)/4_place.odb
+cts:       $(RESULT_DIR)/4_cts.odb
 groute:    $(RESULT_DIR)/5_groute.odb
+route:     $(RESULT_DIR)/5_route.odb
+finish:    $(RESULT_DIR)/6_final.odb
+gds:       $(RESULT_DIR)/6_final.gds
 
 # ======================================================================
 # Checks
 # ======================================================================
 
-check-floorplan: $(RESULT_DIR)/4_place.odb
-	openroad -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(RESULT_DIR)/reports/check_floorplan.rpt
+# Floorplan and scan targets on a saved stage
+CHECK_STAGE ?= 4_place
+
+check-floorplan: $(RESULT_DIR)/$(CHECK_STAGE).odb
+	CHECK_ODB=$< openroad -exit -no_init flow/check_floorplan.tcl 2>&1 \
+	  | tee $(RESULT_DIR)/reports/check_floorplan_$(CHECK_STAGE).rpt
+
+# Clock tree of a stage with a built tree
+CLOCK_STAGE ?= 4_cts
+
+clock-report: $(RESULT_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(RESULT_DIR)/reports
+	STAGE=$(CLOCK_STAGE) openroad -exit -no_init -threads $(THREADS) flow/report_clock_tree.tcl 2>&1 \
+	  | tee $(RESULT_DIR)/reports/clock_tree_$(CLOCK_STAGE).rpt
+
+# Pins of the short outline against the base outline. The short
+# outline is built by its own make run, so a missing database fails
+# inside the script.
+KEPT_BASE  ?= $(BUILD_DIR)/base/6_final.odb
+KEPT_SHORT ?= $(BUILD_DIR)/short/6_final.odb
+
+kept-pins:
+	@mkdir -p $(BUILD_DIR)/short/reports
+	openroad -python -exit flow/check_kept_pins.py $(KEPT_BASE) $(KEPT_SHORT) 2>&1 \
+	  | tee $(BUILD_DIR)/short/reports/kept_pins.rpt
 
 FORCE:
 
-.PHONY: views synth floorplan pdn place groute check-floorplan FORCE
+.PHONY: views synth floorplan pdn place cts groute route finish gds check-floorplan clock-report kept-pins FORCE

@@ -1,9 +1,11 @@
 # ======================================================================
-# groute.tcl: global route on met1 to met4 and congestion report
+# groute.tcl: global route, repair and antenna diodes
 # ======================================================================
 
 source [file dirname [info script]]/setup.tcl
-load_stage 4_place
+set ::clock_tree_built 1
+load_stage 4_cts
+read_sdc $::env(FUNC_SDC)
 
 # Capacity held back for the detailed router, which needs room on met1
 # and met2 to reach the cell pins
@@ -12,16 +14,59 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# The clock nets are routed once the tree is built, so the ideal clock
-# net, with thousands of sinks, is left out here.
-file delete $result_dir/reports/congestion.rpt
-global_route -congestion_iterations 50 -verbose -allow_congestion \
-  -skip_large_fanout_nets 1000 -congestion_report_file $result_dir/reports/congestion.rpt
+set_placement_padding -masters $tie_master -left 1 -right 1
 
+# ======================================================================
+# Global route
+# ======================================================================
+
+file delete $result_dir/reports/congestion_initial.rpt
+global_route -congestion_iterations 50 -verbose -allow_congestion \
+  -congestion_report_file $result_dir/reports/congestion_initial.rpt
 estimate_parasitics -global_routing
-report_figures groute
+report_figures "groute func before repair"
+
+# ======================================================================
+# Repair with route parasitics
+# ======================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold  -hold_margin  0.05
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental -allow_congestion
+
+read_sdc $::env(SHIFT_SDC)
+estimate_parasitics -global_routing
+report_figures "groute shift"
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold  -hold_margin  0.05
+detailed_placement -max_displacement {600 300}
+file delete $result_dir/reports/congestion_final.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $result_dir/reports/congestion_final.rpt
+
+# ======================================================================
+# Antennas
+# ======================================================================
+
+# Diodes go in while the wires are still guides, so that the detailed
+# router takes them into account.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $result_dir/reports/groute_antennas.rpt
+
+# ======================================================================
+# Reports
+# ======================================================================
+
 read_sdc $::env(FUNC_SDC)
+estimate_parasitics -global_routing
 report_figures "groute func"
+read_sdc $::env(SHIFT_SDC)
+report_figures "groute shift"
+read_sdc $::env(FUNC_SDC)
 report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock \
   > $result_dir/reports/groute_setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock \
@@ -31,8 +76,10 @@ save_layout_image $result_dir/reports/groute_congestion.png "Routing Congestion"
 
 # A congested route is kept for study under its own name, so that make
 # never takes it for a finished stage.
-if {[file exists $result_dir/reports/congestion.rpt] && [file size $result_dir/reports/congestion.rpt] > 0} {
+set report $result_dir/reports/congestion_final.rpt
+if {[file exists $report] && [file size $report] > 0} {
   write_db $result_dir/5_groute_congested.odb
-  error "global route overflows, see $result_dir/reports/congestion.rpt"
+  error "global route overflows, see $result_dir/reports/congestion_final.rpt"
 }
+write_guides $result_dir/5_groute.guide
 write_db $result_dir/5_groute.odb

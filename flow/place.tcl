@@ -16,7 +16,9 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # out. Only this stage leaves them out, since hold repair needs them.
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 
-global_placement -timing_driven -density 0.42 -pad_left 1 -pad_right 1
+# Routability-driven: the timing-driven placement alone left 68
+# global-route overflows in bands 2 and 3 and the gap (run base-groute-1).
+global_placement -timing_driven -routability_driven -density 0.42 -pad_left 1 -pad_right 1
 
 # ======================================================================
 # Scan chains and repair

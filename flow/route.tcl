@@ -1,0 +1,46 @@
+# ======================================================================
+# route.tcl: detailed route on met1 to met4 and antenna repair
+# ======================================================================
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_groute
+read_sdc $::env(FUNC_SDC)
+
+if {![grt::have_routes]} {
+  read_guides $result_dir/5_groute.guide
+}
+
+set route_options [list \
+  -bottom_routing_layer met1 \
+  -top_routing_layer    $top_layer \
+  -droute_end_iter      64 \
+  -verbose              1 \
+  -output_drc           $result_dir/reports/route_drc.rpt]
+
+detailed_route {*}$route_options
+
+# Wires can still break the antenna rule where a diode from global
+# route sits too far from the gate. Each round repairs and reroutes.
+set round 0
+while {[check_antennas -report_file $result_dir/reports/route_antennas_$round.rpt] && $round < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_options
+  incr round
+}
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+set markers 0
+if {[file exists $result_dir/reports/route_drc.rpt]} {
+  set markers [llength [regexp -all -inline -line {^violation type} [read [open $result_dir/reports/route_drc.rpt]]]]
+}
+puts [format "route      drc markers %d  antenna rounds %d" $markers $round]
+
+estimate_parasitics -placement
+report_figures "route func"
+
+save_layout_image $result_dir/reports/route.png
+write_db $result_dir/5_route.odb

@@ -154,10 +154,15 @@ def main(path):
         lengths.append(len(chain))
         print(f"chain {index}  {clock:<4}  {len(chain):6d} flops  {inversions} inversions")
     failures += [f"{name} is in no chain" for name in sorted(flops - seen.keys())]
+    gates = [name for name, (cell, pins) in netlist.cells.items() if CLOCK_GATE.match(cell)]
+    for name in gates:
+        if netlist.source(netlist.net(name, "SCE"), "A") != "scan_en":
+            failures.append(f"clock gate {name} has no test enable from scan_en")
     if max(lengths[:CLOCK_CHAINS]) - min(lengths[:CLOCK_CHAINS]) > 1:
         failures.append(f"clk chains are unbalanced: {lengths[:CLOCK_CHAINS]}")
     for failure in failures:
         print("FAIL", failure)
+    print(f"{len(gates)} clock gates with their test enable checked")
     print(f"{len(seen)} of {len(flops)} scan flops in {CHAINS} chains:", "FAIL" if failures else "PASS")
     return 1 if failures else 0
 

@@ -86,3 +86,74 @@ after global route yet. The database was kept as 5_groute_congested.odb.
 
 .. image:: pictures/base-place-1.png
    :width: 400
+
+3. base-place-2, base-cts-2 and base-groute-2
+=============================================
+
+The west-strip floorplan of base-place-1 was placed again with
+routability-driven placement and the scan enable held low in the
+placement constraints (left free, its 6,919 loads showed as an 11 ns
+miss at the functional period). Placement took 34 minutes on six
+threads.
+
+.. code-block:: text
+
+   place func cell area     369240 um2  placeable    1879175 um2  utilization  19.6 %
+   place func slow setup wns   -2.148 ns  tns     -2.148 ns
+   place func fast hold  wns    0.132 ns  tns      0.000 ns
+
+The one failing path ran from ``u_mem_bridge.window_select[0]`` to
+``u_fanout_unit.table_last_q[33]`` through an a31oi_1 that drove a long
+buffered wire (2.72 ns in that cell alone). Timing repair after the
+clock tree took it to +0.339 ns.
+
+The first clock tree had its ``clk`` sinks 4.45 to 7.08 ns after the
+pin, and ``aclk`` 1.99 to 2.58 ns:
+
+.. code-block:: text
+
+      min     max
+     0.00    0.00 source latency
+     1.57    1.57 ^ clk (in)
+     1.07    2.64 ^ delaybuf_60_clk/X (sky130_fd_sc_hd__clkbuf_16)
+
+The driver outside the block (buf_4) took 1.57 ns over the wire from
+the pin to the tree's root at the centre of the sinks, and the tree
+builder added delay buffers to balance the register tree with the
+macros and the clock gates. With ``aclk`` 3.66 ns earlier than ``clk``,
+every transfer between the clocks was a hold miss (-1.45 ns before
+repair). The flow now puts a clkbuf_16 at each clock pin and adds clock
+delay buffers (clkdlybuf4s50_2) at the ``aclk`` pin until its mean
+arrival lies within 0.25 ns under that of ``clk`` at the slow corner:
+
+.. code-block:: text
+
+   cts        mean arrival clk 4.783 ns  aclk 5.258 ns  after 4 delay stages
+   cts func   slow setup wns    0.339 ns  tns      0.000 ns
+   cts func   fast hold  wns    0.034 ns  tns      0.000 ns
+   cts shift  slow setup wns    0.642 ns  tns      0.000 ns
+   cts shift  fast hold  wns    0.051 ns  tns      0.000 ns
+
+The fourth stage overshot by 0.48 ns. In shift mode the reset pins reach
+every flop through the synchronisers' bypass within the SDC's 6 ns
+bound only after setup repair in that mode (-0.567 ns before).
+
+Global routing after the tree, with the clock nets, left 647
+overflows, against 68 before the tree without routability-driven
+placement:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage (%)   Total Overflow
+   met1    526750     163486    31.04%     207
+   met2    514478     212372    41.28%     219
+   met3    413069      66896    16.19%     138
+   met4    278300      46712    16.78%      83
+
+   groute func before repair slow setup wns   -1.890 ns  tns    -29.406 ns
+
+The run was stopped there. The west strip was given up for the
+floorplan of the record "Strip between the macro columns".
+
+.. image:: pictures/base-cts-2.png
+   :width: 400

@@ -7,7 +7,7 @@ CONFIG  ?= signoff/vsd.toml
 
 include flow/flow.mk
 
-.PHONY: cases model-check function early check-floorplan picture ci signoff signoff-run
+.PHONY: cases model-check function early check-floorplan picture ci signoff
 
 # ======================================================================
 # Model and test cases
@@ -56,7 +56,10 @@ four-state: $(NETLIST_FINAL)
 # Continuous integration
 # ======================================================================
 
-ci: model-check function place early check-floorplan
+# The flow runs through a quick placement in a folder of its own (see
+# flow/place.tcl), so that CI stays near 20 minutes.
+ci: model-check function
+	$(MAKE) --no-print-directory place early check-floorplan PLACE_EFFORT=quick
 
 # ======================================================================
 # Sign-off

@@ -13,7 +13,9 @@ The plan was reviewed before design work against the requirements
 alone. Each finding below was shown with a concrete failing case. The
 first table holds the findings of the first round (DR-1 to DR-11). The
 second holds six cases from a second reading of the plan (DR-12 to
-DR-17), each of which held against the plan as first written.
+DR-17), each of which held against the plan as first written. The third
+holds the change to the floorplan that the trial runs called for
+(DR-18).
 
 The "covered by" column names the testbench run (``+test=NAME``) or the
 flow run that shows the fix.
@@ -85,4 +87,22 @@ DR-16  serious   ``aresetn`` alone cleared the bridge's data       Every flip-fl
 DR-17  serious   A settings write during ``rst_n`` completed with  Accesses to every ``clk`` register and window     ``reset_core``
                  OKAY while the register behind it was in reset.   wait with the address ready low until the clock
                                                                    domain leaves reset.
+=====  ========  ================================================  ================================================  ==============================
+
+4. Trial runs
+=============
+
+The trial placements and global routes showed one fault of the plan's
+floorplan, listed below with the change made for it.
+
+=====  ========  ================================================  ================================================  ==============================
+Id     Severity  Failing case                                      Fix                                               Covered by
+=====  ========  ================================================  ================================================  ==============================
+DR-18  serious   With the strip along the west edge, every wire    The strip stands between the macro columns, and   runs short-groute-2 to
+                 between the lanes and the east column crossed a   the west column is mirrored so that its port 0    base-groute-2 (west strip),
+                 band of the west column. Global routing           addresses face the strip. Bands keep a few rows   runs in the record "Strip
+                 overflowed at every size tried: 10,257 at         for pin buffers and capture registers and are     between the macro columns"
+                 1,658 x 2,437 um, and 647 at 22.8% utilization    otherwise routing channels inside the macros'
+                 after the clock tree, against the 43% that the    keep-outs of 14 um or more. The die is
+                 specification asks.                               1,602 x 2,402 um.
 =====  ========  ================================================  ================================================  ==============================

@@ -59,8 +59,8 @@ AXI read    ``axi_araddr``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata``,    
 
 The south pins are on met2, twenty tracks (9.2 um) apart, from west to
 east: ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``irq``, ``scan_en``,
-``test_mode``, ``scan_in[0:7]`` and ``scan_out[0:7]``, from x = 60.03 um
-to x = 262.43 um.
+``test_mode``, ``scan_in[0:7]`` and ``scan_out[0:7]``, from x = 800.07 um
+to x = 1002.47 um, under the strip between the macro columns.
 
 4. Power
 ========

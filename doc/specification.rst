@@ -378,43 +378,54 @@ cycle earlier.
 ============
 
 The die is a rectangle whose west side is 1.5 times its south side. The
-macros fill its east part in five rows of two, with the 512 x 32 macros
-in the west column. A strip along the west edge holds the interfaces,
-the control, the group scanner, the pruning merge and the lane
-arithmetic. The bands between macro rows hold only what must sit at the
-macros: their address, mask and write-data registers and the registers
-that capture their read data.
+macros stand in two columns of five rows, the 512 x 32 macros in the
+west column and the 256 x 32 macros flush with the core's east edge. A
+strip between the columns holds the interfaces, the control, the group
+scanner, the pruning merge and the lane arithmetic, so that the wires of
+both columns reach it through half a band. The bands between macro rows
+keep a few rows of cells in their middle for the buffers and capture
+registers at the SRAM data pins, and are otherwise routing channels. A
+corridor along the west edge holds the west pins' buffers and carries
+their wires and the west column's port 1 address to the bands.
 
 =====  ======================  ==================  ========================
 Row    Macros, west to east    Orientation         Port facing the band
 =====  ======================  ==================  ========================
-1      u_token0, u_token1      R0                  port 1 faces band 1
-2      u_net0, u_senone0       R0                  port 0 faces band 1
-3      u_backptr, u_fanout     R0                  port 0 faces band 2
-4      u_net1, u_senone1       MX                  port 0 faces band 4
-5      u_token2, u_token3      MX                  port 1 faces band 4
+1      u_token0, u_token1      MY, R0              port 1 faces band 1
+2      u_net0, u_senone0       MY, R0              port 0 faces band 1
+3      u_backptr, u_fanout     MY, R0              port 0 faces band 2
+4      u_net1, u_senone1       R180, MX            port 0 faces band 4
+5      u_token2, u_token3      R180, MX            port 1 faces band 4
 =====  ======================  ==================  ========================
 
-The sizes below are those of the current floorplan. The width is the
-sum of the strip, the keep-outs and the two macro columns, and the
-height follows from the aspect ratio.
+The west column is mirrored so that the port 0 address pins of every
+macro face the strip. The sizes below are those of the current
+floorplan. The width is the sum of the corridor, the two macro columns,
+their keep-outs and the strip, and the height follows from the aspect
+ratio.
 
 ==========================  ==========  ==========================================
 Item                        Size (um)   Derivation
 ==========================  ==========  ==========================================
-Strip                       400.20      interface, control and lane logic
-Gap between columns         130.18      vertical wires between the bands
-Bands 1 and 4               89.76       one port edge of each row beside it
-Bands 2 and 3               114.24      the strip's wires to the east column
-Keep-out, port edges        25.2        one met3 track for every two pins
-Keep-out, side edges        14.0        no row under 14 um beside a macro
-Die, base outline           1,727.76    by 2,592.16
-Die, shorter outline        1,727.76    by 2,540.48, 2% off the north edge
+Corridor                    30.36       west pins' buffers and wires
+Strip                       360.00      interface, control and lane logic
+Keep-out, side edges        14.26       no row under 14 um beside a macro
+Bands 1 and 4               56.16 (48)  6 (3) rows of cells in the middle
+Band 2                      64.16 (56)  6 (3) rows of cells in the middle
+Band 3                      66.16 (58)  5 (2) rows, port 1 edges and AXI wires
+South channel               30          routing only, write-only ports
+North channel               51 (30)     the rest of the height, as south
+Die, base outline           1,602.00    by 2,401.76
+Die, shorter outline        1,602.00    by 2,352.80, 2% off the north edge
 ==========================  ==========  ==========================================
+
+Figures in parentheses are those of the shorter outline. Both outlines
+keep the same routing height in every band, and the base outline's
+extra height holds band rows. Every SRAM's top edge lies 0.8 um above a
+multiple of 6.9 um, so a band can be up to 6.9 um taller than listed,
+and the north channel takes the height that is left.
 
 Utilization is the standard-cell area, taps included and fill and decap
 excluded, over the core less the macros and their keep-outs. The
 specification's targets are 43% in the base outline and at most 48% in
-the shorter one. The current floorplan was widened to remove global
-routing overflow, and its utilization lies far below 43%. The records of
-the runs give the figures.
+the shorter one. The records of the runs give the figures.

@@ -61,13 +61,20 @@ proc um {value} {
 #   outline   utilization   die height
 #   base      43 %          1.5 x width, west pins in its lower 98 %
 #   short     48 % at most  base less 2 %
-# The clock tree and timing repair add about 5 points after placement,
-# so the placed base outline must lie within 38 to 43 %.
-array set utilization_min {base 38.0 short 0.0}
-array set utilization_max {base 43.0 short 48.0}
+# The clock tree and timing repair added 6 points after placement in
+# run short-cts-5, and CI's quick placement, without repair, comes 2
+# points under the full one, so a placed base outline must lie within
+# 34 to 41 % and a routed one within a point of 43 %.
+if {[string match *6_final* [file tail $database]]} {
+  array set utilization_min {base 42.0 short 0.0}
+  array set utilization_max {base 44.0 short 48.0}
+} else {
+  array set utilization_min {base 34.0 short 0.0}
+  array set utilization_max {base 41.0 short 48.0}
+}
 
 # Macro rows, south to north, west to east, and the side that each
-# named port faces
+# named port faces. Port 0 addresses face the strip between the columns.
 set macro_rows {
   {u_token0  u_token1   port1 north}
   {u_net0    u_senone0  port0 south}
@@ -148,6 +155,12 @@ foreach row $macro_rows {
     if {[port_side $inst $port] ne $side} {
       lappend problems "$owner ([$inst getOrient]) turns $port to the [port_side $inst $port], not the $side"
     }
+    set address [[$inst findITerm "addr0\[3\]"] getBBox]
+    set centre  [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+    set facing  [expr {[$address xMin] > $centre ? "east" : "west"}]
+    if {$facing ne [expr {$owner eq $west ? "east" : "west"}]} {
+      lappend problems "$owner ([$inst getOrient]) turns its port 0 address to the $facing, away from the strip"
+    }
     set box [$inst getBBox]
     if {[$box yMin] <= $previous_top} {
       lappend problems "$owner in row $row_number overlaps the row below"
@@ -176,8 +189,8 @@ verdict "macro rows, order and orientation" $problems
 # Keep-outs and rows
 # ======================================================================
 
-# Each edge at least one met3 track for every two of its signal pins, and
-# the side edges at least 14 um
+# Every edge keeps at least 14 um, except one flush with the core edge,
+# beside which no row can lie.
 set problems {}
 set keepouts {}
 foreach owner [lsort [array names macro]] {
@@ -190,35 +203,22 @@ foreach owner [lsort [array names macro]] {
   lassign [$property getValue] kx0 ky0 kx1 ky1
   lappend keepouts [list $owner $kx0 $ky0 $kx1 $ky1]
   set box [$inst getBBox]
-  array set pins {west 0 south 0 east 0 north 0}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    if {[$pin yMin] == [$box yMin]} {
-      incr pins(south)
-    } elseif {[$pin yMax] == [$box yMax]} {
-      incr pins(north)
-    } elseif {[$pin xMin] == [$box xMin]} {
-      incr pins(west)
-    } else {
-      incr pins(east)
-    }
-  }
   set depth(west)  [expr {[$box xMin] - $kx0}]
   set depth(south) [expr {[$box yMin] - $ky0}]
   set depth(east)  [expr {$kx1 - [$box xMax]}]
   set depth(north) [expr {$ky1 - [$box yMax]}]
+  set flush(west)  [expr {[$box xMin] <= [$core xMin]}]
+  set flush(south) [expr {[$box yMin] <= [$core yMin]}]
+  set flush(east)  [expr {[$box xMax] >= [$core xMax]}]
+  set flush(north) [expr {[$box yMax] >= [$core yMax]}]
   foreach edge {west south east north} {
-    set need [expr {0.34 * $pins($edge)}]
-    if {$edge in {west east}} {
-      set need [expr {max($need, $keepout_side_min)}]
-    }
-    if {[um $depth($edge)] < $need - 0.001} {
-      lappend problems "$owner keeps [um $depth($edge)] um at its $edge edge ($pins($edge) pins) against $need um"
+    if {$flush($edge)} continue
+    if {[um $depth($edge)] < $keepout_side_min - 0.001} {
+      lappend problems "$owner keeps [um $depth($edge)] um at its $edge edge against $keepout_side_min um"
     }
   }
 }
-verdict "keep-outs sized from the edge pins" $problems
+verdict "keep-outs of 14 um or more on every edge" $problems
 
 set problems {}
 foreach inst [$block getInsts] {

@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 
 # Rows of macros, south to north, west to east. R0 puts port 0 on the
 # south edge and port 1 on the north edge; MX turns a macro over so that
-# port 0 faces north.
+# port 0 faces north. The west column is mirrored as well (MY, or R180
+# for MX), so that its port 0 address pins face the strip.
 set macro_rows {
   {R0  u_token0   u_token1}
   {R0  u_net0     u_senone0}
@@ -46,47 +47,61 @@ set macro_rows {
   {MX  u_net1     u_senone1}
   {MX  u_token2   u_token3}
 }
+array set west_orient {R0 MY MX R180}
 
 # Widths, west to east (um)
 #   item        width     derivation
-#   margin       10.12    die edge to core, room for the east pins' wires
-#   strip       400.20    interface, control and lane arithmetic
-#   keep-out     14.26    west edge of the left column, 9 or 10 pins
-#   512 x 32    683.10    u_net0, u_backptr, u_net1
-#   gap         130.18    keep-outs of 14.26 and 101.66 of rows, kept for
-#                         the vertical wires between the bands
-#   256 x 32    479.78    flush with the core's east edge, no rows beside it
-#   core       1707.52
-#   die        1727.76
-# Trial global routes of the short outline overflowed over the macros of
-# rows 2 to 4: with a 330 um strip and a 60 um gap by 30,000 (vertical
-# wires between bands), and with the gap at 130 um by 10,000 beside the
-# strip's crowded middle. The strip was widened for that, and the die
-# height, at 1.5 times the width, grows with it.
+#   margin       10.12    die edge to core
+#   corridor     30.36    pin buffers and wires, and the west column's
+#                         port 1 address, north and south to the bands
+#   512 x 32    683.10    u_net0, u_backptr, u_net1; u_token0 and
+#                         u_token2 sit at its east edge
+#   keep-out     14.26    side edge, 4 to 10 pins
+#   strip       360.00    interfaces, control and lanes, between the
+#                         columns so that both reach it over half a band
+#   keep-out     14.26
+#   256 x 32    479.78    flush with the core's east edge
+#   core       1581.88
+#   die        1602.12
+# A west strip sent every wire of the east column across the west
+# column's bands, and its global routes overflowed there at every die
+# size tried (runs short-groute-2 to base-groute-1).
 set core_margin_x  10.12
-set strip_width    400.20
-set column_gap     130.18
+set corridor_width 30.36
+set strip_width    360.00
+set side_keepout   14.26
 
-# Heights, south to north (um). Channels are the space between macro rows
-# (band 1 between rows 1 and 2) and along the south and north core edges,
-# keep-outs included. Every SRAM's top edge is moved up to 0.8 um above a
-# multiple of 6.9 um, where its pins were found to route, so a channel
-# grows by up to 6.9 um. The short outline takes 8.16 um from each.
-#   channel   base     short   macro ports facing it
-#   south      48.96   40.80   u_token0/1 port 0
-#   band 1     89.76   81.60   u_token0/1 port 1, u_net0 and u_senone0 port 0
-#   band 2    114.24  106.08   u_net0 and u_senone0 port 1, u_backptr and u_fanout port 0
-#   band 3    114.24  106.08   port 1 of u_backptr, u_fanout, u_net1, u_senone1
-#   band 4     89.76   81.60   u_net1 and u_senone1 port 0, u_token2/3 port 1
-#   north      rest    rest    u_token2/3 port 0 (55.1 and 44.8)
-# Bands 2 and 3 carry most of the strip's wires to the east column and
-# were the most crowded in a trial global route, so they are the widest.
+# Heights, south to north (um). A band lies between macro rows (band 1
+# between rows 1 and 2), a channel along the south and north core
+# edges. Bands keep rows of cells in their middle for the buffers and
+# capture registers at the SRAM data pins; the rest of a band, and both
+# channels, are routing only and belong to the macros' keep-outs. Both
+# outlines keep about the same routing height in every band, so the
+# base outline's extra height goes into band rows. Every SRAM's top edge is
+# moved up to 0.8 um above a multiple of 6.9 um, where its pins were
+# found to route, so a band grows by up to 6.9 um. The north channel
+# takes what is left. Band 3 was 38 um in the first short-outline trial
+# and overflowed where the AXI wires from the west pins enter it.
+#   space     base   rows   short  rows   macro ports facing it
+#   south     30.00   0     30      0     u_token0/1 port 0 (write only)
+#   band 1    56.16   6     48      3     u_token0/1 port 1, u_net0 and u_senone0 port 0
+#   band 2    64.16   6     56      3     u_net0 and u_senone0 port 1, u_backptr and u_fanout port 0
+#   band 3    66.16   5     58      2     port 1 of u_backptr, u_fanout, u_net1, u_senone1,
+#                                         and the AXI wires from the west pins
+#   band 4    56.16   6     48      3     u_net1 and u_senone1 port 0, u_token2/3 port 1
+#   north     rest    0     rest    0     u_token2/3 port 0 (write only)
 set core_margin_y  10.88
 array set channel_heights {
-  base   {48.96  89.76 114.24 114.24 89.76}
-  short  {40.80  81.60 106.08 106.08 81.60}
+  base   {30.00 56.16 64.16 66.16 56.16}
+  short  {30.00 48.00 56.00 58.00 48.00}
 }
-set die_width  [expr {2 * $core_margin_x + $strip_width + 14.26 + 683.10 + $column_gap + 479.78}]
+array set band_rows {
+  base   {0 6 6 5 6 0}
+  short  {0 3 3 2 3 0}
+}
+set north_min 28.0
+
+set die_width  [expr {2 * $core_margin_x + $corridor_width + 683.10 + 2 * $side_keepout + $strip_width + 479.78}]
 set die_height [snap [expr {1.5 * $die_width}] $row_height]
 if {$outline eq "short"} {
   set die_height [expr {$die_height - [snap [expr {0.02 * $die_height}] $row_height]}]
@@ -109,8 +124,11 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
-set left_x   [expr {$core_x0 + $strip_width + 14.26}]
+# The west column's east edge, on the manufacturing grid
+set west_x1 [expr {round(($core_x0 + $corridor_width + 683.10) * 200) / 200.0}]
+
 set row_base $core_y0
+set row_tops {}
 foreach row $macro_rows channel $channel_heights($outline) {
   lassign $row orient west east
   set row_base [expr {$row_base + $channel}]
@@ -120,70 +138,98 @@ foreach row $macro_rows channel $channel_heights($outline) {
     set width  [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     set top    [expr {ceil(($row_base + $height - 0.8) / 6.9) * 6.9 + 0.8}]
-    set x      [expr {$owner eq $west ? $left_x : $core_x1 - $width}]
+    if {$owner eq $west} {
+      set x [expr {$west_x1 - $width}]
+      set macro_orient $west_orient($orient)
+    } else {
+      set x [expr {$core_x1 - $width}]
+      set macro_orient $orient
+    }
     place_macro -macro_name [$macro($owner) getName] -location [list $x [expr {$top - $height}]] \
-      -orientation $orient -exact
+      -orientation $macro_orient -exact
     set row_top [expr {max($row_top, $top)}]
   }
+  lappend row_tops $row_top
   set row_base $row_top
+}
+set north_height [expr {$core_y1 - $row_base}]
+if {$north_height < $north_min} {
+  error "north channel of $north_height um, under $north_min um"
 }
 
 # ======================================================================
 # Keep-outs and rows
 # ======================================================================
 
-# Each edge keeps cells off for one met3 track (0.68 um) for every two
-# signal pins on it, at least 14 um, rounded out to the row and site grid.
+# A macro's keep-out reaches 14.26 um into the strip and, in a band, up
+# to the rows that the band keeps in its middle. It reaches the core
+# edge on the south and north channels and west of u_token0 and
+# u_token2. Beside rows 2 to 4, where the west pins lie, the corridor
+# keeps 16.1 um of rows for the pins' buffers.
 # The box is kept as the macro's keepout property (DBU), not as a halo,
 # which tapcell would apply to every side at its largest.
-# 256 x 32: 74 pins on the port 0 edge (25.2 um), 34 on the port 1 edge.
-# 512 x 32: 72 and 35 pins. Side edges carry 4 to 10 pins.
-set keepout_min 14.0
-foreach owner [lsort [array names macro]] {
-  set inst   $macro($owner)
-  set master [$inst getMaster]
-  set mirror [expr {[$inst getOrient] eq "MX"}]
-  array set pins {west 0 south 0 east 0 north 0}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    set box [$mterm getBBox]
-    if {[$box yMin] == 0} {
-      incr pins([expr {$mirror ? "north" : "south"}])
-    } elseif {[$box yMax] == [$master getHeight]} {
-      incr pins([expr {$mirror ? "south" : "north"}])
-    } elseif {[$box xMin] == 0} {
-      incr pins(west)
-    } else {
-      incr pins(east)
-    }
+set macro_bottoms {}
+foreach row $macro_rows {
+  lassign $row orient west east
+  set bottom {}
+  foreach owner [list $west $east] {
+    lappend bottom [expr {double([[$macro($owner) getBBox] yMin]) / $dbu}]
   }
-  set bbox [$inst getBBox]
-  set x0 [expr {double([$bbox xMin]) / $dbu}]
-  set y0 [expr {double([$bbox yMin]) / $dbu}]
-  set x1 [expr {double([$bbox xMax]) / $dbu}]
-  set y1 [expr {double([$bbox yMax]) / $dbu}]
-  foreach edge {west south east north} {
-    set depth($edge) [expr {max($keepout_min, 0.34 * $pins($edge))}]
-  }
-  set kx0 [expr {$core_x0 + [snap [expr {$x0 - $depth(west) - $core_x0}] $site_width floor]}]
-  set ky0 [expr {$core_y0 + [snap [expr {$y0 - $depth(south) - $core_y0}] $row_height floor]}]
-  set kx1 [expr {$core_x0 + [snap [expr {$x1 + $depth(east) - $core_x0}] $site_width ceil]}]
-  set ky1 [expr {$core_y0 + [snap [expr {$y1 + $depth(north) - $core_y0}] $row_height ceil]}]
-  set keepout [list [dbu $kx0] [dbu $ky0] [dbu $kx1] [dbu $ky1]]
-  odb::dbStringProperty_create $inst keepout $keepout
-  set keepout_box($owner) $keepout
-  lappend keepouts $keepout
+  lappend macro_bottoms [tcl::mathfunc::min {*}$bottom]
+}
+set band_edges {}
+foreach index {1 2 3 4} {
+  set below [lindex $row_tops [expr {$index - 1}]]
+  set above [lindex $macro_bottoms $index]
+  set rows_height [expr {[lindex $band_rows($outline) $index] * $row_height}]
+  set middle [expr {($below + $above) / 2}]
+  set rows_y0 [expr {$core_y0 + [snap [expr {$middle - $rows_height / 2 - $core_y0}] $row_height round]}]
+  lappend band_edges [list $rows_y0 [expr {$rows_y0 + $rows_height}]]
 }
 
-# The gap between the macro columns of rows 2 to 4 carries the vertical
-# wires between bands, so a soft blockage keeps logic out of it and lets
-# only repair buffers in.
-set gap_x0 [lindex $keepout_box(u_net0) 2]
-set gap_x1 [lindex $keepout_box(u_senone0) 0]
-set gap_y0 [[$macro(u_senone0) getBBox] yMin]
-set gap_y1 [[$macro(u_net1) getBBox] yMax]
-set gap_blockage [odb::dbBlockage_create $block $gap_x0 $gap_y0 $gap_x1 $gap_y1]
-$gap_blockage setSoft
+foreach row $macro_rows index {0 1 2 3 4} {
+  lassign $row orient west east
+  foreach owner [list $west $east] {
+    set inst $macro($owner)
+    set bbox [$inst getBBox]
+    set x0 [expr {double([$bbox xMin]) / $dbu}]
+    set x1 [expr {double([$bbox xMax]) / $dbu}]
+    if {$owner eq $west} {
+      set kx0 [expr {$index in {1 2 3} ? $x0 - $side_keepout : $core_x0}]
+      set kx1 [expr {$x1 + $side_keepout}]
+    } else {
+      set kx0 [expr {$x0 - $side_keepout}]
+      set kx1 $core_x1
+    }
+    set ky0 [expr {$index == 0 ? $core_y0 : [lindex $band_edges [expr {$index - 1}] 1]}]
+    set ky1 [expr {$index == 4 ? $core_y1 : [lindex $band_edges $index 0]}]
+    set keepout [list [dbu $kx0] [dbu $ky0] [dbu $kx1] [dbu $ky1]]
+    odb::dbStringProperty_create $inst keepout $keepout
+    set keepout_box($owner) $keepout
+    lappend keepouts $keepout
+  }
+}
+
+# The rows of the bands and of the corridor are for the buffers at the
+# SRAM and port pins. In a first placement with six rows a band, logic
+# spread along the bands, and its wires to other bands crossed the
+# macros, which block met1 to met4 (1,907 global-route overflows). Soft
+# blockages keep global placement out of them and let the legaliser put
+# the repair and port buffers there.
+set strip_x0 [lindex $keepout_box(u_net0) 2]
+set strip_x1 [lindex $keepout_box(u_senone0) 0]
+foreach band $band_edges {
+  lassign $band rows_y0 rows_y1
+  foreach span [list [list [dbu $core_x0] $strip_x0] [list $strip_x1 [dbu $core_x1]]] {
+    lassign $span x0 x1
+    set blockage [odb::dbBlockage_create $block $x0 [dbu $rows_y0] $x1 [dbu $rows_y1]]
+    $blockage setSoft
+  }
+}
+set corridor_y0 [lindex $keepout_box(u_net0) 1]
+set corridor_y1 [lindex $keepout_box(u_net1) 3]
+set blockage [odb::dbBlockage_create $block [dbu $core_x0] $corridor_y0 [lindex $keepout_box(u_net0) 0] $corridor_y1]
+$blockage setSoft
 
 # Rows are cut at the keep-outs. A piece under 14 um could take no tap,
 # so the outline must leave none.
@@ -305,11 +351,11 @@ foreach group $west_groups {
 # South pins, west to east under the strip, on met2, twenty tracks
 # apart (9.2 um)
 #   ports                                                    x (um)
-#   clk aclk rst_n aresetn irq scan_en test_mode              60.03 - 115.23
-#   scan_in[0:7]                                             124.43 - 188.83
-#   scan_out[0:7]                                            198.03 - 262.43
+#   clk aclk rst_n aresetn irq scan_en test_mode             800.07 - 855.27
+#   scan_in[0:7]                                             864.47 - 928.87
+#   scan_out[0:7]                                            938.07 - 1002.47
 set south_ports [group_ports {clk aclk rst_n aresetn irq scan_en test_mode scan_in scan_out}]
-place_edge_pins $south_ports met2 south 60.03 9.2
+place_edge_pins $south_ports met2 south 800.07 9.2
 
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {

@@ -5,15 +5,16 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-OUTLINE    ?= base
-THREADS    ?= 8
+OUTLINE      ?= base
+THREADS      ?= 8
+PLACE_EFFORT ?= full
 
 PDK_ROOT   ?= /opt/pdk
 PYTHON_EXE ?= python3
 FLOW_HOME  ?= /opt/orfs/flow
 
 BUILD_DIR  := build/vsd
-RESULT_DIR := $(BUILD_DIR)/$(OUTLINE)
+RESULT_DIR := $(BUILD_DIR)/$(OUTLINE)$(if $(filter quick,$(PLACE_EFFORT)),-quick)
 VIEWS_DIR  := $(BUILD_DIR)/views
 SYNTH_DIR  := $(BUILD_DIR)/synth
 NETLIST    := $(SYNTH_DIR)/vsd_synth.v
@@ -25,7 +26,7 @@ SDC_INPUTS := $(SDC_FILE) $(FUNC_SDC) $(wildcard constraints/*.tcl)
 # OpenROAD's pictures need no display
 QT_QPA_PLATFORM := offscreen
 
-export OUTLINE THREADS PDK_ROOT FLOW_HOME RESULT_DIR VIEWS_DIR NETLIST SDC_FILE FUNC_SDC SHIFT_SDC QT_QPA_PLATFORM
+export OUTLINE THREADS PLACE_EFFORT PDK_ROOT FLOW_HOME RESULT_DIR VIEWS_DIR NETLIST SDC_FILE FUNC_SDC SHIFT_SDC QT_QPA_PLATFORM
 
 # ======================================================================
 # Macro views

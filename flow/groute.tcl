@@ -7,6 +7,70 @@ set ::clock_tree_built 1
 load_stage 4_cts
 read_sdc $::env(FUNC_SDC)
 
+# ======================================================================
+# Scan enable tree
+# ======================================================================
+
+# scan_en is held constant by the SDC of every mode, so neither
+# buffer_ports nor repair_design buffers it, and the port drove its
+# 7,255 loads itself. The antenna check spent over half an hour on that
+# one net. Its loads are split here into local groups of at most 32
+# behind a buffer at each group's centre, level by level, and a buffer
+# at the pin drives the top level.
+proc split_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set fanout_limit 32
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set level  0
+while {1} {
+  set source [$block findNet scan_en]
+  set loads {}
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= $fanout_limit} break
+  set index 0
+  foreach group [split_groups $loads $fanout_limit] {
+    set inst [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+    set net  [odb::dbNet_create $block scan_en_net_${level}_$index]
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm X] connect $net
+    [$inst findITerm A] connect $source
+    set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts "groute     scan_en level $level: $index buffers"
+  incr level
+}
+global_connect
+set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net scan_en \
+  -location [list [expr {([$pin xMin] + [$pin xMax]) / 2000.0}] [expr {[$pin yMax] / 1000.0 + 5.0}]] \
+  -buffer_name scan_en_pin_buffer -net_name scan_en_pin_net
+detailed_placement -max_displacement {600 300}
+
 # Capacity held back for the detailed router, which needs room on met1
 # and met2 to reach the cell pins
 set_global_routing_layer_adjustment met1 0.25
@@ -37,10 +101,13 @@ repair_timing -hold  -hold_margin  0.05
 detailed_placement -max_displacement {600 300}
 global_route -end_incremental -allow_congestion
 
+# Nets held constant in functional mode, such as the reset bypass of
+# test_mode, switch in shift mode and are repaired there.
 read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -global_routing
 report_figures "groute shift"
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold  -hold_margin  0.05
 detailed_placement -max_displacement {600 300}

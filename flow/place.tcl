@@ -18,7 +18,16 @@ set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_
 
 # Routability-driven: the timing-driven placement alone left 68
 # global-route overflows in bands 2 and 3 and the gap (run base-groute-1).
-global_placement -timing_driven -routability_driven -density 0.42 -pad_left 1 -pad_right 1
+# The quick placement of CI leaves out the timing and routability loops
+# and the repair below, which take most of the stage's half hour (the
+# repair alone took 17 minutes). It keeps the floorplan, grid, port
+# buffers, scan chains and legalisation that CI checks.
+set quick [expr {[info exists ::env(PLACE_EFFORT)] && $::env(PLACE_EFFORT) eq "quick"}]
+if {$quick} {
+  global_placement -density 0.42 -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -routability_driven -density 0.42 -pad_left 1 -pad_right 1
+}
 
 # ======================================================================
 # Scan chains and repair
@@ -31,13 +40,17 @@ stitch_scan_chains
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design
+if {!$quick} {
+  repair_design
+}
 
 # ======================================================================
 # Detailed placement
 # ======================================================================
 
-detailed_placement
+# Bands keep only a few rows, so a cell may have to move along them
+# further than the legaliser's default reach.
+detailed_placement -max_displacement {600 300}
 optimize_mirroring
 check_placement -verbose
 

@@ -11,9 +11,8 @@ if {![grt::have_routes]} {
   read_guides $result_dir/5_groute.guide
 }
 
+# The routing layers come from set_routing_layers (met1 to met4).
 set route_options [list \
-  -bottom_routing_layer met1 \
-  -top_routing_layer    $top_layer \
   -droute_end_iter      64 \
   -verbose              1 \
   -output_drc           $result_dir/reports/route_drc.rpt]

@@ -9,68 +9,105 @@ frame's best word end. It is built in sky130 (`sky130_fd_sc_hd`) on an
 83.3 MHz core clock with ten OpenRAM 1RW+1R macros, and is delivered in
 two outlines: the base outline and one 2% shorter at the north edge.
 
-![Placed base outline](runs/pictures/base-place-1.png)
+![Base outline after global route, routing congestion](runs/pictures/base-groute-5.png)
 
-The design is **not signed off**. The register-transfer function, its
-testbench and the reference model are complete; the physical flow
-reaches placement and global routing, and clock tree, detailed routing
-and the whole sign-off run are still to come.
+The design is **not signed off**. The function, its testbench and the
+reference model are complete. The floorplan puts the logic in a strip
+between two macro columns; both outlines place, take their clock trees
+and global-route without overflow. Detailed routing, the GDS and the
+whole sign-off run are the next steps and have no figures yet.
 
 ## Targets and results
 
-The figures below come from the runs in `runs/`, named in the last
-column with their commit. None of them is a sign-off figure: the sign-off
-tool has judged the RTL checks and the early constraint checks only.
+The figures below come from the runs in `runs/`, named with their
+commit. Slack is from the flow's own timer with global-route
+parasitics, not from the sign-off tool, which has judged the RTL checks
+and the early constraint checks only. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 | Target | Requirement | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Throughput, fully active frame | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | function-2, 36e4ecb | met (bench) |
 | Testbench on RTL | every run passes | 10 of 10 | function-2, 36e4ecb | met |
-| Coverage | 90% lines and branches | passed | function-2, 36e4ecb | met |
-| Mutants | 26 of 30, control 14 of 20 | 28 of 30, 20 of 20 | function-2, 36e4ecb | met |
-| Size | about 34,000 cells | 32,639 with the SRAMs | synthesis of 36e4ecb (runs/synthesis.rst) | met |
-| Setup, clk 12.0 ns, ss 1.60 V 100 C, 5% OCV, 0.36 ns | WNS >= 0 after routing | +0.704 ns placed and -3.37 ns after global route (base); +0.136 ns placed and -1.86 ns after global route (short) | base-place-1, base-groute-1, short-place-4, short-groute-4, 0e9bb4f | open |
-| Hold, 50 ps, ff | WNS >= 0 | +0.132 ns placed, ideal clocks (base) | base-place-1, 0e9bb4f | open (no clock tree yet) |
-| Port budgets (4.8, 6.0, 13.2 ns) | constrained and met | constrained; the early run passes lock, sdc, constrained, exceptions and taps | short-place-4, 0e9bb4f | open (slack not judged) |
-| Utilization, base | 43% | 19.8% placed | base-place-1, 0e9bb4f | open |
-| Utilization, shorter outline | at most 48% | 20.7% placed | short-place-4, 0e9bb4f | met at placement |
-| Static IR drop | within 3% per rail | 0.08% VPWR, 0.07% VGND (estimate at placement, 4 mW per SRAM) | base-place-1, 0e9bb4f | open (not judged by sign-off) |
-| Global route | no overflow | 68 (base), 1,484 (short) | base-groute-1, short-groute-4, 0e9bb4f | open |
-| Kept-edge pins, shorter outline | unchanged west, south, east | pins placed by one script for both outlines; comparison script not written | | open |
+| Coverage | 90% of lines and branches | passed, in CI | make ci at acea0b7 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | make ci at acea0b7 | met |
+| Size | about 34,000 cells | 32,639 at synthesis | synthesis of 36e4ecb | met |
+| Setup, clk 12.0 ns, ss 1.60 V 100 C, 5% OCV, 0.36 ns | WNS >= 0, routed | +0.494 ns (base), -0.007 ns (short) after global route, func and shift | base-groute-5, short-groute-6, acea0b7 | open (not routed) |
+| Hold, 50 ps, ff | WNS >= 0, routed | +0.053 ns (base), +0.055 ns (short) after global route | base-groute-5, short-groute-6, acea0b7 | open (not routed) |
+| aclk matched to clk | mean arrival within 0.25 ns | 4.413 ns against 4.438 ns (slow) | base-cts-4 | met at the tree |
+| Utilization, base | 43% | 44.7% after global route (37.2% placed) | base-groute-5, acea0b7 | open (1.7 points over) |
+| Utilization, shorter outline | at most 48% | 47.5% after global route | short-groute-6, acea0b7 | met at global route |
+| Global route | no overflow | 0 (base), 0 (short) | base-groute-5, short-groute-6, acea0b7 | met |
+| Port budgets (4.8, 6.0, 13.2 ns) | met | constrained, early checks pass | make ci at acea0b7 | open (not judged) |
+| Static IR drop | within 3% per rail | 0.09% VPWR, 0.08% VGND (placement estimate, 4 mW per SRAM) | base-place-4 | open (not judged) |
+| Kept-edge pins, shorter outline | west, south, east unchanged | 178 west and 23 south pins kept, no east or north pins; the script fails on a moved pin | base-groute-5 against short-groute-6, acea0b7 | met on the global-route databases, open on the final ones |
 | Sign-off | SIGNOFF PASS, both outlines | not run past the early checks | | open |
 
 ## Closed and open
 
 Closed:
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  integration notes and the plan's review record with DR-1 to DR-17.
+- Specification, interface, integration notes and the review record
+  (DR-1 to DR-18, DR-18 being the floorplan change that the trial runs
+  called for).
 - Reference model with a self-check, and a case generator with ten cases.
-- Whole RTL at full size (four lanes, ten SRAM macros), all units.
-- Testbench of ten runs, passing on the RTL under the sign-off tool, with
-  coverage and mutants at their bars.
-- One SDC per mode, passing the sign-off tool's early checks on a placed
-  database.
-- Flow scripts for synthesis, scan replacement and stitching into eight
-  chains, floorplan, power grid, placement and global routing, driven by
-  make. Their results are open below.
-- The SRAM read of a token word on the edge on which another item
-  writes it (two items on one group nine cycles apart) is avoided by
-  dropping the earlier write, which the later item supersedes. The
-  simulation model returns the right value either way, so no test can
-  show the hazard itself.
+- Whole RTL at full size (four lanes, ten SRAM macros), and a testbench of
+  ten runs with coverage and mutants at their bars, all in CI.
+- One SDC per mode, passing the sign-off tool's early checks.
+- Flow scripts from synthesis to GDS driven by make: scan replacement and
+  eight chains, floorplan, power grid, placement, clock trees with a
+  buffer at each clock pin and `aclk` delay stages matched to `clk`,
+  global route with repair in both modes and antenna diodes, detailed
+  route, fill, parasitics and stream-out.
+- Floorplan at 1,602 x 2,402 um with both outlines globally routed
+  without overflow.
+- The project's own scripts, each seen to fail on a generated bad input:
+  floorplan and utilization check, scan shift simulation through all
+  eight chains, four-state reset simulation, clock-tree skew and
+  insertion report with the SRAM clock pins counted, and the kept-pin
+  comparison of the two outlines.
+- CI (`make ci`) took 8 minutes here with the synthesized netlist already
+  built.
 
-Open, each with its figure above and its cause in `runs/`:
+Open:
 
-- Global routing: 68 overflows in the base outline and 1,484 in the
-  shorter one, over the left macro column beside the strip's crowded
-  middle.
-- Timing: the flow repairs no setup path yet, and global-route detours add
-  up to 4 ns of wire delay on some nets.
-- Floorplan: utilization is far under 43% because the die was grown to cut
-  global-route overflow over the macros; the next floorplan must bring the
-  east column's logic nearer to it at the size that 43% gives.
-- Clock tree, detailed routing, antenna repair, GDS, the hand-off views
-  (LEF, Liberty, SPEF, final netlist), the kept-edge pin comparison, the
-  scan shift simulation and the four-state reset simulation.
-- A whole sign-off run in both modes and outlines.
+- Detailed routing, antennas, GDS and the whole sign-off run in both modes
+  (`make signoff`), then the pending list from its misses.
+- Utilization of the base outline is 44.7% after global route against
+  43%: the antenna diodes and the clock tree's buffers (three for each
+  clock gate) raised it after placement.
+- The shorter outline misses setup by 7 ps after global route.
+- The hand-off views (LEF, Liberty, SPEF, final netlist) of both outlines
+  and the shorter outline's own sign-off configuration.
+- RTL freeze is not declared.
+- The SRAM read of a token word on the edge on which another item writes
+  it (two items on one group nine cycles apart) is avoided by dropping the
+  earlier write, which the later item supersedes. The simulation model
+  returns the right value either way, so no test can show the hazard
+  itself.
+- Two mutants survive: a clock gate's clock inverted on one fan-out slot
+  register, and the lane read enable held high for slots of other lanes.
+  Neither changes a result that the ports show.
+
+## Tools and test command
+
+The project needs the installed sign-off command `signoff`, which judges
+what the flow builds, together with OpenROAD, Yosys (with `read_slang`),
+Verilator, Icarus Verilog, KLayout and the sky130A PDK with its SRAM
+macros. The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs the model's self-check; the sign-off command's lock, design,
+bench, coverage and mutant checks; a quick placement of the base
+outline in a folder of its own (`PLACE_EFFORT=quick`, without the
+timing and routability loops and without repair); the sign-off
+command's early checks on that placement; and the project's floorplan
+check.
+
+`make signoff` builds the base outline from the netlist to the GDS and
+runs the whole sign-off command and the project's own scripts on the
+final database and netlist. `make kept-pins` compares the pins of the two
+outlines' final databases. The stages are `make synth floorplan pdn place
+cts groute route finish gds`, with `OUTLINE=base` or `OUTLINE=short`;
+each runs again when the content of its inputs changes.

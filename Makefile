@@ -69,9 +69,12 @@ ci: model-check function
 # project's own scripts on the final database and netlist. Each step runs
 # even when one before it failed, and the target fails if any did. It
 # takes hours and runs outside CI.
+SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+
 signoff: $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.v
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/vsd || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vsd || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

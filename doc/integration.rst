@@ -27,6 +27,13 @@ skew between ``clk`` and ``aclk`` at the block pins must stay within
 0.10 ns, which the constraints carry as clock-to-clock uncertainty on
 top of the 0.36 ns setup uncertainty.
 
+Each clock pin drives a clkbuf_16 beside it. Inside the block the
+``aclk`` tree is delayed by clock delay buffers at its pin so that its
+mean arrival at the registers matches that of ``clk``. The insertion
+delay from the pin to the registers was about 4.4 ns for both clocks at
+the slow corner in run base-cts-4, and the top's tree should be balanced
+for it. The port budgets count from that mean arrival.
+
 ``rst_n`` and ``aresetn`` may be asserted asynchronously. Each is
 released inside the block through its own two-stage synchroniser, so
 both clocks must run while a reset is released. The effect of each

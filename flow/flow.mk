@@ -146,6 +146,17 @@ $(RESULT_DIR)/4_cts.stamp: $(RESULT_DIR)/4_place.odb FORCE
 $(RESULT_DIR)/4_cts.odb: $(RESULT_DIR)/4_cts.stamp
 	$(call run_openroad,cts)
 
+# Hand-off views: abstract, a timing model for each corner (one corner a
+# session), and copies of the netlist, parasitics, SDC and GDS
+HANDOFF_DIR := $(RESULT_DIR)/views
+
+$(HANDOFF_DIR)/vsd.lef: $(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.gds flow/views.tcl
+	for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner openroad -exit -no_init flow/views.tcl 2>&1 | tee $(RESULT_DIR)/logs/views_$$corner.log; \
+	done
+	cp $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final_*.spef $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF_DIR)/
+
 synth:     $(NETLIST)
 floorplan: $(RESULT_DIR)/2_floorplan.odb
 pdn:       $(RESULT_DIR)/3_pdn.odb
@@ -155,6 +166,7 @@ groute:    $(RESULT_DIR)/5_groute.odb
 route:     $(RESULT_DIR)/5_route.odb
 finish:    $(RESULT_DIR)/6_final.odb
 gds:       $(RESULT_DIR)/6_final.gds
+handoff:   $(HANDOFF_DIR)/vsd.lef
 
 # ======================================================================
 # Checks
@@ -188,4 +200,4 @@ kept-pins:
 
 FORCE:
 
-.PHONY: views synth floorplan pdn place cts groute route finish gds check-floorplan clock-report kept-pins FORCE
+.PHONY: views synth floorplan pdn place cts groute route finish gds handoff check-floorplan clock-report kept-pins FORCE

@@ -248,3 +248,32 @@ databases:
 
 .. image:: pictures/base-groute-5.png
    :width: 400
+
+6. base-route-5: detailed route on met1 to met4, stopped
+========================================================
+
+The detailed router (64 iterations at most, six threads) worked through
+the global route of base-groute-5. After three iterations, 35 minutes,
+15,987 violations were left, most of them met1 shorts:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28443.
+   [INFO DRT-0199]   Number of violations = 16851.
+   [INFO DRT-0199]   Number of violations = 15987.
+   Viol/Layer        mcon   met1    via   met2   met3   met4
+   Cut Spacing         17      0      2      0      0      0
+   Metal Spacing        0   2948      0    331     22      1
+   Short                0  11003      1   1572     57     30
+
+   Total wire length on LAYER met1 = 910478 um.
+   Total wire length on LAYER met2 = 1067999 um.
+   Total wire length on LAYER met3 = 307183 um.
+   Total wire length on LAYER met4 = 429012 um.
+
+The global route had left 75% of met1 and 80% of met2 to signals, so a
+third of the wire ran on met1 between the cell pins and rails of the
+strip, while met3 carried 11%. The run was stopped, and the global route
+now keeps back half of met1, 35% of met2 and 15% of met3 and met4
+(base-groute-6). The shorter outline's detailed route of short-groute-6
+was left running with the old settings for comparison.

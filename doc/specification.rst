@@ -48,6 +48,10 @@ SRAM macros                               10
 
 F is the number of fan-out slots issued in the frame.
 
+The RTL is frozen at commit 36e4ecb. A later change to it needs a
+reason from a report, a review or a failing test, given with the
+change.
+
 2. Arithmetic
 =============
 

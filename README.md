@@ -53,6 +53,8 @@ Closed:
 - Reference model with a self-check, and a case generator with ten cases.
 - Whole RTL at full size (four lanes, ten SRAM macros), and a testbench of
   ten runs with coverage and mutants at their bars, all in CI.
+- RTL freeze at commit 36e4ecb, whose RTL no later commit has changed. A
+  later change needs a reason from a report, a review or a failing test.
 - One SDC per mode, passing the sign-off tool's early checks.
 - Flow scripts from synthesis to GDS driven by make: scan replacement and
   eight chains, floorplan, power grid, placement, clock trees with a
@@ -79,7 +81,6 @@ Open:
 - The shorter outline misses setup by 7 ps after global route.
 - The hand-off views (LEF, Liberty, SPEF, final netlist) of both outlines
   and the shorter outline's own sign-off configuration.
-- RTL freeze is not declared.
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
   earlier write, which the later item supersedes. The simulation model

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# vsd.toml: decoder sign-off, base outline
+# vsd.toml: decoder sign-off, both outlines
 # ----------------------------------------------------------------------
 
 include = "signoff/vsd.limits.toml"
@@ -9,10 +9,14 @@ patience = 4
 # aclk is clk divided by two outside the block, in phase
 related_clocks = [["clk", "aclk"]]
 
+# The base outline by default; -D outline=short for the shorter one
+[vars]
+outline = "base"
+
 [files]
 synth = "build/vsd/synth/vsd_synth.v"
-odb   = "build/vsd/base/6_final.odb"
-gds   = "build/vsd/base/6_final.gds"
+odb   = "build/vsd/$outline/6_final.odb"
+gds   = "build/vsd/$outline/6_final.gds"
 
 # ======================================================================
 # Modes

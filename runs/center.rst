@@ -277,3 +277,28 @@ strip, while met3 carried 11%. The run was stopped, and the global route
 now keeps back half of met1, 35% of met2 and 15% of met3 and met4
 (base-groute-6). The shorter outline's detailed route of short-groute-6
 was left running with the old settings for comparison.
+
+7. base-groute-6 and short-route-6
+==================================
+
+With half of met1 and 35% of met2 held back (base-groute-6), global
+routing of the base outline left 80 overflows, 68 of them on met4, and
+-2.12 ns before repair. The run was stopped and the adjustments went
+back to 0.25, 0.20, 0.10 and 0.10, because the shorter outline's
+detailed route from those values, which had been left running,
+converged in its fourth iteration:
+
+.. code-block:: text
+
+   Number of violations = 30071, 17935, 16759, 3253, 325, 44, 10, 2, 2, 0
+
+The third iteration, at which base-route-5 had been stopped, is the
+last before the router's rip-up of whole tiles, so the stop was too
+early. The base outline's detailed route was started again from the
+database of base-groute-5 (run base-route-7), whose global-route
+script differs from that of commit a33188e only in comments.
+
+After its first pass, the shorter outline's check found 127 antenna
+violations. The flow repaired them with diodes and routed again, and
+that second pass was still converging when this record was written
+(4,260, 590 and 492 violations in its first three iterations).

@@ -12,35 +12,38 @@ a record of its cause and fix. Slack figures are at the slow corner
 the flow's own timer with placement or global-route parasitics. Area is
 the standard-cell area, taps included.
 
-======================  =======  ============  ========  ==========  =======  ==========  =====  =========  ===============================
-Run                     Commit   Stage         WNS (ns)  TNS (ns)    Hold     Overflow    DRC    Area um2   Record
-======================  =======  ============  ========  ==========  =======  ==========  =====  =========  ===============================
-function-1              66d89c6  RTL checks    n/a       n/a         n/a      n/a         n/a    n/a        `function <function.rst>`_
-synth-1                 66d89c6  synthesis     n/a       n/a         n/a      n/a         n/a    268,215    `synthesis <synthesis.rst>`_
-short-place-1           66d89c6  placement     -4.389    -266.2      +0.050   n/a         n/a    362,728    `short outline <short.rst>`_
-short-groute-2          note 1   global route  -6.314    -797.5      +0.053   10,257      n/a    443,402    `short outline <short.rst>`_
-short-groute-3          note 1   global route  -7.074    -162.5      +0.102   775         n/a    366,565    `short outline <short.rst>`_
-short-place-4           0e9bb4f  placement     +0.136    0.0         +0.096   n/a         n/a    371,661    `short outline <short.rst>`_
-short-groute-4          0e9bb4f  global route  -1.857    -23.3       +0.100   1,484       n/a    371,661    `short outline <short.rst>`_
-base-place-1            0e9bb4f  placement     +0.704    0.0         +0.132   n/a         n/a    371,996    `base outline <base.rst>`_
-base-groute-1           0e9bb4f  global route  -3.370    -5.7        +0.135   68          n/a    371,996    `base outline <base.rst>`_
-function-2              36e4ecb  RTL checks    n/a       n/a         n/a      n/a         n/a    n/a        `function <function.rst>`_
-base-place-2            note 2   placement     -2.148    -2.1        +0.132   n/a         n/a    369,240    `base outline <base.rst>`_
-base-cts-2              note 2   clock tree    +0.339    0.0         +0.034   n/a         n/a    428,087    `base outline <base.rst>`_
-base-groute-2           note 2   global route  -1.890    -29.4       -0.138   647         n/a    428,087    `base outline <base.rst>`_
-short-place-5           note 2   placement     +0.726    0.0         +0.106   n/a         n/a    354,775    `center strip <center.rst>`_
-short-cts-5             note 2   clock tree    +0.224    0.0         +0.040   n/a         n/a    408,399    `center strip <center.rst>`_
-short-groute-5          note 2   global route  -0.927    -7.9        -0.105   41          n/a    408,399    `center strip <center.rst>`_
-base-place-3            note 2   placement     +1.710    0.0         +0.119   n/a         n/a    351,109    `center strip <center.rst>`_
-base-cts-3              note 2   clock tree    +0.719    0.0         +0.047   n/a         n/a    406,796    `center strip <center.rst>`_
-base-groute-3           note 2   global route  +0.281    0.0         -0.437   1,907       n/a    406,796    `center strip <center.rst>`_
-base-place-4            note 3   placement     +0.589    0.0         +0.107   n/a         n/a    355,148    `center strip <center.rst>`_
-base-cts-4              note 3   clock tree    +0.186    0.0         +0.039   n/a         n/a    402,262    `center strip <center.rst>`_
-base-groute-5           acea0b7  global route  +0.494    0.0         +0.053   0           n/a    426,822    `center strip <center.rst>`_
-short-place-6           acea0b7  placement     -0.274    -0.3        +0.104   n/a         n/a    352,932    `center strip <center.rst>`_
-short-cts-6             acea0b7  clock tree    +0.287    0.0         +0.030   n/a         n/a    399,728    `center strip <center.rst>`_
-short-groute-6          acea0b7  global route  -0.007    -0.0        +0.055   0           n/a    426,243    `center strip <center.rst>`_
-======================  =======  ============  ========  ==========  =======  ==========  =====  =========  ===============================
+======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
+Run                     Commit   Stage         WNS (ns)  TNS (ns)    Hold     Overflow    DRC     Area um2   Record
+======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
+function-1              66d89c6  RTL checks    n/a       n/a         n/a      n/a         n/a     n/a        `function <function.rst>`_
+synth-1                 66d89c6  synthesis     n/a       n/a         n/a      n/a         n/a     268,215    `synthesis <synthesis.rst>`_
+short-place-1           66d89c6  placement     -4.389    -266.2      +0.050   n/a         n/a     362,728    `short outline <short.rst>`_
+short-groute-2          note 1   global route  -6.314    -797.5      +0.053   10,257      n/a     443,402    `short outline <short.rst>`_
+short-groute-3          note 1   global route  -7.074    -162.5      +0.102   775         n/a     366,565    `short outline <short.rst>`_
+short-place-4           0e9bb4f  placement     +0.136    0.0         +0.096   n/a         n/a     371,661    `short outline <short.rst>`_
+short-groute-4          0e9bb4f  global route  -1.857    -23.3       +0.100   1,484       n/a     371,661    `short outline <short.rst>`_
+base-place-1            0e9bb4f  placement     +0.704    0.0         +0.132   n/a         n/a     371,996    `base outline <base.rst>`_
+base-groute-1           0e9bb4f  global route  -3.370    -5.7        +0.135   68          n/a     371,996    `base outline <base.rst>`_
+function-2              36e4ecb  RTL checks    n/a       n/a         n/a      n/a         n/a     n/a        `function <function.rst>`_
+base-place-2            note 2   placement     -2.148    -2.1        +0.132   n/a         n/a     369,240    `base outline <base.rst>`_
+base-cts-2              note 2   clock tree    +0.339    0.0         +0.034   n/a         n/a     428,087    `base outline <base.rst>`_
+base-groute-2           note 2   global route  -1.890    -29.4       -0.138   647         n/a     428,087    `base outline <base.rst>`_
+short-place-5           note 2   placement     +0.726    0.0         +0.106   n/a         n/a     354,775    `center strip <center.rst>`_
+short-cts-5             note 2   clock tree    +0.224    0.0         +0.040   n/a         n/a     408,399    `center strip <center.rst>`_
+short-groute-5          note 2   global route  -0.927    -7.9        -0.105   41          n/a     408,399    `center strip <center.rst>`_
+base-place-3            note 2   placement     +1.710    0.0         +0.119   n/a         n/a     351,109    `center strip <center.rst>`_
+base-cts-3              note 2   clock tree    +0.719    0.0         +0.047   n/a         n/a     406,796    `center strip <center.rst>`_
+base-groute-3           note 2   global route  +0.281    0.0         -0.437   1,907       n/a     406,796    `center strip <center.rst>`_
+base-place-4            note 3   placement     +0.589    0.0         +0.107   n/a         n/a     355,148    `center strip <center.rst>`_
+base-cts-4              note 3   clock tree    +0.186    0.0         +0.039   n/a         n/a     402,262    `center strip <center.rst>`_
+base-groute-5           acea0b7  global route  +0.494    0.0         +0.053   0           n/a     426,822    `center strip <center.rst>`_
+base-route-5            acea0b7  detail route  n/a       n/a         n/a      0           15,987  n/a        `center strip <center.rst>`_
+base-groute-6           a33188e  global route  -2.120    -37.3       -0.156   80          n/a     406,241    `center strip <center.rst>`_
+short-place-6           acea0b7  placement     -0.274    -0.3        +0.104   n/a         n/a     352,932    `center strip <center.rst>`_
+short-cts-6             acea0b7  clock tree    +0.287    0.0         +0.030   n/a         n/a     399,728    `center strip <center.rst>`_
+short-groute-6          acea0b7  global route  -0.007    -0.0        +0.055   0           n/a     426,243    `center strip <center.rst>`_
+short-route-6           acea0b7  detail route  n/a       n/a         n/a      0           0       426,243    `center strip <center.rst>`_
+======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
 between commits 66d89c6 and 36e4ecb, while the timing changes were
@@ -55,5 +58,8 @@ values of the shorter outline changed, so the base outline's floorplan
 is that of acea0b7. The stages after them ran from acea0b7.
 
 The global-route rows give the slack after the stage's repair, except
-base-groute-2, short-groute-5 and base-groute-3, which were stopped
-before it and give the slack before repair.
+base-groute-2, short-groute-5, base-groute-3 and base-groute-6, which
+were stopped before it and give the slack before repair. The DRC column
+of a detailed route gives the router's violations: base-route-5 was
+stopped after its third iteration, and short-route-6 reached none before
+its antenna repair, after which it was routed again.

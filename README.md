@@ -12,10 +12,12 @@ two outlines: the base outline and one 2% shorter at the north edge.
 ![Base outline after global route, routing congestion](runs/pictures/base-groute-5.png)
 
 The design is **not signed off**. The function, its testbench and the
-reference model are complete. The floorplan puts the logic in a strip
-between two macro columns; both outlines place, take their clock trees
-and global-route without overflow. Detailed routing, the GDS and the
-whole sign-off run are the next steps and have no figures yet.
+reference model are complete, and the RTL is frozen. The floorplan puts
+the logic in a strip between two macro columns; both outlines place,
+take their clock trees and global-route without overflow, and the
+shorter outline's detailed route converged to no violation before its
+antenna repair. The GDS and the whole sign-off run have no figures
+yet.
 
 ## Targets and results
 
@@ -38,6 +40,7 @@ typical-only Liberty are estimates.
 | Utilization, base | 43% | 44.7% after global route (37.2% placed) | base-groute-5, acea0b7 | open (1.7 points over) |
 | Utilization, shorter outline | at most 48% | 47.5% after global route | short-groute-6, acea0b7 | met at global route |
 | Global route | no overflow | 0 (base), 0 (short) | base-groute-5, short-groute-6, acea0b7 | met |
+| Detailed route | no violation | 0 for the shorter outline before its antenna repair; base outline not finished | short-route-6, base-route-7, acea0b7 | open |
 | Port budgets (4.8, 6.0, 13.2 ns) | met | constrained, early checks pass | make ci at acea0b7 | open (not judged) |
 | Static IR drop | within 3% per rail | 0.09% VPWR, 0.08% VGND (placement estimate, 4 mW per SRAM) | base-place-4 | open (not judged) |
 | Kept-edge pins, shorter outline | west, south, east unchanged | 178 west and 23 south pins kept, no east or north pins; the script fails on a moved pin | base-groute-5 against short-groute-6, acea0b7 | met on the global-route databases, open on the final ones |
@@ -73,8 +76,10 @@ Closed:
 
 Open:
 
-- Detailed routing, antennas, GDS and the whole sign-off run in both modes
-  (`make signoff`), then the pending list from its misses.
+- Detailed routing of the base outline, antennas, GDS and the whole
+  sign-off run in both modes (`make signoff`), then the pending list from
+  its misses. `make signoff` and the hand-off target (`make handoff`)
+  have not run yet.
 - Utilization of the base outline is 44.7% after global route against
   43%: the antenna diodes and the clock tree's buffers (three for each
   clock gate) raised it after placement.

@@ -302,3 +302,29 @@ After its first pass, the shorter outline's check found 127 antenna
 violations. The flow repaired them with diodes and routed again, and
 that second pass was still converging when this record was written
 (4,260, 590 and 492 violations in its first three iterations).
+
+8. short-route-6, end of the stage
+==================================
+
+The shorter outline's route stage ran for 91 minutes. Each antenna
+round added diodes and routed again to no violation, and the antenna
+checker's count fell from 127 to 54 and 30. The third round's diodes
+could not be legalised, and the stage stopped without writing its
+database:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 30 antenna violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO DPL-0035]  ANTENNA_10021
+   [ERROR DPL-0036] Detailed placement failed.
+   route: 5451.677 s
+
+The stage now writes a checkpoint after the first pass, makes two
+rounds, and takes out again any diode that cannot be placed, so that a
+round that fails loses only its own diodes. Both outlines' detailed
+routes were started again with that script (runs base-route-7 and
+short-route-7). The antenna violations that remain after two rounds
+will stand as a miss of the sign-off tool's antenna check until the
+nets that already hold diodes are repaired another way, for example by
+jumpers to a higher layer.

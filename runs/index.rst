@@ -61,5 +61,6 @@ The global-route rows give the slack after the stage's repair, except
 base-groute-2, short-groute-5, base-groute-3 and base-groute-6, which
 were stopped before it and give the slack before repair. The DRC column
 of a detailed route gives the router's violations: base-route-5 was
-stopped after its third iteration, and short-route-6 reached none before
-its antenna repair, after which it was routed again.
+stopped after its third iteration, and short-route-6 reached none in
+each pass but lost its database when the diodes of its third antenna
+round could not be legalised.

@@ -15,9 +15,10 @@ The design is **not signed off**. The function, its testbench and the
 reference model are complete, and the RTL is frozen. The floorplan puts
 the logic in a strip between two macro columns; both outlines place,
 take their clock trees and global-route without overflow, and the
-shorter outline's detailed route converged to no violation before its
-antenna repair. The GDS and the whole sign-off run have no figures
-yet.
+shorter outline's detailed route converged to no violation in each of
+its passes, but its stage was lost when the diodes of its third antenna
+round could not be placed. The GDS and the whole sign-off run have no
+figures yet.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ typical-only Liberty are estimates.
 | Utilization, base | 43% | 44.7% after global route (37.2% placed) | base-groute-5, acea0b7 | open (1.7 points over) |
 | Utilization, shorter outline | at most 48% | 47.5% after global route | short-groute-6, acea0b7 | met at global route |
 | Global route | no overflow | 0 (base), 0 (short) | base-groute-5, short-groute-6, acea0b7 | met |
-| Detailed route | no violation | 0 for the shorter outline before its antenna repair; base outline not finished | short-route-6, base-route-7, acea0b7 | open |
+| Detailed route | no violation | 0 in each pass of the shorter outline, stage lost in its third antenna round; base outline not finished | short-route-6, acea0b7 | open |
 | Port budgets (4.8, 6.0, 13.2 ns) | met | constrained, early checks pass | make ci at acea0b7 | open (not judged) |
 | Static IR drop | within 3% per rail | 0.09% VPWR, 0.08% VGND (placement estimate, 4 mW per SRAM) | base-place-4 | open (not judged) |
 | Kept-edge pins, shorter outline | west, south, east unchanged | 178 west and 23 south pins kept, no east or north pins; the script fails on a moved pin | base-groute-5 against short-groute-6, acea0b7 | met on the global-route databases, open on the final ones |

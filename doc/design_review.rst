@@ -43,8 +43,8 @@ DR-4   serious   The SRAM supply rings are framed by met4          met5 straps a
                  rings fed by their own pins fail                                                                    outlines
                  ``check_power_grid``.
 DR-5   serious   Five macro rows leave about 295 um for six gaps   The bands hold only pin buffers, capture and      trial placement and global
-                 (250 um in the shorter outline), too little for   address registers. Lane logic sits in the west    route of both outlines
-                 the lane logic.                                   strip.
+                 (250 um in the shorter outline), too little for   address registers. Lane logic sits in the strip,  route of both outlines
+                 the lane logic.                                   which stands between the columns (DR-18).         (short-groute-6 first)
 DR-6   minor     Bins measured from the previous best left bins    Bins span the beam plus the largest one-frame     ``cost``
                  0 to 8 empty with a large step cost.              cost of 510, and the beam edge is placed from
                                                                    the bin of the frame's best.
@@ -56,8 +56,8 @@ DR-9   minor     A read of the backpointer word being written has  The read wait
                  no defined result.                                record.
 DR-10  minor     ``wmask0`` carries the same 0.04 ns slew limit    Every pin with the limit is listed as a macro     sign-off ``electrical`` and
                  as ``addr0`` and ``addr1``.                       pin with its reason.                              ``sdc``
-DR-11  minor     The strip and the widest row left 67 um of the    Keep-outs are sized from each edge's pins, at     floorplan check and
-                 core width for four side keep-outs.               least 14 um at the sides, and the strip narrows.  ``check_placement``
+DR-11  minor     The strip and the widest row left 67 um of the    Every keep-out edge keeps at least 14 um, and     floorplan check and
+                 core width for four side keep-outs.               the strip is sized to fit (360 um, DR-18).        ``check_placement``
 =====  ========  ================================================  ================================================  ==============================
 
 3. Second reading

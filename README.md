@@ -73,7 +73,7 @@ Closed:
   insertion report with the SRAM clock pins counted, and the kept-pin
   comparison of the two outlines.
 - CI (`make ci`) took 8 minutes here with the synthesized netlist already
-  built.
+  built; synthesis takes another 80 seconds.
 
 Open:
 

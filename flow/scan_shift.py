@@ -44,6 +44,8 @@ def trace(path):
             chains[int(chain[1])] = (chain[2], int(chain[3]), int(chain[4]) % 2)
         elif line.startswith("FAIL "):
             failures.append(f"trace: {line[5:]}")
+        elif re.fullmatch(r"\d+ clock gates with their test enable checked", line):
+            continue
         elif not re.fullmatch(r"\d+ of \d+ scan flops in \d+ chains: (PASS|FAIL)", line):
             failures.append(f"trace: unparsed line '{line}'")
     if sorted(chains) != list(range(check_chains.CHAINS)):

@@ -328,3 +328,26 @@ short-route-7). The antenna violations that remain after two rounds
 will stand as a miss of the sign-off tool's antenna check until the
 nets that already hold diodes are repaired another way, for example by
 jumpers to a higher layer.
+
+9. Netlist checks on base-groute-5
+==================================
+
+The netlist written from the database of base-groute-5, with its clock
+tree, scan enable tree and repair buffers, passes the project's scan
+shift simulation and four-state reset simulation (Icarus, cell models
+with unit delays on flops):
+
+.. code-block:: text
+
+   chain 0  clk      974 flops    129 bits compared      0 mismatches  measured length 974  PASS
+   chain 7  aclk      95 flops   1008 bits compared      0 mismatches  measured length 95  PASS
+   6919 flops in the netlist, 6919 on the chains, 1103 shift cycles simulated in 75 s
+   SCAN SHIFT PASS
+   checked 265 clk cycles from cycle 8 of reset: 0 unknown values
+   ID read 56534401, response 00
+   FOUR STATE PASS
+
+The first attempt failed on its own input: the scan shift script
+rejected a line that the chain trace had gained (the count of clock
+gates whose test enable was checked), and it now reads that line. The
+final netlist has not been simulated.

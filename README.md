@@ -45,6 +45,8 @@ typical-only Liberty are estimates.
 | Port budgets (4.8, 6.0, 13.2 ns) | met | constrained, early checks pass | make ci at acea0b7 | open (not judged) |
 | Static IR drop | within 3% per rail | 0.09% VPWR, 0.08% VGND (placement estimate, 4 mW per SRAM) | base-place-4 | open (not judged) |
 | Kept-edge pins, shorter outline | west, south, east unchanged | 178 west and 23 south pins kept, no east or north pins; the script fails on a moved pin | base-groute-5 against short-groute-6, acea0b7 | met on the global-route databases, open on the final ones |
+| Scan chains | every flop on eight chains, no mixed clocks | 6,919 flops on 8 chains (7 x 974-975 on clk, 95 on aclk); shift simulation passes | netlist of base-groute-5 | met, final netlist not built |
+| No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | netlist of base-groute-5 | met, final netlist not built |
 | Sign-off | SIGNOFF PASS, both outlines | not run past the early checks | | open |
 
 ## Closed and open

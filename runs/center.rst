@@ -351,3 +351,13 @@ The first attempt failed on its own input: the scan shift script
 rejected a line that the chain trace had gained (the count of clock
 gates whose test enable was checked), and it now reads that line. The
 final netlist has not been simulated.
+
+The sign-off tool's early run on the database of base-place-4 passes:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 36 s
+   PASS  exceptions   3 of 3 items passed, 119 s
+   PASS  constrained  19 of 19 items passed, 119 s
+   PASS  sdc          21 of 21 items passed, 120 s
+   figures: timed_endpoints=31894 exceptions=6 excepted_endpoints=2574 max_delays_ns=6

@@ -361,3 +361,25 @@ The sign-off tool's early run on the database of base-place-4 passes:
    PASS  constrained  19 of 19 items passed, 119 s
    PASS  sdc          21 of 21 items passed, 120 s
    figures: timed_endpoints=31894 exceptions=6 excepted_endpoints=2574 max_delays_ns=6
+
+10. base-route-7: detailed route, commit 369b66b
+================================================
+
+The base outline's detailed route, from the database of base-groute-5
+with eight threads, converged in its ninth iteration, 46 minutes after
+the start, and the stage wrote its checkpoint:
+
+.. code-block:: text
+
+   Number of violations = 28443, 16851, 15987, 2631, 211, 16, 1, 1, 0
+   Total wire length = 2713887 um.
+   Total wire length on LAYER met1 = 877592 um.
+   Total wire length on LAYER met2 = 1065659 um.
+   Total wire length on LAYER met3 = 336929 um.
+   Total wire length on LAYER met4 = 433705 um.
+   Total number of vias = 329710.
+
+The antenna checker then found 147 violations, and the first repair
+round was routing again (5,078, then 810 violations in its first two
+iterations) when this record was written. Fill, extraction, the GDS and
+the sign-off run follow that stage and had not run.

@@ -14,11 +14,10 @@ two outlines: the base outline and one 2% shorter at the north edge.
 The design is **not signed off**. The function, its testbench and the
 reference model are complete, and the RTL is frozen. The floorplan puts
 the logic in a strip between two macro columns; both outlines place,
-take their clock trees and global-route without overflow, and the
-shorter outline's detailed route converged to no violation in each of
-its passes, but its stage was lost when the diodes of its third antenna
-round could not be placed. The GDS and the whole sign-off run have no
-figures yet.
+take their clock trees and global-route without overflow, and the base
+outline's detailed route on met1 to met4 converged to no violation
+before its antenna repair (base-route-7). The GDS and the whole sign-off
+run have no figures yet.
 
 ## Targets and results
 
@@ -41,7 +40,7 @@ typical-only Liberty are estimates.
 | Utilization, base | 43% | 44.7% after global route (37.2% placed) | base-groute-5, acea0b7 | open (1.7 points over) |
 | Utilization, shorter outline | at most 48% | 47.5% after global route | short-groute-6, acea0b7 | met at global route |
 | Global route | no overflow | 0 (base), 0 (short) | base-groute-5, short-groute-6, acea0b7 | met |
-| Detailed route | no violation | 0 in each pass of the shorter outline, stage lost in its third antenna round; base outline not finished | short-route-6, acea0b7 | open |
+| Detailed route | no violation | 0 before the antenna repair (base), 147 antenna violations left for the repair rounds; shorter outline 0 in each pass, stage lost in its third antenna round | base-route-7, 369b66b; short-route-6, acea0b7 | open |
 | Port budgets (4.8, 6.0, 13.2 ns) | met | constrained, early checks pass | make ci at acea0b7 | open (not judged) |
 | Static IR drop | within 3% per rail | 0.09% VPWR, 0.08% VGND (placement estimate, 4 mW per SRAM) | base-place-4 | open (not judged) |
 | Kept-edge pins, shorter outline | west, south, east unchanged | 178 west and 23 south pins kept, no east or north pins; the script fails on a moved pin | base-groute-5 against short-groute-6, acea0b7 | met on the global-route databases, open on the final ones |
@@ -79,9 +78,9 @@ Closed:
 
 Open:
 
-- Detailed routing of the base outline, antennas, GDS and the whole
-  sign-off run in both modes (`make signoff`), then the pending list from
-  its misses. `make signoff` and the hand-off target (`make handoff`)
+- The end of the base outline's route stage (antenna rounds), fill,
+  extraction, GDS and the whole sign-off run in both modes (`make
+  signoff`), then the pending list from its misses. `make signoff` and the hand-off target (`make handoff`)
   have not run yet.
 - Utilization of the base outline is 44.7% after global route against
   43%: the antenna diodes and the clock tree's buffers (three for each

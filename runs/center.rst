@@ -383,3 +383,6 @@ The antenna checker then found 147 violations, and the first repair
 round was routing again (5,078, then 810 violations in its first two
 iterations) when this record was written. Fill, extraction, the GDS and
 the sign-off run follow that stage and had not run.
+
+.. image:: pictures/base-route-7.png
+   :width: 400

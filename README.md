@@ -9,7 +9,7 @@ frame's best word end. It is built in sky130 (`sky130_fd_sc_hd`) on an
 83.3 MHz core clock with ten OpenRAM 1RW+1R macros, and is delivered in
 two outlines: the base outline and one 2% shorter at the north edge.
 
-![Base outline after global route, routing congestion](runs/pictures/base-groute-5.png)
+![Base outline after detailed route, before its antenna repair](runs/pictures/base-route-7.png)
 
 The design is **not signed off**. The function, its testbench and the
 reference model are complete, and the RTL is frozen. The floorplan puts

@@ -72,13 +72,14 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net scan_en \
 detailed_placement -max_displacement {600 300}
 
 # Capacity held back for the detailed router, which needs room on met1
-# and met2 to reach the cell pins. With 0.25 and 0.20 the global route
-# put a third of the wire on met1, and the detailed router still had
-# 11,003 met1 shorts after three iterations (run base-route-5).
-set_global_routing_layer_adjustment met1 0.50
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+# and met2 to reach the cell pins. Holding back half of met1 and 35% of
+# met2 overflowed met4 by 68 (run base-groute-6), while the shorter
+# outline's detailed route converged to no violation from these values
+# (run short-route-6), after 16,759 violations in its third iteration.
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 

@@ -362,8 +362,8 @@ The sign-off tool's early run on the database of base-place-4 passes:
    PASS  sdc          21 of 21 items passed, 120 s
    figures: timed_endpoints=31894 exceptions=6 excepted_endpoints=2574 max_delays_ns=6
 
-10. base-route-7: detailed route, commit 369b66b
-================================================
+10. base-route-7: detailed route, commit 369b66b on base-groute-5
+=================================================================
 
 The base outline's detailed route, from the database of base-groute-5
 with eight threads, converged in its ninth iteration, 46 minutes after

@@ -386,3 +386,30 @@ the sign-off run follow that stage and had not run.
 
 .. image:: pictures/base-route-7.png
    :width: 400
+
+11. base-route-7 to the GDS
+===========================
+
+The route stage ended after two antenna rounds (147, then 49
+violations) with no router marker and 29 nets still over the antenna
+ratio. The finish stage placed fill, extracted each corner with its own
+rules and streamed the GDS, which KLayout merged with every cell's
+layout:
+
+.. code-block:: text
+
+   route      drc markers 0  antenna rounds 2
+   route: 4240.034 s
+   final func cell area     430015 um2  placeable     955032 um2  utilization  45.0 %
+   final func slow setup wns   -0.091 ns  tns     -0.091 ns
+   final func fast hold  wns    0.036 ns  tns      0.000 ns
+   final shift slow setup wns    0.325 ns  tns      0.000 ns
+   final shift fast hold  wns    0.036 ns  tns      0.000 ns
+   [INFO] All LEF cells have matching GDS/OAS cells
+   [INFO] No orphan cells in the final layout
+
+These are the flow's own figures with its own extraction. One
+functional path misses setup by 91 ps at the slow corner, the 29 nets
+over the antenna ratio remain, and the utilization is 45.0% against
+43%. The sign-off command has not run on this database, nor have the
+project's scripts on the final netlist.

@@ -39,7 +39,7 @@ base-cts-4              note 3   clock tree    +0.186    0.0         +0.039   n/
 base-groute-5           acea0b7  global route  +0.494    0.0         +0.053   0           n/a     426,822    `center strip <center.rst>`_
 base-route-5            acea0b7  detail route  n/a       n/a         n/a      0           15,987  n/a        `center strip <center.rst>`_
 base-groute-6           a33188e  global route  -2.120    -37.3       -0.156   80          n/a     406,241    `center strip <center.rst>`_
-base-route-7            369b66b  detail route  n/a       n/a         n/a      0           0       426,822    `center strip <center.rst>`_
+base-route-7            369b66b  GDS           -0.091    -0.1        +0.036   0           0       430,015    `center strip <center.rst>`_
 short-place-6           acea0b7  placement     -0.274    -0.3        +0.104   n/a         n/a     352,932    `center strip <center.rst>`_
 short-cts-6             acea0b7  clock tree    +0.287    0.0         +0.030   n/a         n/a     399,728    `center strip <center.rst>`_
 short-groute-6          acea0b7  global route  -0.007    -0.0        +0.055   0           n/a     426,243    `center strip <center.rst>`_

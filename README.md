@@ -15,9 +15,9 @@ The design is **not signed off**. The function, its testbench and the
 reference model are complete, and the RTL is frozen. The floorplan puts
 the logic in a strip between two macro columns; both outlines place,
 take their clock trees and global-route without overflow, and the base
-outline's detailed route on met1 to met4 converged to no violation
-before its antenna repair (base-route-7). The GDS and the whole sign-off
-run have no figures yet.
+outline has been routed on met1 to met4 with no router violation and
+streamed to GDS (base-route-7). The whole sign-off run has not been made
+on it yet.
 
 ## Targets and results
 
@@ -34,13 +34,13 @@ typical-only Liberty are estimates.
 | Coverage | 90% of lines and branches | passed, in CI | make ci at acea0b7 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | make ci at acea0b7 | met |
 | Size | about 34,000 cells | 32,639 at synthesis | synthesis of 36e4ecb | met |
-| Setup, clk 12.0 ns, ss 1.60 V 100 C, 5% OCV, 0.36 ns | WNS >= 0, routed | +0.494 ns (base), -0.007 ns (short) after global route, func and shift | base-groute-5, short-groute-6, acea0b7 | open (not routed) |
-| Hold, 50 ps, ff | WNS >= 0, routed | +0.053 ns (base), +0.055 ns (short) after global route | base-groute-5, short-groute-6, acea0b7 | open (not routed) |
+| Setup, clk 12.0 ns, ss 1.60 V 100 C, 5% OCV, 0.36 ns | WNS >= 0, routed | base routed and extracted by the flow: -0.091 ns func (one path), +0.325 ns shift; short -0.007 ns after global route | base-route-7, 369b66b; short-groute-6, acea0b7 | open |
+| Hold, 50 ps, ff | WNS >= 0, routed | +0.036 ns (base, routed and extracted by the flow); +0.055 ns (short, global route) | base-route-7, 369b66b; short-groute-6, acea0b7 | met by the flow, not judged by sign-off |
 | aclk matched to clk | mean arrival within 0.25 ns | 4.413 ns against 4.438 ns (slow) | base-cts-4 | met at the tree |
-| Utilization, base | 43% | 44.7% after global route (37.2% placed) | base-groute-5, acea0b7 | open (1.7 points over) |
+| Utilization, base | 43% | 45.0% routed (37.2% placed) | base-route-7, 369b66b | open (2 points over) |
 | Utilization, shorter outline | at most 48% | 47.5% after global route | short-groute-6, acea0b7 | met at global route |
 | Global route | no overflow | 0 (base), 0 (short) | base-groute-5, short-groute-6, acea0b7 | met |
-| Detailed route | no violation | 0 before the antenna repair (base), 147 antenna violations left for the repair rounds; shorter outline 0 in each pass, stage lost in its third antenna round | base-route-7, 369b66b; short-route-6, acea0b7 | open |
+| Detailed route | no violation, no antenna violation | base: 0 router markers, 29 nets over the antenna ratio after two diode rounds; shorter outline not finished | base-route-7, 369b66b; short-route-6, acea0b7 | open |
 | Port budgets (4.8, 6.0, 13.2 ns) | met | constrained, early checks pass | make ci at acea0b7 | open (not judged) |
 | Static IR drop | within 3% per rail | 0.09% VPWR, 0.08% VGND (placement estimate, 4 mW per SRAM) | base-place-4 | open (not judged) |
 | Kept-edge pins, shorter outline | west, south, east unchanged | 178 west and 23 south pins kept, no east or north pins; the script fails on a moved pin | base-groute-5 against short-groute-6, acea0b7 | met on the global-route databases, open on the final ones |
@@ -78,13 +78,14 @@ Closed:
 
 Open:
 
-- The end of the base outline's route stage (antenna rounds), fill,
-  extraction, GDS and the whole sign-off run in both modes (`make
-  signoff`), then the pending list from its misses. `make signoff` and the hand-off target (`make handoff`)
+- The whole sign-off run in both modes on the routed base outline (`make
+  signoff`), then the pending list from its misses; the shorter
+  outline's route stage; 29 antenna nets and one setup path of -91 ps in
+  the base outline. `make signoff` and the hand-off target (`make handoff`)
   have not run yet.
-- Utilization of the base outline is 44.7% after global route against
-  43%: the antenna diodes and the clock tree's buffers (three for each
-  clock gate) raised it after placement.
+- Utilization of the base outline is 45.0% routed against 43%: the
+  antenna diodes and the clock tree's buffers (three for each clock gate)
+  raised it after placement.
 - The shorter outline misses setup by 7 ps after global route.
 - The hand-off views (LEF, Liberty, SPEF, final netlist) of both outlines
   and the shorter outline's own sign-off configuration.

@@ -85,10 +85,17 @@ Open:
   have not run yet.
 - Utilization of the base outline is 45.0% routed against 43%: the
   antenna diodes and the clock tree's buffers (three for each clock gate)
-  raised it after placement.
+  raised it after placement. It stands in `signoff/pending` as
+  `floorplan-utilization-base`, the one item that the floorplan check
+  fails on the routed database.
+- The scan enable's buffer tree is built at the start of the global-route
+  stage. It belongs right after the chains are stitched in placement,
+  where the same unbuffered 7,255-load net made placement's repair take
+  17 minutes; moving it changes every later result and awaits a rerun.
 - The shorter outline misses setup by 7 ps after global route.
-- The hand-off views (LEF, Liberty, SPEF, final netlist) of both outlines
-  and the shorter outline's own sign-off configuration.
+- The hand-off views (LEF, Liberty, SPEF, final netlist) of both outlines,
+  and the `[frozen]` table that holds the shorter outline to the base
+  netlist in its sign-off run (`-D outline=short`).
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
   earlier write, which the later item supersedes. The simulation model

@@ -2,7 +2,7 @@
 # Makefile: decoder model, tests, flow and sign-off
 # ======================================================================
 
-THREADS ?= 8
+THREADS ?= 6
 CONFIG  ?= signoff/vsd.toml
 
 include flow/flow.mk
@@ -65,18 +65,42 @@ ci: model-check function
 # Sign-off
 # ======================================================================
 
-# Every result from the netlist to the GDS, then the command and the
-# project's own scripts on the final database and netlist. Each step runs
-# even when one before it failed, and the target fails if any did. It
-# takes hours and runs outside CI.
+# Both outlines from the netlist to the GDS, side by side, then the
+# command and the project's own scripts on each final database and
+# netlist, and the kept-pin comparison. Each step runs even when one
+# before it failed, and the target fails if any did. It takes hours and
+# runs outside CI.
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
+CONFIG_base   := signoff/vsd.toml
+CONFIG_short  := signoff/vsd_short.toml
 
-signoff: $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.v
+signoff:
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vsd || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory synth views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 layout-base layout-short || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 judge-base judge-short || status=1; \
+	$(MAKE) --no-print-directory -o $(KEPT_BASE) -o $(KEPT_SHORT) kept-pins || status=1; \
 	exit $$status
+
+layout-%:
+	$(MAKE) --no-print-directory gds finish OUTLINE=$*
+
+# A missing result is not built again here: the check that reads it fails.
+JUDGED := -o $(RESULT_DIR)/6_final.odb -o $(RESULT_DIR)/6_final.v -o $(RESULT_DIR)/6_final.gds
+
+judge-%:
+	$(MAKE) --no-print-directory judge OUTLINE=$*
+
+judge:
+	status=0; \
+	signoff run $(CONFIG_$(OUTLINE)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(OUTLINE) \
+	  > $(RESULT_DIR)/reports/signoff.rpt 2>&1 || status=1; \
+	tail -n 3 $(RESULT_DIR)/reports/signoff.rpt; \
+	$(MAKE) --no-print-directory $(JUDGED) check-floorplan CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory $(JUDGED) clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory $(JUDGED) scan-shift || status=1; \
+	$(MAKE) --no-print-directory $(JUDGED) four-state || status=1; \
+	exit $$status
+
+.PHONY: judge

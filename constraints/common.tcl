@@ -34,7 +34,11 @@ set_clock_uncertainty -from aclk -to clk  -hold  [expr {$hold_margin + $pin_skew
 # Environment
 # ======================================================================
 
-set_driving_cell -lib_cell $input_driver [all_inputs]
+# The hand-off timing model leaves the port drive to the top, because
+# a driving cell here would be counted into every arc of the model.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell $input_driver [all_inputs]
+}
 set_load $output_load [all_outputs]
 set_max_transition $max_slew [current_design]
 

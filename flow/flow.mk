@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 OUTLINE      ?= base
-THREADS      ?= 8
+THREADS      ?= 6
 PLACE_EFFORT ?= full
 
 PDK_ROOT   ?= /opt/pdk

@@ -26,6 +26,7 @@ read_liberty $cell_lib_dir/$corner_lib($corner)
 
 read_db   $result_dir/6_final.odb
 set ::clock_tree_built 1
+set ::timing_view 1
 read_sdc  $::env(FUNC_SDC)
 read_spef $result_dir/6_final_$corner.spef
 

@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# vsd_short.toml: decoder sign-off, shorter outline
+# ----------------------------------------------------------------------
+
+include = ["signoff/vsd.limits.toml", "signoff/vsd.common.toml"]
+
+[files]
+odb = "build/vsd/short/6_final.odb"
+gds = "build/vsd/short/6_final.gds"
+
+# The shorter outline is the base netlist placed and routed again. Its
+# repair may resize and buffer, and its pins keep their edges and order.
+# Supply straps end at the new north edge, so pin shapes are compared by
+# the project's kept-pin script, which reads the signal pins only.
+[frozen]
+start  = "build/vsd/base/6_final.odb"
+keep   = ["ports", "logic", "pin_order"]
+reason = "the late change keeps the netlist and the west, south and east pins of the base outline"

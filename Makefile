@@ -83,8 +83,10 @@ signoff:
 	$(MAKE) --no-print-directory -o $(KEPT_BASE) -o $(KEPT_SHORT) kept-pins || status=1; \
 	exit $$status
 
+# The netlist is built once, ahead of the two flows, which would
+# otherwise both renew its stamp.
 layout-%:
-	$(MAKE) --no-print-directory gds finish OUTLINE=$*
+	$(MAKE) --no-print-directory -o $(NETLIST) gds finish OUTLINE=$*
 
 # A missing result is not built again here: the check that reads it fails.
 JUDGED := -o $(RESULT_DIR)/6_final.odb -o $(RESULT_DIR)/6_final.v -o $(RESULT_DIR)/6_final.gds

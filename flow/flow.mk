@@ -131,6 +131,7 @@ SRAM_GDS     := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 CELL_LEFS    := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
 $(RESULT_DIR)/klayout.lyt: $(VIEWS)
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
 	  --output $@ --lef-files $(CELL_LEFS) $(filter %.lef,$(VIEWS)) --reference-dir $(RESULT_DIR)
 

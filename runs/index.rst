@@ -44,6 +44,7 @@ short-place-6           acea0b7  placement     -0.274    -0.3        +0.104   n/
 short-cts-6             acea0b7  clock tree    +0.287    0.0         +0.030   n/a         n/a     399,728    `center strip <center.rst>`_
 short-groute-6          acea0b7  global route  -0.007    -0.0        +0.055   0           n/a     426,243    `center strip <center.rst>`_
 short-route-6           acea0b7  detail route  n/a       n/a         n/a      0           0       426,243    `center strip <center.rst>`_
+signoff-1               ab87050  sign-off      -0.091    -0.1        +0.036   n/a         0       413,543    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
@@ -57,6 +58,10 @@ floorplan stages were written. Each record says what the run had.
 Note 3: these runs used the floorplan of commit acea0b7 before two
 values of the shorter outline changed, so the base outline's floorplan
 is that of acea0b7. The stages after them ran from acea0b7.
+
+Row signoff-1 is the sign-off command's judgement of base-route-7's
+final database, with its own extraction at every corner. Its area is
+the command's cell area, which leaves out the taps (16,472 um2).
 
 The global-route rows give the slack after the stage's repair, except
 base-groute-2, short-groute-5, base-groute-3 and base-groute-6, which

@@ -1186,9 +1186,11 @@ module vsd_tb;
 
     prepare_case("basic");
     frames = case_frame_count;
+    // The reads below reach index RING - 1 while the count is 0, and an
+    // unwritten word holds whatever the macro powered up with.
     for (int i = 0; i < RING; i++) begin
       ring_version[i] = -1;
-      if (i <= case_record_count)
+      if (i <= case_record_count || i == RING - 1)
         read_register(BACKPTR_BASE + 14'(4 * i), ring_before[i]);
     end
 

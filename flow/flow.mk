@@ -116,9 +116,16 @@ $(RESULT_DIR)/5_route.stamp: $(RESULT_DIR)/5_groute.odb FORCE
 $(RESULT_DIR)/5_route.odb: $(RESULT_DIR)/5_route.stamp
 	$(call run_openroad,route)
 
+# Repair on the extracted wires of the routed database
+$(RESULT_DIR)/5_eco.stamp: $(RESULT_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/5_route.stamp flow/setup.tcl flow/eco.tcl $(SDC_INPUTS) $(SHIFT_SDC))
+
+$(RESULT_DIR)/5_eco.odb: $(RESULT_DIR)/5_eco.stamp
+	$(call run_openroad,eco)
+
 # Fill, final database, netlist and parasitics
-$(RESULT_DIR)/6_final.stamp: $(RESULT_DIR)/5_route.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/5_route.stamp flow/setup.tcl flow/finish.tcl $(SDC_INPUTS) $(SHIFT_SDC))
+$(RESULT_DIR)/6_final.stamp: $(RESULT_DIR)/5_eco.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/5_eco.stamp flow/setup.tcl flow/finish.tcl $(SDC_INPUTS) $(SHIFT_SDC))
 
 $(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v: $(RESULT_DIR)/6_final.stamp
 	$(call run_openroad,finish)
@@ -165,6 +172,7 @@ place:     $(RESULT_DIR)/4_place.odb
 cts:       $(RESULT_DIR)/4_cts.odb
 groute:    $(RESULT_DIR)/5_groute.odb
 route:     $(RESULT_DIR)/5_route.odb
+eco:       $(RESULT_DIR)/5_eco.odb
 finish:    $(RESULT_DIR)/6_final.odb
 gds:       $(RESULT_DIR)/6_final.gds
 handoff:   $(HANDOFF_DIR)/vsd.lef
@@ -201,4 +209,4 @@ kept-pins:
 
 FORCE:
 
-.PHONY: views synth floorplan pdn place cts groute route finish gds handoff check-floorplan clock-report kept-pins FORCE
+.PHONY: views synth floorplan pdn place cts groute route eco finish gds handoff check-floorplan clock-report kept-pins FORCE

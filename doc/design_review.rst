@@ -15,7 +15,8 @@ first table holds the findings of the first round (DR-1 to DR-11). The
 second holds six cases from a second reading of the plan (DR-12 to
 DR-17), each of which held against the plan as first written. The third
 holds the change to the floorplan that the trial runs called for
-(DR-18).
+(DR-18), and a fault of the plan for the shorter outline that its first
+sign-off run showed (DR-19).
 
 The "covered by" column names the testbench run (``+test=NAME``) or the
 flow run that shows the fix.
@@ -93,7 +94,8 @@ DR-17  serious   A settings write during ``rst_n`` completed with  Accesses to e
 =============
 
 The trial placements and global routes showed one fault of the plan's
-floorplan, listed below with the change made for it.
+floorplan, and the first sign-off run of the shorter outline one fault
+of its plan. Both are listed below with the change made or planned.
 
 =====  ========  ================================================  ================================================  ==============================
 Id     Severity  Failing case                                      Fix                                               Covered by
@@ -105,4 +107,10 @@ DR-18  serious   With the strip along the west edge, every wire    The strip sta
                  1,658 x 2,437 um, and 647 at 22.8% utilization    otherwise routing channels inside the macros'
                  after the clock tree, against the 43% that the    keep-outs of 14 um or more. The die is
                  specification asks.                               1,602 x 2,402 um.
+DR-19  serious   The plan holds the shorter outline to the base    The shorter outline is to take the base           not built yet; the miss stands
+                 netlist, but each outline stitched its scan       outline's stitched netlist and chain order, and   in the pending list as
+                 chains by its own placement and sized its own     its repair is to leave register cells as the      ``vsd_short:frozen:logic``
+                 registers. The sign-off comparison of the two     base outline has them, so that only combinational
+                 final databases found 6,450 registers with        cells are sized or buffered.
+                 another cell or scan input (run signoff-2).
 =====  ========  ================================================  ================================================  ==============================

@@ -359,6 +359,15 @@ other rising edge of ``clk`` at the pins, so every transfer between the
 domains is a timed path with no synchroniser. In shift mode both clocks
 come from the tester in phase.
 
+Each clock pin drives a clkbuf_16 beside it, and the tree builder
+builds one tree for each clock, with every SRAM clock pin a sink of the
+``clk`` tree. The builder balances the clock gates' pins rather than the
+registers behind them, so the flow then inserts clock delay cells at
+each clock gate and SRAM clock pin whose registers or macro arrive more
+than 0.10 ns before the mean of the ungated ``clk`` registers. ``aclk``
+takes clock delay cells at its pin until its mean arrival is within
+0.25 ns of that of ``clk``.
+
 6. Test
 =======
 

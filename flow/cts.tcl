@@ -45,6 +45,126 @@ estimate_parasitics -placement
 report_clock_latency -scenes slow -include_internal_latency > $result_dir/reports/cts_latency_tree.rpt
 
 # ======================================================================
+# Gated branches and SRAM clock pins
+# ======================================================================
+
+# The tree builder balances each clock gate's pin, not the registers
+# behind it: on base-cts-4 the gated registers came 0.9 ns early to
+# 0.4 ns late against the ungated ones (4.40 to 4.69 ns), and the SRAM
+# clock pins 1.0 ns early, on leaf nets shared across macros. Delay
+# cells at each early gate's clock input, and one at each early SRAM
+# clock pin, bring them to within a tenth of a nanosecond. Late gates
+# stay as they are: taking out the tree buffer in front of one, with
+# remove_buffers, upset the arrivals of the whole tree in a trial.
+set delay_cells {
+  0.85 sky130_fd_sc_hd__clkdlybuf4s50_1
+  0.50 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.30 sky130_fd_sc_hd__clkdlybuf4s15_1
+  0.10 sky130_fd_sc_hd__clkbuf_1
+}
+set balance_tolerance 0.10
+
+# Arrival at each register clock pin at the slow corner, in ns
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set arrivals $inst [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  return $arrivals
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# the clock gate that a register's clock passes, or nothing
+proc register_gate {inst} {
+  set driver [clock_driver [$inst findITerm CLK]]
+  while {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {[string match *__sdlclkp_* $master]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [[$input getNet] getBTermCount] > 0} {
+      return ""
+    }
+    set driver [clock_driver $input]
+  }
+  return ""
+}
+
+proc pick_delay_cell {gap} {
+  foreach {delay cell} $::delay_cells {
+    if {$gap >= $delay} {
+      return $cell
+    }
+  }
+  return [lindex $::delay_cells end]
+}
+
+set block [ord::get_db_block]
+set stages 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set arrivals [clock_arrivals]
+  set ungated {}
+  set gated [dict create]
+  dict for {inst arrival} $arrivals {
+    set gate [register_gate $inst]
+    if {$gate eq ""} {
+      lappend ungated $arrival
+    } else {
+      dict lappend gated $gate $arrival
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+
+  # Gates and SRAM pins, each with its arrival and the input that takes
+  # the delay cell
+  set late_points {}
+  dict for {gate times} $gated {
+    lappend late_points [$gate findITerm CLK] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk0 clk1} {
+      set iterm [$inst findITerm $pin]
+      set vertex [lindex [[sta::find_pin [$inst getName]/$pin] vertices] 0]
+      set times [dict get [::clock_arrival::at_vertex $vertex rise] clk]
+      lappend late_points $iterm [expr {[dict get $times slow] * 1e9}]
+    }
+  }
+
+  set inserted 0
+  foreach {iterm arrival} $late_points {
+    set gap [expr {$target - $arrival}]
+
+    if {$gap <= $balance_tolerance} continue
+    set inst [$iterm getInst]
+    set box  [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    insert_buffer -buffer_cell [pick_delay_cell $gap] \
+      -load_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] -location $location \
+      -buffer_name clock_balance_$stages -net_name clock_balance_net_$stages
+    incr stages
+    incr inserted
+  }
+  puts [format "cts        balance pass %d: target %.3f ns, %d delay cells" $pass $target $inserted]
+  if {$inserted == 0} break
+  detailed_placement -max_displacement {600 300}
+  estimate_parasitics -placement
+}
+
+# ======================================================================
 # Clock roots and latency matching
 # ======================================================================
 

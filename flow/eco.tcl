@@ -158,35 +158,7 @@ set route_options [list \
   -output_drc           $result_dir/reports/eco_drc.rpt]
 detailed_route {*}$route_options
 
-# Antenna rounds as in the route stage, diodes that cannot be placed
-# taken out again
-proc diodes {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ANTENNA_* [$inst getName]]} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
-set round 0
-while {$round < 2 && [check_antennas -report_file $result_dir/reports/eco_antennas_$round.rpt]} {
-  set before [diodes]
-  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
-    puts "eco        antenna repair stopped in round $round: $message"
-    foreach name [diodes] {
-      if {$name ni $before} {
-        odb::dbInst_destroy [[ord::get_db_block] findInst $name]
-      }
-    }
-    detailed_route {*}$route_options
-    break
-  }
-  detailed_route {*}$route_options
-  incr round
-}
-check_antennas -report_file $result_dir/reports/eco_antennas.rpt
+set round [antenna_rounds eco $route_options]
 
 # ======================================================================
 # Reports

@@ -127,7 +127,9 @@ $(RESULT_DIR)/5_eco.odb: $(RESULT_DIR)/5_eco.stamp
 $(RESULT_DIR)/6_final.stamp: $(RESULT_DIR)/5_eco.odb FORCE
 	$(call content_stamp,$(RESULT_DIR)/5_eco.stamp flow/setup.tcl flow/finish.tcl $(SDC_INPUTS) $(SHIFT_SDC))
 
-$(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v: $(RESULT_DIR)/6_final.stamp
+# One run writes all three; a plain rule with three targets ran the
+# stage once for each.
+$(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v &: $(RESULT_DIR)/6_final.stamp
 	$(call run_openroad,finish)
 
 # GDS: the DEF streamed with the cells' and the SRAMs' layouts. KLayout's

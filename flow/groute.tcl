@@ -124,6 +124,23 @@ global_route -end_incremental -allow_congestion -congestion_report_file $result_
 # Diodes go in while the wires are still guides, so that the detailed
 # router takes them into account.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# The diodes load their nets after repair has sized them: on
+# base-route-7, 756 diode pins were over the slew limit at sign-off.
+# Design rules are repaired once more with the diodes in place, with a
+# margin for the detailed route's longer wires.
+# Timing is repaired again after it, since its 212 buffers left -0.088
+# ns setup and -0.038 ns hold in run base-groute-9.
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold  -hold_margin  0.05
+read_sdc $::env(SHIFT_SDC)
+repair_timing -hold  -hold_margin  0.05
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 check_antennas -report_file $result_dir/reports/groute_antennas.rpt
 

@@ -110,6 +110,44 @@ proc scan_first_stage {inst} {
   return 0
 }
 
+# a flop behind a clock gate, whose clock the tree brings earlier
+proc scan_gated {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain's end flop is a port register, timed against the mean clock
+# arrival with little room for skew. A gated flop there (run
+# base-route-7: 0.57 ns early at the slow corner) or a synchroniser's
+# first stage at the tail swaps places with the nearest flop that is
+# neither.
+proc scan_end_ok {inst tail} {
+  if {[scan_gated $inst]} {
+    return 0
+  }
+  return [expr {!$tail || ![scan_first_stage $inst]}]
+}
+
+proc scan_fix_end {chain position index} {
+  set tail [expr {$position > 0}]
+  if {[scan_end_ok [lindex $chain $position] $tail]} {
+    return $chain
+  }
+  set step [expr {$tail ? -1 : 1}]
+  for {set other [expr {$position + $step}]} {$other >= 0 && $other < [llength $chain]} {incr other $step} {
+    if {[scan_end_ok [lindex $chain $other] $tail]} {
+      set moved [lindex $chain $other]
+      set chain [lreplace $chain $other $other [lindex $chain $position]]
+      return [lreplace $chain $position $position $moved]
+    }
+  }
+  error "chain $index has no flop that can end it"
+}
+
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
 
@@ -137,20 +175,8 @@ proc stitch_scan_chains {} {
 
   set index 0
   foreach chain $chains {
-    # A first stage at the end would drive scan_out as well as its
-    # second stage, so it swaps places with the nearest other flop.
-    set end [expr {[llength $chain] - 1}]
-    if {[scan_first_stage [lindex $chain $end]]} {
-      for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
-        if {![scan_first_stage [lindex $chain $other]]} break
-      }
-      if {$other < 0} {
-        error "chain $index holds only synchroniser first stages"
-      }
-      set moved [lindex $chain $other]
-      set chain [lreplace $chain $other $other [lindex $chain $end]]
-      set chain [lreplace $chain $end $end $moved]
-    }
+    set chain [scan_fix_end $chain 0 $index]
+    set chain [scan_fix_end $chain [expr {[llength $chain] - 1}] $index]
 
     # Scan input
     set port   [$block findBTerm "scan_in\[$index\]"]

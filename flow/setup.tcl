@@ -84,6 +84,48 @@ proc load_stage {stage} {
 }
 
 # ----------------------------------------------------------------------
+# Antenna rounds after a detailed route
+# ----------------------------------------------------------------------
+
+# Wires can still break the antenna rule where a diode from global
+# route sits too far from the gate. Each round repairs and reroutes. In
+# the third round of run short-route-6 the legaliser found no room for
+# the new diodes (DPL-0036) and the stage was lost, so there are two
+# rounds, and diodes that cannot be placed are taken out again. The
+# number of rounds run is returned.
+proc diodes {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ANTENNA_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc antenna_rounds {stage route_options} {
+  set reports $::result_dir/reports
+  set round 0
+  while {$round < 2 && [check_antennas -report_file $reports/${stage}_antennas_$round.rpt]} {
+    set before [diodes]
+    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
+      puts [format "%-10s antenna repair stopped in round %d: %s" $stage $round $message]
+      foreach name [diodes] {
+        if {$name ni $before} {
+          odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+        }
+      }
+      detailed_route {*}$route_options
+      break
+    }
+    detailed_route {*}$route_options
+    incr round
+  }
+  check_antennas -report_file $reports/${stage}_antennas.rpt
+  return $round
+}
+
+# ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
 

@@ -110,7 +110,7 @@ DR-18  serious   With the strip along the west edge, every wire    The strip sta
 DR-19  serious   The plan holds the shorter outline to the base    The shorter outline is to take the base           not built yet; the miss stands
                  netlist, but each outline stitched its scan       outline's stitched netlist and chain order, and   in the pending list as
                  chains by its own placement and sized its own     its repair is to leave register cells as the      ``vsd_short:frozen:logic``
-                 registers. The sign-off comparison of the two     base outline has them, so that only combinational
-                 final databases found 6,450 registers with        cells are sized or buffered.
+                 registers. The sign-off comparison of the two     base outline has them, sizing and buffering
+                 final databases found 6,450 registers with        combinational cells only.
                  another cell or scan input (run signoff-2).
 =====  ========  ================================================  ================================================  ==============================

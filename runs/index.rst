@@ -45,6 +45,18 @@ short-cts-6             acea0b7  clock tree    +0.287    0.0         +0.030   n/
 short-groute-6          acea0b7  global route  -0.007    -0.0        +0.055   0           n/a     426,243    `center strip <center.rst>`_
 short-route-6           acea0b7  detail route  n/a       n/a         n/a      0           0       426,243    `center strip <center.rst>`_
 signoff-1               ab87050  sign-off      -0.091    -0.1        +0.036   n/a         0       413,543    `sign-off runs <signoff.rst>`_
+base-route-8            97a8ef9  GDS           -0.091    -0.1        +0.036   0           0       430,015    `sign-off runs <signoff.rst>`_
+short-route-8           97a8ef9  GDS           -1.358    -5.5        +0.037   0           0       429,471    `sign-off runs <signoff.rst>`_
+signoff-2 (base)        97a8ef9  sign-off      -0.091    -0.1        +0.036   n/a         0       413,543    `sign-off runs <signoff.rst>`_
+signoff-2 (short)       97a8ef9  sign-off      -1.359    -5.5        +0.036   n/a         0       413,952    `sign-off runs <signoff.rst>`_
+base-eco-8              69b27fb  GDS           -2.017    -48.6       +0.033   n/a         0       431,867    `sign-off runs <signoff.rst>`_
+short-eco-8             69b27fb  GDS           -2.000    -40.5       +0.046   n/a         0       431,396    `sign-off runs <signoff.rst>`_
+signoff-3 (base)        69b27fb  sign-off      -2.017    -48.6       +0.029   n/a         0       415,395    `sign-off runs <signoff.rst>`_
+signoff-3 (short)       69b27fb  sign-off      -2.000    -40.5       +0.046   n/a         0       415,878    `sign-off runs <signoff.rst>`_
+base-place-9            note 4   placement     +0.589    0.0         +0.099   n/a         n/a     355,144    `clock balance <clock.rst>`_
+base-cts-9              note 4   clock tree    +0.186    0.0         +0.034   n/a         n/a     401,830    `clock balance <clock.rst>`_
+base-groute-9           note 4   global route  -0.088    -0.1        -0.038   0           n/a     429,433    `clock balance <clock.rst>`_
+base-groute-10          note 4   global route  +0.673    0.0         +0.050   0           n/a     429,736    `clock balance <clock.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
@@ -59,9 +71,15 @@ Note 3: these runs used the floorplan of commit acea0b7 before two
 values of the shorter outline changed, so the base outline's floorplan
 is that of acea0b7. The stages after them ran from acea0b7.
 
-Row signoff-1 is the sign-off command's judgement of base-route-7's
-final database, with its own extraction at every corner. Its area is
-the command's cell area, which leaves out the taps (16,472 um2).
+Note 4: these runs used the flow scripts of the working tree after
+commit 69b27fb, which the next commit holds, at three threads in a
+folder of their own, on the netlist and floorplan of commit 97a8ef9.
+
+Rows signoff-1 to signoff-3 are the sign-off command's judgement of the
+final databases named in their records, with its own extraction at
+every corner. Their area is the command's cell area, which leaves out
+the taps (16,472 um2 in the base outline). The GDS rows give the flow's
+own extraction.
 
 The global-route rows give the slack after the stage's repair, except
 base-groute-2, short-groute-5, base-groute-3 and base-groute-6, which

@@ -87,7 +87,180 @@ Each miss has its own cause.
 3. Fixes
 ========
 
-A repair stage on the routed database (``flow/eco.tcl``, section 4)
+A repair stage on the routed database (``flow/eco.tcl``, section 5)
 takes the setup path, the load and slew misses and the SRAM-input
 antennas. The chain ends and the clock tree need a new placement and
-tree, and are listed as open.
+tree (section 6).
+
+4. signoff-2: make signoff from an empty build folder, commit 97a8ef9
+=====================================================================
+
+``make signoff`` ran on a new checkout of commit 97a8ef9 with an empty
+build folder. It synthesized the RTL, built both outlines side by side
+at six threads each, judged each with the sign-off command and the
+project's scripts, and compared the kept pins. The stages took the
+times below (base, then the shorter outline).
+
+==========  ==========  ==========
+Stage       base        short
+==========  ==========  ==========
+place       31.6 min    32.9 min
+cts         4.6 min     4.3 min
+groute      7.4 min     8.5 min
+route       96.0 min    95.5 min
+finish      3.2 min     3.2 min
+==========  ==========  ==========
+
+The route stage ran beside the other outline's and a trial of the
+repair stage, so 15 cores carried up to 19 threads. The finish stage
+ran twice for each outline, because its rule named three targets
+without grouping them. Both runs wrote the same files one after the
+other. The rule is now grouped.
+
+The base outline came out the same as base-route-7, figure for figure
+(0.091 ns setup miss, 29 antenna nets, 920 slow pins over the slew
+limit, 45.0% utilization), so the flow repeats at a fixed thread count.
+The sign-off verdicts follow.
+
+.. code-block:: text
+
+   base    FAIL: gatesim, antenna, slack, clocks, electrical, record
+   short   FAIL: gatesim, frozen, antenna, slack, clocks, electrical, record
+
+   short   fail setup/func/ss_100C_1v60: -1.3589 ns (at least 0), axi_awaddr[3] to u_axi_regs.response[1]_reg/D; 14 of 14710 endpoints miss, by 5.531 ns in all
+   short   fail slew/func/ss_100C_1v60: 1431 pins over; worst u_net1.u_macro/addr1[0] 3.994 ns (at most 1.5)
+   short   fail nets: 28 nets break an antenna rule: net5972 on met4 at u_net1.u_macro/wmask0[0] (ratio 15021.73, at most 6781.76), ...
+   short   fail logic: 6450 changes: backptr_addr1[0]_reg (its cell or an input differs), ...
+   short   fail slew/func/tt_025C_1v80: 334.18 ps (at most 150), u_reset_aclk.stage2_reg/CLK; 48 of 6919 pins over
+
+``record`` failed on both because this commit predates
+``runs/signoff.csv``, and ``gatesim`` because it predates the testbench
+fix of section 2. DRC, LVS, equivalence, the grid, IR drop (0.17% on
+each outline), power (112.1 and 111.5 mW), coverage and mutants passed
+on both.
+
+The project's scripts gave the following.
+
+======================  ======================  ======================
+Script                  base                    short
+======================  ======================  ======================
+scan shift              PASS, 8 chains          PASS, 8 chains
+four-state reset        PASS, 0 unknown         PASS, 0 unknown
+floorplan check         PASS, 1 open (45.0%)    PASS (47.8%)
+clock tree              FAIL, clk 1.332 ns      FAIL, clk 1.477 ns
+kept pins               PASS, 201 pins kept     PASS, same pins
+======================  ======================  ======================
+
+The shorter outline's setup miss is the AXI write-address decode, whose
+nets run from the west pins through the corridor to the strip. Global
+route gave it -0.007 ns and the extracted wires -1.359 ns. Its
+``frozen`` miss is structural: each outline stitches its scan chains by
+placement and sizes its own registers, so 6,450 registers differ from
+the base netlist in their cell or in the scan input. Holding the
+shorter outline to the base netlist needs the base chain order and
+register sizes carried over, which the flow does not do yet.
+
+5. base-eco-8 and short-eco-8: the repair stage, commit 69b27fb
+===============================================================
+
+``make signoff`` ran again on commit 69b27fb, which adds the repair
+stage, in the same build folder, so only the repair stage and the ones
+after it ran. The stage read the flow's own extraction of the routed
+database, put a buffer at each SRAM input whose net broke the antenna
+rule, repaired design rules and timing, kept every cell that the repair
+left alone in place, took every signal wire off and routed again on the
+repaired guides, and ran two antenna rounds. A first version that took
+off only the wires of the nets with new or changed pins stopped in the
+router on diagonal steps in nets that the repair had not touched
+(``DRT-1010 Unsupported non-orthogonal wire``, on a copy of
+base-route-7), hence the full reroute. The stage took 81 minutes (base)
+and 91 minutes (short).
+
+.. code-block:: text
+
+   base    eco        buffers at macro inputs: 28
+   base    [INFO RSZ-0034] Found 177 slew violations.
+   base    [INFO RSZ-0036] Found 31 capacitance violations.
+   base    [INFO ANT-0002] Found 56 net violations.      (after the reroute)
+   base    [INFO ANT-0002] Found 2 net violations.       (after two rounds)
+   short   [INFO RSZ-0034] Found 197 slew violations.
+   short   [INFO ANT-0002] Found 97 net violations.      (after the reroute)
+   short   eco        antenna repair stopped in round 0: DPL-0036
+
+The flow's own extraction of the result:
+
+==========================  ==================  ==================
+After the finish stage      base                short
+==========================  ==================  ==================
+setup, before the stage     -0.091 ns           -1.358 ns
+setup, after                -2.017 ns           -2.000 ns
+hold, after                 +0.033 ns           +0.046 ns
+antenna nets, before        29                  28
+antenna nets, after         2                   97
+router markers              0                   0
+utilization                 45.2%               48.1%
+==========================  ==================  ==================
+
+The stage made setup worse. The worst path now runs through a wire
+buffer that the design-rule repair put on the AXI address net:
+
+.. code-block:: text
+
+   0.41   18.35 ^ input6196/X (sky130_fd_sc_hd__buf_4)
+   2.79   21.14 ^ wire8343/X (sky130_fd_sc_hd__clkbuf_1)
+   1.21   22.36 v _31851_/Y (sky130_fd_sc_hd__inv_1)
+
+The repair sized its new nets on placement estimates, which are
+optimistic for the long nets from the west pins, and the reroute then
+gave them their real length. In the shorter outline the antenna round
+could not place its diodes in the full bands, so the reroute's 97 nets
+stayed. The next version of the stage must time its new nets on
+global-route estimates, repair once more after the reroute on a new
+extraction, and keep the old wires of untouched nets, which needs the
+cause of the diagonal steps. Until then the repair stage is the best
+source of antenna and slew figures, and the route stage of setup
+figures.
+
+6. signoff-3: both outlines after the repair stage
+==================================================
+
+The judging step of that ``make signoff`` was stopped as it began and
+run again with ``SIGNOFF_FLAGS=--record`` (``make judge-base
+judge-short``, then ``make kept-pins``), so that ``runs/signoff.csv``
+holds the figures of both outlines. It took 25 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL vsd (not signed off): 24 passed; failed: gatesim; open: antenna, slack, clocks, electrical
+   SIGNOFF FAIL vsd_short (not signed off): 25 passed; failed: frozen, antenna, slack, clocks, electrical
+
+The base outline's one failure is the pending row of the gate
+simulation, under which nothing fails any more: the testbench fix of
+section 2 holds on both netlists, and the row is gone. The misses
+against signoff-2:
+
+==========================  =============  =============  =============  =============
+Item                        base, before   base, after    short, before  short, after
+==========================  =============  =============  =============  =============
+setup (ns)                  -0.091         -2.017         -1.359         -2.000
+failing setup endpoints     1              47             14             47
+hold (ns)                   +0.036         +0.029         +0.036         +0.046
+slew, slow pins over        920            271            1,431          205
+load, slow pins over        39             18             108            70
+antenna nets                29             2              28             97
+clock slew at tt (ps)       273            269            334            339
+port skew, clk (ns)         0.569          0.576          met            met
+gate simulation             2 fail         pass           2 fail         pass
+==========================  =============  =============  =============  =============
+
+The project's scripts: scan shift and four-state reset pass on both
+final netlists; the kept pins pass; the floorplan check is open on the
+base outline (45.2%, pending) and fails on the shorter one (48.1%, now
+pending); the clock report fails on both (clk spread 1.315 and
+1.468 ns at the slow corner). DRC, LVS, equivalence to the synthesized
+netlist and to the RTL, the grid, IR drop (0.17%), power (112.2 and
+111.6 mW), coverage and mutants pass on both.
+
+``make handoff`` wrote the abstract, the timing models at the three
+corners and the copies of netlist, parasitics, SDC and GDS for both
+outlines from these databases.

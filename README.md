@@ -129,7 +129,7 @@ Open, in the order they are to be worked:
 - Two mutants survive: a clock gate's clock inverted on one fan-out slot
   register, and the lane read enable held high for slots of other lanes.
   Neither changes a result that the ports show.
-- The hand-off SDC sources the sign-off command's clock-arrival helper
+- The hand-off SDC sources the sign-off command's clock-arrival procedures
   (`/opt/signoff/sdc.tcl`) for its port budgets, so the top must have it
   or replace those lines with the figures that the views give.
 

@@ -128,11 +128,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
 
-  # Gates and SRAM pins, each with its arrival and the input that takes
-  # the delay cell
-  set late_points {}
+  # Gates and SRAM pins, each with the input that takes the delay cell
+  # and its arrival
+  set balance_points {}
   dict for {gate times} $gated {
-    lappend late_points [$gate findITerm CLK] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend balance_points [$gate findITerm CLK] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -140,14 +140,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
       set iterm [$inst findITerm $pin]
       set vertex [lindex [[sta::find_pin [$inst getName]/$pin] vertices] 0]
       set times [dict get [::clock_arrival::at_vertex $vertex rise] clk]
-      lappend late_points $iterm [expr {[dict get $times slow] * 1e9}]
+      lappend balance_points $iterm [expr {[dict get $times slow] * 1e9}]
     }
   }
 
   set inserted 0
-  foreach {iterm arrival} $late_points {
+  foreach {iterm arrival} $balance_points {
     set gap [expr {$target - $arrival}]
-
     if {$gap <= $balance_tolerance} continue
     set inst [$iterm getInst]
     set box  [$iterm getBBox]

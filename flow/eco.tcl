@@ -24,26 +24,9 @@ foreach corner {slow fast typical} {
 
 global_route -start_incremental
 
-# Each net's pins, with their cells' masters and places, so that the
-# nets that the repair touches can be found again afterwards
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return [lsort $pins]
-}
-
 set start_masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
-}
-set start_nets [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial]} {
-    dict set start_nets [$net getName] [net_pins $net]
-  }
 }
 
 # ======================================================================
@@ -108,10 +91,9 @@ repair_timing -hold  -hold_margin  0.05
 # Placement of new and resized cells
 # ======================================================================
 
-# Cells that the repair left alone keep their places, so that only the
-# nets of new and resized cells are routed again. Tie cells stay free,
-# because a locked one fails its padding check when a new cell lands
-# beside it.
+# Cells that the repair left alone keep their places, so that the
+# global routes of their nets stay valid. Tie cells stay free, because
+# a locked one fails its padding check when a new cell lands beside it.
 set block  [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
@@ -138,17 +120,11 @@ check_placement -verbose
 # only the changed nets' wires taken off (302 nets), the router stopped
 # on diagonal steps in nets that the repair had not touched (DRT-1010),
 # so every signal net is routed again on the repaired guides.
-set changed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
-    incr changed
-  }
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco        nets with new or changed pins: $changed"
 
 global_route -end_incremental
 

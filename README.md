@@ -51,7 +51,7 @@ result of the last whole run of each outline, signoff-3 at commit
 | Clock slew | 150 ps at tt | 269 ps, 39 pins | 339 ps, 61 pins | signoff-3 | open |
 | Skew at port registers | 0.5 ns | 0.576 ns, a chain end behind a clock gate | met | signoff-3 | open |
 | Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 1.315 ns (0.558 ns at the tree stage with balanced gates, base-cts-9) | 1.468 ns | signoff-3 | open |
-| aclk matched to clk | mean arrival within 0.3 ns | -0.160 ns | -0.095 ns | signoff-2 | met |
+| aclk matched to clk (project script) | mean arrival within 0.3 ns | -0.165 ns | -0.086 ns | signoff-3 | met |
 | Antennas | no violation | 2 nets | 97 nets | signoff-3 | open |
 | DRC and LVS | clean | clean | clean | signoff-3 | met |
 | Static IR drop | within 3% per rail | 0.17% (estimate, 4 mW per SRAM) | 0.17% | signoff-3 | met |

@@ -71,3 +71,14 @@ output_ns = [0.0, 13.2]
 figure = "frame_core_cycles"
 value  = "bench_frame_cycles - bench_fanout_entries"
 max    = 520
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+# 43% utilization of the routed cell area at the first full pass, over
+# the core less macros and keep-outs, at 1.5:1; a ceiling for both
+# outlines
+[[goal]]
+figure = "die_area_um2"
+max    = 3930000

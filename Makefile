@@ -78,15 +78,17 @@ CONFIG_short  := signoff/vsd_short.toml
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory synth views || status=1; \
+	$(MAKE) --no-print-directory -o $(SYNTH_NETLIST) place OUTLINE=base || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 layout-base layout-short || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 judge-base judge-short || status=1; \
 	$(MAKE) --no-print-directory -o $(KEPT_BASE) -o $(KEPT_SHORT) kept-pins || status=1; \
 	exit $$status
 
 # The netlist is built once, ahead of the two flows, which would
-# otherwise both renew its stamp.
+# otherwise both renew its stamp. The base placement runs first, since
+# it writes the scan netlist from which the shorter outline starts.
 layout-%:
-	$(MAKE) --no-print-directory -o $(NETLIST) gds finish OUTLINE=$*
+	$(MAKE) --no-print-directory -o $(SYNTH_NETLIST) gds finish OUTLINE=$*
 
 # A missing result is not built again here: the check that reads it fails.
 JUDGED := -o $(RESULT_DIR)/6_final.odb -o $(RESULT_DIR)/6_final.v -o $(RESULT_DIR)/6_final.gds

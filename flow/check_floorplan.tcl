@@ -61,20 +61,20 @@ proc um {value} {
 #   outline   utilization   die height
 #   base      43 %          1.5 x width, west pins in its lower 98 %
 #   short     48 % at most  base less 2 %
-# The clock tree and timing repair added 6 points after placement in
-# run short-cts-5, so a placed base outline must lie within 36 to 41 %
-# and a routed one within a point of 43 %. CI's quick placement has no
-# repair and comes 2 points under the full one, so its window is 34 to
-# 39 %.
+# The clock tree, timing repair and antenna diodes added 6 to 8 points
+# after placement (runs short-cts-5 and signoff-3), so a placed base
+# outline must lie within 34 to 41 % and a routed one within a point of
+# 43 %. CI's quick placement has no repair and comes 2 points under the
+# full one, so its window is 32 to 39 %.
 set quick [expr {[info exists ::env(PLACE_EFFORT)] && $::env(PLACE_EFFORT) eq "quick"}]
 if {[string match *6_final* [file tail $database]]} {
   array set utilization_min {base 42.0 short 0.0}
   array set utilization_max {base 44.0 short 48.0}
 } elseif {$quick} {
-  array set utilization_min {base 34.0 short 0.0}
+  array set utilization_min {base 32.0 short 0.0}
   array set utilization_max {base 39.0 short 48.0}
 } else {
-  array set utilization_min {base 36.0 short 0.0}
+  array set utilization_min {base 34.0 short 0.0}
   array set utilization_max {base 41.0 short 48.0}
 }
 

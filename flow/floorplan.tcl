@@ -57,19 +57,17 @@ array set west_orient {R0 MY MX R180}
 #   512 x 32    683.10    u_net0, u_backptr, u_net1; u_token0 and
 #                         u_token2 sit at its east edge
 #   keep-out     14.26    side edge, 4 to 10 pins
-#   strip       360.00    interfaces, control and lanes, between the
+#   strip          S      interfaces, control and lanes, between the
 #                         columns so that both reach it over half a band
 #   keep-out     14.26
 #   256 x 32    479.78    flush with the core's east edge
-#   core       1581.88
-#   die        1602.12
 # A west strip sent every wire of the east column across the west
 # column's bands, and its global routes overflowed there at every die
 # size tried (runs short-groute-2 to base-groute-1).
 set core_margin_x  10.12
 set corridor_width 30.36
-set strip_width    360.00
 set side_keepout   14.26
+set fixed_width    [expr {$corridor_width + 683.10 + 2 * $side_keepout + 479.78}]
 
 # Heights, south to north (um). A band lies between macro rows (band 1
 # between rows 1 and 2), a channel along the south and north core
@@ -101,11 +99,99 @@ array set band_rows {
 }
 set north_min 28.0
 
-set die_width  [expr {2 * $core_margin_x + $corridor_width + 683.10 + 2 * $side_keepout + $strip_width + 479.78}]
-set die_height [snap [expr {1.5 * $die_width}] $row_height]
-if {$outline eq "short"} {
-  set die_height [expr {$die_height - [snap [expr {0.02 * $die_height}] $row_height]}]
+# Macro rows and band rows, south to north. The SRAM rows stack from the
+# core's south edge, so their places do not depend on the die's size.
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
 }
+
+foreach stack {base short} {
+  set row_base $core_margin_y
+  set tops {}
+  set bottoms_of_rows {}
+  foreach row $macro_rows channel $channel_heights($stack) {
+    lassign $row orient west east
+    set row_base [expr {$row_base + $channel}]
+    set row_top  $row_base
+    set bottoms  {}
+    foreach owner [list $west $east] {
+      lassign [master_size $macro($owner)] width height
+      set top [expr {ceil(($row_base + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+      set macro_top($stack,$owner) $top
+      set row_top [expr {max($row_top, $top)}]
+      lappend bottoms [expr {$top - $height}]
+    }
+    lappend tops $row_top
+    lappend bottoms_of_rows [tcl::mathfunc::min {*}$bottoms]
+    set row_base $row_top
+  }
+  set stack_tops($stack) $tops
+
+  set edges {}
+  foreach index {1 2 3 4} {
+    set below [lindex $tops [expr {$index - 1}]]
+    set above [lindex $bottoms_of_rows $index]
+    set rows_height [expr {[lindex $band_rows($stack) $index] * $row_height}]
+    set middle [expr {($below + $above) / 2}]
+    set rows_y0 [expr {$core_margin_y + [snap [expr {$middle - $rows_height / 2 - $core_margin_y}] $row_height round]}]
+    lappend edges [list $rows_y0 [expr {$rows_y0 + $rows_height}]]
+  }
+  set stack_bands($stack) $edges
+}
+
+# ----------------------------------------------------------------------
+# Strip width from the routed cell area
+# ----------------------------------------------------------------------
+
+# The strip is sized so that the routed cell area of the last whole run
+# fills the placeable area of the base outline at the target
+# utilization. The placeable area is the strip over the core's height,
+# the band rows across both columns, and the corridor's rows beside
+# rows 2 to 4 (16.1 um wide). The die stays within the specification's
+# ceiling, which takes precedence over the utilization target.
+set routed_cell_area   431867.0
+set target_utilization 0.43
+set die_area_max       3930000.0
+
+proc die_height {die_width outline} {
+  set height [snap [expr {1.5 * $die_width}] $::row_height]
+  if {$outline eq "short"} {
+    set height [expr {$height - [snap [expr {0.02 * $height}] $::row_height]}]
+  }
+  return $height
+}
+
+proc placeable_area {strip outline} {
+  set die_width [expr {2 * $::core_margin_x + $::fixed_width + $strip}]
+  set core_height [expr {[die_height $die_width $outline] - 2 * $::core_margin_y}]
+  set edges $::stack_bands($outline)
+  set band_height 0.0
+  foreach band $edges {
+    set band_height [expr {$band_height + [lindex $band 1] - [lindex $band 0]}]
+  }
+  set corridor_height [expr {[lindex $edges 3 0] - [lindex $edges 0 1]
+                             - ([lindex $edges 1 1] - [lindex $edges 1 0])
+                             - ([lindex $edges 2 1] - [lindex $edges 2 0])}]
+  return [expr {$strip * $core_height + $::fixed_width * $band_height
+                + ($::corridor_width - $::side_keepout) * $corridor_height}]
+}
+
+# Base outline first, in steps of a site
+set strip_width 200.0
+while {[placeable_area $strip_width base] * $target_utilization < $routed_cell_area} {
+  set strip_width [expr {$strip_width + $site_width}]
+}
+set die_width [expr {2 * $core_margin_x + $fixed_width + $strip_width}]
+while {$die_width * [die_height $die_width base] > $die_area_max} {
+  set strip_width [expr {$strip_width - $site_width}]
+  set die_width [expr {2 * $core_margin_x + $fixed_width + $strip_width}]
+}
+set die_height [die_height $die_width $outline]
+set expected_placeable [placeable_area $strip_width $outline]
+puts [format "floorplan  strip %.2f um  die %.2f x %.2f um (%.0f um2)  placeable %.0f um2  utilization %.1f %% at %.0f um2" \
+  $strip_width $die_width $die_height [expr {$die_width * $die_height}] $expected_placeable \
+  [expr {100.0 * $routed_cell_area / $expected_placeable}] $routed_cell_area]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -127,17 +213,10 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # The west column's east edge, on the manufacturing grid
 set west_x1 [expr {round(($core_x0 + $corridor_width + 683.10) * 200) / 200.0}]
 
-set row_base $core_y0
-set row_tops {}
-foreach row $macro_rows channel $channel_heights($outline) {
+foreach row $macro_rows {
   lassign $row orient west east
-  set row_base [expr {$row_base + $channel}]
-  set row_top  $row_base
   foreach owner [list $west $east] {
-    set master [$macro($owner) getMaster]
-    set width  [expr {double([$master getWidth]) / $dbu}]
-    set height [expr {double([$master getHeight]) / $dbu}]
-    set top    [expr {ceil(($row_base + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+    lassign [master_size $macro($owner)] width height
     if {$owner eq $west} {
       set x [expr {$west_x1 - $width}]
       set macro_orient $west_orient($orient)
@@ -145,14 +224,13 @@ foreach row $macro_rows channel $channel_heights($outline) {
       set x [expr {$core_x1 - $width}]
       set macro_orient $orient
     }
-    place_macro -macro_name [$macro($owner) getName] -location [list $x [expr {$top - $height}]] \
+    place_macro -macro_name [$macro($owner) getName] -location [list $x [expr {$macro_top($outline,$owner) - $height}]] \
       -orientation $macro_orient -exact
-    set row_top [expr {max($row_top, $top)}]
   }
-  lappend row_tops $row_top
-  set row_base $row_top
 }
-set north_height [expr {$core_y1 - $row_base}]
+set row_tops $stack_tops($outline)
+set band_edges $stack_bands($outline)
+set north_height [expr {$core_y1 - [lindex $row_tops end]}]
 if {$north_height < $north_min} {
   error "north channel of $north_height um, under $north_min um"
 }
@@ -168,25 +246,6 @@ if {$north_height < $north_min} {
 # keeps 16.1 um of rows for the pins' buffers.
 # The box is kept as the macro's keepout property (DBU), not as a halo,
 # which tapcell would apply to every side at its largest.
-set macro_bottoms {}
-foreach row $macro_rows {
-  lassign $row orient west east
-  set bottom {}
-  foreach owner [list $west $east] {
-    lappend bottom [expr {double([[$macro($owner) getBBox] yMin]) / $dbu}]
-  }
-  lappend macro_bottoms [tcl::mathfunc::min {*}$bottom]
-}
-set band_edges {}
-foreach index {1 2 3 4} {
-  set below [lindex $row_tops [expr {$index - 1}]]
-  set above [lindex $macro_bottoms $index]
-  set rows_height [expr {[lindex $band_rows($outline) $index] * $row_height}]
-  set middle [expr {($below + $above) / 2}]
-  set rows_y0 [expr {$core_y0 + [snap [expr {$middle - $rows_height / 2 - $core_y0}] $row_height round]}]
-  lappend band_edges [list $rows_y0 [expr {$rows_y0 + $rows_height}]]
-}
-
 foreach row $macro_rows index {0 1 2 3 4} {
   lassign $row orient west east
   foreach owner [list $west $east] {
@@ -208,6 +267,12 @@ foreach row $macro_rows index {0 1 2 3 4} {
     set keepout_box($owner) $keepout
     lappend keepouts $keepout
   }
+}
+
+# The keep-outs must leave the placeable area that sized the strip
+lassign [utilization] cell_area placeable percent
+if {abs($placeable - $expected_placeable) > 0.002 * $expected_placeable} {
+  error [format "placeable area %.0f um2 against %.0f um2 derived for the strip" $placeable $expected_placeable]
 }
 
 # The rows of the bands and of the corridor are for the buffers at the

@@ -17,7 +17,15 @@ BUILD_DIR  := build/vsd
 RESULT_DIR := $(BUILD_DIR)/$(OUTLINE)$(if $(filter quick,$(PLACE_EFFORT)),-quick)
 VIEWS_DIR  := $(BUILD_DIR)/views
 SYNTH_DIR  := $(BUILD_DIR)/synth
-NETLIST    := $(SYNTH_DIR)/vsd_synth.v
+SYNTH_NETLIST := $(SYNTH_DIR)/vsd_synth.v
+
+# The shorter outline starts from the base outline's scan netlist, which
+# the base placement writes once its chains are stitched (DR-19).
+ifeq ($(OUTLINE),short)
+NETLIST    := $(BUILD_DIR)/base/4_scan.v
+else
+NETLIST    := $(SYNTH_NETLIST)
+endif
 SDC_FILE   := $(firstword $(wildcard constraints/flow.sdc) constraints/func.sdc)
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
@@ -76,10 +84,15 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 $(SYNTH_DIR)/synth.stamp: FORCE
 	$(call content_stamp,$(RTL_FILES) flow/synth.tcl)
 
-$(SYNTH_DIR)/vsd_synth.v: $(SYNTH_DIR)/synth.stamp
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
 	TMPDIR=/tmp SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) yosys -c flow/synth.tcl 2>&1 \
 	  | tee $(SYNTH_DIR)/synth.log
+
+ifeq ($(OUTLINE),short)
+$(NETLIST):
+	@echo "$@ is written by the base outline's placement: make place OUTLINE=base"; exit 1
+endif
 
 # Floorplan
 $(RESULT_DIR)/2_floorplan.stamp: $(NETLIST) $(VIEWS) FORCE
@@ -167,7 +180,7 @@ $(HANDOFF_DIR)/vsd.lef: $(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.gds flow
 	cp $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final_*.spef $(HANDOFF_DIR)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF_DIR)/
 
-synth:     $(NETLIST)
+synth:     $(SYNTH_NETLIST)
 floorplan: $(RESULT_DIR)/2_floorplan.odb
 pdn:       $(RESULT_DIR)/3_pdn.odb
 place:     $(RESULT_DIR)/4_place.odb

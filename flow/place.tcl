@@ -34,9 +34,17 @@ if {$quick} {
 # ======================================================================
 
 # Chains are stitched in placement order, ahead of the repair, so that
-# their nets are repaired too.
+# their nets are repaired too. The shorter outline reads the base
+# outline's scan netlist, written here, and keeps its chain order, so
+# that both outlines share one netlist (DR-19).
 source [file dirname [info script]]/scan.tcl
-stitch_scan_chains
+if {[scan_chains_stitched]} {
+  puts "scan: chains taken as stitched in $::env(NETLIST)"
+} else {
+  stitch_scan_chains
+  write_verilog -remove_cells [list $tap_master] $result_dir/4_scan.v
+}
+build_scan_enable_tree
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4

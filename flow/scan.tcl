@@ -230,3 +230,81 @@ proc stitch_scan_chains {} {
     incr index
   }
 }
+
+# ======================================================================
+# Scan enable tree, after stitching
+# ======================================================================
+
+# scan_en is held constant by the SDC of every mode, so neither
+# buffer_ports nor repair_design buffers it, and the port would drive
+# its 7,255 loads itself. The loads are split into local groups of at
+# most 32 behind a buffer at each group's centre, level by level, and a
+# buffer at the pin drives the top level. Built ahead of the placement
+# repair, the tree is seen by every later stage.
+proc split_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc build_scan_enable_tree {} {
+  set fanout_limit 32
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set level  0
+  while {1} {
+    set source [$block findNet scan_en]
+    set loads {}
+    foreach iterm [$source getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $fanout_limit} break
+    set index 0
+    foreach group [split_groups $loads $fanout_limit] {
+      set inst [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+      set net  [odb::dbNet_create $block scan_en_net_${level}_$index]
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$inst findITerm X] connect $net
+      [$inst findITerm A] connect $source
+      set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    puts "scan: scan_en level $level holds $index buffers"
+    incr level
+  }
+  global_connect
+
+  set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net scan_en \
+    -location [list [expr {([$pin xMin] + [$pin xMax]) / 2000.0}] [expr {[$pin yMax] / 1000.0 + 5.0}]] \
+    -buffer_name scan_en_pin_buffer -net_name scan_en_pin_net
+}
+
+# A netlist whose flops already have their scan inputs connected, such
+# as the base outline's scan netlist read by the shorter outline
+proc scan_chains_stitched {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set input [$inst findITerm SCD]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -67,11 +67,20 @@ set top_layer      met4
 # ----------------------------------------------------------------------
 
 # Cells left out, layers and parasitic estimates of a linked design
+# Registers keep the drive of the scan netlist in every stage, so that
+# both outlines end with the same register cells and the shorter one
+# passes its netlist freeze (DR-19).
 proc prepare_design {} {
   set_dont_use {
     sky130_fd_sc_hd__probe_p_8
     sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__sdfstp_4
+    sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__sdfxtp_4
   }
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

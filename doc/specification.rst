@@ -412,25 +412,53 @@ Row    Macros, west to east    Orientation         Port facing the band
 =====  ======================  ==================  ========================
 
 The west column is mirrored so that the port 0 address pins of every
-macro face the strip. The sizes below are those of the current
-floorplan. The width is the sum of the corridor, the two macro columns,
-their keep-outs and the strip, and the height follows from the aspect
-ratio.
+macro face the strip. The width is the sum of the corridor, the two
+macro columns, their keep-outs and the strip, and the height follows
+from the aspect ratio. The strip's width is derived by the floorplan
+script, not typed in: it is the narrowest, in steps of a site, at which
+the routed cell area of the last whole run fills no more than 43% of the
+base outline's placeable area, and the die must stay within the
+specification's ceiling of 3,930,000 um2. The placeable area is the
+strip over the core's height, the band rows across both columns, and
+the corridor's rows beside rows 2 to 4, and the script checks that the
+keep-outs it draws leave exactly that area. The table gives the sizes
+for signoff-3's routed cell area of 431,867 um2.
 
 ==========================  ==========  ==========================================
 Item                        Size (um)   Derivation
 ==========================  ==========  ==========================================
 Corridor                    30.36       west pins' buffers and wires
-Strip                       360.00      interface, control and lane logic
+Strip                       376.18      interface, control and lane logic
 Keep-out, side edges        14.26       no row under 14 um beside a macro
 Bands 1 and 4               56.16 (48)  6 (3) rows of cells in the middle
 Band 2                      64.16 (56)  6 (3) rows of cells in the middle
 Band 3                      66.16 (58)  5 (2) rows, port 1 edges and AXI wires
 South channel               30          routing only, write-only ports
-North channel               51 (30)     the rest of the height, as south
-Die, base outline           1,602.00    by 2,401.76
-Die, shorter outline        1,602.00    by 2,352.80, 2% off the north edge
+North channel               75 (54)     the rest of the height, as south
+Die, base outline           1,618.18    by 2,426.24 (3,926,093 um2)
+Die, shorter outline        1,618.18    by 2,377.28, 2% off the north edge
+Placeable area              1,003,416   945,164 in the shorter outline
 ==========================  ==========  ==========================================
+
+The shorter outline takes 2% of the base die's height off the north
+edge, 48.52 um, snapped up to 18 rows (48.96 um). Its die keeps the base
+width, so the west, south and east edges and every pin on them stay
+where they are, and the design has no north pin. The cut is taken
+from the bands, each of which is 8.16 um lower and keeps three rows
+fewer. Because the SRAM tops lie on a 6.9 um grid, each macro row moves
+south 6.9 um more than the row below it.
+
+==========  ===================  ==============
+Row         Macros               Move (um)
+==========  ===================  ==============
+1           u_token0, u_token1   0
+2           u_net0, u_senone0    -6.90
+3           u_backptr, u_fanout  -13.80
+4           u_net1, u_senone1    -20.70
+5           u_token2, u_token3   -27.60
+==========  ===================  ==============
+
+The north channel gives up the remaining 21.36 um of the cut.
 
 Figures in parentheses are those of the shorter outline. Both outlines
 keep the same routing height in every band, and the base outline's

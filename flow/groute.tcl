@@ -33,9 +33,18 @@ report_figures "groute func before repair"
 # Repair with route parasitics
 # ======================================================================
 
+# Margins from the 50 worst setup paths of each outline timed on these
+# estimates and on extracted wires (runs base-estimates-3 and
+# short-estimates-3, with the corner layer RC of setup.tcl): 20% slew
+# and load catch 99% of the extracted misses, and setup lost up to
+# 0.76 ns to coupling on the densest nets.
+set slew_margin  20
+set cap_margin   20
+set setup_margin 0.8
+
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold  -hold_margin  0.05
 detailed_placement -max_displacement {600 300}
 global_route -end_incremental -allow_congestion
@@ -46,8 +55,8 @@ read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -global_routing
 report_figures "groute shift"
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  0.05
 detailed_placement -max_displacement {600 300}
 file delete $result_dir/reports/congestion_final.rpt
@@ -63,15 +72,14 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 
 # The diodes load their nets after repair has sized them: on
 # base-route-7, 756 diode pins were over the slew limit at sign-off.
-# Design rules are repaired once more with the diodes in place, with a
-# margin for the detailed route's longer wires.
+# Design rules are repaired once more with the diodes in place.
 # Timing is repaired again after it, since its 212 buffers left -0.088
 # ns setup and -0.038 ns hold in run base-groute-9.
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  0.05
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold  -hold_margin  0.05

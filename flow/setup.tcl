@@ -83,7 +83,42 @@ proc prepare_design {} {
     sky130_fd_sc_hd__sdfxtp_4
   }
   source $::platform_dir/setRC.tcl
+  corner_layer_rc
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The platform's layer values match the nominal extraction within 2.5%
+# on the worst paths, but sign-off extracts the slow corner with the
+# maximum rules and the fast one with the minimum rules. Each corner
+# takes the platform's values scaled by the ratio that runs
+# base-estimates-2 and short-estimates-2 measured on the 50 worst setup
+# paths' nets (capacitance and resistance).
+array set corner_rc_scale {
+  slow  {1.085 1.22}
+  fast  {0.89  0.85}
+}
+
+proc corner_layer_rc {} {
+  set channel [open $::platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $text]
+  set vias   [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text]
+  if {[llength $layers] != 24 || [llength $vias] != 15} {
+    error "setRC.tcl no longer holds the six layers and five vias read here"
+  }
+  foreach corner {slow fast} {
+    lassign $::corner_rc_scale($corner) cap_scale res_scale
+    foreach {line layer cap res} $layers {
+      set_layer_rc -corner $corner -layer $layer -capacitance [expr {$cap * $cap_scale}] \
+        -resistance [expr {$res * $res_scale}]
+    }
+    foreach {line via res} $vias {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$res * $res_scale}]
+    }
+    set_wire_rc -corner $corner -signal -layer met1
+    set_wire_rc -corner $corner -clock  -layer met3
+  }
 }
 
 proc load_stage {stage} {

@@ -8,8 +8,10 @@ include = ["signoff/vsd.limits.toml", "signoff/vsd.common.toml"]
 odb = "build/vsd/short/6_final.odb"
 gds = "build/vsd/short/6_final.gds"
 
-# The shorter outline is the base netlist placed and routed again. Its
-# repair may resize and buffer, and its pins keep their edges and order.
+# The shorter outline starts from the base outline's scan netlist, with
+# its chain order, and registers keep their cells in both outlines. Its
+# repair may size and buffer combinational cells, and its pins keep
+# their edges and order.
 # Supply straps end at the new north edge, so pin shapes are compared by
 # the project's kept-pin script, which reads the signal pins only.
 [frozen]

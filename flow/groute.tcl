@@ -1,5 +1,5 @@
 # ======================================================================
-# groute.tcl: global route, repair and antenna diodes
+# groute.tcl: global route, repair and antenna jumpers
 # ======================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -66,15 +66,59 @@ global_route -end_incremental -allow_congestion -congestion_report_file $result_
 # Antennas
 # ======================================================================
 
-# Diodes go in while the wires are still guides, so that the detailed
-# router takes them into account.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Buffers at macro inputs
+# An SRAM input carries only 0.06 um2 of gate, so a long wire into it
+# breaks the rule on the pin's own layer. The global-route check finds
+# no pin on a third of those nets, and diodes beside the macro did not
+# mend them. Each input driven from further away than the limit below
+# gets a buffer at the pin, which leaves a short wire at the macro.
+set macro_buffer_distance 50.0
+set block                 [ord::get_db_block]
+set dbu                   [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_pins            {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance 0.0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      }
+    }
+    if {$distance > $macro_buffer_distance} {
+      lappend macro_pins [list [$inst getName]/[[$iterm getMTerm] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+}
 
-# The diodes load their nets after repair has sized them: on
-# base-route-7, 756 diode pins were over the slew limit at sign-off.
-# Design rules are repaired once more with the diodes in place.
-# Timing is repaired again after it, since its 212 buffers left -0.088
-# ns setup and -0.038 ns hold in run base-groute-9.
+global_route -start_incremental
+set index 0
+foreach pin $macro_pins {
+  lassign $pin name x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $name] -location [list $x $y] \
+    -buffer_name macro_input_buffer_$index -net_name macro_input_net_$index
+  incr index
+}
+puts "groute     buffers at macro inputs: $index"
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental -allow_congestion
+
+# Jumpers
+# Of the nets that the check flags on global routes at a 30% margin,
+# one in four breaks the rule once routed, and 55% of the diodes placed
+# here sat on nets that pass without any (run base-ant-1). Jumpers cost
+# no cell area, so only they go in here. Diodes go in after the detailed
+# route, on the nets whose wires still break the rule.
+repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margin 30
+
+# The macro buffers lengthen paths into the SRAMs after repair has
+# timed them. Design rules are repaired with a margin for the detailed
+# route's longer wires, then setup and hold.
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental

@@ -57,6 +57,15 @@ base-place-9            note 4   placement     +0.589    0.0         +0.099   n/
 base-cts-9              note 4   clock tree    +0.186    0.0         +0.034   n/a         n/a     401,830    `clock balance <clock.rst>`_
 base-groute-9           note 4   global route  -0.088    -0.1        -0.038   0           n/a     429,433    `clock balance <clock.rst>`_
 base-groute-10          note 4   global route  +0.673    0.0         +0.050   0           n/a     429,736    `clock balance <clock.rst>`_
+base-estimates          note 5   analysis      +0.498    n/a         n/a      n/a         n/a     n/a        `estimates <estimates.rst>`_
+short-estimates         note 5   analysis      +0.015    n/a         n/a      n/a         n/a     n/a        `estimates <estimates.rst>`_
+base-ant-1              note 6   analysis      n/a       n/a         n/a      n/a         n/a     n/a        `antenna scheme <antenna.rst>`_
+short-ant-1             note 6   analysis      n/a       n/a         n/a      n/a         n/a     n/a        `antenna scheme <antenna.rst>`_
+base-ant-2              note 6   global route  +0.786    0.0         +0.050   0           n/a     411,067    `antenna scheme <antenna.rst>`_
+base-place-11           94cc153  placement     +1.579    0.0         +0.138   n/a         n/a     358,884    `one netlist <netlist.rst>`_
+short-place-9           94cc153  placement     +0.730    0.0         +0.138   n/a         n/a     n/a        `one netlist <netlist.rst>`_
+base-cts-11             1ce73a4  clock tree    +0.708    0.0         +0.031   n/a         n/a     n/a        `one netlist <netlist.rst>`_
+base-groute-11          1ce73a4  global route  +0.055    n/a         -0.035   n/a         n/a     n/a        `one netlist <netlist.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
@@ -75,6 +84,17 @@ Note 4: these runs used the flow scripts of the working tree after
 commit 69b27fb, which the next commit holds, at three threads in a
 folder of their own, on the netlist and floorplan of commit 97a8ef9.
 
+Note 5: these analyses read the global-route and routed databases of
+signoff-2 (commit 97a8ef9) with scripts that commit 1ce73a4 holds. Their
+WNS is the global-route estimate of the first of them.
+
+Note 6: base-ant-1 and short-ant-1 read signoff-3's databases (commit
+69b27fb). base-ant-2 ran the global-route stage of commit b4c4358 on
+base-cts-9 at three threads.
+
+The rows base-estimates and short-estimates stand for five
+analyses each, listed in their record.
+
 Rows signoff-1 to signoff-3 are the sign-off command's judgement of the
 final databases named in their records, with its own extraction at
 every corner. Their area is the command's cell area, which leaves out
@@ -82,8 +102,9 @@ the taps (16,472 um2 in the base outline). The GDS rows give the flow's
 own extraction.
 
 The global-route rows give the slack after the stage's repair, except
-base-groute-2, short-groute-5, base-groute-3 and base-groute-6, which
-were stopped before it and give the slack before repair. The DRC column
+base-groute-2, short-groute-5, base-groute-3, base-groute-6 and
+base-groute-11, which were stopped before it and give the slack before
+repair. The DRC column
 of a detailed route gives the router's violations: base-route-5 was
 stopped after its third iteration, and short-route-6 reached none in
 each pass but lost its database when the diodes of its third antenna

@@ -91,6 +91,8 @@ layout-%:
 	$(MAKE) --no-print-directory -o $(SYNTH_NETLIST) gds finish OUTLINE=$*
 
 # A missing result is not built again here: the check that reads it fails.
+# The hand-off views come first, because sign-off holds the committed
+# abstract and timing models equal to them.
 JUDGED := -o $(RESULT_DIR)/6_final.odb -o $(RESULT_DIR)/6_final.v -o $(RESULT_DIR)/6_final.gds
 
 judge-%:
@@ -98,6 +100,7 @@ judge-%:
 
 judge:
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(CONFIG_$(OUTLINE)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(OUTLINE) \
 	  > $(RESULT_DIR)/reports/signoff.rpt 2>&1 || status=1; \
 	tail -n 3 $(RESULT_DIR)/reports/signoff.rpt; \

@@ -169,16 +169,85 @@ $(RESULT_DIR)/4_cts.stamp: $(RESULT_DIR)/4_place.odb FORCE
 $(RESULT_DIR)/4_cts.odb: $(RESULT_DIR)/4_cts.stamp
 	$(call run_openroad,cts)
 
-# Hand-off views: abstract, a timing model for each corner (one corner a
-# session), and copies of the netlist, parasitics, SDC and GDS
-HANDOFF_DIR := $(RESULT_DIR)/views
+# ======================================================================
+# Hand-off views
+# ======================================================================
 
-$(HANDOFF_DIR)/vsd.lef: $(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.gds flow/views.tcl
-	for corner in slow fast typical; do \
-	  VIEW_CORNER=$$corner openroad -exit -no_init flow/views.tcl 2>&1 | tee $(RESULT_DIR)/logs/views_$$corner.log; \
+# The views are built from the final files as they stand. Their stamp
+# hashes those files without naming them as prerequisites, so that the
+# hand-off never runs a stage again, and a missing file fails it.
+HANDOFF_DIR := $(RESULT_DIR)/views
+CORNERS     := slow typical fast
+FINAL_FILES := $(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.gds \
+               $(foreach corner,$(CORNERS),$(RESULT_DIR)/6_final_$(corner).spef)
+RELEASED    := vsd.lef $(foreach corner,$(CORNERS),vsd_$(corner).lib)
+
+$(RESULT_DIR)/handoff.stamp: $(VIEWS) FORCE
+	$(call content_stamp,$(FINAL_FILES) $(VIEWS) flow/views.tcl flow/handoff_sdc.tcl $(SDC_INPUTS) $(SHIFT_SDC))
+
+# Abstract and timing models, one corner a session, then one stand-alone
+# SDC for each mode, and copies of the netlist, parasitics and GDS. The
+# abstract is written in the second session, so it is removed again if a
+# later step fails, or the next run would take the views as complete.
+$(HANDOFF_DIR)/vsd.lef: $(RESULT_DIR)/handoff.stamp
+	@mkdir -p $(HANDOFF_DIR) $(RESULT_DIR)/logs
+	rm -f $(HANDOFF_DIR)/*
+	for corner in $(CORNERS); do \
+	  TIMEFORMAT="views $$corner: %R s"; time VIEW_CORNER=$$corner openroad -exit -no_init -threads $(THREADS) \
+	    flow/views.tcl 2>&1 | tee $(RESULT_DIR)/logs/views_$$corner.log || { rm -f $@; exit 1; }; \
 	done
-	cp $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final_*.spef $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF_DIR)/
+	openroad -exit -no_init flow/handoff_sdc.tcl 2>&1 | tee $(RESULT_DIR)/logs/handoff_sdc.log || { rm -f $@; exit 1; }
+	cp $(filter-out %.odb,$(FINAL_FILES)) $(HANDOFF_DIR)/ || { rm -f $@; exit 1; }
+
+# Abstract and timing models of the release, committed under views/ and
+# held equal to the built ones by sign-off ([[rebuilt]])
+release-views: $(HANDOFF_DIR)/vsd.lef
+	@mkdir -p views/$(OUTLINE)
+	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED)) views/$(OUTLINE)/
+
+# Each view read once as the top reads it: the netlist flat at the slow
+# and fast corners with the hand-off SDC and then with the project's,
+# the abstract and each timing model under a wrapper with the func SDC
+# and, once, the shift SDC, and the GDS in KLayout. A message while an
+# SDC is read fails the check.
+READ_BACK_DIR  := $(RESULT_DIR)/read_back
+READ_BACK_LOGS := $(foreach read,netlist_slow project_slow netlist_fast project_fast \
+                    $(foreach corner,$(CORNERS),model_$(corner)) model_shift_slow,$(read).log)
+read_back = READ_BACK_LABEL=$(1) openroad -exit -no_init -threads $(THREADS) flow/read_back.tcl 2>&1 \
+  | tee $(READ_BACK_DIR)/$(1).log
+
+handoff-check: $(HANDOFF_DIR)/vsd.lef
+	rm -rf $(READ_BACK_DIR)
+	@mkdir -p $(READ_BACK_DIR)
+	for corner in slow fast; do \
+	  export VIEW_CORNER=$$corner VIEW_MODE=func READ_BACK=netlist; \
+	  $(call read_back,netlist_$$corner); \
+	  READ_BACK_SDC=$(FUNC_SDC) READ_BACK_AGAINST=netlist_$$corner $(call read_back,project_$$corner); \
+	done
+	for corner in $(CORNERS); do \
+	  export VIEW_CORNER=$$corner VIEW_MODE=func READ_BACK=model; \
+	  against=$$([ $$corner = typical ] || echo READ_BACK_AGAINST=netlist_$$corner); \
+	  env $$against $(call read_back,model_$$corner); \
+	done
+	VIEW_CORNER=slow VIEW_MODE=shift READ_BACK=model $(call read_back,model_shift_slow)
+	for log in $(READ_BACK_DIR)/*.log; do \
+	  if sed -n '/^Reading /,/^Read /p' $$log | grep -iE 'warning|error'; then \
+	    echo "$$log: message while reading the SDC"; exit 1; fi; \
+	  grep -q '^Port paths' $$log || { echo "$$log: no port paths"; exit 1; }; \
+	done
+	klayout -b -rd gds=$(HANDOFF_DIR)/6_final.gds -rd lef=$(HANDOFF_DIR)/vsd.lef -r flow/read_back.py 2>&1 \
+	  | tee $(READ_BACK_DIR)/gds.rpt
+	cd $(READ_BACK_DIR) && grep -h '^Abstract\|^Timing model\|^Port paths\|^Slack against' $(READ_BACK_LOGS) \
+	  | awk '!seen[$$0]++' | cat - gds.rpt > summary.rpt
+
+# Pin table of the final database, as reStructuredText. The database
+# is read as it stands, as for the hand-off.
+pin-table:
+	@mkdir -p $(RESULT_DIR)/reports $(RESULT_DIR)/logs
+	PIN_ODB=$(RESULT_DIR)/6_final.odb PIN_TABLE=$(RESULT_DIR)/reports/pin_table.rst openroad -exit -no_init flow/pin_table.tcl 2>&1 \
+	  | tee $(RESULT_DIR)/logs/pin_table.log
+
+.PHONY: release-views handoff-check pin-table
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(RESULT_DIR)/2_floorplan.odb

@@ -1,0 +1,235 @@
+# ======================================================================
+# handoff_sdc.tcl: stand-alone hand-off constraints of each mode
+# ======================================================================
+
+set result_dir  $::env(RESULT_DIR)
+set handoff_dir $result_dir/views
+set modes       {func shift}
+
+foreach corner {slow typical fast} {
+  source $result_dir/reports/views_arrival_$corner.tcl
+}
+
+# Ports by direction, from the driving cells and loads of the written SDC
+proc port_sets {lines} {
+  set inputs {}
+  set outputs {}
+  foreach line $lines {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> port]} {
+      lappend inputs $port
+    } elseif {[regexp {^set_load .*\[get_ports \{([^\}]*)\}\]$} $line -> port]} {
+      lappend outputs $port
+    }
+  }
+  return [list [lsort -unique -dictionary $inputs] [lsort -unique -dictionary $outputs]]
+}
+
+# Port list with complete buses as NAME[*], or all_inputs and all_outputs
+proc port_list {ports inputs outputs} {
+  set ports [lsort -unique -dictionary $ports]
+  if {$ports eq $inputs} {
+    return {[all_inputs]}
+  }
+  if {$ports eq $outputs} {
+    return {[all_outputs]}
+  }
+  set words {}
+  set done {}
+  foreach port $ports {
+    if {![regexp {^(.*)\[\d+\]$} $port -> bus]} {
+      lappend words $port
+      continue
+    }
+    if {$bus in $done} continue
+    set bits [lsearch -all -inline -glob [concat $inputs $outputs] "$bus\\\[*\\\]"]
+    set taken [lsearch -all -inline -glob $ports "$bus\\\[*\\\]"]
+    if {[llength $taken] == [llength $bits]} {
+      lappend words "$bus\[*\]"
+      lappend done $bus
+    } else {
+      lappend words $port
+    }
+  }
+  return "\[get_ports {[join $words]}\]"
+}
+
+foreach mode $modes {
+  set written $result_dir/reports/views_${mode}_written.sdc
+  set file [open $written]
+  set text [read $file]
+  close $file
+  set lines {}
+  foreach line [split [string map [list "\\\n" ""] $text] \n] {
+    set line [regsub -all {\s+} [string trim $line] " "]
+    if {$line eq "" || [string index $line 0] eq "#" || $line eq "current_design vsd"} continue
+    lappend lines $line
+  }
+  lassign [port_sets $lines] inputs outputs
+
+  # ====================================================================
+  # Written constraints by kind
+  # ====================================================================
+
+  set derate {}
+  foreach line $lines {
+    if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} {
+      dict set derate $side $factor
+    }
+  }
+  if {[dict size $derate] != 2} {
+    error "[file tail $written]: no global early and late derates"
+  }
+
+  set clocks      {}
+  set uncertainty {}
+  set budgets     {}
+  set grouped     {}
+  set cases       {}
+  set derates     {}
+  set exceptions  {}
+  set rules       {}
+  set dropped     {}
+  set port_command {^(set_load|set_driving_cell) (.*) \[get_ports \{([^\}]*)\}\]$}
+  set budget_command {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{[^\}]*\}\] \[get_ports \{([^\}]*)\}\]$}
+  set edge_uncertainty {^set_clock_uncertainty -(rise|fall)_from \[get_clocks \{(\w+)\}\] -(rise|fall)_to \[get_clocks \{(\w+)\}\] -(setup|hold) ([0-9.]+)$}
+
+  foreach line $lines {
+    if {[regexp {^(create_clock|set_propagated_clock) } $line]} {
+      lappend clocks $line
+    } elseif {[regexp {^set_clock_uncertainty -(setup|hold) [0-9.]+ \w+$} $line]} {
+      lappend clocks $line
+    } elseif {[regexp $edge_uncertainty $line -> - from - to check value]} {
+      dict lappend uncertainty [list $from $to $check] $value
+    } elseif {[regexp $budget_command $line -> direction value clock side port]} {
+      dict lappend budgets [list $clock $direction $side $value] $port
+    } elseif {[regexp $port_command $line -> command options port]} {
+      dict lappend grouped [list $command $options] $port
+    } elseif {[string match "set_case_analysis *" $line]} {
+      lappend cases $line
+    } elseif {[regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+      lappend derates $line
+    } elseif {[string match "set_timing_derate *get_lib_cells*" $line]} {
+      lappend dropped $line
+    } elseif {[regexp {^(set_max_delay|set_false_path) } $line]} {
+      lappend exceptions $line
+    } elseif {[string match "set_max_transition *" $line]} {
+      lappend rules $line
+    } else {
+      error "[file tail $written]: line not understood: $line"
+    }
+  }
+  if {![dict size $budgets]} {
+    error "[file tail $written]: no port budget with a reference pin"
+  }
+
+  # ====================================================================
+  # Hand-off file
+  # ====================================================================
+
+  set sdc_file $handoff_dir/vsd_$mode.sdc
+  set sdc [open $sdc_file w]
+  set rule "# [string repeat = 70]"
+  puts $sdc $rule
+  puts $sdc "# vsd_$mode.sdc: hand-off constraints of vsd, $mode mode"
+  puts $sdc $rule
+  puts $sdc ""
+  puts $sdc "# Generated by flow/handoff_sdc.tcl from the constraints that"
+  puts $sdc "# flow/views.tcl wrote on 6_final.odb. It sources nothing."
+  puts $sdc "#"
+  puts $sdc "# Port budgets count from the mean clock arrival at the block's"
+  puts $sdc "# registers, with the driving cell below at the clock pin. They are"
+  puts $sdc "# written against the clock at the pin, with that arrival added to"
+  puts $sdc "# input delays and taken from output delays. -max delays take the"
+  puts $sdc "# slow corner's arrival and -min delays the fast corner's, each with"
+  puts $sdc "# the derate of its side, so they hold for setup at the slow corner"
+  puts $sdc "# and hold at the fast corner."
+  puts $sdc "#"
+  puts $sdc "# Mean arrival (ns)   clk     aclk"
+  foreach corner {slow typical fast} {
+    puts $sdc [format "#   %-16s %7.3f  %7.3f" $corner \
+      [dict get $arrival($corner) $mode clk] [dict get $arrival($corner) $mode aclk]]
+  }
+  puts $sdc "#"
+  puts $sdc "# The block's 10% derate on its SRAMs names their library cells and"
+  puts $sdc "# is left out, so a flat analysis of the netlist must add it."
+  puts $sdc ""
+
+  puts $sdc "# [string repeat = 70]\n# Clocks\n# [string repeat = 70]\n"
+  foreach line $clocks {
+    puts $sdc $line
+  }
+  puts $sdc ""
+  puts $sdc "# Transfers between clk and aclk carry the pin skew on top"
+  dict for {key values} $uncertainty {
+    lassign $key from to check
+    if {[llength [lsort -unique $values]] != 1 || [llength $values] != 4} {
+      error "[file tail $written]: edge uncertainties of $key differ: $values"
+    }
+    puts $sdc "set_clock_uncertainty -from \[get_clocks {$from}\] -to \[get_clocks {$to}\] -$check [lindex $values 0]"
+  }
+
+  puts $sdc "\n# [string repeat = 70]\n# Mode\n# [string repeat = 70]\n"
+  puts $sdc "# test_mode and scan_en held as the mode requires"
+  foreach line $cases {
+    puts $sdc $line
+  }
+
+  puts $sdc "\n# [string repeat = 70]\n# Environment\n# [string repeat = 70]\n"
+  dict for {key ports} $grouped {
+    lassign $key command options
+    puts $sdc "$command $options [port_list $ports $inputs $outputs]"
+  }
+  foreach line [concat $rules $derates] {
+    puts $sdc $line
+  }
+
+  puts $sdc "\n# [string repeat = 70]\n# Port budgets\n# [string repeat = 70]"
+  set factors [dict create max [dict get $derate late] min [dict get $derate early]]
+  set corner_of {max slow min fast}
+  set port_budget {}
+  dict for {key ports} $budgets {
+    lassign $key clock direction side value
+    foreach port $ports {
+      dict set port_budget $port [list $clock $direction] $side $value
+    }
+  }
+  set groups {}
+  dict for {port budget} $port_budget {
+    dict for {key sides} $budget {
+      dict lappend groups [list {*}$key [dict get $sides max] [dict get $sides min]] $port
+    }
+  }
+  foreach key [lsort -index 2 -real [lsort -index 1 [lsort -index 0 -decreasing [dict keys $groups]]]] {
+    lassign $key clock direction max_value min_value
+    set ports [port_list [dict get $groups $key] $inputs $outputs]
+    puts $sdc ""
+    puts $sdc [format "# %s %ss, %.1f ns" $clock $direction $max_value]
+    foreach side {max min} value [list $max_value $min_value] {
+      set mean   [dict get $arrival([dict get $corner_of $side]) $mode $clock]
+      set factor [dict get $factors $side]
+      set sign   [expr {$direction eq "input" ? 1 : -1}]
+      set figure [format %.3f [expr {$value + $sign * $factor * $mean}]]
+      puts $sdc "set_${direction}_delay $figure -clock \[get_clocks {$clock}\] -$side $ports"
+    }
+  }
+
+  puts $sdc "\n# [string repeat = 70]\n# Resets\n# [string repeat = 70]\n"
+  puts $sdc "# Asynchronous assertion, released through two-stage synchronisers"
+  foreach line $exceptions {
+    puts $sdc $line
+  }
+  close $sdc
+
+  # Nothing inside the block may be named
+  set file [open $sdc_file]
+  set result [read $file]
+  close $file
+  foreach line [split $result \n] {
+    foreach word {source get_pins get_cells get_nets get_lib_cells reference_pin} {
+      if {[string index $line 0] ne "#" && [string first $word $line] >= 0} {
+        error "[file tail $sdc_file]: '$word' left in: $line"
+      }
+    }
+  }
+  puts "Wrote $sdc_file, [dict size $groups] budget groups, [llength $dropped] SRAM derates left out"
+}

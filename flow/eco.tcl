@@ -4,56 +4,96 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route
-set start_time [clock seconds]
-set block [ord::get_db_block]
 
 # ======================================================================
-# Extraction and figures
+# Extraction
 # ======================================================================
 
-define_process_corner -ext_model_index 0 X
-
-proc read_extraction {tag} {
+proc extract_corners {tag} {
+  define_process_corner -ext_model_index 0 X
   foreach corner {slow fast typical} {
     extract_parasitics -ext_model_file $::rcx_dir/$::corner_rcx($corner)
     write_spef $::result_dir/${tag}_$corner.spef
   }
+}
+
+proc read_corners {tag} {
   foreach corner {slow fast typical} {
     read_spef -corner $corner $::result_dir/${tag}_$corner.spef
   }
 }
 
-# Slack in both modes, design-rule violators and antenna nets on the
-# extracted wires. The functional SDC is left in force.
-proc eco_figures {tag} {
+# Extraction rewrites every wire of the block in its own order, and the
+# router then reads some kept wires as diagonal steps and stops
+# (DRT-1010). The routed database is therefore extracted by a second
+# session of this script, and this one extracts only after routing.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  load_stage 5_route
+  extract_corners $::env(ECO_EXTRACT)
+  exit
+}
+
+set start_time [clock seconds]
+exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
+  >@ stdout 2>@ stderr
+load_stage 5_route
+set block [ord::get_db_block]
+read_corners eco_start
+
+# ======================================================================
+# Figures
+# ======================================================================
+
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set channel [open $report]
+  set markers [llength [regexp -all -inline -line {^violation type} [read $channel]]]
+  close $channel
+  return $markers
+}
+
+# Slack in both modes at both corners, design-rule violators, antenna
+# nets and router markers on the extracted wires. The functional SDC is
+# left in force.
+proc eco_figures {tag drc_report} {
   set figures [dict create]
   foreach mode {func shift} {
     read_sdc $::env([string toupper $mode]_SDC)
-    foreach {corner check} {slow max fast min} {
+    foreach corner {slow fast} {
       set scene [sta::find_scene $corner]
-      dict set figures $mode/$corner/wns [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
-      dict set figures $mode/$corner/tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+      foreach {check min_max} {setup max hold min} {
+        dict set figures $mode/$corner/$check [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+        dict set figures $mode/$corner/$check/tns \
+          [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+      }
     }
   }
   read_sdc $::env(FUNC_SDC)
+  report_check_types -max_slew -max_capacitance -violators > $::result_dir/reports/eco_electrical_$tag.rpt
+  report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock \
+    > $::result_dir/reports/eco_setup_$tag.rpt
   dict set figures slew        [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures antenna     [check_antennas -report_file $::result_dir/reports/eco_antennas_$tag.rpt]
+  dict set figures drc         [drc_markers $drc_report]
 
   foreach mode {func shift} {
-    foreach {corner check} {slow setup fast hold} {
-      puts [format "eco %-6s %-5s %-4s %-5s wns %8.3f ns  tns %10.3f ns" $tag $mode $corner $check \
-        [dict get $figures $mode/$corner/wns] [dict get $figures $mode/$corner/tns]]
+    foreach corner {slow fast} {
+      foreach check {setup hold} {
+        puts [format "eco %-6s %-5s %-4s %-5s wns %8.3f ns  tns %10.3f ns" $tag $mode $corner $check \
+          [dict get $figures $mode/$corner/$check] [dict get $figures $mode/$corner/$check/tns]]
+      }
     }
   }
-  puts [format "eco %-6s slew violators %d  capacitance violators %d  antenna nets %d" $tag \
-    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures antenna]]
+  puts [format "eco %-6s slew violators %d  capacitance violators %d  antenna nets %d  drc markers %d" \
+    $tag [dict get $figures slew] [dict get $figures capacitance] [dict get $figures antenna] \
+    [dict get $figures drc]]
   return $figures
 }
 
-read_extraction eco_start
-set start_figures [eco_figures start]
+set start_figures [eco_figures start $result_dir/reports/route_drc.rpt]
 
 # ======================================================================
 # Changed nets
@@ -100,8 +140,27 @@ proc changed_cells {snapshot} {
   return $changed
 }
 
-proc changed_nets {snapshot} {
+# Nets whose pins differ from the snapshot, removed nets included
+proc rewired_nets {snapshot} {
   lassign $snapshot cells nets
+  set rewired [dict create]
+  set present [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    dict set present $name 1
+    if {![$net isSpecial] && (![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net])} {
+      dict set rewired $name 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    if {![dict exists $present $name]} {
+      dict set rewired $name 1
+    }
+  }
+  return [dict keys $rewired]
+}
+
+proc changed_nets {snapshot} {
   set changed [dict create]
   foreach inst [changed_cells $snapshot] {
     foreach iterm [$inst getITerms] {
@@ -111,18 +170,8 @@ proc changed_nets {snapshot} {
       }
     }
   }
-  set present [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    dict set present $name 1
-    if {![$net isSpecial] && (![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net])} {
-      dict set changed $name 1
-    }
-  }
-  foreach name [dict keys $nets] {
-    if {![dict exists $present $name]} {
-      dict set changed $name 1
-    }
+  foreach name [rewired_nets $snapshot] {
+    dict set changed $name 1
   }
   return [dict keys $changed]
 }
@@ -155,6 +204,10 @@ proc place_changes {snapshot} {
   check_placement -verbose
 }
 
+# ======================================================================
+# Parasitics of changed nets
+# ======================================================================
+
 # Header and net blocks of a SPEF file
 proc spef_blocks {path} {
   set channel [open $path]
@@ -165,15 +218,22 @@ proc spef_blocks {path} {
   return [list [string range $text 0 $first-1] $net_blocks]
 }
 
-proc spef_ohms {header} {
-  regexp -line {^\*R_UNIT\s+(\S+)\s+(\S+)} $header line scale unit
-  return [expr {$scale * [dict get {OHM 1.0 KOHM 1000.0} $unit]}]
+# Capacitance and resistance units of a SPEF header, in F and ohm
+proc spef_units {header} {
+  foreach {key table} {C_UNIT {FF 1e-15 PF 1e-12} R_UNIT {OHM 1.0 KOHM 1e3}} {
+    if {![regexp -line "^\\*$key\\s+(\\S+)\\s+(\\S+)" $header line scale unit]} {
+      error "SPEF header without *$key"
+    }
+    lappend units [expr {$scale * [dict get $table $unit]}]
+  }
+  return $units
 }
 
 # One SPEF from the extraction for unchanged nets and from the
 # global-route estimate for the named nets. The estimate is written in
-# kohm and the extraction in ohm, so its resistances are scaled. Names
-# are compared without escapes, which some database names carry too.
+# pF and kohm and the extraction in its own units, so the estimate's
+# values are scaled. Names are compared without escapes, which some
+# database names carry too.
 proc mixed_spef {extracted estimated target names} {
   set chosen [dict create]
   foreach name $names {
@@ -181,7 +241,7 @@ proc mixed_spef {extracted estimated target names} {
   }
 
   lassign [spef_blocks $extracted] header net_blocks
-  set skip [dict create]
+  set skip $chosen
   foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $header] {
     if {[dict exists $chosen [string map {\\ {}} $name]]} {
       dict set skip *$index 1
@@ -190,50 +250,65 @@ proc mixed_spef {extracted estimated target names} {
   set channel [open $target w]
   puts -nonewline $channel $header
   foreach net_block $net_blocks {
-    if {![dict exists $skip [lindex [split $net_block] 0]]} {
+    if {![dict exists $skip [string map {\\ {}} [lindex [split $net_block] 0]]]} {
       puts -nonewline $channel "\n*D_NET $net_block"
     }
   }
 
   lassign [spef_blocks $estimated] estimated_header net_blocks
-  set scale [expr {[spef_ohms $estimated_header] / [spef_ohms $header]}]
+  lassign [spef_units $header] cap_unit res_unit
+  lassign [spef_units $estimated_header] estimated_cap_unit estimated_res_unit
+  set cap_scale [expr {$estimated_cap_unit / $cap_unit}]
+  set res_scale [expr {$estimated_res_unit / $res_unit}]
+  set written 0
   foreach net_block $net_blocks {
-    if {![dict exists $chosen [string map {\\ {}} [lindex [split $net_block] 0]]]} {
+    regexp {^(\S+)\s+(\S+)} $net_block match name total
+    if {![dict exists $chosen [string map {\\ {}} $name]]} {
       continue
     }
-    set lines {}
-    set resistance 0
-    foreach line [split [string trimright $net_block \n] \n] {
-      if {$line eq "*RES"} {
-        set resistance 1
-      } elseif {$line eq "*END"} {
-        set resistance 0
-      } elseif {$resistance && [regexp {^(\S+\s+\S+\s+\S+\s+)(\S+)$} $line match nodes value]} {
-        set line $nodes[expr {$value * $scale}]
+    set lines [split [string trimright $net_block \n] \n]
+    set block_lines [list "$name [expr {$total * $cap_scale}]"]
+    set section {}
+    foreach line [lrange $lines 1 end] {
+      if {[regexp {^(\*\S+)} $line match keyword]} {
+        set section $keyword
+      } elseif {$section eq "*CAP" && [regexp {^(.*\s)(\S+)$} $line match head value]} {
+        set line $head[expr {$value * $cap_scale}]
+      } elseif {$section eq "*RES" && [regexp {^(.*\s)(\S+)$} $line match head value]} {
+        set line $head[expr {$value * $res_scale}]
       }
-      lappend lines $line
+      lappend block_lines $line
     }
-    puts $channel "\n*D_NET [join $lines \n]"
+    puts $channel "\n*D_NET [join $block_lines \n]"
+    incr written
   }
   close $channel
+  return $written
 }
 
-# Wires off and incremental global route for the changed nets, which
-# are then timed on global-route parasitics while every other net keeps
-# its extracted ones. In this release estimate_parasitic_net gave a
+# Wires off and incremental global route for the changed nets. Nets
+# with new or removed pins are then timed on global-route parasitics,
+# while every other net keeps its extracted ones: a net on a resized or
+# slightly moved cell will be routed much as before, and the estimate
+# leaves out the coupling (0.76 ns on the worst path of run
+# short-estimates-3). In this release estimate_parasitic_net gave a
 # rerouted net no wire at all, estimate_parasitics -global_routing
 # replaces every net's parasitics, and read_spef drops every net that
 # its file leaves out, so both sources go into one file.
 set eco_changed [dict create]
+set eco_rewired [dict create]
 
 proc route_changes {stage snapshot} {
   lassign $snapshot cells
-  set moved 0
+  set moved {}
   foreach inst [changed_cells $snapshot] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-      incr moved
+      lappend moved $name
     }
+  }
+  foreach name [rewired_nets $snapshot] {
+    dict set ::eco_rewired $name 1
   }
   set names [changed_nets $snapshot]
   set wired 0
@@ -245,15 +320,16 @@ proc route_changes {stage snapshot} {
       incr wired
     }
   }
-  puts [format "eco %-6s changed nets %d, wires taken off %d, unchanged cells moved %d" \
-    $stage [llength $names] $wired $moved]
+  puts [format "eco %-6s changed nets %d, wires taken off %d, unchanged cells moved %d %s" \
+    $stage [llength $names] $wired [llength $moved] [lrange $moved 0 9]]
 
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 
   estimate_parasitics -global_routing -spef_file $::result_dir/eco_$stage.spef
   foreach corner {slow fast typical} {
-    mixed_spef $::result_dir/eco_start_$corner.spef $::result_dir/eco_${stage}_$corner.spef \
-      $::result_dir/eco_${stage}_mixed_$corner.spef [dict keys $::eco_changed]
+    set written [mixed_spef $::result_dir/eco_start_$corner.spef $::result_dir/eco_${stage}_$corner.spef \
+      $::result_dir/eco_${stage}_mixed_$corner.spef [dict keys $::eco_rewired]]
+    puts "eco $stage $corner: global-route parasitics on $written of [dict size $::eco_rewired] rewired nets"
     read_spef -corner $corner $::result_dir/eco_${stage}_mixed_$corner.spef
   }
 }
@@ -271,14 +347,10 @@ proc macro_antenna_pins {report} {
   set pins {}
   set text [read [set channel [open $report]]]
   close $channel
-  foreach net_block [lrange [split [string map {"\nNet: " "\x01"} "\n$text"] "\x01"] 1 end] {
-    if {![string match *VIOLATED* $net_block]} {
-      continue
-    }
-    foreach {line pin master} [regexp -all -inline -line {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $net_block] {
-      if {[string match sky130_sram_* $master]} {
-        lappend pins $pin
-      }
+  foreach pin_block [lrange [split [string map {"\nNet: " "\x01" "\n  Pin: " "\x01"} "\n$text"] "\x01"] 1 end] {
+    if {[regexp {^\s*(\S+)\s+\((sky130_sram_\S+)\)} $pin_block match pin master]
+        && [string match *VIOLATED* $pin_block]} {
+      lappend pins $pin
     }
   }
   return [lsort -unique $pins]
@@ -348,67 +420,53 @@ report_figures "eco second"
 # Routing
 # ======================================================================
 
-# extract_parasitics orders every wire, and the router then read kept
-# wires that end in an extended point as diagonal steps and stopped
-# (DRT-1010 on 71 nets in run base-eco-1, none of them changed or
-# moved). Those nets lose their wires too.
-proc extended_wire {net} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set extended 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [extended_wire $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr extended
-  }
-}
-puts "eco        wires with extended points taken off: $extended"
-
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \
   -output_drc           $result_dir/reports/eco_drc.rpt]
+file delete $result_dir/reports/eco_drc.rpt
 detailed_route {*}$route_options
 
 set round [antenna_rounds eco $route_options]
-
-set markers 0
-if {[file exists $result_dir/reports/eco_drc.rpt]} {
-  set markers [llength [regexp -all -inline -line {^violation type} [read [open $result_dir/reports/eco_drc.rpt]]]]
-}
-puts [format "eco        drc markers %d  antenna rounds %d" $markers $round]
+puts "eco        antenna rounds $round"
 
 # ======================================================================
 # Figures and check
 # ======================================================================
 
 est::set_parasitics_src detailed_routing
-read_extraction eco_end
-set end_figures [eco_figures end]
+extract_corners eco_end
+read_corners eco_end
+set end_figures [eco_figures end $result_dir/reports/eco_drc.rpt]
 
-puts [format "eco        run time %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
+puts [format "eco        changed nets %d  run time %.1f min" [dict size $eco_changed] \
+  [expr {([clock seconds] - $start_time) / 60.0}]]
 
 # The stage fails rather than hand on a database worse than the one it
 # read. A slack counts as worse only where it ends negative, so that a
-# few picoseconds lost on a met path do not stop the flow.
-set worse {}
-foreach {key sense} {func/slow/wns max func/fast/wns max shift/slow/wns max shift/fast/wns max slew min capacitance min antenna min} {
-  set before [dict get $start_figures $key]
-  set after  [dict get $end_figures $key]
-  if {($sense eq "max" && $after < 0 && $after < $before) || ($sense eq "min" && $after > $before)} {
-    lappend worse "$key $before -> $after"
+# few picoseconds lost on a met path do not stop the flow. The result
+# is kept for study under a name that make never reads.
+proc worse_figures {before after} {
+  set worse {}
+  foreach mode {func shift} {
+    foreach key [list $mode/slow/setup $mode/fast/setup $mode/slow/hold $mode/fast/hold] {
+      if {[dict get $after $key] < 0 && [dict get $after $key] < [dict get $before $key]} {
+        lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
+      }
+    }
   }
+  foreach key {slew capacitance antenna drc} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+      lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
+    }
+  }
+  return $worse
 }
+
+set worse [worse_figures $start_figures $end_figures]
 if {$worse ne {}} {
-  save_layout_image $result_dir/reports/eco_failed.png
+  save_layout_image $result_dir/reports/eco_worse.png
+  write_db $result_dir/5_eco_worse.odb
   error "eco result worse than the routed database: [join $worse {, }]"
 }
 

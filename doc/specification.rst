@@ -415,33 +415,37 @@ The west column is mirrored so that the port 0 address pins of every
 macro face the strip. The width is the sum of the corridor, the two
 macro columns, their keep-outs and the strip, and the height follows
 from the aspect ratio. The strip's width is derived by the floorplan
-script, not typed in: it is the narrowest, in steps of a site, at which
-the routed cell area of the last whole run fills no more than 43% of the
-base outline's placeable area, and the die must stay within the
-specification's ceiling of 3,930,000 um2. The placeable area is the
-strip over the core's height, the band rows across both columns, and
-the corridor's rows beside rows 2 to 4, and the script checks that the
-keep-outs it draws leave exactly that area. The table gives the sizes
-for signoff-3's routed cell area of 431,867 um2.
+script, not typed in. It is the narrowest, in steps of a site, at which
+the expected routed cell area fills no more than 43% of the base
+outline's placeable area and the shorter outline's north channel keeps
+28 um. The die must stay within the specification's ceiling of
+3,930,000 um2. The placeable area is the strip over the core's height,
+the band rows across both columns, and the corridor's rows beside rows
+2 to 4, and the script checks that the keep-outs it draws leave exactly
+that area. The expected routed cell area, 402,784 um2, is the global
+route of the designed clock tree (base-groute-18) with the diodes and
+repair cells that the route and repair stages added in signoff-4. At
+that area the north channel decides the strip, and the base outline is
+expected at 42.3%. The table gives the resulting sizes.
 
 ==========================  ==========  ==========================================
 Item                        Size (um)   Derivation
 ==========================  ==========  ==========================================
 Corridor                    30.36       west pins' buffers and wires
-Strip                       376.18      interface, control and lane logic
+Strip                       358.70      interface, control and lane logic
 Keep-out, side edges        14.26       no row under 14 um beside a macro
 Bands 1 and 4               56.16 (48)  6 (3) rows of cells in the middle
 Band 2                      64.16 (56)  6 (3) rows of cells in the middle
 Band 3                      66.16 (58)  5 (2) rows, port 1 edges and AXI wires
 South channel               30          routing only, write-only ports
-North channel               75 (54)     the rest of the height, as south
-Die, base outline           1,618.18    by 2,426.24 (3,926,093 um2)
-Die, shorter outline        1,618.18    by 2,377.28, 2% off the north edge
-Placeable area              1,003,416   945,164 in the shorter outline
+North channel               50.98       29.62 in the shorter outline, the rest
+Die, base outline           1,600.70    by 2,401.76 (3,844,497 um2)
+Die, shorter outline        1,600.70    by 2,352.80, 2% off the north edge
+Placeable area              952,605     895,208 in the shorter outline
 ==========================  ==========  ==========================================
 
 The shorter outline takes 2% of the base die's height off the north
-edge, 48.52 um, snapped up to 18 rows (48.96 um). Its die keeps the base
+edge, 48.04 um, snapped up to 18 rows (48.96 um). Its die keeps the base
 width, so the west, south and east edges and every pin on them stay
 where they are, and the design has no north pin. The cut is taken
 from the bands, each of which is 8.16 um lower and keeps three rows

@@ -144,13 +144,16 @@ foreach stack {base short} {
 # Strip width from the routed cell area
 # ----------------------------------------------------------------------
 
-# The strip is sized so that the routed cell area of the last whole run
-# fills the placeable area of the base outline at the target
-# utilization. The placeable area is the strip over the core's height,
-# the band rows across both columns, and the corridor's rows beside
-# rows 2 to 4 (16.1 um wide). The die stays within the specification's
-# ceiling, which takes precedence over the utilization target.
-set routed_cell_area   431867.0
+# The strip is sized so that the routed cell area fills the placeable
+# area of the base outline at the target utilization. The area is that
+# of global route with the designed clock tree (393,505 um2, run
+# base-groute-18) and the diodes and repair that the route and repair
+# stages added in signoff-4 (9,279 um2). The placeable area is the strip
+# over the core's height, the band rows across both columns, and the
+# corridor's rows beside rows 2 to 4 (16.1 um wide). The die stays
+# within the specification's ceiling, which takes precedence over the
+# utilization target.
+set routed_cell_area   402784.0
 set target_utilization 0.43
 set die_area_max       3930000.0
 
@@ -182,6 +185,19 @@ set strip_width 200.0
 while {[placeable_area $strip_width base] * $target_utilization < $routed_cell_area} {
   set strip_width [expr {$strip_width + $site_width}]
 }
+
+# The macro rows stack from the south edge, so the shorter outline's
+# north channel shrinks with the die. The strip widens until that
+# channel keeps its minimum, even where the utilization target alone
+# would allow a narrower one.
+proc north_channel {strip outline} {
+  set die_width [expr {2 * $::core_margin_x + $::fixed_width + $strip}]
+  return [expr {[die_height $die_width $outline] - $::core_margin_y - [lindex $::stack_tops($outline) end]}]
+}
+while {[north_channel $strip_width short] < $north_min} {
+  set strip_width [expr {$strip_width + $site_width}]
+}
+
 set die_width [expr {2 * $core_margin_x + $fixed_width + $strip_width}]
 while {$die_width * [die_height $die_width base] > $die_area_max} {
   set strip_width [expr {$strip_width - $site_width}]

@@ -66,6 +66,15 @@ base-place-11           94cc153  placement     +1.579    0.0         +0.138   n/
 short-place-9           94cc153  placement     +0.730    0.0         +0.138   n/a         n/a     n/a        `one netlist <netlist.rst>`_
 base-cts-11             1ce73a4  clock tree    +0.708    0.0         +0.031   n/a         n/a     n/a        `one netlist <netlist.rst>`_
 base-groute-11          1ce73a4  global route  +0.055    n/a         -0.035   n/a         n/a     n/a        `one netlist <netlist.rst>`_
+base-cts-12             note 7   clock tree    +1.099    0.0         +0.035   n/a         n/a     379,045    `clock structure <clock.rst>`_
+base-cts-13             note 7   clock tree    +0.701    0.0         +0.030   n/a         n/a     385,751    `clock structure <clock.rst>`_
+base-cts-14             note 7   clock tree    +1.028    0.0         +0.028   n/a         n/a     382,802    `clock structure <clock.rst>`_
+base-cts-15             note 7   clock tree    +0.987    0.0         +0.031   n/a         n/a     383,963    `clock structure <clock.rst>`_
+base-cts-16             note 7   clock tree    +1.042    0.0         +0.037   n/a         n/a     386,094    `clock structure <clock.rst>`_
+base-groute-16          note 7   global route  +0.868    0.0         +0.050   0           n/a     393,290    `clock structure <clock.rst>`_
+base-cts-17             note 7   clock tree    +1.023    0.0         +0.028   n/a         n/a     388,359    `clock structure <clock.rst>`_
+base-cts-18             note 7   clock tree    +1.052    0.0         +0.035   n/a         n/a     386,975    `clock structure <clock.rst>`_
+base-groute-18          note 7   global route  +0.812    0.0         +0.050   0           n/a     393,505    `clock structure <clock.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
@@ -91,6 +100,10 @@ WNS is the global-route estimate of the first of them.
 Note 6: base-ant-1 and short-ant-1 read signoff-3's databases (commit
 69b27fb). base-ant-2 ran the global-route stage of commit b4c4358 on
 base-cts-9 at three threads.
+
+Note 7: these runs took the base placement of signoff-4 and ran the
+clock and global-route stages of the working tree after commit b4c4358
+at three threads, each in a folder of its own.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

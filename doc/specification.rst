@@ -359,14 +359,23 @@ other rising edge of ``clk`` at the pins, so every transfer between the
 domains is a timed path with no synchroniser. In shift mode both clocks
 come from the tester in phase.
 
-Each clock pin drives a clkbuf_16 beside it, and the tree builder
-builds one tree for each clock, with every SRAM clock pin a sink of the
-``clk`` tree. The builder balances the clock gates' pins rather than the
-registers behind them, so the flow then inserts clock delay cells at
-each clock gate and SRAM clock pin whose registers or macro arrive more
-than 0.10 ns before the mean of the ungated ``clk`` registers. ``aclk``
-takes clock delay cells at its pin until its mean arrival is within
-0.25 ns of that of ``clk``.
+Each clock pin drives a clkbuf_16 beside it, with a clkbuf_16 repeater
+at least every 400 um of trunk up to the root of its tree. Below the
+root, a tree buffer is a clkbuf_16 only where its net is longer than
+300 um or has more than 12 loads, and a clkbuf_8 or clkbuf_4 elsewhere.
+Leaf clusters hold up to 12 registers within 45 um. A row clock gate
+with up to 12 registers within 80 um is a sdlclkp_4 and drives them
+with no tree below it. Each SRAM clock pin has a clkbuf_4 of its own
+beside its macro, so that no leaf spans two macros.
+
+The tree is balanced at its gates, SRAM leaves and register leaves
+rather than at the tree builder's sinks. Each such point whose sinks
+arrive more than 0.08 ns before the arrival that nine points in ten
+reach takes a clock delay cell sized to its gap, with no dummy loads.
+``aclk`` takes delay cells at its pin until its mean arrival is within
+0.1 ns of that of ``clk``. Clock wires are estimated on met3 for
+horizontal and met4 for vertical runs, as they are routed, because an
+estimate on met3 alone balanced ``clk`` 0.47 ns later than its routes.
 
 6. Test
 =======

@@ -23,10 +23,11 @@ proc read_corners {tag} {
   }
 }
 
-# Extraction rewrites every wire of the block in its own order, and the
-# router then reads some kept wires as diagonal steps and stops
-# (DRT-1010). The routed database is therefore extracted by a second
-# session of this script, and this one extracts only after routing.
+# Extraction rewrites every wire of the block as ordered trees, and the
+# router misreads some of them around an extended point as diagonal
+# steps and stops (DRT-1010 on 77 untouched nets in run base-eco-9).
+# The routed database is therefore extracted by a second session of
+# this script, and this one extracts only after its routing.
 if {[info exists ::env(ECO_EXTRACT)]} {
   load_stage 5_route
   extract_corners $::env(ECO_EXTRACT)
@@ -384,11 +385,11 @@ set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 
 read_sdc $::env(FUNC_SDC)
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold  -hold_margin  0.05
 
 read_sdc $::env(SHIFT_SDC)
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold  -hold_margin  0.05
 
 place_changes $snapshot
@@ -401,13 +402,16 @@ report_figures "eco first"
 # ======================================================================
 
 # Setup is repaired by sizing only, so the repair builds no trees from
-# the old guides. Hold buffers go in at the loads.
+# the old guides. Hold buffers go in at the loads. Buffers are never
+# removed: a removal merges two routed nets, and in the shorter outline
+# of signoff-4 the resizer crashed (signal 11) on its first removal
+# after the merged nets had been timed on mixed parasitics.
 global_route -start_incremental
 set snapshot [layout_snapshot]
 
 foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
   read_sdc $sdc
-  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold  -hold_margin  0.05
 }
 

@@ -424,6 +424,49 @@ report_figures "eco second"
 # Routing
 # ======================================================================
 
+# A resized or moved neighbour can leave a pin of an untouched net
+# without an access point that fits the net's kept wires, and the router
+# then stops (DRT-1231 on a register's RESET_B in the shorter outline of
+# signoff-4). The nets of that pin's cell lose their wires and the
+# route starts again, up to three times. The antenna rounds route through
+# the same command.
+rename detailed_route detailed_route_once
+
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route_once {*}$args} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 3 || $pins eq {}} {
+      error $message
+    }
+    set nets [dict create]
+    foreach {match pin} $pins {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      if {$iterm eq "NULL"} {
+        error "no pin [string map {\\ {}} $pin] after $message"
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts [format "eco        %d pins without access, wires of %d nets taken off, route %d again" \
+      [expr {[llength $pins] / 2}] [dict size $nets] $attempt]
+  }
+}
+
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \

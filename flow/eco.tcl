@@ -448,11 +448,16 @@ proc detailed_route {args} {
     }
     set nets [dict create]
     foreach {match pin} $pins {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-      if {$iterm eq "NULL"} {
-        error "no pin [string map {\\ {}} $pin] after $message"
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
       }
-      foreach other [[$iterm getInst] getITerms] {
+      if {$inst eq "NULL"} {
+        error "no cell $inst_name after $message"
+      }
+      foreach other [$inst getITerms] {
         set net [$other getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
           dict set nets [$net getName] $net

@@ -75,6 +75,10 @@ base-groute-16          note 7   global route  +0.868    0.0         +0.050   0 
 base-cts-17             note 7   clock tree    +1.023    0.0         +0.028   n/a         n/a     388,359    `clock structure <clock.rst>`_
 base-cts-18             note 7   clock tree    +1.052    0.0         +0.035   n/a         n/a     386,975    `clock structure <clock.rst>`_
 base-groute-18          note 7   global route  +0.812    0.0         +0.050   0           n/a     393,505    `clock structure <clock.rst>`_
+base-eco-9              note 8   ECO           n/a       n/a         n/a      n/a         n/a     n/a        `incremental repair <eco.rst>`_
+base-eco-10             note 8   ECO           n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
+base-eco-11             note 8   ECO           +0.415    0.0         +0.054   n/a         0       426,360    `incremental repair <eco.rst>`_
+base-eco-12             note 8   ECO check     -10.990   n/a         +0.054   n/a         n/a     n/a        `incremental repair <eco.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
@@ -104,6 +108,13 @@ base-cts-9 at three threads.
 Note 7: these runs took the base placement of signoff-4 and ran the
 clock and global-route stages of the working tree after commit b4c4358
 at three threads, each in a folder of its own.
+
+Note 8: these runs read copies of signoff-4's routed base databases and
+ran the repair stage as commit 3e004ce holds it, at three threads
+(base-eco-12 at one). The WNS of base-eco-11 is that of its second
+repair, on the mixed parasitics, since the run was not waited for; the
+same script finished in signoff-4. base-eco-12 gives the figure of a
+copy made worse by hand.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

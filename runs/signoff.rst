@@ -264,3 +264,95 @@ netlist and to the RTL, the grid, IR drop (0.17%), power (112.2 and
 ``make handoff`` wrote the abstract, the timing models at the three
 corners and the copies of netlist, parasitics, SDC and GDS for both
 outlines from these databases.
+
+7. signoff-4: antenna scheme, one netlist and the incremental repair
+====================================================================
+
+``make signoff`` started from an empty build folder at commit 1ce73a4,
+at six threads for each outline. Before its global-route stages began,
+the checkout moved to commit b4c4358 (the antenna scheme of the
+antenna record), which changes only ``flow/groute.tcl``, and before its
+repair stages began to commit bb1eaf3 and then 3e004ce, which change
+only ``flow/eco.tcl`` and files that no stage reads. Each stage's
+stamp holds the content of its inputs, so every stage up to the route
+ran as at commit 3e004ce. The stages took the times below.
+
+==========  ==========  ==========
+Stage       base        short
+==========  ==========  ==========
+place       8.2 min     15.3 min
+cts         6.3 min     6.8 min
+groute      21.1 min    24.5 min
+route       102.7 min   106.6 min
+==========  ==========  ==========
+
+Both placements and the shorter outline's floorplan ran as in the
+record of the one-netlist runs: the shorter outline read the base
+outline's scan netlist and replaced no flop. The figures of each stage
+follow, from the flow's own timer (slow corner setup, fast corner hold,
+functional mode).
+
+==========================  ==================  ==================
+Stage figure                base                short
+==========================  ==================  ==================
+place, utilization          36.2%               38.4%
+place, setup / hold         +1.443 / +0.095     +1.333 / +0.095
+cts, utilization            40.9%               43.2%
+cts, setup / hold           +0.965 / +0.039     +0.727 / +0.035
+groute, utilization         41.6%               44.0%
+groute, setup / hold        +0.185 / +0.051     +0.184 / +0.038
+groute, overflow            0                   0
+SRAM input buffers          542                 542
+jumpers                     442                 478
+route, utilization          42.5%               44.8%
+route, extracted setup      +0.415              -0.075
+route, extracted hold       +0.054              +0.042
+route, antenna nets         457, 113, 26        463, 89, 25
+route, diodes               3,672               2,993
+route, router markers       0                   0
+==========================  ==================  ==================
+
+The antenna rows give the nets that break the rule after the first
+detailed route and after each of the two rounds, and the diodes that
+the rounds placed. The old scheme had 8,925 diodes in the base outline
+of signoff-3. At global route the worst AXI input path kept +0.81 ns
+(base) and +1.05 ns (short), so the AXI inputs are not registered
+beside the pins.
+
+The first repair stage, at commit bb1eaf3, extracted the routed
+database in the session that then routed, took off the 1,297 wires
+with an extended point, and met 534,439 router violations in its first
+iteration, which fell by a few thousand an iteration. It was stopped.
+The stage of commit 3e004ce extracts in a session of its own and kept
+every wire that it did not change. On the base outline it changed 14
+nets and rerouted 10, and then ran two antenna rounds:
+
+.. code-block:: text
+
+   eco start  func  slow setup wns    0.415 ns  tns      0.000 ns
+   eco start  slew violators 94  capacitance violators 1  antenna nets 26  drc markers 0
+   eco first  changed nets 14, wires taken off 10, unchanged cells moved 1 _24833_
+   [INFO ANT-0002] Found 27 net violations.
+   [INFO GRT-0015] Inserted 242 diodes.
+   [INFO ANT-0002] Found 9 net violations.
+   [INFO GRT-0015] Inserted 107 diodes.
+   eco end    func  slow setup wns    0.410 ns  tns      0.000 ns
+   eco end    func  fast hold  wns    0.054 ns  tns      0.000 ns
+   eco end    slew violators 94  capacitance violators 1  antenna nets 7  drc markers 0
+   [ERROR STA-0341] incomplete command at end of file.
+
+The last line is not the stage's fault. The script file was replaced
+in the checkout while the stage ran, and OpenROAD reads a script
+command by command, so it read the rest of the new file from the old
+offset. The stage ran again on the same database with the script of
+commit 6d8a649. In the shorter outline the stage crashed in setup
+repair on its first removal of a routed buffer (signal 11), with 168
+changed nets timed on mixed parasitics, of which one had no
+global-route estimate. Commit 6d8a649 makes setup repair keep every
+buffer, and the shorter outline's stage ran again with it.
+
+The 94 slew violators are pins on long nets that the repair does not
+see, since it times new and resized nets on placement estimates: the
+inputs of SRAM input buffers with their diodes (up to 3.30 ns against
+1.5), the first stages of both reset synchronizers on the reset pins'
+nets (2.86 ns), and scan enable buffers (1.60 ns).

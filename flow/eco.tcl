@@ -486,6 +486,12 @@ puts "eco        antenna rounds $round"
 # Figures and check
 # ======================================================================
 
+# Extraction drops the router's patches, which left 1,211 met3 shapes
+# under the minimum area in signoff-4, so the routed result is written
+# first and handed on as written.
+set routed_result $result_dir/5_eco_routed.odb
+write_db $routed_result
+
 est::set_parasitics_src detailed_routing
 extract_corners eco_end
 read_corners eco_end
@@ -518,9 +524,9 @@ proc worse_figures {before after} {
 set worse [worse_figures $start_figures $end_figures]
 if {$worse ne {}} {
   save_layout_image $result_dir/reports/eco_worse.png
-  write_db $result_dir/5_eco_worse.odb
+  file rename -force $routed_result $result_dir/5_eco_worse.odb
   error "eco result worse than the routed database: [join $worse {, }]"
 }
 
 save_layout_image $result_dir/reports/eco.png
-write_db $result_dir/5_eco.odb
+file rename -force $routed_result $result_dir/5_eco.odb

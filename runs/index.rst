@@ -79,6 +79,11 @@ base-eco-9              note 8   ECO           n/a       n/a         n/a      n/
 base-eco-10             note 8   ECO           n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 base-eco-11             note 8   ECO           +0.415    0.0         +0.054   n/a         0       426,360    `incremental repair <eco.rst>`_
 base-eco-12             note 8   ECO check     -10.990   n/a         +0.054   n/a         n/a     n/a        `incremental repair <eco.rst>`_
+base-groute-19          note 9   global route  +0.185    0.0         +0.051   0           n/a     417,091    `sign-off runs <signoff.rst>`_
+short-groute-7          note 9   global route  +0.184    0.0         +0.038   0           n/a     415,742    `sign-off runs <signoff.rst>`_
+base-eco-13             note 9   GDS           +0.410    0.0         +0.054   n/a         0       426,360    `sign-off runs <signoff.rst>`_
+short-eco-9             note 9   ECO, stopped  -0.075    -0.1        +0.042   n/a         n/a     423,232    `sign-off runs <signoff.rst>`_
+signoff-4 (base)        note 9   sign-off      +0.410    0.0         +0.054   n/a         1,215   410,053    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
@@ -115,6 +120,12 @@ ran the repair stage as commit 3e004ce holds it, at three threads
 repair, on the mixed parasitics, since the run was not waited for; the
 same script finished in signoff-4. base-eco-12 gives the figure of a
 copy made worse by hand.
+
+Note 9: signoff-4 ran ``make signoff`` from an empty build folder with
+the flow of commit 3e004ce (every stage up to the route as that commit
+holds it) and the repair stage of commit 6d8a649 in the base outline.
+short-eco-9 gives the slack of its routed database on the flow's
+extraction, before the stage stopped (runs/signoff.rst, section 7).
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -356,3 +356,73 @@ see, since it times new and resized nets on placement estimates: the
 inputs of SRAM input buffers with their diodes (up to 3.30 ns against
 1.5), the first stages of both reset synchronizers on the reset pins'
 nets (2.86 ns), and scan enable buffers (1.60 ns).
+
+The base outline's repair stage took 55.6 minutes and its finish
+stage 3.4 minutes. ``make judge OUTLINE=base`` then built the hand-off
+views (base-handoff-5) and ran the sign-off command and the project's
+scripts.
+
+.. code-block:: text
+
+   SIGNOFF FAIL vsd (not signed off): 23 passed; failed: routing, drc, slack, clocks, record; open: antenna, electrical
+   fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row ...: remove the row
+   fail pending/port_skew/func/ss_100C_1v60/clk: nothing fails under the pending row ...: remove the row
+   fail slew/func/tt_025C_1v80: 349.73 ps (at most 150), u_axi_regs.irq_reg/CLK; 55 of 6919 pins over
+   fail rules/Min_Area/met3: 1211 in .../routing/violations.txt
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   fail rule/m1.1: 2 of 'm1.1 : min. m1 width : 0.14um' at (817.20, 1959.65) in vsd, (817.30, 1959.63) in vsd
+   fail nets: 7 nets break an antenna rule: net8319 on met4 at u_mem_bridge.response_rdata[4]_reg/SCD ...
+   fail slew/func/ss_100C_1v60: 94 pins over; worst macro_input_buffer_19710930/A 3.298 ns (at most 1.5)
+
+Setup and hold are met in both modes at every corner, so the two
+pending rows that no longer fail are gone, and port skew passes with
+every chain beginning and ending on an ungated flop. The table
+compares the base outline with signoff-3.
+
+==========================  =============  =============
+Item                        signoff-3      signoff-4
+==========================  =============  =============
+setup, ss (ns)              -2.017         +0.410
+hold, ff (ns)               +0.029         +0.054
+slew, slow pins over        271            94
+load, slow pins over        18             1
+antenna nets                2              7
+diodes                      8,925          4,021
+clock slew at tt (ps)       269            350
+port skew, clk              0.576 ns       met
+router and DRC shapes       0              1,211 and 2
+utilization                 45.2%          42.6%
+power (mW, estimate)        112.2          112.75
+==========================  =============  =============
+
+The 1,211 met3 shapes are the router's minimum-area patches, which the
+repair stage's closing extraction took off before it wrote the
+database. Commit 0f18245 writes the database first. The project's
+scripts gave: floorplan check PASS (42.6% of 1,002,550 um2), scan shift
+PASS on all eight chains, four-state reset PASS (0 unknown values in
+265 cycles), and clock report FAIL (clk spread 0.956 ns, aclk 0.750 ns
+after clk at the slow corner). ``make handoff-check`` passed on the
+base outline's views (integration notes, section 9).
+
+The shorter outline's repair stage ran again with the script of commit
+6d8a649 and then with the access-point retry of commits 3df3e89 and
+053abd7. Its second repair, timed on mixed parasitics in which one of
+153 rewired nets had no global-route estimate, read -4.964 ns and
+resized 263 cells. Its detailed route then stopped on register reset
+pins without an access point, a new pin after each retry:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_prune_merge.g_bin\[20\].count_q\[6\]_reg/RESET_B does not have access point
+   eco        1 pins without access, wires of 6 nets taken off, route 1 again
+   [ERROR DRT-1231] Pin u_frame_control.limit\[3\]_reg/RESET_B does not have access point
+   [ERROR DRT-1231] Pin u_prune_merge.g_bin\[22\].count_q\[3\]_reg/RESET_B does not have access point
+   eco        2 pins without access, wires of 12 nets taken off, route 2 again
+   [ERROR DRT-1231] Pin u_prune_merge.g_cur\[27\].block_q\[3\]_reg/RESET_B does not have access point
+
+So the shorter outline has no final database from signoff-4, and the
+sign-off command, its project scripts and the kept-pin comparison did
+not run on it. The next version of the stage must give every rewired
+net an estimate before it repairs on them, and find why the resized
+neighbours leave reset pins without access. ``runs/signoff.csv`` was
+not recorded from this run.

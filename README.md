@@ -9,22 +9,24 @@ frame's best word end. It is built in sky130 (`sky130_fd_sc_hd`) on an
 83.3 MHz core clock with ten OpenRAM 1RW+1R macros, and is delivered in
 two outlines: the base outline and one 2% shorter at the north edge.
 
-![Shorter outline after detailed route, run short-route-8](runs/pictures/short-route-8.png)
+![Base outline after the repair stage, run signoff-4](runs/pictures/signoff-4-base.png)
 
-The design is **not signed off**. Both outlines are built by `make
-signoff` from an empty build folder to the GDS and judged by the
-sign-off command. The last whole run (signoff-3, commit 69b27fb) passes
-DRC, LVS, equivalence, the power grid, IR drop, power, the testbench on
-RTL and gates, coverage and mutants in both outlines, and misses setup
-(-2.0 ns), slew and load, antennas, clock slew and utilization in both,
-port skew in
-the base outline and the netlist freeze in the shorter one. Its repair
-stage on the routed database cut the slew misses and the base outline's
-antenna nets, but made setup worse than the routed database before it
-(signoff-2: -0.091 ns base, -1.359 ns shorter). The flow changes made
-after that run (balanced clock gates, chain ends on ungated flops,
-repair after the antenna diodes, commit c26fc1e) have been judged up to
-global route only.
+The design is **not signed off**. The last whole run, signoff-4, built
+both outlines from an empty build folder with the flow of commit
+3e004ce and the repair stage of commit 6d8a649 (runs/signoff.rst,
+section 7). The sign-off command judged the base outline: setup
+(+0.410 ns) and hold (+0.054 ns) are met in both modes at both corners
+on its own extraction, as are port skew, IR drop, LVS, equivalence, the
+testbench on RTL and gates, coverage, mutants and utilization (42.6%).
+It misses antennas (7 nets), slew and load (94 and 1 pins), clock slew
+at tt (350 ps, aclk leaves), and routing and DRC (1,211 met3 shapes
+under the minimum area, whose router patches the repair stage's closing
+extraction dropped, and 2 met1 shapes). The shorter outline's repair
+stage stopped in its detailed route, so that outline was not judged,
+and its figures below are those of signoff-3. Fixes for the repair
+stage, the designed clock tree and a strip sized for it are committed
+(commits 5b80b92 to 0f18245) and are being built in run signoff-5,
+which is not yet recorded.
 
 ## Targets and results
 
@@ -34,34 +36,36 @@ its own extraction of the final layout, unless the row says otherwise.
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The table gives each target with the requirement's figure and the
-result of the last whole run of each outline, signoff-3 at commit
-69b27fb, unless the row names another run.
+result of the last judged run of each outline: signoff-4 (flow of
+commit 3e004ce, repair stage of commit 6d8a649) for the base outline
+and signoff-3 (commit 69b27fb) for the shorter one.
 
-| Target | Requirement | Base outline | Shorter outline | Run | Status |
-|---|---|---|---|---|---|
-| Throughput, fully active frame | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | same RTL | signoff-3 | met |
-| Testbench on RTL and gates | every run passes | 14 of 14 on RTL, 20 of 20 on gates | same | signoff-3 | met |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | same RTL | signoff-3 | met |
-| Mutants | bars of the sign-off command | 93.3%, control 100% | same RTL | signoff-3 | met |
-| Size | about 34,000 cells | 32,629 at synthesis | same netlist | signoff-3 | met |
-| Equivalence, netlist to RTL | proved | proved | proved | signoff-3 | met |
-| Setup, 12.0 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns | slack >= 0 | -2.017 ns, 47 endpoints (-0.091 ns before the repair stage, signoff-2) | -2.000 ns, 47 endpoints (-1.359 ns, signoff-2) | signoff-3 | open |
-| Hold, 50 ps, at ff | slack >= 0 | +0.029 ns | +0.046 ns | signoff-3 | met |
-| Slew and load | Liberty and SDC limits | 271 pins over 1.5 ns at ss, 18 over their load | 205 and 70 | signoff-3 | open |
-| Clock slew | 150 ps at tt | 269 ps, 39 pins | 339 ps, 61 pins | signoff-3 | open |
-| Skew at port registers | 0.5 ns | 0.576 ns, a chain end behind a clock gate | met | signoff-3 | open |
-| Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 1.315 ns (0.558 ns at the tree stage with balanced gates, base-cts-9) | 1.468 ns | signoff-3 | open |
-| aclk matched to clk (project script) | mean arrival within 0.3 ns | -0.165 ns | -0.086 ns | signoff-3 | met |
-| Antennas | no violation | 2 nets | 97 nets | signoff-3 | open |
-| DRC and LVS | clean | clean | clean | signoff-3 | met |
-| Static IR drop | within 3% per rail | 0.17% (estimate, 4 mW per SRAM) | 0.17% | signoff-3 | met |
-| Power on the workload | reported | 112.2 mW (estimate) | 111.6 mW | signoff-3 | reported |
-| Utilization | 43% base, at most 48% shorter | 45.2% | 48.1% | signoff-3 | open |
-| Kept-edge pins | west, south and east unchanged | 178 west and 23 south pins kept, no east or north pin | | signoff-3 | met |
-| Same netlist in both outlines | sign-off `[frozen]` logic | | 6,450 registers differ (scan order, register sizes) | signoff-3 | open |
-| Scan chains | every flop on eight chains, shift passes | 6,919 flops on 8 chains, shift passes | same | signoff-3 | met |
-| No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | same | signoff-3 | met |
-| Sign-off | SIGNOFF PASS, both outlines | FAIL | FAIL | signoff-3 | open |
+| Target | Requirement | Base outline (signoff-4) | Shorter outline (signoff-3) | Status |
+|---|---|---|---|---|
+| Throughput, fully active frame | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | same RTL | met |
+| Testbench on RTL and gates | every run passes | 14 of 14 on RTL, 20 of 20 on gates | same | met |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | same RTL | met |
+| Mutants | bars of the sign-off command | 93.3%, control 100%, 2 survivors listed below | same RTL | met |
+| Size | about 34,000 cells | 32,629 at synthesis, 31,019 counted by sign-off | same netlist | met |
+| Equivalence, netlist to RTL | proved | proved | proved | met |
+| Setup, 12.0 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns | slack >= 0 | +0.410 ns | -2.000 ns (-0.075 ns on the flow's extraction of signoff-4's routed database) | base met |
+| Hold, 50 ps, at ff | slack >= 0 | +0.054 ns | +0.046 ns | met |
+| Slew and load | Liberty and SDC limits | 94 pins over 1.5 ns at ss, 1 over its load | 205 and 70 | open |
+| Clock slew | 150 ps at tt | 350 ps, 55 pins (aclk leaves) | 339 ps, 61 pins | open |
+| Skew at port registers | 0.5 ns | met | met | met |
+| Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 0.956 ns (0.475 ns at global route with the designed tree, base-groute-18) | 1.468 ns | open |
+| aclk matched to clk (project script) | mean arrival within 0.3 ns | 0.750 ns late (0.105 ns, base-groute-18) | 0.086 ns | open |
+| Antennas | no violation | 7 nets (4,021 diodes, 8,925 in signoff-3) | 97 nets | open |
+| Routing and DRC | clean | 1,211 met3 minimum-area shapes, 2 met1 shapes | clean | open |
+| LVS | clean | clean | clean | met |
+| Static IR drop | within 3% per rail | 0.17%, 3.1 mV (estimate, 4 mW per SRAM) | 0.17% | met |
+| Power on the workload | reported | 112.75 mW (estimate) | 111.6 mW | reported |
+| Utilization | 43% base, at most 48% shorter | 42.6% | 48.1% (44.8% at signoff-4's route stage) | base met |
+| Kept-edge pins | west, south and east unchanged | 178 west and 23 south pins, no east or north pin | kept in signoff-3 | open for signoff-4 |
+| Same netlist in both outlines | sign-off `[frozen]` logic | | 6,450 registers differed; now one scan netlist, not yet judged | open |
+| Scan chains | every flop on eight chains, shift passes | 6,919 flops on 8 chains, shift passes | same | met |
+| No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | same | met |
+| Sign-off | SIGNOFF PASS, both outlines | FAIL | FAIL | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -76,51 +80,65 @@ Closed:
   with coverage and mutants at their bars, all in CI.
 - RTL freeze at commit 36e4ecb, whose RTL no later commit has changed. A
   later change needs a reason from a report, a review or a failing test.
+  At global route of signoff-4 the AXI input paths kept +0.81 ns (base)
+  and +1.05 ns (shorter), so they are not registered beside the pins.
 - One SDC per mode, passing the sign-off command's constraint checks.
-- Flow scripts from synthesis to GDS driven by make, with a repair stage
-  on the routed database, and `make signoff` for both outlines. Its run
-  from an empty build folder at commit 97a8ef9 (signoff-2) repeated the
-  base outline's earlier result figure for figure; a second run at
-  69b27fb added the repair stage (signoff-3).
+- Flow scripts from synthesis to GDS driven by make, and `make signoff`
+  for both outlines.
+- Setup and hold of the base outline at sign-off (signoff-4). The
+  global-route stage repairs on estimates with the extraction corners'
+  layer RC and margins measured against extraction (runs/estimates.rst).
+- The repair stage on the routed database is incremental: it repairs
+  on the extracted wires, gives new and rewired nets an incremental
+  global route, keeps every other wire, and fails rather than hand on a
+  worse database (runs/eco.rst). On signoff-4's base outline it changed
+  14 nets and cut the antenna nets from 26 to 7.
+- The antenna scheme: buffers at SRAM inputs driven from beyond 50 um,
+  jumpers at global route, diodes only after the detailed route
+  (runs/antenna.rst), 4,021 diodes in the base outline against 8,925.
+- One scan netlist for both outlines: the shorter outline starts from
+  the base outline's stitched netlist and chain order, and registers
+  keep their cells (runs/netlist.rst). Chains begin and end on ungated
+  flops, and port skew passes.
+- The scan enable tree is built right after stitching.
 - The project's own scripts, each seen to fail on a generated bad input:
   floorplan and utilization check, scan shift simulation through all
   eight chains, four-state reset simulation, clock-tree skew and
   insertion report with the SRAM clock pins counted, and the kept-pin
-  comparison of the two outlines. On signoff-3's databases the scan
-  shift, four-state and kept-pin scripts pass; the clock report fails on
-  both outlines and the floorplan check on the shorter one's
-  utilization, each listed in `signoff/pending`.
-- Hand-off views of both outlines from signoff-3's databases: `make
-  handoff` wrote the abstract, the timing models at three corners, one
-  corner a session and without the port driving cell, and copies of
-  the netlist, parasitics, SDC and GDS.
+  comparison of the two outlines. On signoff-4's base databases the
+  floorplan check, scan shift and four-state scripts pass and the clock
+  report fails.
+- Hand-off views: `make handoff` writes the abstract, timing models at
+  three corners (one corner a session, without the port driving cell),
+  a stand-alone SDC for each mode with the port budgets as figures, and
+  copies of the netlist, parasitics and GDS. `make handoff-check` reads
+  each view back as the top would, and `make pin-table` generates the
+  integration notes' pin table. Both ran on signoff-4's base outline
+  (base-handoff-5).
 
 Open, in the order they are to be worked:
 
-- The repair stage (`make eco`) times the nets that it creates on
-  placement estimates, which are short for the long nets from the west
-  pins, so its wire buffers (clkbuf_1) cost 2 ns of setup once routed.
-  It also routes every signal net again, since keeping the untouched
-  nets' wires stopped the router on diagonal steps (DRT-1010), and in
-  the shorter outline the reroute left 97 antenna nets whose diodes
-  found no room. It needs global-route estimates for its new nets, a
-  second repair on a new extraction, and the cause of the diagonal
-  steps.
-- The clock tree. The tree builder balances the clock gates' pins, not
-  the registers behind them. The clock stage now inserts delay cells at
-  early gates and SRAM clock pins, which took the clk spread at the tree
-  stage from 1.32 to 0.56 ns (base-cts-9); a few gates stay late, and
-  the aclk leaves and SRAM pins still break the clock slew limit.
-- Chain ends on gated flops (port skew 0.576 ns): chains now begin and
-  end on ungated flops (base-place-9), not yet routed.
-- The shorter outline's netlist must be the base outline's (DR-19): it is
-  to take the base chain order and leave register sizes alone.
-- Utilization is 45.2% in the base outline against 43%, and 48.1% in the
-  shorter one against at most 48%: 8,925 antenna diodes (22,334 um2) and
-  1,515 clkbuf_16 in the tree (37,911 um2) came after placement at
-  37.2%.
-- The scan enable's buffer tree is built in the global-route stage
-  instead of right after the chains are stitched.
+- The repair stage of the shorter outline in signoff-4: after a
+  resizer crash on a buffer removal (fixed in commit 6d8a649), its
+  detailed route stopped on register RESET_B pins without an access
+  point (DRT-1231), a new one after each retry. Its second repair had
+  resized 263 cells chasing a -5 ns slack that came from one rewired
+  net without a global-route estimate in the mixed parasitics. Both
+  causes are to be fixed in the stage.
+- The router's patches: the stage now writes its result before the
+  closing extraction (commit 0f18245), not yet run through sign-off.
+  The two met1 shapes at (817.2, 1959.6) um are not yet diagnosed.
+- Slew on long nets that the repair stage times on placement
+  estimates: SRAM input buffers' inputs with their diodes, the reset
+  pins' nets and the scan enable tree (94 pins).
+- The clock tree. The designed tree (commit 5b80b92) met clock slew,
+  spread and the aclk match at global route (base-groute-18) and is
+  being routed in signoff-5.
+- Utilization: the strip is now sized for the designed tree's area and
+  the shorter outline's north channel, for 42.3% expected in the base
+  outline (die 1,600.70 x 2,401.76 um), in signoff-5.
+- Committed views under `views/` with `[[rebuilt]]` entries, the
+  release, and `runs/signoff.csv` from a whole run of both outlines.
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
   earlier write, which the later item supersedes. The simulation model
@@ -129,9 +147,6 @@ Open, in the order they are to be worked:
 - Two mutants survive: a clock gate's clock inverted on one fan-out slot
   register, and the lane read enable held high for slots of other lanes.
   Neither changes a result that the ports show.
-- The hand-off SDC sources the sign-off command's clock-arrival procedures
-  (`/opt/signoff/sdc.tcl`) for its port budgets, so the top must have it
-  or replace those lines with the figures that the views give.
 
 ## Tools and test command
 

@@ -83,6 +83,7 @@ base-groute-19          note 9   global route  +0.185    0.0         +0.051   0 
 short-groute-7          note 9   global route  +0.184    0.0         +0.038   0           n/a     415,742    `sign-off runs <signoff.rst>`_
 base-eco-13             note 9   GDS           +0.410    0.0         +0.054   n/a         0       426,360    `sign-off runs <signoff.rst>`_
 short-eco-9             note 9   ECO, stopped  -0.075    -0.1        +0.042   n/a         n/a     423,232    `sign-off runs <signoff.rst>`_
+short-eco-10            note 9   ECO, first    -6.096    -71.8       +0.050   n/a         n/a     423,771    `sign-off runs <signoff.rst>`_
 signoff-4 (base)        note 9   sign-off      +0.410    0.0         +0.054   n/a         1,215   410,053    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
@@ -125,7 +126,9 @@ Note 9: signoff-4 ran ``make signoff`` from an empty build folder with
 the flow of commit 3e004ce (every stage up to the route as that commit
 holds it) and the repair stage of commit 6d8a649 in the base outline.
 short-eco-9 gives the slack of its routed database on the flow's
-extraction, before the stage stopped (runs/signoff.rst, section 7).
+extraction, before the stage stopped, and short-eco-10 that of a
+rerun of the stage's first repair on a copy, at three threads
+(runs/signoff.rst, section 7).
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

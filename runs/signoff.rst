@@ -422,7 +422,27 @@ pins without an access point, a new pin after each retry:
 
 So the shorter outline has no final database from signoff-4, and the
 sign-off command, its project scripts and the kept-pin comparison did
-not run on it. The next version of the stage must give every rewired
-net an estimate before it repairs on them, and find why the resized
-neighbours leave reset pins without access. ``runs/signoff.csv`` was
+not run on it.
+
+The stage's first repair was run again on a copy of the shorter
+outline's routed database, at three threads, to read the -6.096 ns
+path behind the second repair (run short-eco-10). It runs from
+``u_net1.u_macro/dout1[9]`` through two repeaters that the design-rule
+repair had just added on placement estimates:
+
+.. code-block:: text
+
+   0.364    2.966    2.273   13.668 ^ wire9956/X (sky130_fd_sc_hd__clkbuf_2)
+   0.520    3.924    3.315   17.077 ^ wire9955/X (sky130_fd_sc_hd__buf_2)
+
+The pin lies at x = 467.7 um on the macro's south edge. wire9956 was
+placed at x = 737.8 um in the strip and wire9955 at x = 24.4 um in the
+west corridor, so the new nets of 0.36 and 0.52 pF run across the
+macro's width and back to the old repeater at x = 231.8 um. The slack
+is real for the layout that the stage would have routed, and the
+second repair's 263 resizes answered it. The repair stage must not
+buffer routed nets on placement estimates: it is to fix slew and load
+by sizing the driver first, and place any repeater it still needs on
+the net's routed path. Why the resized cells then left register reset
+pins without an access point was not investigated. ``runs/signoff.csv`` was
 not recorded from this run.

@@ -122,9 +122,10 @@ Open, in the order they are to be worked:
   resizer crash on a buffer removal (fixed in commit 6d8a649), its
   detailed route stopped on register RESET_B pins without an access
   point (DRT-1231), a new one after each retry. Its second repair had
-  resized 263 cells chasing a -5 ns slack that came from one rewired
-  net without a global-route estimate in the mixed parasitics. Both
-  causes are to be fixed in the stage.
+  resized 263 cells chasing a -6 ns slack from two repeaters that the
+  first repair put on an SRAM output net on placement estimates, 270
+  and 440 um off the net's route. The stage is to size drivers before
+  it buffers a routed net, and place repeaters on the routed path.
 - The router's patches: the stage now writes its result before the
   closing extraction (commit 0f18245), not yet run through sign-off.
   The two met1 shapes at (817.2, 1959.6) um are not yet diagnosed.

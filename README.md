@@ -123,8 +123,8 @@ Open, in the order they are to be worked:
   detailed route stopped on register RESET_B pins without an access
   point (DRT-1231), a new one after each retry. Its second repair had
   resized 263 cells chasing a -6 ns slack from two repeaters that the
-  first repair put on an SRAM output net on placement estimates, 270
-  and 440 um off the net's route. The stage is to size drivers before
+  first repair put on an SRAM output net on placement estimates, one
+  270 um east and one 443 um west of the pin. The stage is to size drivers before
   it buffers a routed net, and place repeaters on the routed path.
 - The router's patches: the stage now writes its result before the
   closing extraction (commit 0f18245), not yet run through sign-off.

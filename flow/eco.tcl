@@ -373,7 +373,7 @@ foreach pin [macro_antenna_pins $result_dir/reports/eco_antennas_start.rpt] {
 puts "eco        buffers at macro inputs: $index"
 
 # ======================================================================
-# First repair: design rules and timing
+# First repair: timing
 # ======================================================================
 
 # New nets are timed on placement estimates while the repair runs. With
@@ -383,8 +383,12 @@ puts "eco        buffers at macro inputs: $index"
 # on axi_awaddr[4] in run base-eco-8, so the x1 buffers are left out.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 
+# Design rules are not repaired here. On placement estimates the repair
+# put repeaters on routed nets far from their routes (on an SRAM output
+# in the shorter outline of signoff-4, 270 um east and 443 um west of
+# the pin, -6.1 ns once globally routed, run short-eco-10), and in the
+# base outline it left all 94 slew violators of the extraction.
 read_sdc $::env(FUNC_SDC)
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold  -hold_margin  0.05
 

@@ -233,3 +233,17 @@ side of the check was not seen to fail.
   section 5). Each detailed route of the stage took about 15 minutes
   at three threads, 9 of them in pin access, so the stage with two
   antenna rounds needs about 75 minutes at three threads.
+
+Design-rule repair left out
+===========================
+
+The stage no longer runs ``repair_design``. That repair times new and
+changed nets on placement estimates, so it cannot see the slew of the
+routed nets: on signoff-4's base outline the extraction found 94 slew
+violators before the stage and 94 after it. On the shorter outline it
+put two repeaters on an SRAM output net far from its route (run
+short-eco-10 in the sign-off record, section 7), which cost 6.1 ns once
+the new nets were globally routed and drove the second repair to
+resize 263 cells. Slew and load on routed nets are left to a repair
+that sizes drivers on the extracted wires, which the stage does not
+have yet.

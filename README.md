@@ -129,9 +129,11 @@ Open, in the order they are to be worked:
 - The router's patches: the stage now writes its result before the
   closing extraction (commit 0f18245), not yet run through sign-off.
   The two met1 shapes at (817.2, 1959.6) um are not yet diagnosed.
-- Slew on long nets that the repair stage times on placement
-  estimates: SRAM input buffers' inputs with their diodes, the reset
-  pins' nets and the scan enable tree (94 pins).
+- Slew on long routed nets: SRAM input buffers' inputs with their
+  diodes, the reset pins' nets and the scan enable tree (94 pins). The
+  repair stage no longer repairs design rules on placement estimates
+  (commit after 0f18245); a repair that sizes drivers on the extracted
+  wires is still to be written.
 - The clock tree. The designed tree (commit 5b80b92) met clock slew,
   spread and the aclk match at global route (base-groute-18) and is
   being routed in signoff-5.

@@ -25,7 +25,7 @@ extraction dropped, and 2 met1 shapes). The shorter outline's repair
 stage stopped in its detailed route, so that outline was not judged,
 and its figures below are those of signoff-3. Fixes for the repair
 stage, the designed clock tree and a strip sized for it are committed
-(commits 5b80b92 to 0f18245) and are being built in run signoff-5,
+(commits 5b80b92 to 7bc1666) and are being built in run signoff-5,
 which is not yet recorded.
 
 ## Targets and results
@@ -132,7 +132,7 @@ Open, in the order they are to be worked:
 - Slew on long routed nets: SRAM input buffers' inputs with their
   diodes, the reset pins' nets and the scan enable tree (94 pins). The
   repair stage no longer repairs design rules on placement estimates
-  (commit after 0f18245); a repair that sizes drivers on the extracted
+  (commit 7bc1666); a repair that sizes drivers on the extracted
   wires is still to be written.
 - The clock tree. The designed tree (commit 5b80b92) met clock slew,
   spread and the aclk match at global route (base-groute-18) and is

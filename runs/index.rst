@@ -84,6 +84,9 @@ short-groute-7          note 9   global route  +0.184    0.0         +0.038   0 
 base-eco-13             note 9   GDS           +0.410    0.0         +0.054   n/a         0       426,360    `sign-off runs <signoff.rst>`_
 short-eco-9             note 9   ECO, stopped  -0.075    -0.1        +0.042   n/a         n/a     423,232    `sign-off runs <signoff.rst>`_
 short-eco-10            note 9   ECO, first    -6.096    -71.8       +0.050   n/a         n/a     423,771    `sign-off runs <signoff.rst>`_
+short-eco-11            note 9   ECO, stopped  +0.074    0.0         +0.050   n/a         n/a     423,296    `sign-off runs <signoff.rst>`_
+base-route-10           note 10  detail route  +0.481    0.0         +0.018   0           0       401,221    `sign-off runs <signoff.rst>`_
+short-route-10          note 10  detail route  +0.742    0.0         +0.004   0           0       398,069    `sign-off runs <signoff.rst>`_
 signoff-4 (base)        note 9   sign-off      +0.410    0.0         +0.054   n/a         1,215   410,053    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
@@ -126,9 +129,15 @@ Note 9: signoff-4 ran ``make signoff`` from an empty build folder with
 the flow of commit 3e004ce (every stage up to the route as that commit
 holds it) and the repair stage of commit 6d8a649 in the base outline.
 short-eco-9 gives the slack of its routed database on the flow's
-extraction, before the stage stopped, and short-eco-10 that of a
-rerun of the stage's first repair on a copy, at three threads
-(runs/signoff.rst, section 7).
+extraction, before the stage stopped, short-eco-10 that of a rerun of
+the stage's first repair on a copy, at three threads, and short-eco-11
+that of the stage of commit 7bc1666 on a copy, whose route stopped
+(runs/signoff.rst, sections 7 and 8).
+
+Note 10: signoff-5 ran ``make signoff`` from an empty build folder with
+every stage up to the route as commit 7bc1666 holds it. Its route rows
+give the slack of the repair stage's first extraction; the run had not
+been judged when the table was written.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -446,3 +446,59 @@ by sizing the driver first, and place any repeater it still needs on
 the net's routed path. Why the resized cells then left register reset
 pins without an access point was not investigated. ``runs/signoff.csv`` was
 not recorded from this run.
+
+8. signoff-5: the designed clock tree and the strip sized for it
+================================================================
+
+``make signoff`` started from an empty build folder at commit 5b80b92,
+at six threads for each outline. Before its repair stages began, the
+checkout moved to commit 7bc1666, which changes only the repair stage
+and files that no stage reads, so every stage up to the route ran as at
+commit 7bc1666. The run was still in its repair stages when this record
+was written, and it has not been judged. The figures below are the
+flow's own (slow corner setup, fast corner hold, functional mode), and
+the route rows are on the repair stage's first extraction.
+
+==========================  ====================  ====================
+Stage figure                base                  short
+==========================  ====================  ====================
+die (um)                    1,600.70 x 2,401.76   1,600.70 x 2,352.80
+place, utilization          38.0%                 40.2%
+place, setup / hold         +0.343 / +0.091       +0.398 / +0.093
+cts, utilization            40.5%                 42.7%
+cts, setup / hold           +0.336 / +0.038       +0.387 / +0.021
+cts, mean clk / aclk        4.837 / 4.765 ns      4.871 / 4.816 ns
+groute, utilization         41.2%                 43.5%
+groute, setup / hold        +0.776 / +0.052       +0.753 / +0.050
+route, utilization          42.2%                 44.5%
+route, extracted setup      +0.481                +0.742
+route, extracted hold       +0.018                +0.004
+route, slew / load pins     0 / 0                 33 / 36
+route, antenna nets         466, 118, 39          493, 130, 37
+route, diodes               3,645                 3,579
+minutes, place to route     9, 9, 15, 150         17, 9, 17, 144
+==========================  ====================  ====================
+
+Against signoff-4, the base outline's routed utilization came to 42.2%
+where the floorplan script expected 42.3%, and ``aclk`` now arrives
+0.07 ns before ``clk`` on average at the tree stage, against 0.42 ns
+after it. The extraction found no slew or load violator in the base
+outline, against 94 and 1 in signoff-4. The detailed route took half as
+long again as in signoff-4, in part because the run shared the cores
+with signoff-4's repair and sign-off stages at a lower priority.
+
+The shorter outline's repair stage of signoff-4 was run once more on a
+copy of its routed database with the stage of commit 7bc1666, at three
+threads (run short-eco-11). Without the design-rule repair it changed
+15 nets and took setup from -0.075 to +0.074 ns on the mixed
+parasitics, and the second repair changed nothing. Its detailed route
+still stopped on the same register reset pins as short-eco-9, first
+``u_prune_merge.g_bin[20].count_q[6]_reg/RESET_B`` and then
+``u_frame_control.limit[3]_reg/RESET_B`` and
+``u_prune_merge.g_bin[22].count_q[3]_reg/RESET_B``. So those pins lose
+their access points on that routed database whatever the repair
+changes, and taking off the wires of their own cells' nets does not
+restore it. The next step is to find what blocks them (the one tie
+cell that the legaliser moves, ``_24833_``, or the kept wires of
+neighbouring nets), and otherwise to route every signal net again on
+the kept guides when the incremental route cannot start.

@@ -26,7 +26,9 @@ stage stopped in its detailed route, so that outline was not judged,
 and its figures below are those of signoff-3. Fixes for the repair
 stage, the designed clock tree and a strip sized for it are committed
 (commits 5b80b92 to 7bc1666) and are being built in run signoff-5,
-which is not yet recorded.
+which is recorded up to its route (runs/signoff.rst, section 8): on
+the first extraction, base +0.481 ns setup, 42.2% utilization and no
+slew or load violator, shorter outline +0.742 ns and 44.5%.
 
 ## Targets and results
 
@@ -124,8 +126,11 @@ Open, in the order they are to be worked:
   point (DRT-1231), a new one after each retry. Its second repair had
   resized 263 cells chasing a -6 ns slack from two repeaters that the
   first repair put on an SRAM output net on placement estimates, one
-  270 um east and one 443 um west of the pin. The stage is to size drivers before
-  it buffers a routed net, and place repeaters on the routed path.
+  270 um east and one 443 um west of the pin. The stage no longer
+  repairs design rules (commit 7bc1666), and a rerun on a copy
+  (short-eco-11) changed only 15 nets, yet its route stopped on the
+  same reset pins: what blocks their access on that database is still
+  to be found.
 - The router's patches: the stage now writes its result before the
   closing extraction (commit 0f18245), not yet run through sign-off.
   The two met1 shapes at (817.2, 1959.6) um are not yet diagnosed.

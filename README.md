@@ -135,7 +135,9 @@ Open, in the order they are to be worked:
   closing extraction (commit 0f18245), not yet run through sign-off.
   The two met1 shapes at (817.2, 1959.6) um are not yet diagnosed.
 - Slew on long routed nets: SRAM input buffers' inputs with their
-  diodes, the reset pins' nets and the scan enable tree (94 pins). The
+  diodes, the reset pins' nets and the scan enable tree (94 pins in
+  signoff-4; none in signoff-5's routed base outline, 33 slew and 36
+  load pins in its shorter one, on the flow's extraction). The
   repair stage no longer repairs design rules on placement estimates
   (commit 7bc1666); a repair that sizes drivers on the extracted
   wires is still to be written.

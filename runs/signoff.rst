@@ -502,3 +502,19 @@ restore it. The next step is to find what blocks them (the one tie
 cell that the legaliser moves, ``_24833_``, or the kept wires of
 neighbouring nets), and otherwise to route every signal net again on
 the kept guides when the incremental route cannot start.
+
+The shorter outline's repair stage of signoff-5 changed 85 nets and
+routed them, then placed 327 diodes in its first antenna round, and
+the router refused the global routes that the diode repair left:
+
+.. code-block:: text
+
+   eco first  changed nets 85, wires taken off 1, unchanged cells moved 1 _24833_
+   [INFO GRT-0015] Inserted 327 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+So signoff-5 has no final database of the shorter outline either. The
+antenna rounds of the repair stage need the congestion check that the
+route stage's global route has, or their diodes placed where the
+guides have room. short-eco-11 stopped after its third attempt on
+``u_prune_merge.g_cur[27].block_q[3]_reg/RESET_B``, as short-eco-9 did.

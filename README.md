@@ -130,7 +130,9 @@ Open, in the order they are to be worked:
   repairs design rules (commit 7bc1666), and a rerun on a copy
   (short-eco-11) changed only 15 nets, yet its route stopped on the
   same reset pins: what blocks their access on that database is still
-  to be found.
+  to be found. In signoff-5 the shorter outline's repair stage stopped
+  on congested guides (DRT-0352) after its first antenna round placed
+  327 diodes.
 - The router's patches: the stage now writes its result before the
   closing extraction (commit 0f18245), not yet run through sign-off.
   The two met1 shapes at (817.2, 1959.6) um are not yet diagnosed.

@@ -518,3 +518,12 @@ antenna rounds of the repair stage need the congestion check that the
 route stage's global route has, or their diodes placed where the
 guides have room. short-eco-11 stopped after its third attempt on
 ``u_prune_merge.g_cur[27].block_q[3]_reg/RESET_B``, as short-eco-9 did.
+
+The four reset pins without access in signoff-4's shorter outline are
+all on ``sdfrtp_1`` registers in orientation MX, on the reset nets
+``net5269``, ``net5271`` and ``net5278``, and none lies near the one
+unchanged cell that the legaliser moved (the tie cell ``_24833_``, at
+x = 1,336 um, which the antenna rounds had abutted with diodes against
+its padding). Whether those reset nets were among the rewired ones, so
+that the router had to reach every register on them past the kept
+wires of their neighbours, was not checked.

@@ -87,6 +87,7 @@ short-eco-10            note 9   ECO, first    -6.096    -71.8       +0.050   n/
 short-eco-11            note 9   ECO, stopped  +0.074    0.0         +0.050   n/a         n/a     423,296    `sign-off runs <signoff.rst>`_
 base-route-10           note 10  detail route  +0.481    0.0         +0.018   0           0       401,221    `sign-off runs <signoff.rst>`_
 short-route-10          note 10  detail route  +0.742    0.0         +0.004   0           0       398,069    `sign-off runs <signoff.rst>`_
+base-eco-14             note 10  ECO, refused  +0.498    0.0         +0.045   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 signoff-4 (base)        note 9   sign-off      +0.410    0.0         +0.054   n/a         1,215   410,053    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 

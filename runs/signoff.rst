@@ -527,3 +527,24 @@ x = 1,336 um, which the antenna rounds had abutted with diodes against
 its padding). Whether those reset nets were among the rewired ones, so
 that the router had to reach every register on them past the kept
 wires of their neighbours, was not checked.
+
+The base outline's repair stage of signoff-5 ran for 43.3 minutes,
+changed 57 nets, raised fast-corner hold from +0.018 to +0.045 ns and
+took the antenna nets from 39 to 2 in two rounds (332 and 150 diodes).
+Its check then refused the result, as it should:
+
+.. code-block:: text
+
+   eco end    func  slow setup wns    0.498 ns  tns      0.000 ns
+   eco end    func  fast hold  wns    0.045 ns  tns      0.000 ns
+   eco end    slew violators 70  capacitance violators 1  antenna nets 2  drc markers 0
+   Error: eco.tcl, 533 eco result worse than the routed database: slew 0 -> 70, capacitance 0 -> 1
+
+The new slew violators are the pins of the nets that took the rounds'
+diodes: the inputs of SRAM input buffers (worst 2.40 ns against 1.5)
+and the first stages of both reset synchronizers (2.38 ns), the same
+classes as in signoff-4. The database was kept as ``5_eco_worse.odb``
+and no final database was written, so signoff-5 has no judged outline.
+The repair stage needs a design-rule repair on the extracted wires
+after its antenna rounds, which sizes the drivers of the nets that took
+diodes, before its check.

@@ -26,9 +26,13 @@ stage stopped in its detailed route, so that outline was not judged,
 and its figures below are those of signoff-3. Fixes for the repair
 stage, the designed clock tree and a strip sized for it are committed
 (commits 5b80b92 to 7bc1666) and are being built in run signoff-5,
-which is recorded up to its route (runs/signoff.rst, section 8): on
-the first extraction, base +0.481 ns setup, 42.2% utilization and no
-slew or load violator, shorter outline +0.742 ns and 44.5%.
+which is recorded in runs/signoff.rst, section 8. On the route's
+extraction the base outline had +0.481 ns setup, 42.2% utilization and
+no slew or load violator, and the shorter outline +0.742 ns and 44.5%.
+The repair stage then refused its base result, whose antenna diodes
+brought 70 slew violators (antenna nets 39 to 2, setup +0.498 ns), and
+stopped on congested guides in the shorter outline, so signoff-5 has
+no final database.
 
 ## Targets and results
 

@@ -543,7 +543,10 @@ Its check then refused the result, as it should:
 The new slew violators are the pins of the nets that took the rounds'
 diodes: the inputs of SRAM input buffers (worst 2.40 ns against 1.5)
 and the first stages of both reset synchronizers (2.38 ns), the same
-classes as in signoff-4. The database was kept as ``5_eco_worse.odb``
+classes as in signoff-4. The synchronizers' D pins sit on ``_00419_``,
+the net of one tie cell (``_24833_``, conb_1) with 33 loads across the
+die, which one tie cell for each load or for each cluster would
+shorten. The database was kept as ``5_eco_worse.odb``
 and no final database was written, so signoff-5 has no judged outline.
 The repair stage needs a design-rule repair on the extracted wires
 after its antenna rounds, which sizes the drivers of the nets that took

@@ -25,8 +25,8 @@ extraction dropped, and 2 met1 shapes). The shorter outline's repair
 stage stopped in its detailed route, so that outline was not judged,
 and its figures below are those of signoff-3. Fixes for the repair
 stage, the designed clock tree and a strip sized for it are committed
-(commits 5b80b92 to 7bc1666) and are being built in run signoff-5,
-which is recorded in runs/signoff.rst, section 8. On the route's
+(commits 5b80b92 to 7bc1666) and were built in run signoff-5, which
+is recorded in runs/signoff.rst, section 8. On the route's
 extraction the base outline had +0.481 ns setup, 42.2% utilization and
 no slew or load violator, and the shorter outline +0.742 ns and 44.5%.
 The repair stage then refused its base result, whose antenna diodes

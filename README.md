@@ -148,11 +148,12 @@ Open, in the order they are to be worked:
   (commit 7bc1666); a repair that sizes drivers on the extracted
   wires is still to be written.
 - The clock tree. The designed tree (commit 5b80b92) met clock slew,
-  spread and the aclk match at global route (base-groute-18) and is
-  being routed in signoff-5.
+  spread and the aclk match at global route (base-groute-18). It was
+  routed in signoff-5 (aclk 0.07 ns before clk at the tree stage), and
+  is not yet judged.
 - Utilization: the strip is now sized for the designed tree's area and
   the shorter outline's north channel, for 42.3% expected in the base
-  outline (die 1,600.70 x 2,401.76 um), in signoff-5.
+  outline (die 1,600.70 x 2,401.76 um); signoff-5 routed it at 42.2%.
 - Committed views under `views/` with `[[rebuilt]]` entries, the
   release, and `runs/signoff.csv` from a whole run of both outlines.
 - The SRAM read of a token word on the edge on which another item writes

@@ -161,7 +161,7 @@ proc rewired_nets {snapshot} {
   return [dict keys $rewired]
 }
 
-proc changed_nets {snapshot} {
+proc changed_nets {snapshot rewired} {
   set changed [dict create]
   foreach inst [changed_cells $snapshot] {
     foreach iterm [$inst getITerms] {
@@ -171,7 +171,7 @@ proc changed_nets {snapshot} {
       }
     }
   }
-  foreach name [rewired_nets $snapshot] {
+  foreach name $rewired {
     dict set changed $name 1
   }
   return [dict keys $changed]
@@ -308,10 +308,11 @@ proc route_changes {stage snapshot} {
       lappend moved $name
     }
   }
-  foreach name [rewired_nets $snapshot] {
+  set rewired [rewired_nets $snapshot]
+  foreach name $rewired {
     dict set ::eco_rewired $name 1
   }
-  set names [changed_nets $snapshot]
+  set names [changed_nets $snapshot $rewired]
   set wired 0
   foreach name $names {
     dict set ::eco_changed $name 1
@@ -428,54 +429,10 @@ report_figures "eco second"
 # Routing
 # ======================================================================
 
-# A resized or moved neighbour can leave a pin of an untouched net
-# without an access point that fits the net's kept wires, and the router
-# then stops (DRT-1231 on a register's RESET_B in the shorter outline of
-# signoff-4). The nets of that pin's cell lose their wires and the
-# route starts again, up to three times. The antenna rounds route through
-# the same command.
-rename detailed_route detailed_route_once
-
-proc detailed_route {args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route_once {*}$args} message]
-    set output [utl::redirectStringEnd]
-    puts -nonewline $output
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 3 || $pins eq {}} {
-      error $message
-    }
-    set nets [dict create]
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "no cell $inst_name after $message"
-      }
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts [format "eco        %d pins without access, wires of %d nets taken off, route %d again" \
-      [expr {[llength $pins] / 2}] [dict size $nets] $attempt]
-  }
-}
-
+# The router stops on a pin without an access point (DRT-1231). Taking
+# off the wires of that pin's cell and routing again only moved the stop
+# to the next reset pin, three times over, in short-eco-9 and
+# short-eco-11, so the stage stops at the first.
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \

@@ -247,3 +247,16 @@ the new nets were globally routed and drove the second repair to
 resize 263 cells. Slew and load on routed nets are left to a repair
 that sizes drivers on the extracted wires, which the stage does not
 have yet.
+
+Access-point retry taken out
+============================
+
+For a time the stage took the wires off the nets of a cell whose pin
+had no access point (DRT-1231) and routed again, up to three times. In
+short-eco-9 and short-eco-11 each retry only met the next register
+reset pin, so the retry was taken out again: the stage now stops at the
+first such pin, and the cause in the routed database is still open
+(sign-off record, section 8). The rewired nets are now listed once per
+repair instead of twice. A rerun of the first repair on the copy of
+short-eco-11, at eight threads, gave the same 15 changed nets and
++0.074 ns.

@@ -127,7 +127,8 @@ Open, in the order they are to be worked:
 - The repair stage of the shorter outline in signoff-4: after a
   resizer crash on a buffer removal (fixed in commit 6d8a649), its
   detailed route stopped on register RESET_B pins without an access
-  point (DRT-1231), a new one after each retry. Its second repair had
+  point (DRT-1231), a new one after each of three retries (the retry
+  is taken out again, commit 32476cf). Its second repair had
   resized 263 cells chasing a -6 ns slack from two repeaters that the
   first repair put on an SRAM output net on placement estimates, one
   270 um east and one 443 um west of the pin. The stage no longer
@@ -145,8 +146,11 @@ Open, in the order they are to be worked:
   signoff-4; none in signoff-5's routed base outline, 33 slew and 36
   load pins in its shorter one, on the flow's extraction). The
   repair stage no longer repairs design rules on placement estimates
-  (commit 7bc1666); a repair that sizes drivers on the extracted
-  wires is still to be written.
+  (commit 7bc1666), and in signoff-5 the diodes of its own antenna
+  rounds brought 70 slew violators to the base outline, so its check
+  refused the result. A repair that sizes drivers on the extracted
+  wires after the antenna rounds is still to be written; the reset
+  synchronizers' D pins hang on one tie cell with 33 loads.
 - The clock tree. The designed tree (commit 5b80b92) met clock slew,
   spread and the aclk match at global route (base-groute-18). It was
   routed in signoff-5 (aclk 0.07 ns before clk at the tree stage), and
@@ -182,13 +186,16 @@ command's early checks on that placement; and the project's floorplan
 check.
 
 `make signoff` builds both outlines from the netlist to the GDS, side by
-side at six threads each, then runs the whole sign-off command on each
+side at six threads each, builds each outline's hand-off views, then
+runs the whole sign-off command on each
 (`signoff/vsd.toml` for the base outline, `signoff/vsd_short.toml` for
 the shorter one), the project's own scripts on each final database and
 netlist, and the comparison of the kept pins. It took three and a half
 hours on 15 cores from an empty build folder (signoff-2). The stages
 are `make synth floorplan pdn place cts groute route eco finish gds`,
 with `OUTLINE=base` or `OUTLINE=short`; each runs again when the content
-of its inputs changes. `make handoff
-OUTLINE=...` writes the abstract, a timing model for each corner, and
-copies of the netlist, parasitics, SDC and GDS.
+of its inputs changes. `make handoff OUTLINE=...` writes the hand-off
+views from the final files as they stand, without running a stage
+again; `make handoff-check` reads them back as the top would, `make
+pin-table` writes the pin table of the integration notes, and `make
+release-views` copies the abstract and timing models under `views/`.

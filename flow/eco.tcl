@@ -337,41 +337,239 @@ proc route_changes {stage snapshot} {
 }
 
 # ======================================================================
-# Buffers at macro inputs
+# Design rules and antennas on the extracted wires
 # ======================================================================
 
-# The SRAM inputs carry 0.06 um2 of gate each, so a long met3 or met4
-# wire into one breaks the antenna rule, and a diode beside the macro
-# did not mend it (29 nets in run base-route-7). A buffer at such a pin
-# takes the long wire onto a cell input, where a diode can sit beside
-# it, and leaves a short wire at the macro.
-proc macro_antenna_pins {report} {
-  set pins {}
-  set text [read [set channel [open $report]]]
+# Report names carry no escapes, database names do
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_iterm {pin} {
+  set slash [string last / $pin]
+  set inst [[ord::get_db_block] findInst [escaped [string range $pin 0 $slash-1]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin $slash+1 end]]
+}
+
+proc violator_pins {check} {
+  set report $::result_dir/reports/eco_violators.rpt
+  report_check_types $check -violators > $report
+  set channel [open $report]
+  set pins [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [read $channel]]
   close $channel
-  foreach pin_block [lrange [split [string map {"\nNet: " "\x01" "\n  Pin: " "\x01"} "\n$text"] "\x01"] 1 end] {
-    if {[regexp {^\s*(\S+)\s+\((sky130_sram_\S+)\)} $pin_block match pin master]
-        && [string match *VIOLATED* $pin_block]} {
-      lappend pins $pin
+  set names {}
+  foreach {line pin} $pins {
+    lappend names $pin
+  }
+  return $names
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  return [lsort -unique $pins]
+  return NULL
 }
+
+proc is_register {master} {
+  return [regexp {__(sdf|df|dl|edf|sedf)} [$master getName]]
+}
+
+# The next cell of the family with at least twice the drive, or the
+# strongest there is
+proc stronger_cell {master} {
+  if {![regexp {^(.+)_(\d+)$} $master match family size]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet ${family}_*] {
+    if {[regexp "^[escaped $family]_(\\d+)\$" [get_name $cell] match candidate] && $candidate > $size} {
+      lappend sizes $candidate
+    }
+  }
+  set sizes [lsort -integer -unique $sizes]
+  foreach candidate $sizes {
+    if {$candidate >= 2 * $size} {
+      return ${family}_$candidate
+    }
+  }
+  if {$sizes ne {}} {
+    return ${family}_[lindex $sizes end]
+  }
+  return {}
+}
+
+# Nets whose slew on the extracted wires is within the margin of the
+# limit, or whose driver is over its load. The routed database of
+# signoff-5 had no violator, and the repair's antenna diodes and
+# reroutes then took 70 pins on two nets over the limit, both at 1.2 to
+# 1.4 ns before. The design limit is tightened for this list only.
+set slew_margin 0.8
+
+proc design_rule_nets {} {
+  set_max_transition [expr {$::max_slew * $::slew_margin}] [current_design]
+  set pins [violator_pins -max_slew]
+  read_sdc $::env(FUNC_SDC)
+  lappend pins {*}[violator_pins -max_capacitance]
+  set nets [dict create]
+  foreach pin $pins {
+    set iterm [find_iterm $pin]
+    if {$iterm eq "NULL"} {
+      error "no database pin for $pin"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# A sized driver, or a buffer at the pin of a driver that keeps its
+# cell (a macro or a register, which keep their cells in both
+# outlines). Tie cells are left to the split below.
+proc repair_design_rule_net {net index} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    puts "eco        design rules: [$net getName] has no cell driver, left as it is"
+    return 0
+  }
+  set inst   [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq $::tie_master} {
+    return 0
+  }
+  if {[$master isBlock] || [is_register $master]} {
+    lassign [$driver getAvgXY] found x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffer [expr {[$master isBlock] ? "sky130_fd_sc_hd__buf_4" : "sky130_fd_sc_hd__buf_8"}]
+    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name design_rule_buffer_$index -net_name design_rule_net_$index
+    puts "eco        design rules: [$net getName] buffered at [$inst getName]/[[$driver getMTerm] getName]"
+    return 1
+  }
+  set stronger [stronger_cell [$master getName]]
+  if {$stronger eq {}} {
+    puts "eco        design rules: [$net getName] driver [$inst getName] ([$master getName]) has no stronger cell"
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $stronger
+  puts "eco        design rules: [$net getName] driver [$inst getName] [$master getName] -> $stronger"
+  return 1
+}
+
+# The tie cells come from synthesis one for each value, and the high one
+# fed both reset synchronizers and fifteen SRAM input buffers across the
+# die (33 pins with its diodes, 2.4 ns of slew once rerouted in
+# signoff-5). Each load gets a tie cell of its own beside it, and the
+# diodes of the old net go.
+proc split_ties {} {
+  set split 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::tie_master} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      set diodes {}
+      foreach load [$net getITerms] {
+        if {[string match *__diode_* [[[$load getInst] getMaster] getName]]} {
+          lappend diodes [$load getInst]
+        }
+      }
+      foreach diode $diodes {
+        odb::dbInst_destroy $diode
+      }
+      incr split [expr {[llength [$net getITerms]] - 2}]
+    }
+  }
+  repair_tie_fanout -separation 2 $::tie_master/HI
+  repair_tie_fanout -separation 2 $::tie_master/LO
+  return $split
+}
+
+# An input at the end of a long met4 wire breaks the side-area rule by
+# more than diodes can mend, since the allowed ratio stops rising at
+# 22.5 um2 of diode (net8319 at u_mem_bridge.response_rdata[14]_reg/SCD
+# kept 13,224 against 10,607 with 44 diodes in signoff-5). A buffer at
+# such a pin ends the wire on a gate five to ten times larger and
+# leaves a short wire to the pin. The SRAM inputs, which carry
+# 0.06 um2 of gate each, get the smallest buffer that drives them.
+# Clock nets are left to diodes.
+proc antenna_pins {report} {
+  set pins {}
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach net_block [lrange [split [string map {"\nNet: " "\x01"} "\n$text"] "\x01"] 1 end] {
+    foreach pin_block [lrange [split [string map {"\n  Pin: " "\x01"} $net_block] "\x01"] 1 end] {
+      if {![regexp {^\s*(\S+)\s+\((\S+)\)} $pin_block match pin master]} continue
+      set factor 0.0
+      foreach {line partial required} [regexp -all -inline \
+          {Partial area ratio:\s+(\S+)\s+Required ratio:\s+(\S+) \([^)]*\) \(VIOLATED\)} $pin_block] {
+        set factor [expr {max($factor, $partial / max($required, 1.0))}]
+      }
+      if {$factor > 0.0} {
+        lappend pins [list [string map {\\ {}} $pin] $master $factor]
+      }
+    }
+  }
+  return $pins
+}
+
+set antenna_slack_floor 0.2
+
+proc antenna_buffer {pin master factor index} {
+  set iterm [find_iterm $pin]
+  if {$iterm eq "NULL"} {
+    error "no database pin for $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  if {[string match sky130_sram_* $master]} {
+    set buffer sky130_fd_sc_hd__buf_2
+  } else {
+    set slack [get_property [get_pins [escaped $pin]] slack_max]
+    if {$slack < $::antenna_slack_floor} {
+      puts "eco        antennas: $pin left to diodes, setup slack $slack ns"
+      return 0
+    }
+    set buffer [expr {$factor > 2.5 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins [escaped $pin]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+  puts [format "eco        antennas: %s buffered with %s, ratio %.2f times the allowed" $pin $buffer $factor]
+  return 1
+}
+
+set rule_nets [design_rule_nets]
+set antenna_pins [antenna_pins $result_dir/reports/eco_antennas_start.rpt]
 
 est::set_parasitics_src placement
 global_route -start_incremental
 set snapshot [layout_snapshot]
 
+set ties [split_ties]
 set index 0
-foreach pin [macro_antenna_pins $result_dir/reports/eco_antennas_start.rpt] {
-  set box [[$block findITerm $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $pin] -location [list $x $y] \
-    -buffer_name macro_pin_buffer_$index -net_name macro_pin_net_$index
-  incr index
+foreach net $rule_nets {
+  incr index [repair_design_rule_net $net $index]
 }
-puts "eco        buffers at macro inputs: $index"
+set buffered 0
+foreach pin $antenna_pins {
+  incr buffered [antenna_buffer {*}$pin $buffered]
+}
+puts "eco        tie loads split $ties, design-rule nets [llength $rule_nets] repaired $index,\
+  antenna pins [llength $antenna_pins] buffered $buffered"
 
 # ======================================================================
 # First repair: timing

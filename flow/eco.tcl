@@ -28,18 +28,27 @@ proc read_corners {tag} {
 # steps and stops (DRT-1010 on 77 untouched nets in run base-eco-9).
 # The routed database is therefore extracted by a second session of
 # this script, and this one extracts only after its routing.
+#
+# The tie cells are split by a first session of its own (see below), so
+# the extraction and the repair read its database.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  load_stage 5_route
+  load_stage 5_eco_ties
   extract_corners $::env(ECO_EXTRACT)
   exit
 }
 
 set start_time [clock seconds]
-exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
-  >@ stdout 2>@ stderr
-load_stage 5_route
+if {[info exists ::env(ECO_TIES)]} {
+  load_stage 5_route
+} else {
+  exec env ECO_TIES=1 openroad -exit -no_init -threads $::env(THREADS) [info script] \
+    >@ stdout 2>@ stderr
+  exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
+    >@ stdout 2>@ stderr
+  load_stage 5_eco_ties
+  read_corners eco_start
+}
 set block [ord::get_db_block]
-read_corners eco_start
 
 # ======================================================================
 # Figures
@@ -93,8 +102,6 @@ proc eco_figures {tag drc_report} {
     [dict get $figures drc]]
   return $figures
 }
-
-set start_figures [eco_figures start $result_dir/reports/route_drc.rpt]
 
 # ======================================================================
 # Changed nets
@@ -185,18 +192,47 @@ proc changed_nets {snapshot rewired} {
 # cells move. Tie cells stay free, because a locked one fails its
 # padding check when a new cell lands beside it. Their nets then lose
 # their wires like any other net on a moved cell.
+#
+# Cells near a point of ::room_points are left free as well, so that a
+# buffer meant for a macro pin lands beside it. With them locked, the
+# SRAM output buffers of the shorter outline landed 150 to 308 um from
+# their pins (base-eco-15), since the band rows there are full.
+set room_points {}
+set room_distance 12.0
+
+proc near_room_point {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  foreach point $::room_points {
+    lassign $point room_x room_y
+    if {abs($x - $room_x) <= $::room_distance && abs($y - $room_y) <= $::room_distance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc place_changes {snapshot} {
   lassign $snapshot cells
   set locked {}
+  set freed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED" && $master ne $::tie_master && [dict exists $cells $name]
         && [lindex [dict get $cells $name] 0] eq $master} {
+      if {[near_room_point $inst]} {
+        incr freed
+        continue
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  puts "eco        cells left free beside macro pin buffers: $freed"
+  set ::room_points {}
   set_placement_padding -masters $::tie_master -left 1 -right 1
   detailed_placement -max_displacement {600 300}
   foreach inst $locked {
@@ -313,6 +349,12 @@ proc route_changes {stage snapshot} {
     dict set ::eco_rewired $name 1
   }
   set names [changed_nets $snapshot $rewired]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  set names [lsort -unique $names]
   set wired 0
   foreach name $names {
     dict set ::eco_changed $name 1
@@ -424,16 +466,34 @@ proc design_rule_nets {} {
     }
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      dict set nets [$net getName] $net
+      dict set nets [$net getName] 1
     }
   }
-  return [dict values $nets]
+  return [dict keys $nets]
+}
+
+# The point just outside a macro's keep-out, across from its pin
+proc keepout_edge {inst x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[odb::dbStringProperty_find $inst keepout] getValue] x0 y0 x1 y1
+  set step [expr {$dbu * 1}]
+  set sides [list \
+    [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] \
+    [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+    [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] \
+    [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance edge_x edge_y
+  return [list $edge_x $edge_y]
 }
 
 # A sized driver, or a buffer at the pin of a driver that keeps its
 # cell (a macro or a register, which keep their cells in both
-# outlines). Tie cells are left to the split below.
-proc repair_design_rule_net {net index} {
+# outlines). Tie cells are split beforehand.
+proc repair_design_rule_net {name index} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    return 0
+  }
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
     puts "eco        design rules: [$net getName] has no cell driver, left as it is"
@@ -447,7 +507,12 @@ proc repair_design_rule_net {net index} {
   if {[$master isBlock] || [is_register $master]} {
     lassign [$driver getAvgXY] found x y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set buffer [expr {[$master isBlock] ? "sky130_fd_sc_hd__buf_4" : "sky130_fd_sc_hd__buf_8"}]
+    set buffer sky130_fd_sc_hd__buf_8
+    if {[$master isBlock]} {
+      set buffer sky130_fd_sc_hd__buf_4
+      lassign [keepout_edge $inst $x $y] x y
+      lappend ::room_points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
     insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name design_rule_buffer_$index -net_name design_rule_net_$index
@@ -552,23 +617,39 @@ proc antenna_buffer {pin master factor index} {
   return 1
 }
 
+# The tie cells and their diodes are removed in a session of their own,
+# which places the new tie cells and writes its database. Removed in
+# the repair's own session, they crashed its antenna repair (signal 11
+# in the diode placement) in both outlines of signoff-6, and also when
+# removed before the first antenna check or the incremental global
+# route (base-eco-17, base-eco-18). The tie nets leave that session
+# without wires, and the repair routes every such net.
+if {[info exists ::env(ECO_TIES)]} {
+  set snapshot [layout_snapshot]
+  set ties [split_ties]
+  place_changes $snapshot
+  puts "eco        tie loads split $ties"
+  write_db $result_dir/5_eco_ties.odb
+  exit
+}
+set snapshot [layout_snapshot]
+
+set start_figures [eco_figures start $result_dir/reports/route_drc.rpt]
 set rule_nets [design_rule_nets]
 set antenna_pins [antenna_pins $result_dir/reports/eco_antennas_start.rpt]
 
 est::set_parasitics_src placement
 global_route -start_incremental
-set snapshot [layout_snapshot]
 
-set ties [split_ties]
 set index 0
-foreach net $rule_nets {
-  incr index [repair_design_rule_net $net $index]
+foreach name $rule_nets {
+  incr index [repair_design_rule_net $name $index]
 }
 set buffered 0
 foreach pin $antenna_pins {
   incr buffered [antenna_buffer {*}$pin $buffered]
 }
-puts "eco        tie loads split $ties, design-rule nets [llength $rule_nets] repaired $index,\
+puts "eco        design-rule nets [llength $rule_nets] repaired $index,\
   antenna pins [llength $antenna_pins] buffered $buffered"
 
 # ======================================================================

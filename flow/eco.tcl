@@ -548,6 +548,7 @@ proc split_ties {} {
         }
       }
       foreach diode $diodes {
+        lappend ::removed_diodes [$diode getName]
         odb::dbInst_destroy $diode
       }
       incr split [expr {[llength [$net getITerms]] - 2}]
@@ -555,7 +556,43 @@ proc split_ties {} {
   }
   repair_tie_fanout -separation 2 $::tie_master/HI
   repair_tie_fanout -separation 2 $::tie_master/LO
+  close_diode_names
   return $split
+}
+
+# The antenna repair names a new diode ANTENNA_<n + 1>, n being the
+# number of diodes, and crashes (signal 11 in its diode placement) when
+# that name is taken, as it was after the tie nets' diodes had gone in
+# every run of signoff-6 and base-eco-15 to base-eco-19. The last diodes
+# take the removed ones' names, so the names stay 1 to n.
+set removed_diodes {}
+
+proc close_diode_names {} {
+  set block [ord::get_db_block]
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] match number]} {
+      lappend numbers $number
+    }
+  }
+  set numbers [lsort -integer -decreasing $numbers]
+  set free {}
+  foreach name $::removed_diodes {
+    if {[regexp {^ANTENNA_(\d+)$} $name match number]} {
+      lappend free $number
+    }
+  }
+  set renamed 0
+  foreach number [lsort -integer $free] {
+    set last [lindex $numbers 0]
+    if {$last eq {} || $last < $number} {
+      break
+    }
+    [$block findInst ANTENNA_$last] rename ANTENNA_$number
+    set numbers [lrange $numbers 1 end]
+    incr renamed
+  }
+  puts "eco        diodes removed [llength $::removed_diodes], renamed $renamed"
 }
 
 # An input at the end of a long met4 wire breaks the side-area rule by
@@ -618,12 +655,9 @@ proc antenna_buffer {pin master factor index} {
 }
 
 # The tie cells and their diodes are removed in a session of their own,
-# which places the new tie cells and writes its database. Removed in
-# the repair's own session, they crashed its antenna repair (signal 11
-# in the diode placement) in both outlines of signoff-6, and also when
-# removed before the first antenna check or the incremental global
-# route (base-eco-17, base-eco-18). The tie nets leave that session
-# without wires, and the repair routes every such net.
+# which places the new tie cells and writes its database, so that the
+# extraction and the repair read the split netlist. The tie nets leave
+# that session without wires, and the repair routes every such net.
 if {[info exists ::env(ECO_TIES)]} {
   set snapshot [layout_snapshot]
   set ties [split_ties]

@@ -196,7 +196,7 @@ proc changed_nets {snapshot rewired} {
 # Cells near a point of ::room_points are left free as well, so that a
 # buffer meant for a macro pin lands beside it. With them locked, the
 # SRAM output buffers of the shorter outline landed 150 to 308 um from
-# their pins (base-eco-15), since the band rows there are full.
+# their pins (short-eco-12), since the band rows there are full.
 set room_points {}
 set room_distance 12.0
 
@@ -563,7 +563,7 @@ proc split_ties {} {
 # The antenna repair names a new diode ANTENNA_<n + 1>, n being the
 # number of diodes, and crashes (signal 11 in its diode placement) when
 # that name is taken, as it was after the tie nets' diodes had gone in
-# every run of signoff-6 and base-eco-15 to base-eco-19. The last diodes
+# both outlines of signoff-6 and in base-eco-17 to base-eco-19. The last diodes
 # take the removed ones' names, so the names stay 1 to n.
 set removed_diodes {}
 

@@ -742,10 +742,50 @@ report_figures "eco second"
 # Routing
 # ======================================================================
 
-# The router stops on a pin without an access point (DRT-1231). Taking
-# off the wires of that pin's cell and routing again only moved the stop
-# to the next reset pin, three times over, in short-eco-9 and
-# short-eco-11, so the stage stops at the first.
+# The router stops on a pin without an access point that fits the kept
+# wires around it (DRT-1231, on a register's RESET_B in short-eco-9,
+# short-eco-11 and signoff-6). Taking off the wires of every net on
+# that pin's cell lets the router reach it, and the next route stops
+# at the next such pin, of which the pin access counts four in each
+# outline. So the route starts again after each, up to eight times.
+# The antenna rounds route through the same command.
+rename detailed_route detailed_route_once
+
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route_once {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 8 || $pins eq {}} {
+      error $message
+    }
+    set nets [dict create]
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no cell for $pin after $message"
+      }
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts [format "eco        pin without access %s, wires of %d nets taken off, route %d again" \
+      [lindex $pins 1] [dict size $nets] $attempt]
+  }
+}
+
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \

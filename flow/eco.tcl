@@ -192,47 +192,18 @@ proc changed_nets {snapshot rewired} {
 # cells move. Tie cells stay free, because a locked one fails its
 # padding check when a new cell lands beside it. Their nets then lose
 # their wires like any other net on a moved cell.
-#
-# Cells near a point of ::room_points are left free as well, so that a
-# buffer meant for a macro pin lands beside it. With them locked, the
-# SRAM output buffers of the shorter outline landed 150 to 308 um from
-# their pins (short-eco-12), since the band rows there are full.
-set room_points {}
-set room_distance 12.0
-
-proc near_room_point {inst} {
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  foreach point $::room_points {
-    lassign $point room_x room_y
-    if {abs($x - $room_x) <= $::room_distance && abs($y - $room_y) <= $::room_distance} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc place_changes {snapshot} {
   lassign $snapshot cells
   set locked {}
-  set freed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED" && $master ne $::tie_master && [dict exists $cells $name]
         && [lindex [dict get $cells $name] 0] eq $master} {
-      if {[near_room_point $inst]} {
-        incr freed
-        continue
-      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "eco        cells left free beside macro pin buffers: $freed"
-  set ::room_points {}
   set_placement_padding -masters $::tie_master -left 1 -right 1
   detailed_placement -max_displacement {600 300}
   foreach inst $locked {
@@ -472,23 +443,13 @@ proc design_rule_nets {} {
   return [dict keys $nets]
 }
 
-# The point just outside a macro's keep-out, across from its pin
-proc keepout_edge {inst x y} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [[odb::dbStringProperty_find $inst keepout] getValue] x0 y0 x1 y1
-  set step [expr {$dbu * 1}]
-  set sides [list \
-    [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] \
-    [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
-    [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] \
-    [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
-  lassign [lindex [lsort -integer -index 0 $sides] 0] distance edge_x edge_y
-  return [list $edge_x $edge_y]
-}
-
-# A sized driver, or a buffer at the pin of a driver that keeps its
-# cell (a macro or a register, which keep their cells in both
-# outlines). Tie cells are split beforehand.
+# A sized driver, or a buffer at the pin of a register, which keeps its
+# cell in both outlines. An SRAM output is left as it is: a buffer
+# meant for its pin landed 33 to 235 um away, since the band rows
+# across from the pins are full, and the shorter outline's load
+# violators went from 36 to 43 and setup from +0.744 to +0.394 ns
+# (short-eco-15). Its capture register belongs beside the pin, which is
+# the placement's task. Tie cells are split beforehand.
 proc repair_design_rule_net {name index} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
@@ -504,16 +465,14 @@ proc repair_design_rule_net {name index} {
   if {[$master getName] eq $::tie_master} {
     return 0
   }
-  if {[$master isBlock] || [is_register $master]} {
+  if {[$master isBlock]} {
+    puts "eco        design rules: [$net getName] left as it is at [$inst getName]/[[$driver getMTerm] getName]"
+    return 0
+  }
+  if {[is_register $master]} {
     lassign [$driver getAvgXY] found x y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set buffer sky130_fd_sc_hd__buf_8
-    if {[$master isBlock]} {
-      set buffer sky130_fd_sc_hd__buf_4
-      lassign [keepout_edge $inst $x $y] x y
-      lappend ::room_points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name design_rule_buffer_$index -net_name design_rule_net_$index
     puts "eco        design rules: [$net getName] buffered at [$inst getName]/[[$driver getMTerm] getName]"

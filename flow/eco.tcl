@@ -707,6 +707,9 @@ report_figures "eco second"
 # that pin's cell lets the router reach it, and the next route stops
 # at the next such pin, of which the pin access counts four in each
 # outline. So the route starts again after each, up to eight times.
+# The stopped route leaves its partial wires in the database, and a
+# retry that kept them stayed at 390 shorts for 60 iterations
+# (base-eco-22), so every changed net loses its wires again as well.
 # The antenna rounds route through the same command.
 rename detailed_route detailed_route_once
 
@@ -724,6 +727,12 @@ proc detailed_route {args} {
       error $message
     }
     set nets [dict create]
+    foreach name [dict keys $::eco_changed] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set nets $name $net
+      }
+    }
     foreach {match pin} $pins {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -740,7 +749,7 @@ proc detailed_route {args} {
     dict for {name net} $nets {
       odb::dbWire_destroy [$net getWire]
     }
-    puts [format "eco        pin without access %s, wires of %d nets taken off, route %d again" \
+    puts [format "eco        pin without access %s, wires of %d nets taken off with the changed ones, route %d again" \
       [lindex $pins 1] [dict size $nets] $attempt]
   }
 }

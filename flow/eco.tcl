@@ -28,27 +28,18 @@ proc read_corners {tag} {
 # steps and stops (DRT-1010 on 77 untouched nets in run base-eco-9).
 # The routed database is therefore extracted by a second session of
 # this script, and this one extracts only after its routing.
-#
-# The tie cells are split by a first session of its own (see below), so
-# the extraction and the repair read its database.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  load_stage 5_eco_ties
+  load_stage 5_route
   extract_corners $::env(ECO_EXTRACT)
   exit
 }
 
 set start_time [clock seconds]
-if {[info exists ::env(ECO_TIES)]} {
-  load_stage 5_route
-} else {
-  exec env ECO_TIES=1 openroad -exit -no_init -threads $::env(THREADS) [info script] \
-    >@ stdout 2>@ stderr
-  exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
-    >@ stdout 2>@ stderr
-  load_stage 5_eco_ties
-  read_corners eco_start
-}
+exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
+  >@ stdout 2>@ stderr
+load_stage 5_route
 set block [ord::get_db_block]
+read_corners eco_start
 
 # ======================================================================
 # Figures
@@ -102,6 +93,8 @@ proc eco_figures {tag drc_report} {
     [dict get $figures drc]]
   return $figures
 }
+
+set start_figures [eco_figures start $result_dir/reports/route_drc.rpt]
 
 # ======================================================================
 # Changed nets
@@ -320,12 +313,6 @@ proc route_changes {stage snapshot} {
     dict set ::eco_rewired $name 1
   }
   set names [changed_nets $snapshot $rewired]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend names [$net getName]
-    }
-  }
-  set names [lsort -unique $names]
   set wired 0
   foreach name $names {
     dict set ::eco_changed $name 1
@@ -613,27 +600,14 @@ proc antenna_buffer {pin master factor index} {
   return 1
 }
 
-# The tie cells and their diodes are removed in a session of their own,
-# which places the new tie cells and writes its database, so that the
-# extraction and the repair read the split netlist. The tie nets leave
-# that session without wires, and the repair routes every such net.
-if {[info exists ::env(ECO_TIES)]} {
-  set snapshot [layout_snapshot]
-  set ties [split_ties]
-  place_changes $snapshot
-  puts "eco        tie loads split $ties"
-  write_db $result_dir/5_eco_ties.odb
-  exit
-}
-set snapshot [layout_snapshot]
-
-set start_figures [eco_figures start $result_dir/reports/route_drc.rpt]
 set rule_nets [design_rule_nets]
 set antenna_pins [antenna_pins $result_dir/reports/eco_antennas_start.rpt]
 
 est::set_parasitics_src placement
 global_route -start_incremental
+set snapshot [layout_snapshot]
 
+set ties [split_ties]
 set index 0
 foreach name $rule_nets {
   incr index [repair_design_rule_net $name $index]
@@ -642,7 +616,7 @@ set buffered 0
 foreach pin $antenna_pins {
   incr buffered [antenna_buffer {*}$pin $buffered]
 }
-puts "eco        design-rule nets [llength $rule_nets] repaired $index,\
+puts "eco        tie loads split $ties, design-rule nets [llength $rule_nets] repaired $index,\
   antenna pins [llength $antenna_pins] buffered $buffered"
 
 # ======================================================================
@@ -701,59 +675,11 @@ report_figures "eco second"
 # Routing
 # ======================================================================
 
-# The router stops on a pin without an access point that fits the kept
-# wires around it (DRT-1231, on a register's RESET_B in short-eco-9,
-# short-eco-11 and signoff-6). Taking off the wires of every net on
-# that pin's cell lets the router reach it, and the next route stops
-# at the next such pin, of which the pin access counts four in each
-# outline. So the route starts again after each, up to eight times.
-# The stopped route leaves its partial wires in the database, and a
-# retry that kept them stayed at 390 shorts for 60 iterations
-# (base-eco-22), so every changed net loses its wires again as well.
-# The antenna rounds route through the same command.
-rename detailed_route detailed_route_once
-
-proc detailed_route {args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route_once {*}$args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 8 || $pins eq {}} {
-      error $message
-    }
-    set nets [dict create]
-    foreach name [dict keys $::eco_changed] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        dict set nets $name $net
-      }
-    }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "no cell for $pin after $message"
-      }
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts [format "eco        pin without access %s, wires of %d nets taken off with the changed ones, route %d again" \
-      [lindex $pins 1] [dict size $nets] $attempt]
-  }
-}
-
+# The router stops on a pin without an access point (DRT-1231). Taking
+# off the wires of that pin's cell and routing again moved the stop to
+# the next reset pin in short-eco-9 and short-eco-11, and in base-eco-22
+# it passed the pin but left 390 shorts that 60 iterations did not
+# clear, so the stage stops at the first.
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \

@@ -675,55 +675,14 @@ report_figures "eco second"
 # Routing
 # ======================================================================
 
-# The router stops on a pin without an access point (DRT-1231), every
-# time on a register's RESET_B: four pins in short-eco-9 and
-# short-eco-11, and window_stage_q[0]_reg/RESET_B in base-eco-21,
-# base-eco-23 and in the first antenna round of base-eco-24, on a reset
-# net that the repair had not changed. The route stage reached those
-# pins, but a rerouted neighbour makes the router rip their nets up and
-# look for an access point again. Retrying with the cell's nets taken
-# off moved the stop to the next pin or left 390 shorts (base-eco-22).
-# So the reset nets that the repair left alone keep their wires as
-# fixed while the stage routes, unless a new diode sits on them.
-set first_new_diode [expr {[llength [diodes]] + 1}]
-
-proc fixed_reset_nets {} {
-  set fixed {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] ne "ROUTED"} continue
-    set reset 0
-    set new_diode 0
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin in {RESET_B SET_B}} {
-        set reset 1
-      }
-      if {[regexp {^ANTENNA_(\d+)$} [[$iterm getInst] getName] match number] && $number >= $::first_new_diode} {
-        set new_diode 1
-      }
-    }
-    if {$reset && !$new_diode} {
-      $net setWireType FIXED
-      lappend fixed $net
-    }
-  }
-  return $fixed
-}
-
-rename detailed_route detailed_route_free
-
-proc detailed_route {args} {
-  set fixed [fixed_reset_nets]
-  puts "eco        reset nets kept fixed while routing: [llength $fixed]"
-  set failed [catch {detailed_route_free {*}$args} message]
-  foreach net $fixed {
-    $net setWireType ROUTED
-  }
-  if {$failed} {
-    error $message
-  }
-}
-
+# The router stops on a pin without an access point (DRT-1231), each
+# time a register's RESET_B on a reset net that the repair had not
+# changed. Taking off the wires of that pin's cell and routing again
+# moved the stop to the next reset pin in short-eco-9 and short-eco-11,
+# and in base-eco-22 it passed the pin but left 390 shorts that 60
+# iterations did not clear. Marking the untouched reset nets' wires as
+# fixed did not keep the router off them (base-eco-25). So the stage
+# stops at the first such pin.
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \

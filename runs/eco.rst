@@ -260,3 +260,224 @@ first such pin, and the cause in the routed database is still open
 repair instead of twice. A rerun of the first repair on the copy of
 short-eco-11, at eight threads, gave the same 15 changed nets and
 +0.074 ns.
+
+Design rules and antennas before the timing repair
+==================================================
+
+In signoff-5 the stage refused its own base result: the extraction of
+the routed database had no slew or load violator, and the stage's end
+had 70 slew pins and one load pin over their limits. All 70 sat on two
+nets, read on the refused database with its end extraction:
+
+==========  ===========================  =====  ======  ========  ===========  ===========
+Net         Driver                       Loads  Diodes  HPWL um   Slew before  Slew after
+==========  ===========================  =====  ======  ========  ===========  ===========
+``_00419_`` ``_24833_`` (conb_1, HI)     16     16      3,045     1.20 ns      2.40 ns
+``net8319`` ``input8319`` (buf_4)        1      22, 44  1,521     1.39 ns      1.55 ns
+==========  ===========================  =====  ======  ========  ===========  ===========
+
+The first is the constant-one net. Synthesis maps every constant to one
+tie cell for each value, so one conb_1 drove both reset synchronizers'
+first stages and fifteen SRAM input buffers across the die. The
+legaliser moved that tie cell, which is left unlocked for its padding,
+so the whole net was routed again. The second is a scan-in port buffer
+whose chain starts 1.5 mm away, and the antenna rounds doubled its
+diodes. Its antenna violation also survived both rounds:
+
+.. code-block:: text
+
+   Net: net8319
+     Pin:   u_mem_bridge.response_rdata\[14\]_reg/SCD (sky130_fd_sc_hd__sdfxtp_1)
+       Layer: met4
+         Partial area ratio: 13223.55
+         Required ratio: 6781.76 (Side area) (VIOLATED)
+
+The allowed side-area ratio rises with diode area only up to 22.5 um2,
+so a long met4 wire into a small gate cannot be mended by diodes.
+
+The stage now does three things on the extracted wires before its
+timing repair, and the repaired nets then take the same route as
+every other changed net:
+
+- Every net whose slew is within 80% of the limit (1.2 ns), or whose
+  driver is over its load, gets a driver with at least twice the
+  drive. A macro or register driver keeps its cell and gets a buffer
+  at its pin instead, buf_4 at an SRAM output and buf_8 at a register.
+- Every tie cell is split into one for each load, placed beside it
+  (``repair_tie_fanout``), and the diodes of the old nets are removed.
+- Every input that the check flags gets a buffer beside it: buf_2 at
+  an SRAM input, otherwise buf_8, or buf_16 where the ratio is more
+  than 2.5 times the allowed one. The new buffer's input has five to
+  ten times the gate area, and the diodes already on the net stay.
+  An input whose setup slack is under 0.2 ns, and every clock net, is
+  left to the antenna rounds.
+
+The cause of the tie net lies in synthesis (``hilomap -singleton``).
+The stage's split is kept for the routed databases that exist, and the
+synthesis change is for the next full run.
+
+The first run of the new stage, in signoff-6 at commit 5c57e06, left
+no slew or load violator on the estimates of either outline, and setup
+at +0.602 ns (base) and +0.742 ns (shorter) after its first repair,
+with hold repaired to +0.050 ns in the second. Its detailed routes
+converged to no violation, and its antenna buffers cut the base
+outline's antenna nets from 39 to 9. The antenna repair then crashed in
+both outlines:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 27 antenna violations.
+   Signal 11 received
+    2# odb::dbInst::getBBox()
+    3# grt::RepairAntennas::setDiodeLoc(...)
+
+Copies of the stage that called the antenna repair right after the
+first repair's global route crashed the same way whenever the tie
+split had run, wherever it ran (before the incremental global route,
+before the first antenna check, or in a session of its own), and
+passed with the sizing and buffers alone. The antenna repair names a
+new diode ``ANTENNA_<n + 1>``, n being the number of diodes, and the
+route stage's diodes were ``ANTENNA_1`` to ``ANTENNA_3645``. Removing
+the tie nets' 22 diodes left that name taken, and the repair placed a
+diode that it had failed to create. The split now hands the removed
+names to the last diodes. The split still runs in a session of its
+own, so that the extraction and the repair read the same netlist, and
+the stage routes every net that has no wires.
+
+The same copies showed that the buffers meant for the shorter
+outline's SRAM outputs landed 150 to 308 um from their pins, because
+the band rows beside the pins were full and every unchanged cell was
+locked. Those buffers now aim just outside the macro's keep-out, and
+the unchanged cells within 12 um of that point are left free to move.
+
+With both fixes (commit 063663b) the shorter outline's stage ran
+through its first route and antenna rounds, and the base outline's
+route stopped in its second iteration on a register reset pin, as the
+shorter outline's had in signoff-4:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin window_stage_q\[0\]_reg/RESET_B does not have access point
+
+Neither that register nor its reset net ``net6720`` was changed by the
+repair, and no cell abutted it in the routed database. The router's
+pin access reports four standard-cell pins without an access point in
+every route of both outlines, in the route stage too. The retry that
+was taken out in commit 32476cf is therefore back, with two
+differences: it copies the router's output to the log as it comes,
+and it starts the route again up to eight times, since each retry in
+short-eco-9 and short-eco-11 passed the pin that had stopped the one
+before it.
+
+The shorter outline's stage of commit 063663b (short-eco-15) ran to
+its end in 39 minutes and refused its result:
+
+.. code-block:: text
+
+   eco end    func  slow setup wns    0.394 ns  tns      0.000 ns
+   eco end    func  fast hold  wns    0.035 ns  tns      0.000 ns
+   eco end    slew violators 0  capacitance violators 43  antenna nets 2  drc markers 0
+   Error: eco.tcl, 803 eco result worse than the routed database: capacitance 36 -> 43
+
+Slew violators went from 33 to none and antenna nets from 37 to 2, but
+every load violator was an SRAM output, and the buffers meant for
+those pins sat 33 to 235 um from them even with the cells around the
+target left free: the legaliser does not push cells aside, and the
+band rows across from the pins are full. The wire from the pin to the
+buffer was as long as before, and the buffer cost 0.35 ns of setup. The
+stage now leaves SRAM outputs as they are (commit 0d9f03e). Their load
+violators are a placement matter: the capture register must sit at
+the pin, which the shorter outline's band does not leave room for.
+
+The retry of commit c1c690f (base-eco-22) passed the pin, but its
+second route began at 3,132 violations against the first one's 2,647
+and stayed at 390 for 60 iterations, 329 of them met1 shorts between
+rewired nets and kept ones (``net8164`` of the resized ``place8164``
+against ``_00258_``, ``_00278_`` and ``fanout_data3[19]``, for
+example). The stopped route leaves its partial wires in the database,
+and the retry kept them. The run was stopped in its closing
+extraction, since the stage would have refused 390 router markers
+against none. A retry now takes off the wires of every changed net as
+well (commit 93036a9).
+
+The retry of commit 93036a9 (base-eco-23) stopped on the same pin at
+the same iteration and found no changed net with wires after the
+stop, so the stopped route had not written any, and its retry would
+have repeated base-eco-22. It was stopped. The stage routes the same
+database the same way at a fixed thread count, and the route of
+base-eco-16, which differed only in where the tie split ran, had
+converged to no violation. Commit 8d7cbef therefore moves the split
+back into the repair session, as in base-eco-16, keeps the diode
+names contiguous, and takes the retry out again.
+
+The shorter outline's stage of commit 0d9f03e (short-eco-16) ran to
+its end in 37 minutes and handed on its result:
+
+=====================  ==============  ==============
+Figure                 Routed          Repaired
+=====================  ==============  ==============
+Setup, slow            +0.744 ns       +0.750 ns
+Hold, fast             +0.004 ns       +0.038 ns
+Slew violators         33              26
+Load violators         36              36
+Antenna nets           37              0
+Router markers         0               0
+Changed nets                           275
+=====================  ==============  ==============
+
+The 26 slew pins sit on two long nets that the stage's antenna rounds
+gave more diodes and a new route. ``net6340`` from ``place6345``
+(buf_6, one load 1,634 um away) read 1.196 ns with 22 diodes before
+the stage, 4 ps inside the sizing margin, and 1.71 ns with 25 after
+it. The 36 load pins are the SRAM outputs that the stage now leaves to
+placement.
+
+The sign-off command judged short-eco-16's final database (run
+signoff-6, first shorter-outline judgement) and found the 22 new tie
+nets open:
+
+.. code-block:: text
+
+   fail opens: 22 of 39353 signal nets open: net10592 (macro_input_buffer_32810305/A on li1
+     at 1176.943 1888.850 um does not reach macro_input_buffer_32810305_10599/HI), ...
+
+The tie session wrote them without wires, and the repair session's
+incremental global route never saw them change, so they had no route
+guides and the detailed route passed them by without a marker. The
+stage's own figures had no open count, so it handed the result on.
+With the split back in the repair session (commit 8d7cbef) the new
+nets are made after the incremental global route starts, as every
+other changed net is. The shorter outline was run again at that
+commit (short-eco-17).
+
+At commit 8d7cbef both outlines repeated the figures of base-eco-16
+up to the route (61 design-rule nets, 59 repaired, hold -0.091 ns
+before the second repair and +0.050 ns after it), and the base
+outline's first route converged to no violation as in base-eco-16. Its
+first antenna round then placed 47 diodes, and that round's route
+stopped on the same reset pin in its second iteration (base-eco-24).
+Commit bcff5e5 marked the wires of the 48 reset nets that the repair
+had not changed as fixed while the stage routed; the route of
+base-eco-25 stopped on the same pin at the same point, so the router
+does not take that mark as a reason to leave a net alone, and the
+change was taken out (commit 1dc37cf). What lets a rerouted neighbour
+pull that net back into the route is not yet known. The pin's shapes
+lie on li1 with no supply strap above them, and the pin access of the
+route stage counted the same four standard-cell pins without an access
+point.
+
+The shorter outline's stage of commit 8d7cbef (short-eco-17) handed
+on its result after 34 minutes, with the figures of short-eco-16 and
+its tie nets routed:
+
+.. code-block:: text
+
+   eco end    func  slow setup wns    0.747 ns  tns      0.000 ns
+   eco end    func  fast hold  wns    0.037 ns  tns      0.000 ns
+   eco end    slew violators 26  capacitance violators 36  antenna nets 0  drc markers 0
+   eco        changed nets 281  run time 34.0 min
+
+Unchecked: the stage's own figures still have no count of open nets,
+which let short-eco-16's open tie nets through; the slew margin missed
+a net by 4 ps; and the cause of the base outline's stop on
+``window_stage_q[0]_reg/RESET_B`` is open.

@@ -89,6 +89,23 @@ base-route-10           note 10  detail route  +0.481    0.0         +0.018   0 
 short-route-10          note 10  detail route  +0.742    0.0         +0.004   0           0       398,069    `sign-off runs <signoff.rst>`_
 base-eco-14             note 10  ECO, refused  +0.498    0.0         +0.045   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 signoff-4 (base)        note 9   sign-off      +0.410    0.0         +0.054   n/a         1,215   410,053    `sign-off runs <signoff.rst>`_
+base-eco-15             note 11  ECO, first    +0.602    0.0         -0.091   n/a         n/a     402,328    `incremental repair <eco.rst>`_
+short-eco-12            note 11  ECO, first    +0.742    0.0         -0.049   n/a         n/a     399,259    `incremental repair <eco.rst>`_
+base-eco-16             note 11  ECO, crashed  +0.602    0.0         +0.050   n/a         0       402,639    `incremental repair <eco.rst>`_
+short-eco-13            note 11  ECO, crashed  +0.742    0.0         +0.051   n/a         0       399,700    `incremental repair <eco.rst>`_
+base-eco-17             note 11  ECO, crashed  +0.602    0.0         -0.091   n/a         n/a     402,328    `incremental repair <eco.rst>`_
+base-eco-18             note 11  ECO, bisect   n/a       n/a         n/a      n/a         n/a     n/a        `incremental repair <eco.rst>`_
+base-eco-19             note 11  ECO, crashed  +0.602    0.0         -0.091   n/a         n/a     402,328    `incremental repair <eco.rst>`_
+base-eco-20             note 11  ECO, first    +0.603    0.0         -0.092   n/a         n/a     402,328    `incremental repair <eco.rst>`_
+base-eco-21             063663b  ECO, stopped  +0.603    0.0         +0.050   n/a         421     402,649    `incremental repair <eco.rst>`_
+short-eco-15            063663b  ECO, refused  +0.394    0.0         +0.035   n/a         0       n/a        `incremental repair <eco.rst>`_
+base-eco-22             c1c690f  ECO, stopped  +0.603    0.0         +0.050   n/a         390     402,649    `incremental repair <eco.rst>`_
+short-eco-16            0d9f03e  GDS           +0.750    0.0         +0.038   n/a         0       n/a        `incremental repair <eco.rst>`_
+base-eco-23             93036a9  ECO, stopped  +0.603    0.0         +0.050   n/a         421     402,649    `incremental repair <eco.rst>`_
+base-eco-24             8d7cbef  ECO, stopped  +0.602    0.0         +0.050   n/a         130     n/a        `incremental repair <eco.rst>`_
+short-eco-17            8d7cbef  GDS           +0.747    0.0         +0.037   n/a         0       n/a        `incremental repair <eco.rst>`_
+base-eco-25             bcff5e5  ECO, stopped  +0.602    0.0         +0.050   n/a         130     n/a        `incremental repair <eco.rst>`_
+signoff-6 (short)       8d7cbef  sign-off      +0.747    0.0         +0.037   n/a         0       384,645    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
 Note 1: these runs used RTL and flow scripts from the working tree
@@ -139,6 +156,19 @@ Note 10: signoff-5 ran ``make signoff`` from an empty build folder with
 every stage up to the route as commit 7bc1666 holds it. Its route rows
 give the slack of the repair stage's first extraction; the run had not
 been judged when the table was written.
+
+Note 11: these runs read signoff-5's routed databases (every stage up
+to the route as commit 7bc1666 holds it). base-eco-15, short-eco-12 and
+base-eco-17 to base-eco-20 ran copies of the repair stage from the
+working tree after commit 5c57e06, at three or four threads, up to the
+first repair's global route and, from base-eco-17 on, a call of the
+antenna repair; base-eco-18 is the bisection of five such copies.
+base-eco-16 and short-eco-13 are the repair stage of signoff-6's first
+attempt at commit 5c57e06. The other rows ran the stage at six threads
+in the build folder of signoff-5. Their WNS and hold are the stage's
+own figures on mixed parasitics, or on its closing extraction where
+the stage ended, and the DRC column gives the router's violations where
+its route stopped.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -551,3 +551,82 @@ and no final database was written, so signoff-5 has no judged outline.
 The repair stage needs a design-rule repair on the extracted wires
 after its antenna rounds, which sizes the drivers of the nets that took
 diodes, before its check.
+
+9. signoff-6: the repair stage's design-rule and antenna repair
+===============================================================
+
+signoff-6 took the routed databases of signoff-5 (every stage up to
+the route as commit 7bc1666 holds it, build folder kept) and ran the
+repair stage and everything after it again with the changes of
+runs/eco.rst, "Design rules and antennas before the timing repair".
+The make rules redo a stage only when the content of its inputs
+changes, and between commits 7bc1666 and the ones below only the
+repair stage's script changed among the flow's inputs, so no stage up
+to the route ran again. The repair stage needed several attempts,
+each recorded in runs/eco.rst:
+
+=============  ========  ===================================================
+Run            Commit    Result
+=============  ========  ===================================================
+base-eco-16    5c57e06   antenna repair crashed (diode names)
+short-eco-13   5c57e06   antenna repair crashed (diode names)
+base-eco-21    063663b   route stopped, DRT-1231 on a reset pin
+short-eco-15   063663b   refused: SRAM output buffers, load pins 36 to 43
+base-eco-22    c1c690f   route retry left 390 shorts, stopped
+short-eco-16   0d9f03e   handed on, then judged: 22 tie nets open
+base-eco-23    93036a9   route stopped, DRT-1231, stopped
+base-eco-24    8d7cbef   route stopped in its first antenna round, DRT-1231
+short-eco-17   8d7cbef   handed on and judged
+base-eco-25    bcff5e5   route stopped in its first antenna round, DRT-1231
+=============  ========  ===================================================
+
+.. image:: pictures/signoff-6-short.png
+   :width: 280
+
+So signoff-6 has a final database of the shorter outline only, from the
+repair stage of commit 8d7cbef, and ``make judge OUTLINE=short`` ran on
+it with the same commit. The sign-off command's verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vsd_short (not signed off): 25 passed; failed: frozen, antenna, slack, clocks,
+     record; open: electrical; not applicable: rebuilt, levels, faults
+
+The antenna, slack and clock items failed only because their pending
+rows no longer had anything to cover: the shorter outline now has no
+antenna net, setup at +0.747 ns and hold at +0.037 ns, and clock slew
+within 150 ps at tt. Frozen failed because there was no base final
+database to compare with. Routing, DRC (the met3 minimum-area shapes
+of signoff-4 are gone now that the stage writes its result before its
+closing extraction), LVS, parasitics, IR drop and every function check
+passed. The open items are 26 slew pins on two long nets with diodes
+and 36 SRAM output pins over their load.
+
+==========================  =======================  =======================
+Figure                      signoff-3 (short)        signoff-6 (short)
+==========================  =======================  =======================
+Setup, ss                   -2.000 ns                +0.747 ns
+Hold, ff                    +0.046 ns                +0.037 ns
+Slew pins over              205                      26
+Load pins over              70                       36
+Antenna nets                97                       0
+Clock slew at tt            339 ps                   within 150 ps
+Routing and DRC             clean                    clean
+Cell area (sign-off)        415,878 um2              384,645 um2
+Utilization (project)       48.1%                    44.7%
+Static IR drop              0.17%                    0.17% (3.1 mV)
+Power on the workload       111.6 mW                 111.85 mW (estimate)
+Port skew                   met                      0.268 ns
+clk spread (project)        1.468 ns                 0.619 ns
+==========================  =======================  =======================
+
+The project's scripts on the shorter outline's final database: the
+floorplan check passes (44.7% of 894,369 um2), scan shift passes on all
+eight chains, the four-state run passes, and the clock report fails
+with a clk spread of 0.619 ns at the slow corner against the flow's
+0.5 ns (aclk matched within 0.062 ns). The kept-pin comparison did not
+run, since it needs both final databases.
+
+Not done in signoff-6: the base outline's final database, its
+judgement, the kept-pin comparison, the [frozen] check of the shorter
+outline, and the record of runs/signoff.csv.

@@ -11,28 +11,28 @@ two outlines: the base outline and one 2% shorter at the north edge.
 
 ![Base outline after the repair stage, run signoff-4](runs/pictures/signoff-4-base.png)
 
-The design is **not signed off**. The last whole run, signoff-4, built
-both outlines from an empty build folder with the flow of commit
-3e004ce and the repair stage of commit 6d8a649 (runs/signoff.rst,
-section 7). The sign-off command judged the base outline: setup
-(+0.410 ns) and hold (+0.054 ns) are met in both modes at both corners
-on its own extraction, as are port skew, IR drop, LVS, equivalence, the
-testbench on RTL and gates, coverage, mutants and utilization (42.6%).
-It misses antennas (7 nets), slew and load (94 and 1 pins), clock slew
-at tt (350 ps, aclk leaves), and routing and DRC (1,211 met3 shapes
-under the minimum area, whose router patches the repair stage's closing
-extraction dropped, and 2 met1 shapes). The shorter outline's repair
-stage stopped in its detailed route, so that outline was not judged,
-and its figures below are those of signoff-3. Fixes for the repair
-stage, the designed clock tree and a strip sized for it are committed
-(commits 5b80b92 to 7bc1666) and were built in run signoff-5, which
-is recorded in runs/signoff.rst, section 8. On the route's
-extraction the base outline had +0.481 ns setup, 42.2% utilization and
-no slew or load violator, and the shorter outline +0.742 ns and 44.5%.
-The repair stage then refused its base result, whose antenna diodes
-brought 70 slew violators (antenna nets 39 to 2, setup +0.498 ns), and
-stopped on congested guides in the shorter outline, so signoff-5 has
-no final database.
+The design is **not signed off**. The last judged base outline is that
+of signoff-4 (flow of commit 3e004ce, repair stage of commit 6d8a649,
+runs/signoff.rst, section 7): setup (+0.410 ns) and hold (+0.054 ns)
+met in both modes at both corners on the sign-off command's extraction,
+port skew, IR drop, LVS, equivalence, the testbench on RTL and gates,
+coverage, mutants and utilization (42.6%) pass, and antennas (7 nets),
+slew and load (94 and 1 pins), clock slew at tt, and routing and DRC
+(1,211 met3 minimum-area shapes, 2 met1 shapes) are missed.
+
+The last run, signoff-6 (section 9), took signoff-5's routed databases
+(every stage up to the route as commit 7bc1666 holds it) through a new
+repair stage that repairs design rules and antennas on the extracted
+wires before it repairs timing (runs/eco.rst). Its shorter outline
+(repair stage of commit 8d7cbef) was judged: setup +0.747 ns, hold
++0.037 ns, no antenna net, clock slew within 150 ps at tt, and routing,
+DRC, LVS, parasitics and IR drop clean, with 26 slew pins on two long
+nets with diodes and 36 SRAM output pins over their load left open.
+The base outline's repair stage stopped in each of its last five
+attempts, on the router's missing access point at one register reset
+pin (DRT-1231 on `window_stage_q[0]_reg/RESET_B`) or on a crash that
+is now fixed, so signoff-6 has no base final database, no kept-pin
+comparison and no `[frozen]` check.
 
 ## Targets and results
 
@@ -44,9 +44,10 @@ Figures that rest on the SRAMs' typical-only Liberty are estimates.
 The table gives each target with the requirement's figure and the
 result of the last judged run of each outline: signoff-4 (flow of
 commit 3e004ce, repair stage of commit 6d8a649) for the base outline
-and signoff-3 (commit 69b27fb) for the shorter one.
+and signoff-6 (stages up to the route as commit 7bc1666, repair stage
+of commit 8d7cbef) for the shorter one.
 
-| Target | Requirement | Base outline (signoff-4) | Shorter outline (signoff-3) | Status |
+| Target | Requirement | Base outline (signoff-4) | Shorter outline (signoff-6) | Status |
 |---|---|---|---|---|
 | Throughput, fully active frame | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | same RTL | met |
 | Testbench on RTL and gates | every run passes | 14 of 14 on RTL, 20 of 20 on gates | same | met |
@@ -54,23 +55,23 @@ and signoff-3 (commit 69b27fb) for the shorter one.
 | Mutants | bars of the sign-off command | 93.3%, control 100%, 2 survivors listed below | same RTL | met |
 | Size | about 34,000 cells | 32,629 at synthesis, 31,019 counted by sign-off | same netlist | met |
 | Equivalence, netlist to RTL | proved | proved | proved | met |
-| Setup, 12.0 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns | slack >= 0 | +0.410 ns | -2.000 ns (-0.075 ns on the flow's extraction of signoff-4's routed database) | base met |
-| Hold, 50 ps, at ff | slack >= 0 | +0.054 ns | +0.046 ns | met |
-| Slew and load | Liberty and SDC limits | 94 pins over 1.5 ns at ss, 1 over its load | 205 and 70 | open |
-| Clock slew | 150 ps at tt | 350 ps, 55 pins (aclk leaves) | 339 ps, 61 pins | open |
-| Skew at port registers | 0.5 ns | met | met | met |
-| Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 0.956 ns (0.475 ns at global route with the designed tree, base-groute-18) | 1.468 ns | open |
-| aclk matched to clk (project script) | mean arrival within 0.3 ns | 0.750 ns late (0.105 ns, base-groute-18) | 0.086 ns | open |
-| Antennas | no violation | 7 nets (4,021 diodes, 8,925 in signoff-3) | 97 nets | open |
-| Routing and DRC | clean | 1,211 met3 minimum-area shapes, 2 met1 shapes | clean | open |
+| Setup, 12.0 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns | slack >= 0 | +0.410 ns | +0.747 ns | met |
+| Hold, 50 ps, at ff | slack >= 0 | +0.054 ns | +0.037 ns | met |
+| Slew and load | Liberty and SDC limits | 94 pins over 1.5 ns at ss, 1 over its load | 26 pins over 1.5 ns, 36 SRAM outputs over their load | open |
+| Clock slew | 150 ps at tt | 350 ps, 55 pins (aclk leaves) | within 150 ps | shorter met |
+| Skew at port registers | 0.5 ns | met | 0.268 ns | met |
+| Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 0.956 ns (0.643 ns on signoff-5's routed database) | 0.619 ns | open |
+| aclk matched to clk (project script) | mean arrival within 0.3 ns | 0.750 ns late (0.016 ns on signoff-5's routed database) | 0.062 ns | shorter met |
+| Antennas | no violation | 7 nets (4,021 diodes, 8,925 in signoff-3) | none | shorter met |
+| Routing and DRC | clean | 1,211 met3 minimum-area shapes, 2 met1 shapes | clean | shorter met |
 | LVS | clean | clean | clean | met |
-| Static IR drop | within 3% per rail | 0.17%, 3.1 mV (estimate, 4 mW per SRAM) | 0.17% | met |
-| Power on the workload | reported | 112.75 mW (estimate) | 111.6 mW | reported |
-| Utilization | 43% base, at most 48% shorter | 42.6% | 48.1% (44.8% at signoff-4's route stage) | base met |
-| Kept-edge pins | west, south and east unchanged | 178 west and 23 south pins, no east or north pin | kept in signoff-3 | open for signoff-4 |
-| Same netlist in both outlines | sign-off `[frozen]` logic | | 6,450 registers differed; now one scan netlist, not yet judged | open |
-| Scan chains | every flop on eight chains, shift passes | 6,919 flops on 8 chains, shift passes | same | met |
-| No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | same | met |
+| Static IR drop | within 3% per rail | 0.17%, 3.1 mV (estimate, 4 mW per SRAM) | 0.17%, 3.1 mV (estimate) | met |
+| Power on the workload | reported | 112.75 mW (estimate) | 111.85 mW (estimate) | reported |
+| Utilization | 43% base, at most 48% shorter | 42.6% | 44.7% | met |
+| Kept-edge pins | west, south and east unchanged | 178 west and 23 south pins, no east or north pin | not compared in signoff-6 (no base final database) | open |
+| Same netlist in both outlines | sign-off `[frozen]` logic | | one scan netlist, registers keep their cells; not judged in signoff-6 | open |
+| Scan chains | every flop on eight chains, shift passes | 6,919 flops on 8 chains, shift passes | shift passes | met |
+| No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | passes | met |
 | Sign-off | SIGNOFF PASS, both outlines | FAIL | FAIL | open |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -98,7 +99,13 @@ Closed:
   on the extracted wires, gives new and rewired nets an incremental
   global route, keeps every other wire, and fails rather than hand on a
   worse database (runs/eco.rst). On signoff-4's base outline it changed
-  14 nets and cut the antenna nets from 26 to 7.
+  14 nets and cut the antenna nets from 26 to 7. Before its timing
+  repair it now sizes the drivers of nets within 80% of the slew limit,
+  splits the two tie cells of synthesis into one a load, and buffers
+  each input that breaks the antenna rule, which took the shorter
+  outline of signoff-6 from 33 slew pins and 37 antenna nets to 26 and
+  none. It writes its result before its closing extraction, and the
+  shorter outline's DRC then passed.
 - The antenna scheme: buffers at SRAM inputs driven from beyond 50 um,
   jumpers at global route, diodes only after the detailed route
   (runs/antenna.rst), 4,021 diodes in the base outline against 8,925.
@@ -111,9 +118,11 @@ Closed:
   floorplan and utilization check, scan shift simulation through all
   eight chains, four-state reset simulation, clock-tree skew and
   insertion report with the SRAM clock pins counted, and the kept-pin
-  comparison of the two outlines. On signoff-4's base databases the
-  floorplan check, scan shift and four-state scripts pass and the clock
-  report fails.
+  comparison of the two outlines. On signoff-4's base databases and on
+  signoff-6's shorter one the floorplan check, scan shift and
+  four-state scripts pass and the clock report fails.
+- Setup, hold, antennas, clock slew, routing, DRC, LVS and utilization
+  of the shorter outline at sign-off (signoff-6).
 - Hand-off views: `make handoff` writes the abstract, timing models at
   three corners (one corner a session, without the port driving cell),
   a stand-alone SDC for each mode with the port budgets as figures, and
@@ -124,42 +133,34 @@ Closed:
 
 Open, in the order they are to be worked:
 
-- The repair stage of the shorter outline in signoff-4: after a
-  resizer crash on a buffer removal (fixed in commit 6d8a649), its
-  detailed route stopped on register RESET_B pins without an access
-  point (DRT-1231), a new one after each of three retries (the retry
-  is taken out again, commit 32476cf). Its second repair had
-  resized 263 cells chasing a -6 ns slack from two repeaters that the
-  first repair put on an SRAM output net on placement estimates, one
-  270 um east and one 443 um west of the pin. The stage no longer
-  repairs design rules (commit 7bc1666), and a rerun on a copy
-  (short-eco-11) changed only 15 nets, yet its route stopped on the
-  same reset pins: what blocks their access on that database is still
-  to be found. In signoff-5 the shorter outline's repair stage stopped
-  on congested guides (DRT-0352) after its first antenna round placed
-  327 diodes.
-- The router's patches: the stage now writes its result before the
-  closing extraction (commit 0f18245), not yet run through sign-off.
-  The two met1 shapes at (817.2, 1959.6) um are not yet diagnosed.
-- Slew on long routed nets: SRAM input buffers' inputs with their
-  diodes, the reset pins' nets and the scan enable tree (94 pins in
-  signoff-4; none in signoff-5's routed base outline, 33 slew and 36
-  load pins in its shorter one, on the flow's extraction). The
-  repair stage no longer repairs design rules on placement estimates
-  (commit 7bc1666), and in signoff-5 the diodes of its own antenna
-  rounds brought 70 slew violators to the base outline, so its check
-  refused the result. A repair that sizes drivers on the extracted
-  wires after the antenna rounds is still to be written; the reset
-  synchronizers' D pins hang on one tie cell with 33 loads.
-- The clock tree. The designed tree (commit 5b80b92) met clock slew,
-  spread and the aclk match at global route (base-groute-18). It was
-  routed in signoff-5 (aclk 0.07 ns before clk at the tree stage), and
-  is not yet judged.
-- Utilization: the strip is now sized for the designed tree's area and
-  the shorter outline's north channel, for 42.3% expected in the base
-  outline (die 1,600.70 x 2,401.76 um); signoff-5 routed it at 42.2%.
+- The base outline's repair stage (runs/eco.rst). Its route stops on
+  a register reset pin without an access point
+  (`window_stage_q[0]_reg/RESET_B`, DRT-1231) on a reset net that the
+  stage does not change, in its first route or its first antenna
+  round. A retry with that cell's nets rerouted left 390 shorts, and
+  marking the untouched reset nets as fixed did not keep the router off
+  them. The route stage reaches that pin; what pulls its net back into
+  the incremental route is still to be found. Until then the base
+  outline has no final database newer than signoff-4's.
+- Slew and load of the shorter outline: 26 slew pins on two long nets
+  whose diodes and new routes from the stage's antenna rounds raised
+  them (one was 4 ps inside the sizing margin before the stage), and
+  36 SRAM outputs over their load, whose capture registers sit away
+  from the pins in the full band rows. A buffer at such a pin landed
+  33 to 235 um away, so those registers must be placed at the pins.
+- The clock spread over every clk sink: 0.619 ns in the shorter
+  outline's final database and 0.643 ns on the base outline's routed
+  one, against the flow's 0.5 ns. aclk is matched to clk in both.
+- The stage's own figures have no count of open nets, which let a
+  result with 22 open tie nets through (short-eco-16). The tie cells
+  come from synthesis one for each value; the stage splits them, and
+  synthesis is the place to do it in the next full run.
+- The base outline's two met1 shapes at (817.2, 1959.6) um of
+  signoff-4 are not diagnosed.
 - Committed views under `views/` with `[[rebuilt]]` entries, the
-  release, and `runs/signoff.csv` from a whole run of both outlines.
+  kept-pin comparison and `[frozen]` check on two final databases of
+  one run, the release, and `runs/signoff.csv` from a whole run of both
+  outlines.
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
   earlier write, which the later item supersedes. The simulation model

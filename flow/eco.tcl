@@ -677,55 +677,14 @@ report_figures "eco second"
 
 # The router stops on a pin without an access point (DRT-1231), each
 # time a register's RESET_B on a reset net that the repair had not
-# changed. Taking off the wires of every net on that pin's cell lets
-# the router reach the pin (short-eco-9, short-eco-11), but the cell's
-# clock and scan enable nets then had to be routed again as well, and
-# base-eco-22 stayed at 390 shorts, some of them on a scan enable net.
-# Marking the untouched reset nets as fixed did not keep the router off
-# them (base-eco-25). A retry therefore takes off the wires of the
-# pin's own net and of the cell's nets with few pins, leaves clock nets
-# and wide nets alone, and routes again, up to three times.
-set retry_net_pins 8
-
-rename detailed_route detailed_route_once
-
-proc detailed_route {args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route_once {*}$args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt > 3 || $pins eq {}} {
-      error $message
-    }
-    set nets [dict create]
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "no cell for $pin after $message"
-      }
-      set pin_net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-        if {$net eq $pin_net || [llength [$net getITerms]] <= $::retry_net_pins} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts [format "eco        pin without access %s, wires of %d nets taken off (%s), route %d again" \
-      [lindex $pins 1] [dict size $nets] [dict keys $nets] $attempt]
-  }
-}
-
+# changed. Taking off the wires of that pin's cell and routing again
+# moved the stop to the next reset pin in short-eco-9 and short-eco-11,
+# and in base-eco-22 it passed the pin but left 390 shorts that 60
+# iterations did not clear. Marking the untouched reset nets' wires as
+# fixed did not keep the router off them (base-eco-25), and a retry
+# that rerouted only the pin's net and two small ones stayed at 121
+# violations (base-eco-26), so a route in the same session after a
+# stopped one does not converge. The stage stops at the first such pin.
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \

@@ -481,3 +481,23 @@ Unchecked: the stage's own figures still have no count of open nets,
 which let short-eco-16's open tie nets through; the slew margin missed
 a net by 4 ps; and the cause of the base outline's stop on
 ``window_stage_q[0]_reg/RESET_B`` is open.
+
+A last retry (commit e650d0a, base-eco-26) took off the wires of only
+the stopped pin's net and of the cell's nets with eight pins or fewer,
+leaving its clock and scan enable nets alone:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin window_stage_q\[0\]_reg/RESET_B does not have access point
+   eco        pin without access window_stage_q\[0\]_reg/RESET_B, wires of 3 nets taken off
+     ({window_stage_q\[0\]} net6720 backptr_csb1), route 1 again
+   [INFO DRT-0199]   Number of violations = 1241.
+   [INFO DRT-0199]   Number of violations = 121.    (and so on to the 64th iteration)
+
+It passed the pin, and the route then stayed at 121 violations (109
+shorts, 12 spacing) as base-eco-22's had at 390, though its first try
+of the same round had started at 1,110 and reached 130 in one
+iteration. A route that follows a stopped one in the same session does
+not converge, so the retry was taken out again (commit bd0c31f) and
+the run was stopped. A retry would have to start a new session from a
+database written before the stopped route; that was not tried.

@@ -105,6 +105,7 @@ base-eco-23             93036a9  ECO, stopped  +0.603    0.0         +0.050   n/
 base-eco-24             8d7cbef  ECO, stopped  +0.602    0.0         +0.050   n/a         130     n/a        `incremental repair <eco.rst>`_
 short-eco-17            8d7cbef  GDS           +0.747    0.0         +0.037   n/a         0       n/a        `incremental repair <eco.rst>`_
 base-eco-25             bcff5e5  ECO, stopped  +0.602    0.0         +0.050   n/a         130     n/a        `incremental repair <eco.rst>`_
+base-eco-26             e650d0a  ECO, stopped  +0.602    0.0         +0.050   n/a         121     n/a        `incremental repair <eco.rst>`_
 signoff-6 (short)       8d7cbef  sign-off      +0.747    0.0         +0.037   n/a         0       384,645    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 

@@ -578,6 +578,7 @@ base-eco-23    93036a9   route stopped, DRT-1231, stopped
 base-eco-24    8d7cbef   route stopped in its first antenna round, DRT-1231
 short-eco-17   8d7cbef   handed on and judged
 base-eco-25    bcff5e5   route stopped in its first antenna round, DRT-1231
+base-eco-26    e650d0a   retry after DRT-1231 stayed at 121 violations
 =============  ========  ===================================================
 
 .. image:: pictures/signoff-6-short.png

@@ -28,7 +28,7 @@ wires before it repairs timing (runs/eco.rst). Its shorter outline
 +0.037 ns, no antenna net, clock slew within 150 ps at tt, and routing,
 DRC, LVS, parasitics and IR drop clean, with 26 slew pins on two long
 nets with diodes and 36 SRAM output pins over their load left open.
-The base outline's repair stage stopped in each of its last five
+The base outline's repair stage stopped in each of its last six
 attempts, on the router's missing access point at one register reset
 pin (DRT-1231 on `window_stage_q[0]_reg/RESET_B`) or on a crash that
 is now fixed, so signoff-6 has no base final database, no kept-pin
@@ -137,9 +137,10 @@ Open, in the order they are to be worked:
   a register reset pin without an access point
   (`window_stage_q[0]_reg/RESET_B`, DRT-1231) on a reset net that the
   stage does not change, in its first route or its first antenna
-  round. A retry with that cell's nets rerouted left 390 shorts, and
-  marking the untouched reset nets as fixed did not keep the router off
-  them. The route stage reaches that pin; what pulls its net back into
+  round. Retries in the same session with that cell's nets rerouted
+  stayed at 390 and 121 violations, and marking the untouched reset
+  nets as fixed did not keep the router off them. A retry from a new
+  session on a database written before the route is not yet tried. The route stage reaches that pin; what pulls its net back into
   the incremental route is still to be found. Until then the base
   outline has no final database newer than signoff-4's.
 - Slew and load of the shorter outline: 26 slew pins on two long nets

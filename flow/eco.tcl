@@ -388,7 +388,7 @@ proc stronger_cell {master} {
   }
   set sizes {}
   foreach cell [get_lib_cells -quiet ${family}_*] {
-    if {[regexp "^[escaped $family]_(\\d+)\$" [get_name $cell] match candidate] && $candidate > $size} {
+    if {[regexp "^${family}_(\\d+)\$" [get_name $cell] match candidate] && $candidate > $size} {
       lappend sizes $candidate
     }
   }
@@ -482,6 +482,7 @@ proc repair_design_rule_net {name index} {
 # diodes of the old net go.
 proc split_ties {} {
   set split 0
+  set removed {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $::tie_master} continue
     foreach iterm [$inst getITerms] {
@@ -494,26 +495,24 @@ proc split_ties {} {
         }
       }
       foreach diode $diodes {
-        lappend ::removed_diodes [$diode getName]
+        lappend removed [$diode getName]
         odb::dbInst_destroy $diode
       }
-      incr split [expr {[llength [$net getITerms]] - 2}]
+      incr split [expr {[llength [$net getITerms]] - 1}]
     }
   }
   repair_tie_fanout -separation 2 $::tie_master/HI
   repair_tie_fanout -separation 2 $::tie_master/LO
-  close_diode_names
+  close_diode_names $removed
   return $split
 }
 
 # The antenna repair names a new diode ANTENNA_<n + 1>, n being the
 # number of diodes, and crashes (signal 11 in its diode placement) when
 # that name is taken, as it was after the tie nets' diodes had gone in
-# both outlines of signoff-6 and in base-eco-17 to base-eco-19. The last diodes
-# take the removed ones' names, so the names stay 1 to n.
-set removed_diodes {}
-
-proc close_diode_names {} {
+# both outlines of signoff-6 and in base-eco-17 to base-eco-19. The
+# last diodes take the removed ones' names, so the names stay 1 to n.
+proc close_diode_names {removed} {
   set block [ord::get_db_block]
   set numbers {}
   foreach inst [$block getInsts] {
@@ -523,7 +522,7 @@ proc close_diode_names {} {
   }
   set numbers [lsort -integer -decreasing $numbers]
   set free {}
-  foreach name $::removed_diodes {
+  foreach name $removed {
     if {[regexp {^ANTENNA_(\d+)$} $name match number]} {
       lappend free $number
     }
@@ -538,7 +537,7 @@ proc close_diode_names {} {
     set numbers [lrange $numbers 1 end]
     incr renamed
   }
-  puts "eco        diodes removed [llength $::removed_diodes], renamed $renamed"
+  puts "eco        diodes removed [llength $removed], renamed $renamed"
 }
 
 # An input at the end of a long met4 wire breaks the side-area rule by

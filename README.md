@@ -28,11 +28,13 @@ wires before it repairs timing (runs/eco.rst). Its shorter outline
 +0.037 ns, no antenna net, clock slew within 150 ps at tt, and routing,
 DRC, LVS, parasitics and IR drop clean, with 26 slew pins on two long
 nets with diodes and 36 SRAM output pins over their load left open.
-The base outline's repair stage stopped in each of its last six
-attempts, on the router's missing access point at one register reset
-pin (DRT-1231 on `window_stage_q[0]_reg/RESET_B`) or on a crash that
-is now fixed, so signoff-6 has no base final database, no kept-pin
-comparison and no `[frozen]` check.
+None of the base outline's seven repair-stage runs in signoff-6 ended
+with a database: the first crashed (now fixed), four stopped on the
+router's missing access point at one register reset pin (DRT-1231 on
+`window_stage_q[0]_reg/RESET_B`), and two retried past that pin but
+stayed at 390 and 121 router violations and were stopped. So
+signoff-6 has no base final database, no kept-pin comparison and no
+`[frozen]` check.
 
 ## Targets and results
 

@@ -58,6 +58,21 @@ proc drc_markers {report} {
 # Slack in both modes at both corners, design-rule violators, antenna
 # nets and router markers on the extracted wires. The functional SDC is
 # left in force.
+# A signal net with two or more pins and no wires is open. The tie
+# nets of short-eco-16 were written that way, and the router passed
+# them by without a marker.
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 proc eco_figures {tag drc_report} {
   set figures [dict create]
   foreach mode {func shift} {
@@ -79,6 +94,11 @@ proc eco_figures {tag drc_report} {
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures antenna     [check_antennas -report_file $::result_dir/reports/eco_antennas_$tag.rpt]
   dict set figures drc         [drc_markers $drc_report]
+  set unrouted [unrouted_nets]
+  dict set figures unrouted    [llength $unrouted]
+  if {$unrouted ne {}} {
+    puts "eco $tag unrouted nets: [lrange $unrouted 0 9]"
+  }
 
   foreach mode {func shift} {
     foreach corner {slow fast} {
@@ -88,9 +108,9 @@ proc eco_figures {tag drc_report} {
       }
     }
   }
-  puts [format "eco %-6s slew violators %d  capacitance violators %d  antenna nets %d  drc markers %d" \
+  puts [format "eco %-6s slew violators %d  capacitance violators %d  antenna nets %d  drc markers %d  unrouted nets %d" \
     $tag [dict get $figures slew] [dict get $figures capacitance] [dict get $figures antenna] \
-    [dict get $figures drc]]
+    [dict get $figures drc] [dict get $figures unrouted]]
   return $figures
 }
 
@@ -475,11 +495,12 @@ proc repair_design_rule_net {name index} {
   return 1
 }
 
-# The tie cells come from synthesis one for each value, and the high one
-# fed both reset synchronizers and fifteen SRAM input buffers across the
-# die (33 pins with its diodes, 2.4 ns of slew once rerouted in
-# signoff-5). Each load gets a tie cell of its own beside it, and the
-# diodes of the old net go.
+# Synthesis once made one tie cell for each value, and the high one fed
+# both reset synchronizers and fifteen SRAM input buffers across the die
+# (33 pins with its diodes, 2.4 ns of slew once rerouted in signoff-5).
+# Each load gets a tie cell of its own beside it, and the diodes of the
+# old net go. On a later netlist every tie cell has one load already,
+# and only their diodes go.
 proc split_ties {} {
   set split 0
   set removed {}
@@ -725,7 +746,7 @@ proc worse_figures {before after} {
       }
     }
   }
-  foreach key {slew capacitance antenna drc} {
+  foreach key {slew capacitance antenna drc unrouted} {
     if {[dict get $after $key] > [dict get $before $key]} {
       lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
     }

@@ -102,7 +102,9 @@ hierarchy -top vsd
 splitnets
 opt_clean -purge
 
-hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+# One tie cell for each constant pin, so that placement puts each beside
+# its load. A single high cell fed loads across the die (signoff-5).
+hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_4 A X
 
 tee -o $reports/synth_check.txt check -mapped

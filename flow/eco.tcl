@@ -34,13 +34,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
-set start_time [clock seconds]
-exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
-  >@ stdout 2>@ stderr
-load_stage 5_route
-set block [ord::get_db_block]
-read_corners eco_start
-
 # ======================================================================
 # Figures
 # ======================================================================
@@ -113,6 +106,19 @@ proc eco_figures {tag drc_report} {
     [dict get $figures drc] [dict get $figures unrouted]]
   return $figures
 }
+
+# The route and the check run in sessions of their own
+if {[info exists ::env(ECO_ROUTE)]} {
+  source [file dirname [info script]]/eco_route.tcl
+  exit
+}
+
+set start_time [clock seconds]
+exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
+  >@ stdout 2>@ stderr
+load_stage 5_route
+set block [ord::get_db_block]
+read_corners eco_start
 
 set start_figures [eco_figures start $result_dir/reports/route_drc.rpt]
 
@@ -428,8 +434,11 @@ proc stronger_cell {master} {
 # limit, or whose driver is over its load. The routed database of
 # signoff-5 had no violator, and the repair's antenna diodes and
 # reroutes then took 70 pins on two nets over the limit, both at 1.2 to
-# 1.4 ns before. The design limit is tightened for this list only.
-set slew_margin 0.8
+# 1.4 ns before. At 80% of the limit, net6340 of short-eco-17 was left
+# at 1.196 ns and reached 1.726 ns after the antenna rounds, a rise of
+# 44%, so the margin is 70%. The design limit is tightened for this
+# list only.
+set slew_margin 0.7
 
 proc design_rule_nets {} {
   set_max_transition [expr {$::max_slew * $::slew_margin}] [current_design]
@@ -695,71 +704,37 @@ report_figures "eco second"
 # Routing
 # ======================================================================
 
-# The router stops on a pin without an access point (DRT-1231), each
-# time a register's RESET_B on a reset net that the repair had not
-# changed. Taking off the wires of that pin's cell and routing again
-# moved the stop to the next reset pin in short-eco-9 and short-eco-11,
-# and in base-eco-22 it passed the pin but left 390 shorts that 60
-# iterations did not clear. Marking the untouched reset nets' wires as
-# fixed did not keep the router off them (base-eco-25), and a retry
-# that rerouted only the pin's net and two small ones stayed at 121
-# violations (base-eco-26), so a route in the same session after a
-# stopped one does not converge. The stage stops at the first such pin.
-set route_options [list \
-  -droute_end_iter      64 \
-  -verbose              1 \
-  -output_drc           $result_dir/reports/eco_drc.rpt]
-file delete $result_dir/reports/eco_drc.rpt
-detailed_route {*}$route_options
+# The router stops now and then on a register's RESET_B without an
+# access point (DRT-1231), on a reset net that the repair had not
+# changed. A route that followed a stopped one in the same session
+# stayed at 121 to 390 violations (base-eco-22, base-eco-26), so each
+# try starts a new session from the repaired database, with the wires
+# of every net that stopped an earlier try taken off.
+write_db $result_dir/5_eco_repaired.odb
+set state [open $result_dir/eco_state.tcl w]
+puts $state [list set start_figures $start_figures]
+puts $state [list set changed_count [dict size $eco_changed]]
+puts $state [list set start_time $start_time]
+close $state
 
-set round [antenna_rounds eco $route_options]
-puts "eco        antenna rounds $round"
-
-# ======================================================================
-# Figures and check
-# ======================================================================
-
-# Extraction drops the router's patches, which left 1,211 met3 shapes
-# under the minimum area in signoff-4, so the routed result is written
-# first and handed on as written.
-set routed_result $result_dir/5_eco_routed.odb
-write_db $routed_result
-
-est::set_parasitics_src detailed_routing
-extract_corners eco_end
-read_corners eco_end
-set end_figures [eco_figures end $result_dir/reports/eco_drc.rpt]
-
-puts [format "eco        changed nets %d  run time %.1f min" [dict size $eco_changed] \
-  [expr {([clock seconds] - $start_time) / 60.0}]]
-
-# The stage fails rather than hand on a database worse than the one it
-# read. A slack counts as worse only where it ends negative, so that a
-# few picoseconds lost on a met path do not stop the flow. The result
-# is kept for study under a name that make never reads.
-proc worse_figures {before after} {
-  set worse {}
-  foreach mode {func shift} {
-    foreach key [list $mode/slow/setup $mode/fast/setup $mode/slow/hold $mode/fast/hold] {
-      if {[dict get $after $key] < 0 && [dict get $after $key] < [dict get $before $key]} {
-        lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
-      }
-    }
+set stopped_file $result_dir/eco_stopped_nets.txt
+file delete $stopped_file
+set tries 4
+for {set try 1} {$try <= $tries} {incr try} {
+  if {![catch {exec env ECO_ROUTE=$try openroad -exit -no_init -threads $::env(THREADS) [info script] \
+      >@ stdout 2>@ stderr} message]} {
+    break
   }
-  foreach key {slew capacitance antenna drc unrouted} {
-    if {[dict get $after $key] > [dict get $before $key]} {
-      lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
-    }
+  set stopped {}
+  if {[file exists $stopped_file]} {
+    set channel [open $stopped_file]
+    set stopped [split [string trim [read $channel]] \n]
+    close $channel
   }
-  return $worse
+  if {[llength $stopped] < $try} {
+    error "eco route try $try failed: $message"
+  }
 }
-
-set worse [worse_figures $start_figures $end_figures]
-if {$worse ne {}} {
-  save_layout_image $result_dir/reports/eco_worse.png
-  file rename -force $routed_result $result_dir/5_eco_worse.odb
-  error "eco result worse than the routed database: [join $worse {, }]"
+if {$try > $tries} {
+  error "eco route stopped on a pin without access point in each of $tries tries"
 }
-
-save_layout_image $result_dir/reports/eco.png
-file rename -force $routed_result $result_dir/5_eco.odb

@@ -131,7 +131,7 @@ $(RESULT_DIR)/5_route.odb: $(RESULT_DIR)/5_route.stamp
 
 # Repair on the extracted wires of the routed database
 $(RESULT_DIR)/5_eco.stamp: $(RESULT_DIR)/5_route.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/5_route.stamp flow/setup.tcl flow/eco.tcl $(SDC_INPUTS) $(SHIFT_SDC))
+	$(call content_stamp,$(RESULT_DIR)/5_route.stamp flow/setup.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_INPUTS) $(SHIFT_SDC))
 
 $(RESULT_DIR)/5_eco.odb: $(RESULT_DIR)/5_eco.stamp
 	$(call run_openroad,eco)

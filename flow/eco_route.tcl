@@ -1,0 +1,102 @@
+# ======================================================================
+# eco_route.tcl: route and check of the repair stage
+# ======================================================================
+
+load_stage 5_eco_repaired
+source $result_dir/eco_state.tcl
+
+# Wires off the nets of earlier stops
+set stopped_file $result_dir/eco_stopped_nets.txt
+if {[file exists $stopped_file]} {
+  set channel [open $stopped_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco        route try $::env(ECO_ROUTE): wires of $name taken off"
+  }
+  close $channel
+}
+
+# A stop on a pin without access point names the pin's net in the
+# file, so that the next try routes that net anew.
+proc route_step {script} {
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $script} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {Pin (\S+) does not have access point} $output match pin]} {
+    error $message
+  }
+  set slash [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 $slash-1]]
+  if {$inst eq "NULL"} {
+    error "no cell for $pin after $message"
+  }
+  set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+  set channel [open $::stopped_file a]
+  puts $channel [$net getName]
+  close $channel
+  error "route stopped on $pin"
+}
+
+set route_options [list \
+  -droute_end_iter      64 \
+  -verbose              1 \
+  -output_drc           $result_dir/reports/eco_drc.rpt]
+file delete $result_dir/reports/eco_drc.rpt
+route_step {detailed_route {*}$route_options}
+route_step {set round [antenna_rounds eco $route_options]}
+puts "eco        antenna rounds $round"
+
+# ======================================================================
+# Figures and check
+# ======================================================================
+
+# Extraction drops the router's patches, which left 1,211 met3 shapes
+# under the minimum area in signoff-4, so the routed result is written
+# first and handed on as written.
+set routed_result $result_dir/5_eco_routed.odb
+write_db $routed_result
+
+est::set_parasitics_src detailed_routing
+extract_corners eco_end
+read_corners eco_end
+set end_figures [eco_figures end $result_dir/reports/eco_drc.rpt]
+
+puts [format "eco        changed nets %d  route tries %d  run time %.1f min" $changed_count $::env(ECO_ROUTE) \
+  [expr {([clock seconds] - $start_time) / 60.0}]]
+
+# The stage fails rather than hand on a database worse than the one it
+# read. A slack counts as worse only where it ends negative, so that a
+# few picoseconds lost on a met path do not stop the flow. The result
+# is kept for study under a name that make never reads.
+proc worse_figures {before after} {
+  set worse {}
+  foreach mode {func shift} {
+    foreach key [list $mode/slow/setup $mode/fast/setup $mode/slow/hold $mode/fast/hold] {
+      if {[dict get $after $key] < 0 && [dict get $after $key] < [dict get $before $key]} {
+        lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
+      }
+    }
+  }
+  foreach key {slew capacitance antenna drc unrouted} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+      lappend worse "$key [dict get $before $key] -> [dict get $after $key]"
+    }
+  }
+  return $worse
+}
+
+set worse [worse_figures $start_figures $end_figures]
+if {$worse ne {}} {
+  save_layout_image $result_dir/reports/eco_worse.png
+  file rename -force $routed_result $result_dir/5_eco_worse.odb
+  error "eco result worse than the routed database: [join $worse {, }]"
+}
+
+save_layout_image $result_dir/reports/eco.png
+file rename -force $routed_result $result_dir/5_eco.odb

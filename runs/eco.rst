@@ -501,3 +501,45 @@ iteration. A route that follows a stopped one in the same session does
 not converge, so the retry was taken out again (commit bd0c31f) and
 the run was stopped. A retry would have to start a new session from a
 database written before the stopped route; that was not tried.
+
+Route in a session of its own
+=============================
+
+The base outline's stop on ``window_stage_q[0]_reg/RESET_B`` was read
+on the routed database of signoff-5 and on a copy of the repair stage
+of commit 4ae2c8d that wrote its database just before the route
+(base-eco-pa). The router's pin access, run alone on both, gave the
+same three preferred access points for that pin, and no pin of a
+signal net was without one:
+
+.. code-block:: text
+
+   RESET_B ap 6590 1870 layer li1
+   RESET_B ap 10030 1870 layer li1
+   RESET_B ap 9890 1530 layer met1
+   without preferred access point 0
+
+Pin access alone gave the same points on the same database each time
+(88 of 133,608 pins differ between the two databases, all on cells that
+the repair changed). Two routes of the written database, each in a new
+session at four threads, followed base-eco-24 step for step, with the
+first route at 2,740, 459, 341, 43, 29, 26, 26 and 0 violations and
+the first antenna round at 1,110 and 130:
+
+=====================  ===========================================  ==========================================
+Run                    Change before the route                      Second iteration of the antenna round
+=====================  ===========================================  ==========================================
+base-ecoroute-1        none                                         ``[ERROR DRT-1231]`` on the same pin
+base-ecoroute-2        wires of ``net6720`` taken off               101 violations, then 0
+=====================  ===========================================  ==========================================
+
+The stop therefore follows from the database's content, and from the
+reset net's wires that the route stage left at that pin, and not from
+the session. The same retry in the same session had stayed at 121 to
+390 violations. Since commit fa438df the stage writes its repaired
+database, routes it in a session of its own, and when a route stops on
+a pin without access point it routes the repaired database again in a
+new session with the wires of every net that stopped an earlier try
+taken off, up to four tries. The stage's figures now count the signal
+nets without wires too, and the stage fails when that count rises.
+On the tie database of short-eco-16 the count is 22.

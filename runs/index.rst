@@ -106,6 +106,9 @@ base-eco-24             8d7cbef  ECO, stopped  +0.602    0.0         +0.050   n/
 short-eco-17            8d7cbef  GDS           +0.747    0.0         +0.037   n/a         0       n/a        `incremental repair <eco.rst>`_
 base-eco-25             bcff5e5  ECO, stopped  +0.602    0.0         +0.050   n/a         130     n/a        `incremental repair <eco.rst>`_
 base-eco-26             e650d0a  ECO, stopped  +0.602    0.0         +0.050   n/a         121     n/a        `incremental repair <eco.rst>`_
+base-eco-pa             4ae2c8d  ECO, written  +0.602    0.0         +0.050   n/a         n/a     402,639    `incremental repair <eco.rst>`_
+base-ecoroute-1         4ae2c8d  ECO, stopped  n/a       n/a         n/a      n/a         130     n/a        `incremental repair <eco.rst>`_
+base-ecoroute-2         4ae2c8d  ECO, route    n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 signoff-6 (short)       8d7cbef  sign-off      +0.747    0.0         +0.037   n/a         0       384,645    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
@@ -169,7 +172,11 @@ attempt at commit 5c57e06. The other rows ran the stage at six threads
 in the build folder of signoff-5. Their WNS and hold are the stage's
 own figures on mixed parasitics, or on its closing extraction where
 the stage ended, and the DRC column gives the router's violations where
-its route stopped.
+its route stopped. base-eco-pa is a copy of the repair stage at eight
+threads that wrote its database before the route and ran the router's
+pin access alone. base-ecoroute-1 and base-ecoroute-2 routed that
+database in new sessions at four threads through the first antenna
+round; the second was stopped after that round.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

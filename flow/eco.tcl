@@ -107,21 +107,6 @@ proc eco_figures {tag drc_report} {
   return $figures
 }
 
-# The route and the check run in sessions of their own
-if {[info exists ::env(ECO_ROUTE)]} {
-  source [file dirname [info script]]/eco_route.tcl
-  exit
-}
-
-set start_time [clock seconds]
-exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
-  >@ stdout 2>@ stderr
-load_stage 5_route
-set block [ord::get_db_block]
-read_corners eco_start
-
-set start_figures [eco_figures start $result_dir/reports/route_drc.rpt]
-
 # ======================================================================
 # Changed nets
 # ======================================================================
@@ -628,6 +613,30 @@ proc antenna_buffer {pin master factor index} {
   puts [format "eco        antennas: %s buffered with %s, ratio %.2f times the allowed" $pin $buffer $factor]
   return 1
 }
+
+# ======================================================================
+# Start
+# ======================================================================
+
+# The route and the check run in sessions of their own, which need
+# every procedure above
+if {[info exists ::env(ECO_ROUTE)]} {
+  source [file dirname [info script]]/eco_route.tcl
+  exit
+}
+
+set start_time [clock seconds]
+exec env ECO_EXTRACT=eco_start openroad -exit -no_init -threads $::env(THREADS) [info script] \
+  >@ stdout 2>@ stderr
+load_stage 5_route
+set block [ord::get_db_block]
+read_corners eco_start
+
+set start_figures [eco_figures start $result_dir/reports/route_drc.rpt]
+
+# ======================================================================
+# Design rules and antennas
+# ======================================================================
 
 set rule_nets [design_rule_nets]
 set antenna_pins [antenna_pins $result_dir/reports/eco_antennas_start.rpt]

@@ -52,6 +52,41 @@ route_step {detailed_route {*}$route_options}
 route_step {set round [antenna_rounds eco $route_options]}
 puts "eco        antenna rounds $round"
 
+# Buffers where diodes did not mend
+# Two nets of short-eco-18 still broke the side-area rule on met3 after
+# both diode rounds. Each such input gets a buffer beside it, timed on
+# the parasitics of the second repair, and the changed nets are routed
+# once more.
+set left [antenna_pins $result_dir/reports/eco_antennas.rpt]
+if {$left ne {}} {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $result_dir/eco_second_mixed_$corner.spef
+  }
+  read_sdc $::env(FUNC_SDC)
+  global_route -start_incremental
+  set snapshot [layout_snapshot]
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match antenna_buffer_* [$inst getName]]} {
+      incr index
+    }
+  }
+  set buffered 0
+  foreach pin $left {
+    incr buffered [antenna_buffer {*}$pin [expr {$index + $buffered}]]
+  }
+  place_changes $snapshot
+  foreach name [changed_nets $snapshot [rewired_nets $snapshot]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  route_step {detailed_route {*}$route_options}
+  puts "eco        antenna inputs left by the diodes [llength $left], buffered $buffered"
+}
+
 # ======================================================================
 # Figures and check
 # ======================================================================

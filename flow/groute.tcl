@@ -42,6 +42,21 @@ set slew_margin  20
 set cap_margin   20
 set setup_margin 0.8
 
+# Clock tree cells stay where the clock stage put them, until the last
+# repair. When the legaliser moved them to make room for repair
+# buffers, the incremental global route took their nets partly onto
+# met2: 3,422 um on the inner tree nets of signoff-5's base database,
+# against 351 um in a new global route of the same database, which made
+# those nets up to 0.07 ns slower once extracted.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {__(clkbuf|clkdlybuf4s|sdlclkp)_} [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend clock_cells $inst
+  }
+}
+
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -129,6 +144,9 @@ read_sdc $::env(SHIFT_SDC)
 repair_timing -hold  -hold_margin  0.05
 detailed_placement -max_displacement {600 300}
 global_route -end_incremental -allow_congestion
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 check_antennas -report_file $result_dir/reports/groute_antennas.rpt
 

@@ -365,17 +365,23 @@ root, a tree buffer is a clkbuf_16 only where its net is longer than
 300 um or has more than 12 loads, and a clkbuf_8 or clkbuf_4 elsewhere.
 Leaf clusters hold up to 12 registers within 45 um. A row clock gate
 with up to 12 registers within 80 um is a sdlclkp_4 and drives them
-with no tree below it. Each SRAM clock pin has a clkbuf_4 of its own
-beside its macro, so that no leaf spans two macros.
+with no tree or delay buffer below it. Each SRAM clock pin has a
+clkbuf_4 of its own beside its macro, so that no leaf spans two macros.
+No ``clk`` tree buffer below the trunk drives a load further than
+400 um: further loads take a clkbuf_16 of their own beside it, fed
+from its input, with one more at most every 800 um on the way.
 
 The tree is balanced at its gates, SRAM leaves and register leaves
 rather than at the tree builder's sinks. Each such point whose sinks
-arrive more than 0.08 ns before the arrival that nine points in ten
+arrive more than 0.08 ns before the arrival that 49 points in 50
 reach takes a clock delay cell sized to its gap, with no dummy loads.
 ``aclk`` takes delay cells at its pin until its mean arrival is within
 0.1 ns of that of ``clk``. Clock wires are estimated on met3 for
 horizontal and met4 for vertical runs, as they are routed, because an
 estimate on met3 alone balanced ``clk`` 0.47 ns later than its routes.
+The clock cells keep their places through the repair at global route,
+so that the incremental global route leaves their nets on met3 and
+met4.
 
 6. Test
 =======

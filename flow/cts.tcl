@@ -43,16 +43,16 @@ proc net_span {net} {
 set own_gate_limit  12
 set own_gate_span   80.0
 set own_gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
-set own_gates 0
+set own_gate_nets {}
 foreach inst [$block getInsts] {
   if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL" || [$net getITermCount] - 1 > $own_gate_limit || [net_span $net] > $own_gate_span} continue
   $inst swapMaster $own_gate_master
   cts::set_skip_clock_nets $net
-  incr own_gates
+  lappend own_gate_nets $net
 }
-puts [format "cts        %d clock gates drive their registers without a tree" $own_gates]
+puts [format "cts        %d clock gates drive their registers without a tree" [llength $own_gate_nets]]
 
 # ----------------------------------------------------------------------
 # SRAM clock pins
@@ -202,6 +202,43 @@ proc iterm_point {iterm} {
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# ----------------------------------------------------------------------
+# Delay buffers below row gates
+# ----------------------------------------------------------------------
+
+# The tree builder put one of its delay buffers between 12 row gates and
+# part of their registers, which then arrived 0.23 to 0.27 ns after the
+# gate's other registers (signoff-5's base tree). Balancing the gate's
+# mean left both groups off target, and they were the earliest and
+# latest sinks. Such a buffer is taken out, and its registers hang on
+# the gate again.
+set gate_buffers 0
+foreach net $own_gate_nets {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_buffer [$iterm getInst]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  foreach buffer $buffers {
+    set below [[$buffer findITerm X] getNet]
+    set loads {}
+    foreach iterm [$below getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $below
+    incr gate_buffers
+  }
+}
+puts "cts        delay buffers taken out below row gates: $gate_buffers"
 
 # ----------------------------------------------------------------------
 # Pin buffers and trunks
@@ -399,6 +436,69 @@ foreach iterm $sram_pins {
   incr index
 }
 
+# ----------------------------------------------------------------------
+# Far loads
+# ----------------------------------------------------------------------
+
+# SRAM leaves sit 470 to 744 um from the strip, and the tree builder
+# hung some leaves up to 1.65 mm from their driver. Such a wire on a
+# tree net slowed its driver's near loads (0.3 to 0.39 ns of slew at tt
+# on signoff-5's base tree, where they were most of the late balance
+# points), and the 1.65 mm net came out 0.2 to 0.3 ns slower once
+# routed and extracted than estimated. Loads further than the far reach
+# from their driver are grouped, and each group gets a clkbuf_16 beside
+# the driver, fed from the driver's own input so that the depth stays
+# the same, and a further clkbuf_16 at most every two reaches on the
+# way. The trunks keep their own repeaters. aclk is left as built: it
+# has no balance points, and a repeater on the way to its one far leaf
+# made that leaf its latest sink by 0.3 ns.
+set far_reach  400.0
+set far_master sky130_fd_sc_hd__clkbuf_16
+set far_index  0
+foreach net [tree_nets clk] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+  if {[regexp {^clk_(pin_buffer|trunk)_} [[$driver getInst] getName]]} continue
+  lassign [iterm_point $driver] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [iterm_point $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {![llength $far]} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  foreach group [sink_groups $far $leaf_reach $leaf_limit] {
+    lassign [group_centre $group] gx gy
+    set segments [expr {int(ceil((abs($gx - $dx) + abs($gy - $dy)) / (2 * $far_reach)))}]
+    set pins {}
+    foreach sink $group {
+      lappend pins [sta::find_pin [pin_name [lindex $sink 0]]]
+    }
+
+    # From the group back to the driver, each buffer drives the last
+    for {set step [expr {$segments - 1}]} {$step >= 0} {incr step -1} {
+      set fraction [expr {double($step) / $segments}]
+      set location [list [expr {$dx + $fraction * ($gx - $dx)}] [expr {$dy + $fraction * ($gy - $dy)}]]
+      set buffer [insert_buffer -buffer_cell $far_master -load_pins $pins -location $location \
+        -buffer_name clock_far_${far_index}_ -net_name clock_far_net_${far_index}_]
+      set input [[sta::sta_to_db_inst $buffer] findITerm A]
+      set pins [list [sta::find_pin [pin_name $input]]]
+      incr far_index
+    }
+    $input disconnect
+    $input connect $parent
+  }
+}
+puts "cts        far load buffers added: $far_index"
+
 # Bands keep only a few rows, so a cell may have to move along them
 # further than the legaliser's default reach.
 detailed_placement -max_displacement {600 300}
@@ -423,11 +523,12 @@ report_clock_latency -scenes slow -include_internal_latency > $result_dir/report
 # own leaves spread over 0.67 ns (base-cts-16: 5.03 to 5.70 ns at the
 # slow corner). Every clock gate, SRAM leaf and leaf buffer of ungated
 # registers is a balance point, with the mean arrival of its sinks. The
-# target is the arrival that nine points in ten reach, and each point
-# that comes earlier takes a delay cell at its input, sized to the gap.
-# Later points stay as they are: taking out the tree buffer in front of
-# one, with remove_buffers, upset the arrivals of the whole tree in a
-# trial.
+# target is the arrival that 49 points in 50 reach, and each point that
+# comes earlier takes a delay cell at its input, sized to the gap. Later
+# points stay as they are: taking out the tree buffer in front of one,
+# with remove_buffers, upset the arrivals of the whole tree in a trial.
+# With nine points in ten, register leaves of the register tree stayed
+# up to 0.18 ns over the target, which set the spread.
 set delay_cells {
   0.85 sky130_fd_sc_hd__clkdlybuf4s50_1
   0.50 sky130_fd_sc_hd__clkdlybuf4s25_1
@@ -435,7 +536,7 @@ set delay_cells {
   0.10 sky130_fd_sc_hd__clkbuf_1
 }
 set balance_tolerance 0.08
-set balance_quantile  0.90
+set balance_quantile  0.98
 
 # Arrival at each register clock pin at the slow corner, in ns
 proc clock_arrivals {} {

@@ -370,3 +370,111 @@ the same scan netlist and takes the same clock stage. The changed
 clock estimate also applies to the global-route and later stages'
 placement estimates of clock nets, which were not rerun beyond
 base-groute-18. Scan shift was not simulated on the new trees.
+
+6. Spread after extraction
+==========================
+
+6.1 Cause
+---------
+
+The project's clock report gave a ``clk`` spread of 0.643 ns on the
+base outline's routed database of signoff-5 and 0.619 ns on the shorter
+outline's final database of signoff-6, both on extracted wires at the
+slow corner, against 0.456 and 0.512 ns for the same cells on the
+flow's placement estimate. No repair or hold cell sits on a clock net:
+the tree's cell count is the same at the tree stage and after global
+route. Three causes were found by timing the same cells on both
+parasitics.
+
+- One tree net, ``clknet_3_4_0_clk``, runs 1.65 mm from a clkbuf_16 at
+  (800, 1780) um to leaf buffers near y = 190 um, and the router put
+  490 um of it on met2 (459 um in the base outline). Its wire delay is
+  0.230 ns extracted against 0.047 ns estimated, and the slower input
+  slew (0.47 ns against 0.27 ns at tt) costs the next cell another
+  0.10 ns. The 948 to 958 sinks below it arrive 0.19 to 0.46 ns late.
+  The latest sink of the shorter outline,
+  ``u_fanout_unit.g_exit[4].score_q[50]_reg``, is at 5.444 ns
+  extracted against 5.008 ns estimated.
+- The global-route stage's repair moved tree cells to make room for its
+  buffers, and the incremental global route put their nets partly on
+  met2: 3,422 um on the inner tree nets (those that drive buffers or
+  gates) of signoff-5's base guides, against 351 um in a new global
+  route of the same database. Each of the 14 such nets with more than
+  20 um of met2 had a moved load, and each adds up to 0.07 ns once
+  extracted.
+- Other long inner nets add 0.01 to 0.05 ns a buffer, 0.03 to 0.27 ns a
+  path. Extracted clock wires carry about 0.20 fF/um in both directions
+  at the slow corner, against 0.233 (met3) and 0.161 (met4) in the
+  estimate. Leaf nets are routed on met1 and met2 (92 mm) but differ by
+  0.015 ns at most.
+
+The base tree stage was already at 0.525 ns. 31 of its 38 late balance
+points hang on four inner nets of the register tree that also feed
+SRAM leaves 470 to 744 um away (0.32 to 0.39 ns of slew at tt). The
+tree builder had put one of its buffers between 12 row gates and part
+of their registers, which then arrived 0.23 to 0.27 ns after the gate's
+other registers, while the balance step works on the gate's mean. And
+with the target at the arrival that nine points in ten reach, register
+leaves stayed up to 0.18 ns above it. SRAM clock pins and the gate
+cells themselves were not a cause.
+
+6.2 Changes
+-----------
+
+Commit 5fbc2df keeps the tree cells FIRM through the global-route
+stage's repair. Commit 62916ed takes the tree builder's buffers out
+from under the row gates, gives every ``clk`` load further than 400 um
+from its tree buffer a clkbuf_16 beside that buffer, fed from its
+input so that the depth stays the same, with one more at most every
+800 um on the way, and sets the balance target at the arrival that 49
+points in 50 reach. The trunks and ``aclk`` are left as built: on
+``aclk`` such a repeater made its far leaf 0.3 ns late. A correction
+of the clock wire capacitance in the estimate was tried (base-tree-1)
+and not kept: the tree builder then built other delay chains, and the
+tree-stage spread was 0.607 ns.
+
+6.3 Results
+-----------
+
+The table compares signoff-5's base databases with base-tree-3, the
+clock and global-route stages of the two commits run on a copy of
+signoff-5's base placement at four threads, outside make. The
+global-route spread of signoff-5 is that of a new global route of its
+database.
+
+============================================  ==================  ==================
+Figure                                        signoff-5           base-tree-3
+============================================  ==================  ==================
+Tree stage, clk spread slow / fast            0.525 / n/a ns      0.216 / 0.117 ns
+Tree stage, clk minus aclk mean, slow         -0.069 ns           -0.157 ns
+Tree buffers and delay cells                  2,092, 21,169 um2   2,232, 22,166 um2
+Tree stage, setup / hold after its repair     +0.336 / +0.038 ns  +0.329 / +0.032 ns
+Global route, clk spread, slow                0.543 ns            0.334 ns
+Global route, clk minus aclk mean, slow       -0.046 ns           -0.168 ns
+Global route, worst sink slew at tt           159 ps (26 sinks)   155 ps (18 sinks)
+Global route, setup / hold, func              +0.776 / +0.052 ns  +0.269 / +0.050 ns
+Global route, setup / hold, shift             +1.508 / +0.052 ns  +1.522 / +0.050 ns
+Met2 on inner clock nets, global route        3,422 um            1,069 um
+============================================  ==================  ==================
+
+Setup at global route fell to +0.269 ns. The new worst path starts at
+the falling edge of ``u_backptr``'s clk1 and runs through 12 wire
+buffers to ``backptr_data3[2]_reg``: the SRAM's clock now arrives at
+the balance target and no longer early. The clock pins over 150 ps at
+tt sit on nine-register row gates (``g_bin``, sdlclkp_4), as before the
+change. The same capacitance-corrected estimate that reproduced the
+extraction of signoff-5's base routed database within 0.02 ns (0.62
+against 0.643 ns), and missed the shorter outline's by 0.16 ns because
+of its met2 net, gives 0.302 ns on base-tree-3's global route, and
+about 0.056 ns of the 0.10 ns that the spread grew from global route to
+extraction came from the met2 nets that the FIRM cells remove, so a
+spread of 0.35 to 0.43 ns is expected once routed. Some met2 remains on
+``clock_far_net_5`` (496 um) and ``clk_pin_net`` (172 um), since the
+global router does not hold every clock net to met3 and met4.
+
+6.4 Not checked
+---------------
+
+base-tree-3 was not routed in detail or extracted, the shorter outline
+was not run, and scan shift was not simulated on the new tree. The full
+run signoff-8 takes both changes through every stage.

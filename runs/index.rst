@@ -109,6 +109,13 @@ base-eco-26             e650d0a  ECO, stopped  +0.602    0.0         +0.050   n/
 base-eco-pa             4ae2c8d  ECO, written  +0.602    0.0         +0.050   n/a         n/a     402,639    `incremental repair <eco.rst>`_
 base-ecoroute-1         4ae2c8d  ECO, stopped  n/a       n/a         n/a      n/a         130     n/a        `incremental repair <eco.rst>`_
 base-ecoroute-2         4ae2c8d  ECO, route    n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
+base-eco-27             fa438df  ECO           +0.594    0.0         +0.047   n/a         0       403,402    `incremental repair <eco.rst>`_
+short-eco-18            fa438df  ECO           +0.833    0.0         +0.027   n/a         0       400,117    `incremental repair <eco.rst>`_
+short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
+short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
+short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
+base-tree-1             note 12  clock tree    n/a       n/a         n/a      n/a         n/a     n/a        `clock structure <clock.rst>`_
+base-tree-3             62916ed  global route  +0.269    0.0         +0.050   n/a         n/a     n/a        `clock structure <clock.rst>`_
 signoff-6 (short)       8d7cbef  sign-off      +0.747    0.0         +0.037   n/a         0       384,645    `sign-off runs <signoff.rst>`_
 ======================  =======  ============  ========  ==========  =======  ==========  ======  =========  ===============================
 
@@ -177,6 +184,16 @@ threads that wrote its database before the route and ran the router's
 pin access alone. base-ecoroute-1 and base-ecoroute-2 routed that
 database in new sessions at four threads through the first antenna
 round; the second was stopped after that round.
+
+Note 12: short-capture-1 placed the capture registers at the SRAM
+outputs from a working copy that was not committed; its WNS is that of
+the clock stage, and its global-route stage stopped on overflow.
+base-tree-1 corrected the clock wire capacitance in the estimate,
+which was not kept. The base-tree runs ran the clock and global-route
+stages outside make at four threads on a copy of signoff-5's base
+placement. base-eco-27 and short-eco-18 read signoff-5's routed
+databases, and short-ecoant-1 ran the antenna buffers of commit
+db2d3b6 alone on short-eco-18's result.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -130,3 +130,62 @@ Overflow           not routed       10,257           775              1,484
 
 Nothing here was checked by the sign-off tool beyond the early run,
 and no detailed routing was attempted.
+
+5. short-capture-1 and short-capture-2: buffers at the SRAM outputs
+===================================================================
+
+In signoff-6 the shorter outline ended with 36 SRAM output pins over
+their 27.56 fF, and a buffer that the repair stage put at such a pin
+landed 33 to 235 um from it. On signoff-5's shorter-outline global
+route (slow corner, global-route parasitics) 32 outputs were over. All
+466 used SRAM outputs drive one sdfxtp_1 D pin each. The soft
+blockages on the band rows keep global placement out of them, so every
+capture register lands in the strip, 168 to 1,076 um from its pin
+(median 346 um), and the repair then put 1,524 repeaters on these
+outputs, three on the median output and up to nine. Band 3 has two
+rows and takes the port 1 outputs of four macros, and its west rows
+were 73% full, 252 of 261 repeaters there on SRAM outputs. The first
+repeater landed up to 264 um from its pin, and 31 of the 32 pins over
+were in band 3 (``u_net1`` dout1 18 times, ``u_backptr`` dout1 7,
+``u_senone1`` dout1 5, ``u_fanout`` dout1 once); the last was
+``u_token0`` dout1[5] in band 1. The base outline had two such pins at
+global route (``u_token0`` dout1[8] at 55.9 fF, ``u_token1`` dout1[6]
+at 29.6 fF).
+
+short-capture-1 placed the capture registers at their pins: 409 fitted
+within 80 um and 57 outputs took a buffer. Setup was -0.346 ns at
+placement and -0.066 ns after the tree, the tree grew by 288 buffers,
+and the registers' clock, scan and scan-enable wires crowded the bands,
+so the global-route stage stopped with overflow at ``u_token1``'s dense
+dout1 pins. It was dropped.
+
+Commit c749c23 (short-capture-2) instead gives each SRAM output of the
+shorter outline a buf_4 on the free band-row sites nearest its pin,
+fixed before global placement. All 466 found room within 50.5 um of
+their pins, and the repair added no repeater to an SRAM output. The
+base outline keeps the placer's result, since its placement orders the
+scan chains that both outlines share. The table gives the shorter
+outline's figures from the stages' own logs, signoff-5's run against
+short-capture-2.
+
+============================================  ==================  ==================
+Figure                                        signoff-5           short-capture-2
+============================================  ==================  ==================
+SRAM outputs over 27.56 fF, place / groute    55 / 32             0 / 0
+Worst SRAM read setup slack, global route     +1.821 ns           +3.580 ns
+Buffers on SRAM outputs                       1,524               466
+Band 3 west rows filled                       73%                 28%
+Setup after place / tree / global route       +0.398 / +0.387 /   +0.654 / +0.187 /
+                                              +0.753 ns           +0.837 ns
+Hold after place / tree / global route        +0.093 / +0.021 /   +0.093 / +0.046 /
+                                              +0.050 ns           +0.050 ns
+Shift mode at global route, setup / hold      +0.743 / +0.050 ns  +1.267 / +0.050 ns
+Global-route overflow                         0                   0
+Utilization at global route                   43.5%               42.5%
+SRAM input buffers over 50 um from their pin  212                 188
+============================================  ==================  ==================
+
+The committed code was tidied after short-capture-2 and places the same
+466 buffers at the same places, which was compared but not run through
+the stages again. Nothing here was routed in detail; the full run
+signoff-8 takes it through every stage.

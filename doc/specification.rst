@@ -364,8 +364,8 @@ at least every 400 um of trunk up to the root of its tree. Below the
 root, a tree buffer is a clkbuf_16 only where its net is longer than
 300 um or has more than 12 loads, and a clkbuf_8 or clkbuf_4 elsewhere.
 Leaf clusters hold up to 12 registers within 45 um. A row clock gate
-with up to 12 registers within 80 um is a sdlclkp_4 and drives them
-with no tree or delay buffer below it. Each SRAM clock pin has a
+with up to 12 registers within 80 um (60 um for more than six) is a
+sdlclkp_4 and drives them with no tree or delay buffer below it. Each SRAM clock pin has a
 clkbuf_4 of its own beside its macro, so that no leaf spans two macros.
 No ``clk`` tree buffer below the trunk drives a load further than
 400 um: further loads take a clkbuf_16 of their own beside it, fed

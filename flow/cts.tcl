@@ -40,14 +40,23 @@ proc net_span {net} {
                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
 }
 
-set own_gate_limit  12
-set own_gate_span   80.0
+# A gate of nine registers over 79.9 um gave 153.7 ps of clock slew at
+# tt once routed (u_prune_merge.g_bin[27], signoff-7), while no gate of
+# five registers, up to 86.7 um across, went over 150 ps. Gates of more
+# than six registers therefore keep to the shorter span.
+set own_gate_limit      12
+set own_gate_span       80.0
+set own_gate_wide       6
+set own_gate_wide_span  60.0
 set own_gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set own_gate_nets {}
 foreach inst [$block getInsts] {
   if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL" || [$net getITermCount] - 1 > $own_gate_limit || [net_span $net] > $own_gate_span} continue
+  if {$net eq "NULL"} continue
+  set registers [expr {[$net getITermCount] - 1}]
+  set span_limit [expr {$registers > $own_gate_wide ? $own_gate_wide_span : $own_gate_span}]
+  if {$registers > $own_gate_limit || [net_span $net] > $span_limit} continue
   $inst swapMaster $own_gate_master
   cts::set_skip_clock_nets $net
   lappend own_gate_nets $net

@@ -111,6 +111,8 @@ base-ecoroute-1         4ae2c8d  ECO, stopped  n/a       n/a         n/a      n/
 base-ecoroute-2         4ae2c8d  ECO, route    n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 base-eco-27             fa438df  ECO           +0.594    0.0         +0.047   n/a         0       403,402    `incremental repair <eco.rst>`_
 short-eco-18            fa438df  ECO           +0.833    0.0         +0.027   n/a         0       400,117    `incremental repair <eco.rst>`_
+signoff-7 (base)        note 13  sign-off      +0.601    0.0         +0.046   n/a         0       387,742    `sign-off runs <signoff.rst>`_
+signoff-7 (short)       note 13  sign-off      +0.832    0.0         +0.027   n/a         0       385,574    `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -194,6 +196,10 @@ stages outside make at four threads on a copy of signoff-5's base
 placement. base-eco-27 and short-eco-18 read signoff-5's routed
 databases, and short-ecoant-1 ran the antenna buffers of commit
 db2d3b6 alone on short-eco-18's result.
+
+Note 13: signoff-7 judged the final databases of base-eco-27 and
+short-eco-18 (stages up to the route as commit 7bc1666 holds them,
+repair stage of commit fa438df) with ``make judge`` of that commit.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -631,3 +631,100 @@ run, since it needs both final databases.
 Not done in signoff-6: the base outline's final database, its
 judgement, the kept-pin comparison, the [frozen] check of the shorter
 outline, and the record of runs/signoff.csv.
+
+10. signoff-7: both outlines judged on signoff-5's routed databases
+===================================================================
+
+signoff-7 took the routed databases of signoff-5 again (every stage up
+to the route as commit 7bc1666 holds it) and ran the repair stage of
+commit fa438df in both outlines, with its route in sessions of its own
+and its design-rule sizing at 70% of the slew limit (runs/eco.rst,
+"Route in a session of its own"). The base outline's first route
+stopped on ``window_stage_q[0]_reg/RESET_B`` as before, and the second
+try, with the wires of ``net6720`` taken off, ran through:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin window_stage_q\[0\]_reg/RESET_B does not have access point
+   eco        route try 2: wires of net6720 taken off
+   eco end    func  slow setup wns    0.594 ns  tns      0.000 ns
+   eco end    func  fast hold  wns    0.047 ns  tns      0.000 ns
+   eco end    slew violators 0  capacitance violators 0  antenna nets 2  drc markers 0  unrouted nets 0
+   eco        changed nets 654  route tries 2  run time 64.4 min
+
+The shorter outline's stage (short-eco-18) needed one try and ended
+with no slew violator (33 before), 36 SRAM output pins over their load
+and 2 antenna nets, in 45.1 minutes. Both results were then finished
+and judged with ``make judge`` in each outline, with the sign-off
+command's ``--record``, and the kept-pin comparison ran on the two
+final databases. The synthesis script was held at commit 7bc1666's
+for the judgement, so that no stage before the repair ran again.
+
+.. image:: pictures/signoff-7-base.png
+   :width: 280
+
+.. code-block:: text
+
+   SIGNOFF FAIL vsd (not signed off): 24 passed; failed: routing, drc, electrical, record;
+     open: antenna, clocks; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL vsd_short (not signed off): 27 passed; failed: frozen, antenna, electrical,
+     record; not applicable: rebuilt, levels, faults
+
+In the base outline, routing, DRC, electrical and record failed only
+because their pending rows had nothing left to cover: the 1,211 met3
+minimum-area shapes, the two met1 shapes, every slew and load
+violator of signoff-4 are gone. What remains are two antenna nets and
+nine clock pins over 150 ps at tt:
+
+.. code-block:: text
+
+   fail nets: 2 nets break an antenna rule: net8390 on met3 at output8390/A (ratio 5907.07,
+     at most 5399.36), net7097 on met3 at macro_input_buffer_26111722/A (ratio 5499.22, at most 4686.56)
+   fail slew/func/tt_025C_1v80: 153.7 ps (at most 150), u_prune_merge.g_bin[27].count_q[4]_reg/CLK;
+     9 of 6919 pins over
+
+In the shorter outline the frozen check passed (ports, logic and pin
+order against the base outline's final database), so its pending row
+goes. Its misses are the two antenna nets ``net7049`` and ``net6105``
+and the 36 SRAM output pins. The kept-pin comparison passed: 178 west
+and 23 south pins and the supply boxes on the kept edges have the same
+layer, position and size, and there is no east or north pin.
+
+The two antenna misses of each outline are nets that still broke the
+side-area rule after both diode rounds, which the stage of commit
+db2d3b6 buffers (short-ecoant-1 took the shorter outline's two to
+none). The nine clock pins hang on one row gate of nine registers
+spread over 79.9 um, which commit 4582f3d no longer lets drive its
+registers directly. The SRAM output pins are the placement's
+(runs/short.rst, section 5). The full run signoff-8 takes every one of
+these changes but the last clock change through every stage.
+
+=============================  ====================  ====================  ====================
+Figure                         signoff-4 (base)      signoff-7 (base)      signoff-7 (short)
+=============================  ====================  ====================  ====================
+Setup, ss                      +0.410 ns             +0.601 ns             +0.832 ns
+Hold, ff                       +0.054 ns             +0.046 ns             +0.027 ns
+Slew pins over                 94                    0                     0
+Load pins over                 1                     0                     36
+Antenna nets                   7                     2                     2
+Clock slew at tt               349.7 ps              153.7 ps (9 pins)     148.5 ps
+Routing and DRC                1,211 + 2 shapes      clean                 clean
+Cell area (sign-off)           410,053 um2           387,742 um2           385,574 um2
+Utilization (project)          42.6%                 42.4%                 44.8%
+Static IR drop                 0.17%                 0.17% (3.1 mV)        0.17%
+Power on the workload          112.75 mW             112.83 mW             111.85 mW
+Port skew, clk / aclk          met                   0.200 / 0.118 ns      0.228 / 0.138 ns
+clk spread (project)           0.956 ns              0.645 ns              0.561 ns
+aclk minus clk mean (project)  +0.750 ns             -0.020 ns             -0.077 ns
+=============================  ====================  ====================  ====================
+
+Power and IR drop rest on the SRAMs' typical-only models and the
+specification's 4 mW a macro, so they are estimates. The project's
+scripts: the floorplan check, scan shift on all eight chains and the
+four-state run pass in both outlines, and the clock report fails in
+both with the clk spread above (runs/clock.rst, section 6). runs/signoff.csv
+now holds signoff-7's figures of both outlines.
+
+Not done in signoff-7: no stage before the repair ran again, so the
+tie cells of synthesis, the SRAM output buffers and the clock changes
+were not in it, and nothing was run with ``--release``.

@@ -543,3 +543,42 @@ new session with the wires of every net that stopped an earlier try
 taken off, up to four tries. The stage's figures now count the signal
 nets without wires too, and the stage fails when that count rises.
 On the tie database of short-eco-16 the count is 22.
+
+At commit fa438df the stage ran in both outlines on signoff-5's routed
+databases (base-eco-27, short-eco-18). With the sizing margin at 70%
+it sized or buffered 191 of 199 flagged nets in the base outline and
+164 of 204 in the shorter one (the other 40 are SRAM outputs, left as
+they are), and changed 654 and 594 nets in all.
+
+=====================  ==============  ==============  ==============  ==============
+Figure                 base, routed    base-eco-27     short, routed   short-eco-18
+=====================  ==============  ==============  ==============  ==============
+Setup, slow            +0.481 ns       +0.594 ns       +0.742 ns       +0.833 ns
+Hold, fast             +0.018 ns       +0.047 ns       +0.004 ns       +0.027 ns
+Slew violators         0               0               33              0
+Load violators         0               0               36              36
+Antenna nets           39              2               37              2
+Router markers         0               0               0               0
+Unrouted nets          0               0               0               0
+Route tries                            2                               1
+Run time                               64.4 min                        45.1 min
+=====================  ==============  ==============  ==============  ==============
+
+The four antenna nets left broke the side-area rule on met3 or met4
+after both diode rounds, by 1.03 to 1.49 times the allowed ratio. Since
+commit db2d3b6 the route session buffers every input that the diode
+rounds leave, with the same cells as the stage's first buffers, timed
+on the second repair's parasitics, and routes the changed nets once
+more. Run alone on short-eco-18's result (short-ecoant-1), it placed
+two buf_8 and routed to no violation:
+
+.. code-block:: text
+
+   eco        antennas: output7055/A buffered with sky130_fd_sc_hd__buf_8, ratio 1.49 times the allowed
+   eco        antennas: place6109/A buffered with sky130_fd_sc_hd__buf_8, ratio 1.03 times the allowed
+   [INFO DRT-0199]   Number of violations = 86.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco        antenna inputs left by the diodes 2, buffered 2
+   [INFO ANT-0002] Found 0 net violations.
+
+The buffered result of short-ecoant-1 was not extracted or judged.

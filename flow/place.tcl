@@ -151,6 +151,14 @@ if {$quick} {
   global_placement -timing_driven -routability_driven -density 0.42 -pad_left 1 -pad_right 1
 }
 
+# Tie cells beside their loads
+# Synthesis makes one tie cell for each constant net, and in signoff-8
+# the repair stage still found 22 tie loads to split, 16 of them on one
+# high net. Each load gets a tie cell of its own here, before the scan
+# netlist is written, so that both outlines carry them.
+repair_tie_fanout -separation 2 $tie_master/HI
+repair_tie_fanout -separation 2 $tie_master/LO
+
 # ======================================================================
 # Scan chains and repair
 # ======================================================================

@@ -102,8 +102,8 @@ hierarchy -top vsd
 splitnets
 opt_clean -purge
 
-# One tie cell for each constant pin, so that placement puts each beside
-# its load. A single high cell fed loads across the die (signoff-5).
+# One tie cell for each constant net, not one for the design, whose high
+# output fed loads across the die (signoff-5)
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_4 A X
 

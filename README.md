@@ -119,8 +119,9 @@ Closed:
 - Setup, hold, slew, clock slew, routing, DRC, LVS, utilization and the
   `[frozen]` comparison of the shorter outline at sign-off (signoff-7),
   and the kept-pin comparison of the two final databases.
-- Synthesis maps each constant pin to a tie cell of its own (commit
-  4ae2c8d), so that no tie net crosses the die.
+- Synthesis makes a tie cell for each constant net (commit 4ae2c8d,
+  30 instead of 2), and placement splits the rest so that each tie
+  load has a cell of its own beside it.
 - Hand-off views: `make handoff` writes the abstract, timing models at
   three corners (one corner a session, without the port driving cell),
   a stand-alone SDC for each mode with the port budgets as figures, and

@@ -728,3 +728,51 @@ now holds signoff-7's figures of both outlines.
 Not done in signoff-7: no stage before the repair ran again, so the
 tie cells of synthesis, the SRAM output buffers and the clock changes
 were not in it, and nothing was run with ``--release``.
+
+11. signoff-8: the full run of commit 62916ed
+=============================================
+
+signoff-8 ran ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` from an
+empty build folder with commit 62916ed, which holds the tie cells of
+synthesis, the shorter outline's buffers at the SRAM outputs, the clock
+tree changes of runs/clock.rst section 6, and the repair stage's route
+in sessions of its own with antenna buffers after the diode rounds. It
+started at 04:12 and both outlines had been routed by 06:48. The
+stages' own figures (slow setup and fast hold in functional mode, on
+placement or global-route estimates up to the route and on the repair
+stage's extraction after it):
+
+=====================  ======================  ======================
+Stage                  Base outline            Shorter outline
+=====================  ======================  ======================
+Placement              +0.263 / +0.126 ns      n/a / n/a
+Clock tree             +0.479 / +0.032 ns      +0.253 / +0.042 ns
+Global route           +0.876 / +0.051 ns      +0.765 / +0.052 ns
+Route, repair start    +0.631 / -0.014 ns      +0.286 ns setup
+Repair stage end       +1.067 / +0.045 ns      see below
+Stage time, route      99.4 min                see below
+=====================  ======================  ======================
+
+The base outline's clock report on its global route gave a clk spread
+of 0.284 ns at the slow corner (0.543 ns for signoff-5's tree), with
+aclk within 0.001 ns of clk. Its repair stage started from 87 slew
+pins, one load pin and 39 antenna nets on the extracted wires, needed
+one route try, buffered the one input that the diode rounds left, and
+ended with none of them, no router marker and no unrouted net, in 52.9
+minutes:
+
+.. code-block:: text
+
+   eco        antenna inputs left by the diodes 1, buffered 1
+   eco end    func  slow setup wns    1.067 ns  tns      0.000 ns
+   eco end    func  fast hold  wns    0.045 ns  tns      0.000 ns
+   eco end    slew violators 0  capacitance violators 0  antenna nets 0  drc markers 0  unrouted nets 0
+   eco        changed nets 766  route tries 1  run time 52.9 min
+
+The shorter outline started its repair stage with no load violator
+(36 in signoff-7), since every SRAM output now drives a buffer beside
+its pin, and with 33 slew pins and 42 antenna nets. The repair stage
+still split 22 tie loads in each outline, 16 of them on one high net:
+synthesis makes one tie cell for each constant net rather than for
+each load, so commit 5b06088 splits the ties in the placement stage,
+after this run had started.

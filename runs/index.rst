@@ -113,6 +113,9 @@ base-eco-27             fa438df  ECO           +0.594    0.0         +0.047   n/
 short-eco-18            fa438df  ECO           +0.833    0.0         +0.027   n/a         0       400,117    `incremental repair <eco.rst>`_
 signoff-7 (base)        note 13  sign-off      +0.601    0.0         +0.046   n/a         0       387,742    `sign-off runs <signoff.rst>`_
 signoff-7 (short)       note 13  sign-off      +0.832    0.0         +0.027   n/a         0       385,574    `sign-off runs <signoff.rst>`_
+base-eco-28             62916ed  ECO           +1.067    0.0         +0.045   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+short-eco-19            62916ed  ECO, stopped  +0.286    0.0         n/a      n/a         n/a     n/a        `sign-off runs <signoff.rst>`_
+signoff-8 (base)        62916ed  sign-off      +1.067    0.0         +0.044   n/a         0       386,743    `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_

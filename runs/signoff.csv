@@ -1,20 +1,20 @@
 name,figure,value
 vsd,bench_fanout_entries,230
 vsd,bench_frame_cycles,747
-vsd,cell_area_um2,387742
+vsd,cell_area_um2,386743
 vsd,core_area_um2,3.76064e+06
 vsd,die_area_um2,3.8445e+06
-vsd,excepted_endpoints,2574
+vsd,excepted_endpoints,2576
 vsd,exceptions,6
 vsd,frame_core_cycles,517
-vsd,hold_slack_ns,0.046049
+vsd,hold_slack_ns,0.04415
 vsd,max_delays_ns,6
 vsd,period_ns,12
-vsd,power_mw,112.835
-vsd,setup_slack_ns,0.600911
-vsd,synth_cells,32629
-vsd,timed_endpoints,31894
-vsd,wire_length_um,2.70387e+06
+vsd,power_mw,112.644
+vsd,setup_slack_ns,1.06665
+vsd,synth_cells,32657
+vsd,timed_endpoints,31895
+vsd,wire_length_um,2.70724e+06
 vsd_short,bench_fanout_entries,230
 vsd_short,bench_frame_cycles,747
 vsd_short,cell_area_um2,385574

@@ -749,8 +749,8 @@ Placement              +0.263 / +0.126 ns      n/a / n/a
 Clock tree             +0.479 / +0.032 ns      +0.253 / +0.042 ns
 Global route           +0.876 / +0.051 ns      +0.765 / +0.052 ns
 Route, repair start    +0.631 / -0.014 ns      +0.286 ns setup
-Repair stage end       +1.067 / +0.045 ns      see below
-Stage time, route      99.4 min                see below
+Repair stage end       +1.067 / +0.045 ns      stopped (DPL-0033)
+Stage time, route      99.4 min                n/a
 =====================  ======================  ======================
 
 The base outline's clock report on its global route gave a clk spread
@@ -776,3 +776,64 @@ still split 22 tie loads in each outline, 16 of them on one high net:
 synthesis makes one tie cell for each constant net rather than for
 each load, so commit 5b06088 splits the ties in the placement stage,
 after this run had started.
+
+The shorter outline's repair stage then stopped before its route: its
+design-rule repair sized a FIRM SRAM output buffer from buf_4 to buf_8,
+and the legaliser could not move it off a tap:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    sram_output_buffer167 (sky130_fd_sc_hd__buf_8) overlaps TAP_TAPCELL_ROW_689_3181 (sky130_fd_sc_hd__tapvpwrvgnd_1)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Since commit a1641f3 the stage frees a resized cell that an earlier
+stage fixed. So signoff-8 judged the base outline alone, and its
+shorter-outline judgement and the kept-pin comparison failed on the
+missing final database. A rerun of the shorter outline's repair stage
+with commit a1641f3's script was started too late in the
+session to finish.
+
+.. image:: pictures/signoff-8-base.png
+   :width: 280
+
+.. code-block:: text
+
+   SIGNOFF FAIL vsd (not signed off): 24 passed; failed: routing, antenna, drc, clocks,
+     electrical, record; not applicable: frozen, rebuilt, levels, faults
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_token0.u_macro/dout1[2] 27.72 fF (at most 27.56)
+
+Routing, antenna, DRC, clocks and record failed only on pending rows of
+commit 62916ed that had nothing left to cover. The base outline's one
+miss is an SRAM output 0.16 fF over its load; the buffers beside the
+SRAM outputs are placed in the shorter outline only.
+
+=============================  ====================  ====================
+Figure                         signoff-7 (base)      signoff-8 (base)
+=============================  ====================  ====================
+Setup, ss                      +0.601 ns             +1.067 ns
+Hold, ff                       +0.046 ns             +0.044 ns
+Slew pins over                 0                     0
+Load pins over                 0                     1 (27.72 fF)
+Antenna nets                   2                     0
+Clock slew at tt               153.7 ps (9 pins)     149.1 ps
+Routing, DRC, LVS              clean                 clean
+Cell area (sign-off)           387,742 um2           386,743 um2
+Utilization (project)          42.4%                 42.3%
+Static IR drop                 0.17% (3.1 mV)        0.17% (3.1 mV)
+Power on the workload          112.83 mW             112.64 mW
+Port skew, clk / aclk          0.200 / 0.118 ns      0.129 / 0.129 ns
+clk spread (project)           0.645 ns              0.349 ns
+aclk minus clk mean (project)  -0.020 ns             -0.092 ns
+=============================  ====================  ====================
+
+Power and IR drop are estimates on the SRAMs' typical-only models. The
+project's scripts on the base final database and netlist pass: the
+floorplan check (42.3% of 951,748 um2), the clock report (clk spread
+0.349 ns, aclk within 0.092 ns), scan shift on all eight chains and
+the four-state run. runs/signoff.csv holds signoff-8's figures of the
+base outline and signoff-7's of the shorter one.
+
+Not done in signoff-8: the shorter outline's repair stage and
+judgement, the kept-pin comparison and the ``[frozen]`` check on one
+run's two final databases, and no ``--release`` run.

@@ -9,25 +9,24 @@ frame's best word end. It is built in sky130 (`sky130_fd_sc_hd`) on an
 83.3 MHz core clock with ten OpenRAM 1RW+1R macros, and is delivered in
 two outlines: the base outline and one 2% shorter at the north edge.
 
-![Base outline after the repair stage, run signoff-7](runs/pictures/signoff-7-base.png)
+![Base outline after the repair stage, run signoff-8](runs/pictures/signoff-8-base.png)
 
-The design is **not signed off**. The last judgement, signoff-7
-(runs/signoff.rst, section 10), ran the repair stage of commit fa438df
-on signoff-5's routed databases (every stage up to the route as commit
-7bc1666 holds it) and judged both outlines. In the base outline setup
-(+0.601 ns), hold (+0.046 ns), slew and load, routing, DRC, LVS, IR
-drop, port skew, equivalence, the testbench on RTL and gates, coverage,
-mutants and utilization (42.4%) pass, and two antenna nets and nine
-clock pins at 153.7 ps against 150 ps at tt are missed. The shorter
-outline passes the same checks and its `[frozen]` comparison with the
-base outline's final database, and misses two antenna nets and 36 SRAM
-output pins over their load. The kept-pin comparison of the two final
-databases passes, and runs/signoff.csv holds signoff-7's figures. The
-project's clock report fails in both (clk spread 0.645 and 0.561 ns
-against 0.5 ns). Each of these misses has a change in a later commit
-that was measured at the stage where its cause lies but not yet
-judged; the full run signoff-8 of commit 62916ed was started from an
-empty build folder to take them through every stage.
+The design is **not signed off**. The last full run, signoff-8
+(runs/signoff.rst, section 11), ran `make signoff` of commit 62916ed
+from an empty build folder. Its base outline passes every check of the
+sign-off command but one SRAM output pin 0.16 fF over its load
+(`u_token0.u_macro/dout1[2]`, 27.72 fF against 27.56): setup
++1.067 ns, hold +0.044 ns, antennas, clock slew at tt (149.1 ps),
+routing, DRC, LVS, IR drop, port skew, equivalence, the testbench on
+RTL and gates, coverage, mutants and utilization (42.3%), and the
+project's floorplan, clock (clk spread 0.349 ns), scan shift and
+four-state scripts pass. The shorter outline's repair stage of that run
+stopped on a resized fixed buffer (fixed in commit a1641f3), so the
+shorter outline was last judged in signoff-7 (section 10), where it
+passed its `[frozen]` comparison with the base outline and missed two
+antenna nets and 36 SRAM output pins, both since mended at their stage
+but not yet judged. The kept-pin comparison passed on signoff-7's two
+final databases.
 
 ## Targets and results
 
@@ -37,31 +36,32 @@ its own extraction of the final layout, unless the row says otherwise.
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The table gives each target with the requirement's figure and the
-result of signoff-7 in each outline: stages up to the route as commit
-7bc1666 holds them, repair stage of commit fa438df.
+latest judgement of each outline: signoff-8 (commit 62916ed) for the
+base outline, signoff-7 (stages up to the route as commit 7bc1666 holds
+them, repair stage of commit fa438df) for the shorter one.
 
-| Target | Requirement | Base outline (signoff-7) | Shorter outline (signoff-7) | Status |
+| Target | Requirement | Base outline (signoff-8) | Shorter outline (signoff-7) | Status |
 |---|---|---|---|---|
 | Throughput, fully active frame | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | same RTL | met |
 | Testbench on RTL and gates | every run passes | 14 of 14 on RTL, 20 of 20 on gates | same | met |
 | Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | same RTL | met |
 | Mutants | bars of the sign-off command | 93.3%, control 100%, 2 survivors listed below | same RTL | met |
-| Size | about 34,000 cells | 32,629 at synthesis | same netlist | met |
+| Size | about 34,000 cells | 32,657 at synthesis | 32,629 (earlier netlist) | met |
 | Equivalence, netlist to RTL | proved | proved | proved | met |
-| Setup, 12.0 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns | slack >= 0 | +0.601 ns | +0.832 ns | met |
-| Hold, 50 ps, at ff | slack >= 0 | +0.046 ns | +0.027 ns | met |
-| Slew and load | Liberty and SDC limits | none over | 36 SRAM outputs over their load | shorter open |
-| Clock slew | 150 ps at tt | 153.7 ps on 9 pins of one row gate | 148.5 ps | base open |
-| Skew at port registers | 0.5 ns | 0.200 ns (clk), 0.118 ns (aclk) | 0.228 ns, 0.138 ns | met |
-| Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 0.645 ns | 0.561 ns | open |
-| aclk matched to clk (project script) | mean arrival within 0.3 ns | 0.020 ns | 0.077 ns | met |
-| Antennas | no violation | 2 nets | 2 nets | open |
+| Setup, 12.0 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns | slack >= 0 | +1.067 ns | +0.832 ns | met |
+| Hold, 50 ps, at ff | slack >= 0 | +0.044 ns | +0.027 ns | met |
+| Slew and load | Liberty and SDC limits | 1 SRAM output at 27.72 fF against 27.56 | 36 SRAM outputs over their load | open |
+| Clock slew | 150 ps at tt | 149.1 ps | 148.5 ps | met |
+| Skew at port registers | 0.5 ns | 0.129 ns (clk), 0.129 ns (aclk) | 0.228 ns, 0.138 ns | met |
+| Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 0.349 ns | 0.561 ns | shorter open |
+| aclk matched to clk (project script) | mean arrival within 0.3 ns | 0.092 ns | 0.077 ns | met |
+| Antennas | no violation | none | 2 nets | shorter open |
 | Routing and DRC | clean | clean | clean | met |
 | LVS | clean | clean | clean | met |
 | Static IR drop | within 3% per rail | 0.17%, 3.1 mV (estimate, 4 mW per SRAM) | 0.17% (estimate) | met |
-| Power on the workload | reported | 112.83 mW (estimate) | 111.85 mW (estimate) | reported |
-| Utilization | 43% base, at most 48% shorter | 42.4% | 44.8% | met |
-| Kept-edge pins | west, south and east unchanged | 178 west and 23 south pins, no east or north pin | same, compared on both final databases | met |
+| Power on the workload | reported | 112.64 mW (estimate) | 111.85 mW (estimate) | reported |
+| Utilization | 43% base, at most 48% shorter | 42.3% | 44.8% | met |
+| Kept-edge pins | west, south and east unchanged | 178 west and 23 south pins, no east or north pin | same, compared on signoff-7's two final databases | met |
 | Same netlist in both outlines | sign-off `[frozen]` logic | | passes | met |
 | Scan chains | every flop on eight chains, shift passes | shift passes on 8 chains | shift passes | met |
 | No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | passes | met |
@@ -132,30 +132,28 @@ Closed:
 
 Open, in the order they are to be worked:
 
-- signoff-8, `make signoff` of commit 62916ed from an empty build
-  folder, which takes the tie cells of synthesis, the SRAM output
-  buffers, the clock tree changes, the repair stage's route retry and
-  its antenna buffers through every stage. It had not finished when
-  this README was written.
-- Antennas: two nets in each outline of signoff-7 still broke the
-  side-area rule on met3 after both diode rounds. The repair stage of
-  commit db2d3b6 buffers such inputs, which took the shorter outline's
-  two to none on that database (short-ecoant-1).
-- SRAM outputs of the shorter outline over their load (36 in signoff-7):
-  the repair's repeaters filled the band rows. Commit c749c23 puts a
-  buf_4 beside each SRAM output before global placement, which left
-  none over at global route (runs/short.rst, section 5).
-- The clock spread over every clk sink (0.645 and 0.561 ns against the
-  flow's 0.5 ns) comes from one 1.65 mm tree net, far SRAM leaves and
-  tree cells that the global-route repair moved onto met2 routes.
-  Commits 5fbc2df and 62916ed gave 0.334 ns at global route in the
-  base outline (runs/clock.rst, section 6), at the cost of setup there
-  (+0.776 to +0.269 ns).
-- Clock slew at tt in the base outline: nine registers of one row gate
-  over 79.9 um at 153.7 ps. Commit 4582f3d gives such gates a tree,
-  after signoff-8 had started, so it is not yet run.
+- The shorter outline of a full run: signoff-8's repair stage stopped
+  when its design-rule repair sized a fixed SRAM output buffer onto a
+  tap (DPL-0033). Commit a1641f3 frees such a cell first; the shorter
+  outline's repair stage, judgement, `[frozen]` check and the kept-pin
+  comparison of one run's two final databases are to run again.
+- One SRAM output of the base outline over its load (27.72 fF against
+  27.56 in signoff-8). The buffers beside the SRAM outputs (commit
+  c749c23) are placed in the shorter outline only; the same rule is to
+  be applied to the base outline.
+- Antennas and SRAM outputs of the shorter outline, which signoff-7
+  missed (2 nets, 36 pins): the antenna buffers after the diode rounds
+  and the SRAM output buffers mend them at their stage (short-ecoant-1,
+  short-capture-2) and took the base outline of signoff-8 to no antenna
+  net, but no shorter final database with them has been judged.
+- The clk spread of the shorter outline (0.561 ns in signoff-7); the
+  new tree gave 0.349 ns in the base outline of signoff-8.
+- Commits after signoff-8 that no full run has taken: row gates of
+  more than six registers keep within 60 um (4582f3d), placement splits
+  the remaining tie loads (5b06088), and the fixed-cell change above.
 - Committed views under `views/` with `[[rebuilt]]` entries and the
-  release, both from a whole run of both outlines that passes.
+  release, both from a whole run of both outlines that passes. The
+  integration notes still quote signoff-4's hand-off run.
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
   earlier write, which the later item supersedes. The simulation model

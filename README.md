@@ -85,8 +85,9 @@ Closed:
 - One SDC per mode, passing the sign-off command's constraint checks.
 - Flow scripts from synthesis to GDS driven by make, and `make signoff`
   for both outlines.
-- Setup, hold, slew and load, routing, DRC, LVS and utilization of the
-  base outline at sign-off (signoff-7). The
+- Setup, hold, slew, antennas, clock slew at tt, routing, DRC, LVS and
+  utilization of the base outline at sign-off, and the project's clk
+  spread (0.349 ns), in the full run signoff-8. The
   global-route stage repairs on estimates with the extraction corners'
   layer RC and margins measured against extraction (runs/estimates.rst).
 - The repair stage on the routed database is incremental: it repairs
@@ -113,9 +114,9 @@ Closed:
   floorplan and utilization check, scan shift simulation through all
   eight chains, four-state reset simulation, clock-tree skew and
   insertion report with the SRAM clock pins counted, and the kept-pin
-  comparison of the two outlines. On signoff-7's final databases the
-  floorplan check, scan shift, four-state and kept-pin scripts pass and
-  the clock report fails.
+  comparison of the two outlines. On signoff-8's base outline every one
+  of them passes; on signoff-7's databases the kept-pin comparison
+  passed and the shorter outline's clock report failed.
 - Setup, hold, slew, clock slew, routing, DRC, LVS, utilization and the
   `[frozen]` comparison of the shorter outline at sign-off (signoff-7),
   and the kept-pin comparison of the two final databases.

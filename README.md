@@ -121,8 +121,9 @@ Closed:
   `[frozen]` comparison of the shorter outline at sign-off (signoff-7),
   and the kept-pin comparison of the two final databases.
 - Synthesis makes a tie cell for each constant net (commit 4ae2c8d,
-  30 instead of 2), and placement splits the rest so that each tie
-  load has a cell of its own beside it.
+  30 instead of 2), in signoff-8. Placement splitting the rest, so that
+  each tie load has a cell of its own beside it (commit 5b06088), has
+  run only in CI's quick placement.
 - Hand-off views: `make handoff` writes the abstract, timing models at
   three corners (one corner a session, without the port driving cell),
   a stand-alone SDC for each mode with the port budgets as figures, and

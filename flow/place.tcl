@@ -20,112 +20,121 @@ load_stage 3_pdn
 # global placement. Registers placed there instead (run
 # short-capture-1) brought their clock, scan and scan-enable wires into
 # the bands, overflowed at the dense pins of u_token1 and left 25 more
-# SRAM input buffers over 50 um from their pins. The base outline keeps
-# the placer's result, since its placement orders the scan chains that
-# both outlines share.
-if {$outline eq "short"} {
-  set block [ord::get_db_block]
-  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+# SRAM input buffers over 50 um from their pins. The base outline
+# without them kept one output at 27.72 fF in signoff-8, so both
+# outlines take them. The base outline inserts them, and they reach the
+# shorter one through the scan netlist, which only places them again.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-  # Band rows and the sites that taps hold. The soft blockages of the
-  # band rows run east and west, the corridor's north and south.
-  set band_boxes {}
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box getDX] > [$box getDY]} {
-      lappend band_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# Band rows and the sites that taps hold. The soft blockages of the
+# band rows run east and west, the corridor's north and south.
+set band_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box getDX] > [$box getDY]} {
+    lappend band_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach band $band_boxes {
+    lassign $band x0 y0 x1 y1
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      lappend band_rows $row
+      dict lappend rows_at [$box yMin] $row
+      set row_sites($row) [string repeat 0 [$row getSiteCount]]
+      break
     }
   }
-  set band_rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    foreach band $band_boxes {
-      lassign $band x0 y0 x1 y1
-      if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
-        lappend band_rows $row
-        dict lappend rows_at [$box yMin] $row
-        set row_sites($row) [string repeat 0 [$row getSiteCount]]
-        break
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  if {![dict exists $rows_at [$box yMin]]} continue
+  foreach row [dict get $rows_at [$box yMin]] {
+    set row_box [$row getBBox]
+    set spacing [$row getSpacing]
+    if {[$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin]} {
+      set first [expr {max(0, ([$box xMin] - [$row_box xMin]) / $spacing)}]
+      set last  [expr {min([$row getSiteCount], ([$box xMax] - [$row_box xMin] + $spacing - 1) / $spacing) - 1}]
+      set row_sites($row) [string replace $row_sites($row) $first $last [string repeat 1 [expr {$last - $first + 1}]]]
+    }
+  }
+}
+
+# One buffer at every SRAM output that drives a load
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set buffer_sites  [expr {[$buffer_master getWidth] / [[lindex $band_rows 0] getSpacing]}]
+set free          [string repeat 0 $buffer_sites]
+set buffer_reach  60.0
+set distances {}
+set unplaced  0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getITermCount] < 2} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    # Band in front of the pin
+    set band {}
+    foreach box $band_boxes {
+      lassign $box x0 y0 x1 y1
+      set gap [expr {min(abs($y0 - $pin_y), abs($y1 - $pin_y))}]
+      if {$pin_x >= $x0 && $pin_x <= $x1 && ($band eq {} || $gap < [lindex $band 0])} {
+        set band [list $gap $y0 $y1]
       }
     }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-    set box [$inst getBBox]
-    if {![dict exists $rows_at [$box yMin]]} continue
-    foreach row [dict get $rows_at [$box yMin]] {
-      set row_box [$row getBBox]
+
+    # Nearest free sites on either side of the pin in each of its rows
+    set best {}
+    foreach row $band_rows {
+      set box [$row getBBox]
+      if {$band eq {} || [$box yMin] < [lindex $band 1] || [$box yMax] > [lindex $band 2]} continue
       set spacing [$row getSpacing]
-      if {[$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin]} {
-        set first [expr {max(0, ([$box xMin] - [$row_box xMin]) / $spacing)}]
-        set last  [expr {min([$row getSiteCount], ([$box xMax] - [$row_box xMin] + $spacing - 1) / $spacing) - 1}]
-        set row_sites($row) [string replace $row_sites($row) $first $last [string repeat 1 [expr {$last - $first + 1}]]]
+      set target  [expr {max(0, min([$row getSiteCount] - $buffer_sites,
+                                     round(double($pin_x - [$box xMin]) / $spacing - $buffer_sites / 2.0)))}]
+      foreach start [list [string last $free $row_sites($row) [expr {$target + $buffer_sites - 1}]] \
+                          [string first $free $row_sites($row) $target]] {
+        if {$start < 0} continue
+        set x [expr {[$box xMin] + $start * $spacing}]
+        set distance [expr {(abs($x + $buffer_sites * $spacing / 2.0 - $pin_x)
+                             + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)) / $dbu}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $row $start $x]
+        }
       }
     }
-  }
+    if {$best eq {} || [lindex $best 0] > $buffer_reach} {
+      incr unplaced
+      continue
+    }
 
-  # One buffer at every SRAM output that drives a load
-  set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-  set buffer_sites  [expr {[$buffer_master getWidth] / [[lindex $band_rows 0] getSpacing]}]
-  set free          [string repeat 0 $buffer_sites]
-  set buffer_reach  60.0
-  set distances {}
-  set unplaced  0
-  foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    foreach iterm [$macro getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getITermCount] < 2} continue
-      lassign [$iterm getAvgXY] found pin_x pin_y
-
-      # Band in front of the pin
-      set band {}
-      foreach box $band_boxes {
-        lassign $box x0 y0 x1 y1
-        set gap [expr {min(abs($y0 - $pin_y), abs($y1 - $pin_y))}]
-        if {$pin_x >= $x0 && $pin_x <= $x1 && ($band eq {} || $gap < [lindex $band 0])} {
-          set band [list $gap $y0 $y1]
-        }
+    lassign $best distance row start x
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $macro} {
+        lappend loads [$load getInst]
       }
-
-      # Nearest free sites on either side of the pin in each of its rows
-      set best {}
-      foreach row $band_rows {
-        set box [$row getBBox]
-        if {$band eq {} || [$box yMin] < [lindex $band 1] || [$box yMax] > [lindex $band 2]} continue
-        set spacing [$row getSpacing]
-        set target  [expr {max(0, min([$row getSiteCount] - $buffer_sites,
-                                       round(double($pin_x - [$box xMin]) / $spacing - $buffer_sites / 2.0)))}]
-        foreach start [list [string last $free $row_sites($row) [expr {$target + $buffer_sites - 1}]] \
-                            [string first $free $row_sites($row) $target]] {
-          if {$start < 0} continue
-          set x [expr {[$box xMin] + $start * $spacing}]
-          set distance [expr {(abs($x + $buffer_sites * $spacing / 2.0 - $pin_x)
-                               + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)) / $dbu}]
-          if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $row $start $x]
-          }
-        }
-      }
-      if {$best eq {} || [lindex $best 0] > $buffer_reach} {
-        incr unplaced
-        continue
-      }
-
-      lassign $best distance row start x
+    }
+    if {[llength $loads] == 1 && [string match sram_output_buffer* [[lindex $loads 0] getName]]} {
+      set buffer [lindex $loads 0]
+    } else {
       set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [$buffer_master getName] -net [$net getName] \
         -buffer_name sram_output_buffer -net_name sram_output_net]]
-      $buffer setOrient [$row getOrient]
-      $buffer setLocation $x [[$row getBBox] yMin]
-      $buffer setPlacementStatus FIRM
-      set row_sites($row) [string replace $row_sites($row) $start [expr {$start + $buffer_sites - 1}] \
-        [string repeat 1 $buffer_sites]]
-      lappend distances $distance
     }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    set row_sites($row) [string replace $row_sites($row) $start [expr {$start + $buffer_sites - 1}] \
+      [string repeat 1 $buffer_sites]]
+    lappend distances $distance
   }
-  puts [format "place      buffers at SRAM outputs: %d, farthest %.1f um from its pin, %d without room" \
-    [llength $distances] [tcl::mathfunc::max 0 {*}$distances] $unplaced]
 }
+puts [format "place      buffers at SRAM outputs: %d, farthest %.1f um from its pin, %d without room" \
+  [llength $distances] [tcl::mathfunc::max 0 {*}$distances] $unplaced]
 
 # ======================================================================
 # Global placement

@@ -71,6 +71,7 @@ set free          [string repeat 0 $buffer_sites]
 set buffer_reach  60.0
 set distances {}
 set unplaced  0
+set sram_output_buffers {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
@@ -128,6 +129,7 @@ foreach macro [$block getInsts] {
     $buffer setOrient [$row getOrient]
     $buffer setLocation $x [[$row getBBox] yMin]
     $buffer setPlacementStatus FIRM
+    lappend sram_output_buffers $buffer
     set row_sites($row) [string replace $row_sites($row) $start [expr {$start + $buffer_sites - 1}] \
       [string repeat 1 $buffer_sites]]
     lappend distances $distance
@@ -158,6 +160,14 @@ if {$quick} {
   global_placement -density 0.42 -pad_left 1 -pad_right 1
 } else {
   global_placement -timing_driven -routability_driven -density 0.42 -pad_left 1 -pad_right 1
+}
+
+# The SRAM output buffers are freed once the logic is placed around
+# them, so that the legaliser can move one that a repair sizes up off
+# the tap beside it. Left FIRM, a buf_6 at global route (signoff-9)
+# and a buf_8 at the repair stage (signoff-8) stopped it (DPL-0033).
+foreach buffer $sram_output_buffers {
+  $buffer setPlacementStatus PLACED
 }
 
 # Tie cells beside their loads

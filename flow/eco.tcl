@@ -397,6 +397,18 @@ proc is_register {master} {
   return [regexp {__(sdf|df|dl|edf|sedf)} [$master getName]]
 }
 
+proc macro_driven {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The next cell of the family with at least twice the drive, or the
 # strongest there is
 proc stronger_cell {master} {
@@ -456,7 +468,11 @@ proc design_rule_nets {} {
 # across from the pins are full, and the shorter outline's load
 # violators went from 36 to 43 and setup from +0.744 to +0.394 ns
 # (short-eco-15). Its capture register belongs beside the pin, which is
-# the placement's task. Tie cells are split beforehand.
+# the placement's task. The buffer that placement puts beside the pin
+# is not sized up either: sized from buf_4 to buf_8, with its input net
+# routed again, it left u_net1.u_macro/dout0[28] at 55 fF against 27.56
+# (signoff-9). Its load gets a buffer of its own, as a register's does.
+# Tie cells are split beforehand.
 proc repair_design_rule_net {name index} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
@@ -476,7 +492,7 @@ proc repair_design_rule_net {name index} {
     puts "eco        design rules: [$net getName] left as it is at [$inst getName]/[[$driver getMTerm] getName]"
     return 0
   }
-  if {[is_register $master]} {
+  if {[is_register $master] || [macro_driven $inst]} {
     lassign [$driver getAvgXY] found x y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \

@@ -437,53 +437,41 @@ outline's placeable area and the shorter outline's north channel keeps
 3,930,000 um2. The placeable area is the strip over the core's height,
 the band rows across both columns, and the corridor's rows beside rows
 2 to 4, and the script checks that the keep-outs it draws leave exactly
-that area. The expected routed cell area, 402,784 um2, is the global
-route of the designed clock tree (base-groute-18) with the diodes and
-repair cells that the route and repair stages added in signoff-4. At
-that area the north channel decides the strip, and the base outline is
-expected at 42.3%. The table gives the resulting sizes.
+that area. The expected routed cell area, 394,022 um2, is the sign-off
+cell area of signoff-9's base outline with its taps. At that area the
+utilization target decides the strip, and the base outline is expected
+at 42.9%. The table gives the resulting sizes.
 
 ==========================  ==========  ==========================================
 Item                        Size (um)   Derivation
 ==========================  ==========  ==========================================
 Corridor                    30.36       west pins' buffers and wires
-Strip                       358.70      interface, control and lane logic
+Strip                       360.54      interface, control and lane logic
 Keep-out, side edges        14.26       no row under 14 um beside a macro
-Bands 1 and 4               56.16 (48)  6 (3) rows of cells in the middle
-Band 2                      64.16 (56)  6 (3) rows of cells in the middle
-Band 3                      66.16 (58)  5 (2) rows, port 1 edges and AXI wires
+Bands 1 and 4               48          3 rows of cells in the middle
+Band 2                      56          3 rows of cells in the middle
+Band 3                      58          2 rows, port 1 edges and AXI wires
 South channel               30          routing only, write-only ports
-North channel               50.98       29.62 in the shorter outline, the rest
-Die, base outline           1,600.70    by 2,401.76 (3,844,497 um2)
-Die, shorter outline        1,600.70    by 2,352.80, 2% off the north edge
-Placeable area              952,605     895,208 in the shorter outline
+North channel               81.30       32.34 in the shorter outline
+Die, base outline           1,602.54    by 2,404.48 (3,853,275 um2)
+Die, shorter outline        1,602.54    by 2,355.52, 2% off the north edge
+Placeable area              918,130     900,478 in the shorter outline
 ==========================  ==========  ==========================================
 
 The shorter outline takes 2% of the base die's height off the north
-edge, 48.04 um, snapped up to 18 rows (48.96 um). Its die keeps the base
+edge, 48.09 um, snapped up to 18 rows (48.96 um). Its die keeps the base
 width, so the west, south and east edges and every pin on them stay
-where they are, and the design has no north pin. The cut is taken
-from the bands, each of which is 8.16 um lower and keeps three rows
-fewer. Because the SRAM tops lie on a 6.9 um grid, each macro row moves
-south 6.9 um more than the row below it.
+where they are, and the design has no north pin. Both outlines stack
+the macro rows alike from the south edge, so no macro moves, and the
+cut is taken from the north channel alone. The band rows hold the
+buffers at the SRAM pins. In signoff-9 the base outline kept 23 band
+rows against the shorter outline's 11, and its routed cells filled only
+41.3% of the larger placeable area, so the base outline's extra height
+now goes into its north channel, which is routing only.
 
-==========  ===================  ==============
-Row         Macros               Move (um)
-==========  ===================  ==============
-1           u_token0, u_token1   0
-2           u_net0, u_senone0    -6.90
-3           u_backptr, u_fanout  -13.80
-4           u_net1, u_senone1    -20.70
-5           u_token2, u_token3   -27.60
-==========  ===================  ==============
-
-The north channel gives up the remaining 21.36 um of the cut.
-
-Figures in parentheses are those of the shorter outline. Both outlines
-keep the same routing height in every band, and the base outline's
-extra height holds band rows. Every SRAM's top edge lies 0.8 um above a
-multiple of 6.9 um, so a band can be up to 6.9 um taller than listed,
-and the north channel takes the height that is left.
+Every SRAM's top edge lies 0.8 um above a multiple of 6.9 um, so a band
+can be up to 6.9 um taller than listed, and the north channel takes the
+height that is left.
 
 Utilization is the standard-cell area, taps included and fill and decap
 excluded, over the core less the macros and their keep-outs. The

@@ -71,30 +71,32 @@ set fixed_width    [expr {$corridor_width + 683.10 + 2 * $side_keepout + 479.78}
 
 # Heights, south to north (um). A band lies between macro rows (band 1
 # between rows 1 and 2), a channel along the south and north core
-# edges. Bands keep rows of cells in their middle for the buffers and
-# capture registers at the SRAM data pins; the rest of a band, and both
-# channels, are routing only and belong to the macros' keep-outs. Both
-# outlines keep about the same routing height in every band, so the
-# base outline's extra height goes into band rows. Every SRAM's top edge is
-# moved up to 0.8 um above a multiple of 6.9 um, where its pins were
-# found to route, so a band grows by up to 6.9 um. The north channel
-# takes what is left. Band 3 was 38 um in the first short-outline trial
-# and overflowed where the AXI wires from the west pins enter it.
-#   space     base   rows   short  rows   macro ports facing it
-#   south     30.00   0     30      0     u_token0/1 port 0 (write only)
-#   band 1    56.16   6     48      3     u_token0/1 port 1, u_net0 and u_senone0 port 0
-#   band 2    64.16   6     56      3     u_net0 and u_senone0 port 1, u_backptr and u_fanout port 0
-#   band 3    66.16   5     58      2     port 1 of u_backptr, u_fanout, u_net1, u_senone1,
-#                                         and the AXI wires from the west pins
-#   band 4    56.16   6     48      3     u_net1 and u_senone1 port 0, u_token2/3 port 1
-#   north     rest    0     rest    0     u_token2/3 port 0 (write only)
+# edges. Bands keep rows of cells in their middle for the buffers at
+# the SRAM pins; the rest of a band, and both channels, are routing
+# only and belong to the macros' keep-outs. Both outlines stack their
+# macros exactly alike, and the base outline's extra height goes into
+# its north channel. Band rows in the base outline (23 against 11) held
+# 39,900 um2 of placeable area more, and with the SRAM output buffers
+# its routed cells filled only 41.3% of it (signoff-9). Every SRAM's top
+# edge is moved up to 0.8 um above a multiple of 6.9 um, where its pins
+# were found to route, so a band grows by up to 6.9 um. Band 3 was
+# 38 um in the first short-outline trial and overflowed where the AXI
+# wires from the west pins enter it.
+#   space     height  rows   macro ports facing it
+#   south     30.00    0     u_token0/1 port 0 (write only)
+#   band 1    48.00    3     u_token0/1 port 1, u_net0 and u_senone0 port 0
+#   band 2    56.00    3     u_net0 and u_senone0 port 1, u_backptr and u_fanout port 0
+#   band 3    58.00    2     port 1 of u_backptr, u_fanout, u_net1, u_senone1,
+#                            and the AXI wires from the west pins
+#   band 4    48.00    3     u_net1 and u_senone1 port 0, u_token2/3 port 1
+#   north     rest     0     u_token2/3 port 0 (write only)
 set core_margin_y  10.88
 array set channel_heights {
-  base   {30.00 56.16 64.16 66.16 56.16}
+  base   {30.00 48.00 56.00 58.00 48.00}
   short  {30.00 48.00 56.00 58.00 48.00}
 }
 array set band_rows {
-  base   {0 6 6 5 6 0}
+  base   {0 3 3 2 3 0}
   short  {0 3 3 2 3 0}
 }
 set north_min 28.0
@@ -145,15 +147,14 @@ foreach stack {base short} {
 # ----------------------------------------------------------------------
 
 # The strip is sized so that the routed cell area fills the placeable
-# area of the base outline at the target utilization. The area is that
-# of global route with the designed clock tree (393,505 um2, run
-# base-groute-18) and the diodes and repair that the route and repair
-# stages added in signoff-4 (9,279 um2). The placeable area is the strip
-# over the core's height, the band rows across both columns, and the
-# corridor's rows beside rows 2 to 4 (16.1 um wide). The die stays
-# within the specification's ceiling, which takes precedence over the
-# utilization target.
-set routed_cell_area   402784.0
+# area of the base outline at the target utilization. The area is the
+# sign-off cell area of signoff-9's base outline (377,550 um2) and its
+# taps (16,472 um2). The placeable area is the strip over the core's
+# height, the band rows across both columns, and the corridor's rows
+# beside rows 2 to 4 (16.1 um wide). The die stays within the
+# specification's ceiling, which takes precedence over the utilization
+# target.
+set routed_cell_area   394022.0
 set target_utilization 0.43
 set die_area_max       3930000.0
 

@@ -116,6 +116,9 @@ signoff-7 (short)       note 13  sign-off      +0.832    0.0         +0.027   n/
 base-eco-28             62916ed  ECO           +1.067    0.0         +0.045   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 short-eco-19            62916ed  ECO, stopped  +0.286    0.0         n/a      n/a         n/a     n/a        `sign-off runs <signoff.rst>`_
 signoff-8 (base)        62916ed  sign-off      +1.067    0.0         +0.044   n/a         0       386,743    `sign-off runs <signoff.rst>`_
+base-eco-29             21dfa66  ECO           +0.982    0.0         +0.037   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+short-groute-8          21dfa66  global route  stopped   n/a         n/a      n/a         n/a     n/a        `sign-off runs <signoff.rst>`_
+signoff-9 (base)        21dfa66  sign-off      +0.982    0.0         +0.034   n/a         0       377,550    `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_

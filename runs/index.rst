@@ -119,6 +119,8 @@ signoff-8 (base)        62916ed  sign-off      +1.067    0.0         +0.044   n/
 base-eco-29             21dfa66  ECO           +0.982    0.0         +0.037   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 short-groute-8          21dfa66  global route  stopped   n/a         n/a      n/a         n/a     n/a        `sign-off runs <signoff.rst>`_
 signoff-9 (base)        21dfa66  sign-off      +0.982    0.0         +0.034   n/a         0       377,550    `sign-off runs <signoff.rst>`_
+base-eco-30             4fc5bdf  ECO, refused  +0.918    0.0         +0.022   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+short-eco-20            4fc5bdf  ECO, refused  +0.727    0.0         +0.050   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_

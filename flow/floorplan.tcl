@@ -91,14 +91,8 @@ set fixed_width    [expr {$corridor_width + 683.10 + 2 * $side_keepout + 479.78}
 #   band 4    48.00    3     u_net1 and u_senone1 port 0, u_token2/3 port 1
 #   north     rest     0     u_token2/3 port 0 (write only)
 set core_margin_y  10.88
-array set channel_heights {
-  base   {30.00 48.00 56.00 58.00 48.00}
-  short  {30.00 48.00 56.00 58.00 48.00}
-}
-array set band_rows {
-  base   {0 3 3 2 3 0}
-  short  {0 3 3 2 3 0}
-}
+set channel_heights {30.00 48.00 56.00 58.00 48.00}
+set band_rows       {0 3 3 2 3 0}
 set north_min 28.0
 
 # Macro rows and band rows, south to north. The SRAM rows stack from the
@@ -108,38 +102,34 @@ proc master_size {inst} {
   return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
 }
 
-foreach stack {base short} {
-  set row_base $core_margin_y
-  set tops {}
-  set bottoms_of_rows {}
-  foreach row $macro_rows channel $channel_heights($stack) {
-    lassign $row orient west east
-    set row_base [expr {$row_base + $channel}]
-    set row_top  $row_base
-    set bottoms  {}
-    foreach owner [list $west $east] {
-      lassign [master_size $macro($owner)] width height
-      set top [expr {ceil(($row_base + $height - 0.8) / 6.9) * 6.9 + 0.8}]
-      set macro_top($stack,$owner) $top
-      set row_top [expr {max($row_top, $top)}]
-      lappend bottoms [expr {$top - $height}]
-    }
-    lappend tops $row_top
-    lappend bottoms_of_rows [tcl::mathfunc::min {*}$bottoms]
-    set row_base $row_top
+set row_base $core_margin_y
+set row_tops {}
+set bottoms_of_rows {}
+foreach row $macro_rows channel $channel_heights {
+  lassign $row orient west east
+  set row_base [expr {$row_base + $channel}]
+  set row_top  $row_base
+  set bottoms  {}
+  foreach owner [list $west $east] {
+    lassign [master_size $macro($owner)] width height
+    set top [expr {ceil(($row_base + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+    set macro_top($owner) $top
+    set row_top [expr {max($row_top, $top)}]
+    lappend bottoms [expr {$top - $height}]
   }
-  set stack_tops($stack) $tops
+  lappend row_tops $row_top
+  lappend bottoms_of_rows [tcl::mathfunc::min {*}$bottoms]
+  set row_base $row_top
+}
 
-  set edges {}
-  foreach index {1 2 3 4} {
-    set below [lindex $tops [expr {$index - 1}]]
-    set above [lindex $bottoms_of_rows $index]
-    set rows_height [expr {[lindex $band_rows($stack) $index] * $row_height}]
-    set middle [expr {($below + $above) / 2}]
-    set rows_y0 [expr {$core_margin_y + [snap [expr {$middle - $rows_height / 2 - $core_margin_y}] $row_height round]}]
-    lappend edges [list $rows_y0 [expr {$rows_y0 + $rows_height}]]
-  }
-  set stack_bands($stack) $edges
+set band_edges {}
+foreach index {1 2 3 4} {
+  set below [lindex $row_tops [expr {$index - 1}]]
+  set above [lindex $bottoms_of_rows $index]
+  set rows_height [expr {[lindex $band_rows $index] * $row_height}]
+  set middle [expr {($below + $above) / 2}]
+  set rows_y0 [expr {$core_margin_y + [snap [expr {$middle - $rows_height / 2 - $core_margin_y}] $row_height round]}]
+  lappend band_edges [list $rows_y0 [expr {$rows_y0 + $rows_height}]]
 }
 
 # ----------------------------------------------------------------------
@@ -169,7 +159,7 @@ proc die_height {die_width outline} {
 proc placeable_area {strip outline} {
   set die_width [expr {2 * $::core_margin_x + $::fixed_width + $strip}]
   set core_height [expr {[die_height $die_width $outline] - 2 * $::core_margin_y}]
-  set edges $::stack_bands($outline)
+  set edges $::band_edges
   set band_height 0.0
   foreach band $edges {
     set band_height [expr {$band_height + [lindex $band 1] - [lindex $band 0]}]
@@ -193,7 +183,7 @@ while {[placeable_area $strip_width base] * $target_utilization < $routed_cell_a
 # would allow a narrower one.
 proc north_channel {strip outline} {
   set die_width [expr {2 * $::core_margin_x + $::fixed_width + $strip}]
-  return [expr {[die_height $die_width $outline] - $::core_margin_y - [lindex $::stack_tops($outline) end]}]
+  return [expr {[die_height $die_width $outline] - $::core_margin_y - [lindex $::row_tops end]}]
 }
 while {[north_channel $strip_width short] < $north_min} {
   set strip_width [expr {$strip_width + $site_width}]
@@ -241,12 +231,10 @@ foreach row $macro_rows {
       set x [expr {$core_x1 - $width}]
       set macro_orient $orient
     }
-    place_macro -macro_name [$macro($owner) getName] -location [list $x [expr {$macro_top($outline,$owner) - $height}]] \
+    place_macro -macro_name [$macro($owner) getName] -location [list $x [expr {$macro_top($owner) - $height}]] \
       -orientation $macro_orient -exact
   }
 }
-set row_tops $stack_tops($outline)
-set band_edges $stack_bands($outline)
 set north_height [expr {$core_y1 - [lindex $row_tops end]}]
 if {$north_height < $north_min} {
   error "north channel of $north_height um, under $north_min um"

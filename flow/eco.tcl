@@ -195,21 +195,15 @@ proc changed_nets {snapshot rewired} {
 # Cells that the repair left alone are locked, so only new and resized
 # cells move. Tie cells stay free, because a locked one fails its
 # padding check when a new cell lands beside it. Their nets then lose
-# their wires like any other net on a moved cell. A resized cell that
-# an earlier stage fixed is freed: the shorter outline's SRAM output
-# buffers are FIRM, and one sized up from buf_4 to buf_8 overlapped a
-# tap that the legaliser could not move it off (signoff-8).
+# their wires like any other net on a moved cell.
 proc place_changes {snapshot} {
   lassign $snapshot cells
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set kept [expr {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq $master}]
-    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $cells $name] && !$kept} {
-      $inst setPlacementStatus PLACED
-    }
-    if {[$inst getPlacementStatus] eq "PLACED" && $master ne $::tie_master && $kept} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $master ne $::tie_master && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq $master} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

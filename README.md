@@ -141,8 +141,9 @@ Open, in the order they are to be worked:
 - The repair stage's antenna buffers after the diode rounds (commit
   db2d3b6): in signoff-10 they left a register of the shorter outline
   at 0.64 pF and 9.3 ns of slew, and four antenna nets in the base
-  outline, so both repair stages refused their result. The loads that
-  they add are to be repaired before the route.
+  outline, so both repair stages refused their result. The register's
+  net had 0.055 pF before the reroute that followed the buffers and
+  0.624 pF after it, so that reroute's guide and wires are to be read.
 - A load margin for the repair stage's design-rule list, measured as
   its slew margin was: a net at 0.20 pF or just under before the diode
   rounds ended at 0.21 pF (place5208/X, signoff-10).

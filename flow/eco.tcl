@@ -434,21 +434,48 @@ proc stronger_cell {master} {
 # 1.4 ns before. At 80% of the limit, net6340 of short-eco-17 was left
 # at 1.196 ns and reached 1.726 ns after the antenna rounds, a rise of
 # 44%, so the margin is 70%. The design limit is tightened for this
-# list only.
+# list only. A driver's slew rises with its load, so loads take the
+# same margin against each pin's own limit: at the limit itself,
+# place5208/X of signoff-10 passed the list and ended at 0.21 pF
+# against 0.20 after the diode rounds.
 set slew_margin 0.7
+
+proc loaded_pins {margin} {
+  set report $::result_dir/reports/eco_loads.rpt
+  report_check_types -max_capacitance -max_count 1000000 -digits 4 > $report
+  set channel [open $report]
+  set rows [regexp -all -inline -line {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((?:MET|VIOLATED)\)$} [read $channel]]
+  close $channel
+  if {$rows eq {}} {
+    error "no load rows in $report"
+  }
+  set names {}
+  foreach {line pin limit load slack} $rows {
+    if {$load >= $margin * $limit} {
+      lappend names $pin
+    }
+  }
+  return $names
+}
 
 proc design_rule_nets {} {
   set_max_transition [expr {$::max_slew * $::slew_margin}] [current_design]
   set pins [violator_pins -max_slew]
   read_sdc $::env(FUNC_SDC)
-  lappend pins {*}[violator_pins -max_capacitance]
+  set loaded [loaded_pins $::slew_margin]
+  puts "eco        design rules: [llength $pins] pins within the slew margin, [llength $loaded] within the load margin"
+  lappend pins {*}$loaded
   set nets [dict create]
   foreach pin $pins {
-    set iterm [find_iterm $pin]
-    if {$iterm eq "NULL"} {
+    if {[string first / $pin] < 0} {
+      set term [[ord::get_db_block] findBTerm $pin]
+    } else {
+      set term [find_iterm $pin]
+    }
+    if {$term eq "NULL"} {
       error "no database pin for $pin"
     }
-    set net [$iterm getNet]
+    set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
       dict set nets [$net getName] 1
     }

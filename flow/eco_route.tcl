@@ -85,6 +85,11 @@ if {$left ne {}} {
   global_route -end_incremental -allow_congestion
   route_step {detailed_route {*}$route_options}
   puts "eco        antenna inputs left by the diodes [llength $left], buffered $buffered"
+
+  # The rerouted nets get the diode rounds again, since four nets of
+  # signoff-10's base outline broke the rule again after this route.
+  route_step {set round [antenna_rounds eco_buffered $route_options]}
+  puts "eco        antenna rounds after the buffers $round"
 }
 
 # ======================================================================
@@ -101,6 +106,27 @@ est::set_parasitics_src detailed_routing
 extract_corners eco_end
 read_corners eco_end
 set end_figures [eco_figures end $result_dir/reports/eco_drc.rpt]
+
+# Length of each load violator's net against its pins' box
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach pin [violator_pins -max_capacitance] {
+  if {[string first / $pin] < 0} {
+    set term [[ord::get_db_block] findBTerm $pin]
+  } else {
+    set term [find_iterm $pin]
+  }
+  set net [$term getNet]
+  set box [$net getTermBBox]
+  set guide_length 0
+  foreach guide [$net getGuides] {
+    set guide_box [$guide getBox]
+    incr guide_length [expr {max([$guide_box dx], [$guide_box dy])}]
+  }
+  set wire_length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
+  puts [format "eco end    load %s net %s pins %d box %.1f um guides %.1f um wire %.1f um" $pin [$net getName] \
+    [expr {[$net getITermCount] + [$net getBTermCount]}] [expr {([$box dx] + [$box dy]) / double($dbu)}] \
+    [expr {$guide_length / double($dbu)}] [expr {$wire_length / double($dbu)}]]
+}
 
 puts [format "eco        changed nets %d  route tries %d  run time %.1f min" $changed_count $::env(ECO_ROUTE) \
   [expr {([clock seconds] - $start_time) / 60.0}]]

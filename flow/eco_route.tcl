@@ -107,7 +107,7 @@ extract_corners eco_end
 read_corners eco_end
 set end_figures [eco_figures end $result_dir/reports/eco_drc.rpt]
 
-# Length of each load violator's net against its pins' box
+# Each load violator's net, its pins' box and its guides
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach pin [violator_pins -max_capacitance] {
   if {[string first / $pin] < 0} {
@@ -122,10 +122,10 @@ foreach pin [violator_pins -max_capacitance] {
     set guide_box [$guide getBox]
     incr guide_length [expr {max([$guide_box dx], [$guide_box dy])}]
   }
-  set wire_length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
-  puts [format "eco end    load %s net %s pins %d box %.1f um guides %.1f um wire %.1f um" $pin [$net getName] \
-    [expr {[$net getITermCount] + [$net getBTermCount]}] [expr {([$box dx] + [$box dy]) / double($dbu)}] \
-    [expr {$guide_length / double($dbu)}] [expr {$wire_length / double($dbu)}]]
+  set load [sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene slow] max]
+  puts [format "eco end    load %s net %s pins %d box %.1f um guides %.1f um wire and pins %.4f pF" $pin \
+    [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}] \
+    [expr {([$box dx] + [$box dy]) / double($dbu)}] [expr {$guide_length / double($dbu)}] [expr {$load * 1e12}]]
 }
 
 puts [format "eco        changed nets %d  route tries %d  run time %.1f min" $changed_count $::env(ECO_ROUTE) \

@@ -458,11 +458,14 @@ proc loaded_pins {margin} {
   return $names
 }
 
-proc design_rule_nets {} {
-  set_max_transition [expr {$::max_slew * $::slew_margin}] [current_design]
+proc design_rule_nets {{margin {}}} {
+  if {$margin eq {}} {
+    set margin $::slew_margin
+  }
+  set_max_transition [expr {$::max_slew * $margin}] [current_design]
   set pins [violator_pins -max_slew]
   read_sdc $::env(FUNC_SDC)
-  set loaded [loaded_pins $::slew_margin]
+  set loaded [loaded_pins $margin]
   puts "eco        design rules: [llength $pins] pins within the slew margin, [llength $loaded] within the load margin"
   lappend pins {*}$loaded
   set nets [dict create]
@@ -529,6 +532,56 @@ proc repair_design_rule_net {name index} {
   }
   replace_cell [get_cells [$inst getName]] $stronger
   puts "eco        design rules: [$net getName] driver [$inst getName] [$master getName] -> $stronger"
+  return 1
+}
+
+# A net still over its slew or load after the route is split by a
+# buffer halfway to its far loads, which takes every load and diode
+# beyond half the driver's reach. Sizing and rerouting did not serve
+# these: each rerouted net of signoff-11 grew by up to 2.15 times
+# (net_dout1[27], shorter outline) and 1.89 times (net4881, base), and
+# net4881 ended at 1.95 ns with a buf_8 driving it, since on a wire that
+# long the slew is set by the wire.
+proc split_net {name index} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    puts "eco        last round: $name left as it is, no cell driver"
+    return 0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set loads [expr {[$net getITermCount] - 1}]
+  set far {}
+  set far_x 0.0
+  set far_y 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2.0} {
+      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set far_x [expr {$far_x + $x}]
+      set far_y [expr {$far_y + $y}]
+    }
+  }
+  if {$far eq {}} {
+    return 0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {($driver_x + $far_x / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $far_y / [llength $far]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $far] -location [list $x $y] \
+    -buffer_name split_buffer_$index -net_name split_net_$index
+  puts [format "eco        last round: %s split at %.1f %.1f, %d of %d loads beyond %.1f um" $name $x $y \
+    [llength $far] $loads [expr {$reach / 2.0 / $dbu}]]
   return 1
 }
 

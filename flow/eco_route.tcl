@@ -2,12 +2,19 @@
 # eco_route.tcl: route and check of the repair stage
 # ======================================================================
 
-load_stage 5_eco_repaired
+# The last round starts from the routed result of a route try
+set last_round [info exists ::env(ECO_LAST)]
+set eco_script [file join [file dirname [info script]] eco.tcl]
+if {$last_round} {
+  load_stage 5_eco_routed
+} else {
+  load_stage 5_eco_repaired
+}
 source $result_dir/eco_state.tcl
 
 # Wires off the nets of earlier stops
 set stopped_file $result_dir/eco_stopped_nets.txt
-if {[file exists $stopped_file]} {
+if {!$last_round && [file exists $stopped_file]} {
   set channel [open $stopped_file]
   foreach name [split [string trim [read $channel]] \n] {
     set net [[ord::get_db_block] findNet $name]
@@ -48,6 +55,34 @@ set route_options [list \
   -verbose              1 \
   -output_drc           $result_dir/reports/eco_drc.rpt]
 file delete $result_dir/reports/eco_drc.rpt
+
+# ======================================================================
+# Last round: long nets split
+# ======================================================================
+
+if {$last_round} {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $result_dir/eco_end_$corner.spef
+  }
+  read_sdc $::env(FUNC_SDC)
+  set long_nets [design_rule_nets 1.0]
+  global_route -start_incremental
+  set snapshot [layout_snapshot]
+  set split 0
+  foreach name $long_nets {
+    incr split [split_net $name $split]
+  }
+  place_changes $snapshot
+  foreach name [changed_nets $snapshot [rewired_nets $snapshot]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco        last round: nets over their slew or load [llength $long_nets], split $split"
+}
+
 route_step {detailed_route {*}$route_options}
 route_step {set round [antenna_rounds eco $route_options]}
 puts "eco        antenna rounds $round"
@@ -130,6 +165,17 @@ foreach pin [violator_pins -max_capacitance] {
 
 puts [format "eco        changed nets %d  route tries %d  run time %.1f min" $changed_count $::env(ECO_ROUTE) \
   [expr {([clock seconds] - $start_time) / 60.0}]]
+
+# Nets left over their slew or load go to the last round, which runs in
+# a session of its own because the router misreads extracted wires
+# (DRT-1010). This try's result is kept for study.
+if {!$last_round && [dict get $end_figures slew] + [dict get $end_figures capacitance] > 0} {
+  file copy -force $routed_result $result_dir/5_eco_before_last.odb
+  puts "eco        slew or load violators left, last round"
+  exec env ECO_ROUTE=$::env(ECO_ROUTE) ECO_LAST=1 openroad -exit -no_init -threads $::env(THREADS) $eco_script \
+    >@ stdout 2>@ stderr
+  exit
+}
 
 # The stage fails rather than hand on a database worse than the one it
 # read. A slack counts as worse only where it ends negative, so that a

@@ -121,6 +121,13 @@ short-groute-8          21dfa66  global route  stopped   n/a         n/a      n/
 signoff-9 (base)        21dfa66  sign-off      +0.982    0.0         +0.034   n/a         0       377,550    `sign-off runs <signoff.rst>`_
 base-eco-30             4fc5bdf  ECO, refused  +0.918    0.0         +0.022   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 short-eco-20            4fc5bdf  ECO, refused  +0.727    0.0         +0.050   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+base-groute-12          0906a0e  global route  +1.126    0.0         +0.050   0           n/a     n/a        `sign-off runs <signoff.rst>`_
+short-groute-9          0906a0e  global route  +0.841    0.0         +0.052   0           n/a     n/a        `sign-off runs <signoff.rst>`_
+base-eco-31             358cd0a  ECO           +0.282    0.0         +0.046   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+short-eco-21            358cd0a  ECO           +0.775    0.0         +0.041   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+signoff-11 (base)       note 14  sign-off      +0.277    0.0         +0.045   n/a         0       380,130    `sign-off runs <signoff.rst>`_
+signoff-11 (short)      note 14  sign-off      +0.773    0.0         +0.042   n/a         0       379,490    `sign-off runs <signoff.rst>`_
+base-ecolast-1          01ac291  ECO, last     +0.998    0.0         +0.046   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -208,6 +215,10 @@ db2d3b6 alone on short-eco-18's result.
 Note 13: signoff-7 judged the final databases of base-eco-27 and
 short-eco-18 (stages up to the route as commit 7bc1666 holds them,
 repair stage of commit fa438df) with ``make judge`` of that commit.
+
+Note 14: signoff-11 ran ``make signoff`` of commit 0906a0e from an
+empty build folder, with the repair stage's scripts of commit 358cd0a
+taken in before either repair stage began.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

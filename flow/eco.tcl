@@ -806,11 +806,17 @@ foreach name [design_rule_nets] {
     lappend second_rule_nets $name
   }
 }
+# With global-route parasitics as the source, replace_cell stopped on a
+# buffer of the first repair (EST-0104, inconsistent parasitics state),
+# so these repairs take placement estimates for new nets, as the first
+# repair does.
+est::set_parasitics_src placement
 set repaired 0
 foreach name $second_rule_nets {
   incr repaired [repair_design_rule_net $name [expr {$index + $repaired}]]
 }
 incr index $repaired
+est::set_parasitics_src global_routing
 puts "eco second design-rule nets [llength $second_rule_nets] repaired $repaired"
 
 foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {

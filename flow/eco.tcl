@@ -794,31 +794,6 @@ report_figures "eco first"
 global_route -start_incremental
 set snapshot [layout_snapshot]
 
-# Nets lengthened by the first route
-# The incremental global route counts the routed wires as blockages, so
-# a rerouted net goes around full regions. In the shorter outline of
-# signoff-11, net_dout1[27] went from 0.143 pF extracted to 0.299 pF on
-# its new global route and 0.308 pF once routed, and ended at 1.65 ns of
-# slew. Every changed net is therefore listed again on these estimates.
-set second_rule_nets {}
-foreach name [design_rule_nets] {
-  if {[dict exists $eco_changed $name]} {
-    lappend second_rule_nets $name
-  }
-}
-# With global-route parasitics as the source, replace_cell stopped on a
-# buffer of the first repair (EST-0104, inconsistent parasitics state),
-# so these repairs take placement estimates for new nets, as the first
-# repair does.
-est::set_parasitics_src placement
-set repaired 0
-foreach name $second_rule_nets {
-  incr repaired [repair_design_rule_net $name [expr {$index + $repaired}]]
-}
-incr index $repaired
-est::set_parasitics_src global_routing
-puts "eco second design-rule nets [llength $second_rule_nets] repaired $repaired"
-
 foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
   read_sdc $sdc
   repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal

@@ -128,6 +128,8 @@ short-eco-21            358cd0a  ECO           +0.775    0.0         +0.041   n/
 signoff-11 (base)       note 14  sign-off      +0.277    0.0         +0.045   n/a         0       380,130    `sign-off runs <signoff.rst>`_
 signoff-11 (short)      note 14  sign-off      +0.773    0.0         +0.042   n/a         0       379,490    `sign-off runs <signoff.rst>`_
 base-ecolast-1          01ac291  ECO, last     +0.998    0.0         +0.046   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+short-eco-22            2cd5810  ECO, stopped  +0.796    0.0         -0.084   n/a         n/a     n/a        `sign-off runs <signoff.rst>`_
+short-eco-23            8ac2fc5  ECO, stopped  +0.796    0.0         -0.084   n/a         n/a     n/a        `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_

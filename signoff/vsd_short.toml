@@ -8,6 +8,16 @@ include = ["signoff/vsd.limits.toml", "signoff/vsd.common.toml"]
 odb = "build/vsd/short/6_final.odb"
 gds = "build/vsd/short/6_final.gds"
 
+# Abstract and timing models of the release, held equal to the ones that
+# the hand-off has just built
+[[rebuilt]]
+committed = "views/short/vsd.lef"
+built     = "build/vsd/short/views/vsd.lef"
+
+[[rebuilt]]
+committed = "views/short/vsd_*.lib"
+built     = "build/vsd/short/views/vsd_*.lib"
+
 # The shorter outline starts from the base outline's scan netlist, with
 # its chain order, and registers keep their cells in both outlines. Its
 # repair may size and buffer combinational cells, and its pins keep

@@ -130,6 +130,13 @@ signoff-11 (short)      note 14  sign-off      +0.773    0.0         +0.042   n/
 base-ecolast-1          01ac291  ECO, last     +0.998    0.0         +0.046   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 short-eco-22            2cd5810  ECO, stopped  +0.796    0.0         -0.084   n/a         n/a     n/a        `sign-off runs <signoff.rst>`_
 short-eco-23            8ac2fc5  ECO, stopped  +0.796    0.0         -0.084   n/a         n/a     n/a        `sign-off runs <signoff.rst>`_
+short-ecolast-1         0517f61  ECO, last     +0.775    0.0         +0.041   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+base-groute-13          0517f61  global route  +1.126    0.0         +0.050   0           n/a     n/a        `sign-off runs <signoff.rst>`_
+short-groute-10         0517f61  global route  +0.841    0.0         +0.052   0           n/a     n/a        `sign-off runs <signoff.rst>`_
+base-eco-32             0517f61  ECO, last     +0.998    0.0         +0.046   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+short-eco-24            0517f61  ECO, last     +0.775    0.0         +0.041   n/a         0       n/a        `sign-off runs <signoff.rst>`_
+signoff-12 (base)       note 15  sign-off      +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
+signoff-12 (short)      note 15  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -221,6 +228,12 @@ repair stage of commit fa438df) with ``make judge`` of that commit.
 Note 14: signoff-11 ran ``make signoff`` of commit 0906a0e from an
 empty build folder, with the repair stage's scripts of commit 358cd0a
 taken in before either repair stage began.
+
+Note 15: signoff-12 ran ``make signoff`` from an empty build folder in
+a new checkout. Every stage ran as commit 0517f61 holds it, since the
+checkout was moved from commit 2cd5810 to 0517f61, before either repair
+stage began, by commits that changed only the repair stage's scripts,
+the pending list, the run records and the integration notes.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -9,66 +9,80 @@ frame's best word end. It is built in sky130 (`sky130_fd_sc_hd`) on an
 83.3 MHz core clock with ten OpenRAM 1RW+1R macros, and is delivered in
 two outlines: the base outline and one 2% shorter at the north edge.
 
-![Base outline after the repair stage, run signoff-9](runs/pictures/signoff-9-base.png)
+![Base outline after the repair stage, run signoff-12](runs/pictures/signoff-12-base.png)
 
-The design is **not signed off**. The last judged full run, signoff-9
-(runs/signoff.rst, section 12), ran `make signoff` of commit 21dfa66
-from an empty build folder. Its base outline passes every check of the
-sign-off command but one SRAM output load (`u_net1.u_macro/dout0[28]`,
-55.04 fF against 27.56, after the repair stage sized the buffer beside
-it): setup +0.982 ns, hold +0.034 ns, antennas, clock slew at tt
-(133.0 ps), routing, DRC, LVS, IR drop, port skew, equivalence, the
-testbench on RTL and gates, coverage and mutants. The project's clock
-(clk spread 0.379 ns), scan shift and four-state scripts pass on it,
-and its floorplan check fails on utilization (41.3% against 43% within
-one point). Its shorter outline stopped at global route (DPL-0033).
-The next run, signoff-10 of commit 4fc5bdf (section 13), took both
-outlines through the detailed route, and both repair stages refused
-their result, each with one more load violator than on its routed
-database. The shorter outline was last judged in signoff-7
-(section 10), and the kept-pin comparison last passed on signoff-7's
-two final databases.
+Both outlines are **signed off**. The full run signoff-12
+(runs/signoff.rst, section 15) ran `make signoff` from an empty build
+folder in a new checkout, with every stage as commit 0517f61 holds it,
+and the sign-off command gave SIGNOFF PASS for `signoff/vsd.toml` and
+`signoff/vsd_short.toml`. The project's floorplan, clock, scan shift and
+four-state scripts passed on both final databases and netlists, and
+the kept-pin comparison passed on the two. The release runs and their
+commit are given under "Release 1.0" below.
 
 ## Targets and results
 
-The figures below come from the runs in `runs/`, named with their
-commit. Slack, slew and antenna figures are the sign-off command's, on
-its own extraction of the final layout, unless the row says otherwise.
-Figures that rest on the SRAMs' typical-only Liberty are estimates.
+The figures below come from signoff-12. Slack, slew, skew, IR drop and
+power figures are the sign-off command's, on its own extraction of the
+final layout, unless the row says otherwise. Figures that rest on the
+SRAMs' typical-only Liberty are estimates.
 
 The table gives each target with the requirement's figure and the
-latest judgement of each outline: signoff-9 (commit 21dfa66) for the
-base outline, signoff-7 (stages up to the route as commit 7bc1666 holds
-them, repair stage of commit fa438df) for the shorter one.
+result of each outline.
 
-| Target | Requirement | Base outline (signoff-9) | Shorter outline (signoff-7) | Status |
+| Target | Requirement | Base outline | Shorter outline | Status |
 |---|---|---|---|---|
 | Throughput, fully active frame | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | same RTL | met |
 | Testbench on RTL and gates | every run passes | 14 of 14 on RTL, 20 of 20 on gates | same | met |
 | Coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | same RTL | met |
 | Mutants | bars of the sign-off command | 93.3%, control 100%, 2 survivors listed below | same RTL | met |
-| Size | about 34,000 cells | 32,657 at synthesis | 32,629 (earlier netlist) | met |
+| Size | about 34,000 cells | 32,657 at synthesis | same netlist | met |
 | Equivalence, netlist to RTL | proved | proved | proved | met |
-| Setup, 12.0 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns | slack >= 0 | +0.982 ns | +0.832 ns | met |
-| Hold, 50 ps, at ff | slack >= 0 | +0.034 ns | +0.027 ns | met |
-| Slew and load | Liberty and SDC limits | 1 SRAM output at 55.04 fF against 27.56 | 36 SRAM outputs over their load | open |
-| Clock slew | 150 ps at tt | 133.0 ps | 148.5 ps | met |
-| Skew at port registers | 0.5 ns | 0.172 ns | 0.228 ns, 0.138 ns | met |
-| Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 0.379 ns | 0.561 ns | shorter open |
-| aclk matched to clk (project script) | mean arrival within 0.3 ns | 0.068 ns | 0.077 ns | met |
-| Antennas | no violation | none | 2 nets | shorter open |
+| Setup, 12.0 ns at ss 1.60 V 100 C, 5% OCV, 0.36 ns | slack >= 0 | +0.996 ns | +0.773 ns | met |
+| Hold, 50 ps, at ff | slack >= 0 | +0.045 ns | +0.042 ns | met |
+| Slew and load | Liberty and SDC limits | no violation | no violation | met |
+| Clock slew | 150 ps at tt | 139.6 ps | 138.5 ps | met |
+| Skew at port registers | 0.5 ns | 0.120 ns | 0.216 ns | met |
+| Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 0.453 ns | 0.403 ns | met |
+| aclk matched to clk (project script) | mean arrival within 0.3 ns | 0.082 ns | 0.173 ns | met |
+| Antennas | no violation | none | none | met |
 | Routing and DRC | clean | clean | clean | met |
 | LVS | clean | clean | clean | met |
-| Static IR drop | within 3% per rail | 0.17%, 3.1 mV (estimate, 4 mW per SRAM) | 0.17% (estimate) | met |
-| Power on the workload | reported | 112.1 mW (estimate) | 111.85 mW (estimate) | reported |
-| Utilization | 43% base, at most 48% shorter | 41.3% | 44.8% | base open |
-| Kept-edge pins | west, south and east unchanged | 178 west and 23 south pins, no east or north pin | same, compared on signoff-7's two final databases | met |
-| Same netlist in both outlines | sign-off `[frozen]` logic | | passes | met |
-| Scan chains | every flop on eight chains, shift passes | shift passes on 8 chains | shift passes | met |
-| No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | passes | met |
-| Sign-off | SIGNOFF PASS, both outlines | OPEN (one load pin) | FAIL | open |
+| Static IR drop | within 3% per rail | 0.17%, 3.1 mV (estimate, 4 mW per SRAM) | 0.17%, 3.1 mV (estimate) | met |
+| Power on the workload | reported | 112.55 mW (estimate) | 113.65 mW (estimate) | reported |
+| Utilization (project script, routed) | 43% base, at most 48% shorter | 43.2% | 43.9% | met |
+| Die area | at most 3,930,000 um2 | 3,853,275 um2 | 3,774,815 um2 | met |
+| Kept-edge pins | west, south and east unchanged | 178 west and 23 south pins, no east or north pin | same, compared on the two final databases | met |
+| Same netlist in both outlines | sign-off `[frozen]` ports, logic and pin order | | passes | met |
+| Scan chains | every flop on eight chains, shift passes | 6,919 flops, shift passes | shift passes | met |
+| No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | 0 unknown values | met |
+| Sign-off | SIGNOFF PASS, both outlines | PASS | PASS | met |
 
-Every miss stands in `signoff/pending` with its figure.
+The pending list (`signoff/pending`) is empty.
+
+## Release 1.0
+
+Release 1.0 is the build of signoff-12. `make signoff` ran from an
+empty build folder in a new checkout, and every stage ran as commit
+0517f61 holds it (the checkout was moved to that commit from 2cd5810
+before either repair stage began, by commits that changed only the
+repair stage's scripts, the pending list, the run records and the
+integration notes). Commit c658c32 then added the abstract and timing
+models of that build under `views/` with their `[[rebuilt]]` entries
+and the recorded figures in `runs/signoff.csv`, and the release runs
+were made at that commit on the same build folder:
+
+| Command | Verdict |
+|---|---|
+| `signoff run signoff/vsd.toml --release` | SIGNOFF PASS vsd: 31 passed; not applicable: frozen, levels, faults |
+| `signoff run signoff/vsd_short.toml --release` | SIGNOFF PASS vsd_short: 32 passed; not applicable: levels, faults |
+
+The hand-off of each outline is built by `make handoff OUTLINE=base` (or
+`short`) into `build/vsd/<outline>/views/`: GDS, abstract, timing models
+at the slow, typical and fast corners, netlist, parasitics at each
+corner, and one stand-alone SDC per mode. doc/integration.rst gives the
+outlines, pins, clocks, resets, power hook-up, port budgets and the
+read-back of these views.
 
 ## Closed and open
 
@@ -79,91 +93,57 @@ Closed:
 - Reference model with a self-check, and a case generator with ten cases.
 - Whole RTL at full size (four lanes, ten SRAM macros), and a testbench
   with coverage and mutants at their bars, all in CI.
-- RTL freeze at commit 36e4ecb, whose RTL no later commit has changed. A
-  later change needs a reason from a report, a review or a failing test.
+- RTL freeze at commit 36e4ecb, whose RTL no later commit has changed.
   At global route of signoff-4 the AXI input paths kept +0.81 ns (base)
   and +1.05 ns (shorter), so they are not registered beside the pins.
 - One SDC per mode, passing the sign-off command's constraint checks.
 - Flow scripts from synthesis to GDS driven by make, and `make signoff`
-  for both outlines.
-- Setup, hold, slew, antennas, clock slew at tt, routing, DRC, LVS, IR
-  drop and port skew of the base outline at sign-off, and the project's
-  clk spread (0.379 ns), in the full run signoff-9. The
-  global-route stage repairs on estimates with the extraction corners'
-  layer RC and margins measured against extraction (runs/estimates.rst).
+  for both outlines, which signed off both in signoff-12.
+- The global-route stage repairs on estimates with the extraction
+  corners' layer RC and margins measured against extraction
+  (runs/estimates.rst).
 - The repair stage on the routed database is incremental: it repairs
   on the extracted wires, gives new and rewired nets an incremental
   global route, keeps every other wire, and fails rather than hand on a
-  worse database (runs/eco.rst). On signoff-4's base outline it changed
-  14 nets and cut the antenna nets from 26 to 7. Before its timing
-  repair it sizes the drivers of nets within 70% of the slew limit,
-  splits tie cells with more than one load, and buffers each input that
-  breaks the antenna rule. It routes in a session of its own, and a
-  route that stops on a pin without access point (DRT-1231) starts
-  again in a new session with that pin's net unrouted, which took the
-  base outline past its reset pin in signoff-7. Its figures count
-  unrouted nets. It writes its result before its closing extraction.
+  worse database (runs/eco.rst). Before its timing repair it sizes or
+  buffers the drivers of nets within 70% of the slew limit or of their
+  pins' load limit, splits tie cells with more than one load, and
+  buffers each input that breaks the antenna rule. It routes in a
+  session of its own, restarting after a stop on a pin without access
+  point (DRT-1231). A net still over its slew or load after the route
+  is split by a buffer halfway to its far loads in a last round of its
+  own (commit 01ac291), because the incremental global route counts
+  routed wires as blockages and lengthened some rerouted nets by up to
+  2.15 times (runs/signoff.rst, section 14).
 - The antenna scheme: buffers at SRAM inputs driven from beyond 50 um,
-  jumpers at global route, diodes only after the detailed route
-  (runs/antenna.rst), 4,021 diodes in the base outline against 8,925.
+  jumpers at global route, diodes only after the detailed route, and a
+  buffer at each input that the diodes leave (runs/antenna.rst).
 - One scan netlist for both outlines: the shorter outline starts from
   the base outline's stitched netlist and chain order, and registers
   keep their cells (runs/netlist.rst). Chains begin and end on ungated
-  flops, and port skew passes.
-- The scan enable tree is built right after stitching.
+  flops. The scan enable tree is built right after stitching.
+- Buffers beside every SRAM output in both outlines, fixed during
+  global placement and free afterwards, and one tie cell beside each
+  tie load.
+- The floorplan script derives the strip from the expected routed cell
+  area, and both outlines share the macro places, so the shorter
+  outline moves no macro.
 - The project's own scripts, each seen to fail on a generated bad input:
   floorplan and utilization check, scan shift simulation through all
   eight chains, four-state reset simulation, clock-tree skew and
   insertion report with the SRAM clock pins counted, and the kept-pin
-  comparison of the two outlines. On signoff-9's base outline all but
-  the floorplan check (utilization) pass; on signoff-7's databases the kept-pin comparison
-  passed and the shorter outline's clock report failed.
-- Setup, hold, slew, clock slew, routing, DRC, LVS, utilization and the
-  `[frozen]` comparison of the shorter outline at sign-off (signoff-7),
-  and the kept-pin comparison of the two final databases.
-- Synthesis makes a tie cell for each constant net (commit 4ae2c8d),
-  and placement splits the rest, so that each tie load has a cell of
-  its own beside it (commit 5b06088), in signoff-9 and signoff-10.
-- Buffers beside every SRAM output in both outlines, fixed during
-  global placement and free afterwards (commits 21dfa66 and f4d2d59):
-  466 in each outline, at most 50.5 um from their pins, and both
-  outlines through global route and the detailed route in signoff-10.
-- Hand-off views: `make handoff` writes the abstract, timing models at
-  three corners (one corner a session, without the port driving cell),
-  a stand-alone SDC for each mode with the port budgets as figures, and
-  copies of the netlist, parasitics and GDS. `make handoff-check` reads
-  each view back as the top would, and `make pin-table` generates the
-  integration notes' pin table. Both ran on signoff-4's base outline
-  (base-handoff-5).
+  comparison of the two outlines. All pass on signoff-12.
+- Hand-off views of both outlines: `make handoff` writes the abstract,
+  timing models at three corners (one corner a session, without the
+  port driving cell), a stand-alone SDC for each mode with the port
+  budgets as figures, and copies of the netlist, parasitics and GDS.
+  The abstract and timing models of the release are committed under
+  `views/` and held equal to each run's by `[[rebuilt]]`.
+  `make handoff-check` reads each view back as the top would, and
+  `make pin-table` generates the integration notes' pin table.
 
-Open, in the order they are to be worked:
+Open, and known weaknesses:
 
-- The repair stage's antenna buffers after the diode rounds (commit
-  db2d3b6): in signoff-10 they left a register of the shorter outline
-  at 0.64 pF and 9.3 ns of slew, and four antenna nets in the base
-  outline, so both repair stages refused their result. The register's
-  net had 0.055 pF before the reroute that followed the buffers and
-  0.624 pF after it, so that reroute's guide and wires are to be read.
-- A load margin for the repair stage's design-rule list, measured as
-  its slew margin was: a net at 0.20 pF or just under before the diode
-  rounds ended at 0.21 pF (place5208/X, signoff-10).
-- The SRAM output load of the base outline (55.04 fF in signoff-9),
-  since commit 4fc5bdf buffered at the SRAM output buffer's output
-  instead of sized. No routed database with that change is judged.
-- The base outline's utilization, 41.3% in signoff-9 against 43%
-  within one point. Commit b9c4ce6 gives the base outline the shorter
-  outline's band rows and macro places and sizes the strip from that
-  run's area (expected 42.9%); no full run has taken it.
-- The shorter outline of a full run: its judgement, the `[frozen]`
-  check and the kept-pin comparison of one run's two final databases,
-  and its antennas, SRAM outputs and clk spread, which signoff-7 missed
-  (2 nets, 36 pins, 0.561 ns) and which the SRAM output buffers and
-  the new tree are to mend.
-- Committed views under `views/` with `[[rebuilt]]` entries and the
-  release, both from a whole run of both outlines that passes. The
-  integration notes still quote signoff-4's hand-off run and the
-  earlier floorplan, in which the base outline had more band rows and
-  its upper macro rows lay further north.
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
   earlier write, which the later item supersedes. The simulation model
@@ -172,6 +152,13 @@ Open, in the order they are to be worked:
 - Two mutants survive: a clock gate's clock inverted on one fan-out slot
   register, and the lane read enable held high for slots of other lanes.
   Neither changes a result that the ports show.
+- The repair stage's second listing of changed nets on their
+  global-route estimates (commit 2cd5810) stopped on EST-0104 and was
+  taken out, so nets lengthened by the reroutes are caught only after
+  the route, by the last round. The cause of the router's longer path
+  on net4881, whose guide was kept, has not been read.
+- Every SRAM figure is an estimate, because the macros have a typical
+  view only.
 
 ## Tools and test command
 
@@ -195,7 +182,8 @@ runs the whole sign-off command on each
 (`signoff/vsd.toml` for the base outline, `signoff/vsd_short.toml` for
 the shorter one), the project's own scripts on each final database and
 netlist, and the comparison of the kept pins. It took three and a half
-hours on 15 cores from an empty build folder (signoff-2). The stages
+hours on 15 cores from an empty build folder (signoff-2), and about two
+and a quarter hours in signoff-12. The stages
 are `make synth floorplan pdn place cts groute route eco finish gds`,
 with `OUTLINE=base` or `OUTLINE=short`; each runs again when the content
 of its inputs changes. `make handoff OUTLINE=...` writes the hand-off

@@ -119,7 +119,7 @@ The antenna section of the global-route stage now works in this order.
   pins.
 
 4. base-ant-2
-============
+=============
 
 The global-route stage with the new section ran on base-cts-9
 (``build/vsd/base/4_cts.odb``) at three threads in 21 minutes. Global

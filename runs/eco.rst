@@ -269,12 +269,12 @@ the routed database had no slew or load violator, and the stage's end
 had 70 slew pins and one load pin over their limits. All 70 sat on two
 nets, read on the refused database with its end extraction:
 
-==========  ===========================  =====  ======  ========  ===========  ===========
-Net         Driver                       Loads  Diodes  HPWL um   Slew before  Slew after
-==========  ===========================  =====  ======  ========  ===========  ===========
-``_00419_`` ``_24833_`` (conb_1, HI)     16     16      3,045     1.20 ns      2.40 ns
-``net8319`` ``input8319`` (buf_4)        1      22, 44  1,521     1.39 ns      1.55 ns
-==========  ===========================  =====  ======  ========  ===========  ===========
+===========  ===========================  =====  ======  ========  ===========  ===========
+Net          Driver                       Loads  Diodes  HPWL um   Slew before  Slew after
+===========  ===========================  =====  ======  ========  ===========  ===========
+``_00419_``  ``_24833_`` (conb_1, HI)     16     16      3,045     1.20 ns      2.40 ns
+``net8319``  ``input8319`` (buf_4)        1      22, 44  1,521     1.39 ns      1.55 ns
+===========  ===========================  =====  ======  ========  ===========  ===========
 
 The first is the constant-one net. Synthesis maps every constant to one
 tie cell for each value, so one conb_1 drove both reset synchronizers'

@@ -137,6 +137,8 @@ base-eco-32             0517f61  ECO, last     +0.998    0.0         +0.046   n/
 short-eco-24            0517f61  ECO, last     +0.775    0.0         +0.041   n/a         0       n/a        `sign-off runs <signoff.rst>`_
 signoff-12 (base)       note 15  sign-off      +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
 signoff-12 (short)      note 15  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
+signoff-13 (base)       ef27d56  release       +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
+signoff-13 (short)      ef27d56  release       +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_

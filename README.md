@@ -77,6 +77,12 @@ were made at that commit on the same build folder:
 | `signoff run signoff/vsd.toml --release` | SIGNOFF PASS vsd: 31 passed; not applicable: frozen, levels, faults |
 | `signoff run signoff/vsd_short.toml --release` | SIGNOFF PASS vsd_short: 32 passed; not applicable: levels, faults |
 
+The whole procedure was then repeated from a new checkout of commit
+ef27d56 with an empty build folder, as `make signoff
+SIGNOFF_FLAGS=--release` (run signoff-13, runs/signoff.rst, section 16).
+It gave the same figures and the same two verdicts, and every project
+script and the kept-pin comparison passed.
+
 The hand-off of each outline is built by `make handoff OUTLINE=base` (or
 `short`) into `build/vsd/<outline>/views/`: GDS, abstract, timing models
 at the slow, typical and fast corners, netlist, parasitics at each

@@ -163,6 +163,10 @@ Open, and known weaknesses:
   taken out, so nets lengthened by the reroutes are caught only after
   the route, by the last round. The cause of the router's longer path
   on net4881, whose guide was kept, has not been read.
+- The route session places the changed cells, takes the wires off their
+  nets and routes them globally in the same eight lines for the last
+  round and for the late antenna buffers. They are left as they are so
+  that the flow stays the one that release 1.0 was built from.
 - Every SRAM figure is an estimate, because the macros have a typical
   view only.
 

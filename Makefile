@@ -82,6 +82,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 2 layout-base layout-short || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 judge-base judge-short || status=1; \
 	$(MAKE) --no-print-directory -o $(KEPT_BASE) -o $(KEPT_SHORT) kept-pins || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The netlist is built once, ahead of the two flows, which would
@@ -98,10 +99,12 @@ JUDGED := -o $(RESULT_DIR)/6_final.odb -o $(RESULT_DIR)/6_final.v -o $(RESULT_DI
 judge-%:
 	$(MAKE) --no-print-directory judge OUTLINE=$*
 
+JUDGE_OUT ?= build/signoff/$(OUTLINE)
+
 judge:
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(CONFIG_$(OUTLINE)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(OUTLINE) \
+	signoff run $(CONFIG_$(OUTLINE)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(JUDGE_OUT) \
 	  > $(RESULT_DIR)/reports/signoff.rpt 2>&1 || status=1; \
 	tail -n 3 $(RESULT_DIR)/reports/signoff.rpt; \
 	$(MAKE) --no-print-directory $(JUDGED) check-floorplan CHECK_STAGE=6_final || status=1; \
@@ -111,3 +114,5 @@ judge:
 	exit $$status
 
 .PHONY: judge
+
+include eco/eco.mk

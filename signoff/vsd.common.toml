@@ -1,15 +1,11 @@
 # ----------------------------------------------------------------------
-# vsd.common.toml: decoder sign-off settings of both outlines
+# vsd.common.toml: decoder sign-off settings of every configuration
 # ----------------------------------------------------------------------
 
-design   = "design.json"
 patience = 4
 
 # aclk is clk divided by two outside the block, in phase
 related_clocks = [["clk", "aclk"]]
-
-[files]
-synth = "build/vsd/synth/vsd_synth.v"
 
 # ======================================================================
 # Modes

@@ -4,7 +4,10 @@
 
 include = ["signoff/vsd.limits.toml", "signoff/vsd.common.toml"]
 
+design = "design.json"
+
 [files]
+synth = "build/vsd/synth/vsd_synth.v"
 odb = "build/vsd/short/6_final.odb"
 gds = "build/vsd/short/6_final.gds"
 

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# vsd_eco.toml: release 1.1 sign-off, base outline
+# ----------------------------------------------------------------------
+
+include = ["signoff/vsd.limits.toml", "signoff/vsd.common.toml"]
+
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/vsd_synth.v"
+odb   = "build/eco/base/6_final.odb"
+gds   = "build/eco/base/6_final.gds"
+
+# The top keeps release 1.0's abstract and timing models
+[[rebuilt]]
+committed = "views/base/vsd.lef"
+built     = "build/eco/base/views/vsd.lef"
+
+[[rebuilt]]
+committed = "views/base/vsd_*.lib"
+built     = "build/eco/base/views/vsd_*.lib"
+
+# The ECO adds cells in free sites and moves no released cell
+[frozen]
+start  = "build/vsd/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is an ECO on release 1.0's routed database, whose abstract the top already uses"
+
+# ======================================================================
+# ECO targets
+# ======================================================================
+
+[[goal]]
+figure = "cells_moved"
+max    = 0

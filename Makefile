@@ -42,13 +42,17 @@ picture: $(RESULT_DIR)/$(STAGE).odb
 
 NETLIST_FINAL ?= $(RESULT_DIR)/6_final.v
 
+# The scripts take their testbenches from the tree that they stand in,
+# so release 1.1 runs them from its patched copy
+NETLIST_SCRIPTS ?= flow
+
 scan-shift: $(NETLIST_FINAL)
 	@mkdir -p $(RESULT_DIR)/reports
-	python3 flow/scan_shift.py $(NETLIST_FINAL) 2>&1 | tee $(RESULT_DIR)/reports/scan_shift.rpt
+	python3 $(NETLIST_SCRIPTS)/scan_shift.py $(NETLIST_FINAL) 2>&1 | tee $(RESULT_DIR)/reports/scan_shift.rpt
 
 four-state: $(NETLIST_FINAL)
 	@mkdir -p $(RESULT_DIR)/reports
-	flow/four_state.sh $(NETLIST_FINAL) 2>&1 | tee $(RESULT_DIR)/reports/four_state.rpt
+	$(NETLIST_SCRIPTS)/four_state.sh $(NETLIST_FINAL) 2>&1 | tee $(RESULT_DIR)/reports/four_state.rpt
 
 .PHONY: scan-shift four-state
 
@@ -57,8 +61,9 @@ four-state: $(NETLIST_FINAL)
 # ======================================================================
 
 # The flow runs through a quick placement in a folder of its own (see
-# flow/place.tcl), so that CI stays near 20 minutes.
-ci: model-check function
+# flow/place.tcl), so that CI stays near 20 minutes. Release 1.1's
+# design and bench checks run on the patched copy.
+ci: model-check function eco-function
 	$(MAKE) --no-print-directory place early check-floorplan PLACE_EFFORT=quick
 
 # ======================================================================

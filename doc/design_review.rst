@@ -114,3 +114,56 @@ DR-19  serious   The plan holds the shorter outline to the base    The shorter o
                  final databases found 6,450 registers with        combinational cells only.
                  another cell or scan input (run signoff-2).
 =====  ========  ================================================  ================================================  ==============================
+
+5. Release 1.1
+==============
+
+The change of release 1.1 and its ECO plan (specification, section 8)
+were reviewed in the same way, and the faults shown are listed below.
+
+=====  ========  ================================================  ================================================  ==============================
+Id     Severity  Failing case                                      Fix                                               Covered by
+=====  ========  ================================================  ================================================  ==============================
+DR-20  serious   The 6,824 ``clk`` flip-flops make chain 0 974     At least one of the two new ``clk`` flip-flops    ``scan shift`` on both ECO
+                 long and chains 1 to 6 975 long, and the scan     joins chain 0, ahead of the chain 0 flip-flop     netlists
+                 shift script fails when two ``clk`` chains        nearest to it, and the other joins the chain of
+                 differ by more than one. Stitched ahead of their  its nearest flip-flop. The new cells are placed
+                 nearest flip-flops, ``frame_toggle`` and          before they are stitched and clocked, because
+                 ``frame_armed`` join the chains of ``drain_q``    step 3 measures the nearest flip-flop and leaf
+                 and ``clk_ready`` (3 and 4 in the quick           buffer from cells that step 4 has not yet
+                 placement of the base outline). The chains then   placed.
+                 hold 974 and 976, and the chain check fails.
+DR-21  serious   The four-state script reads the released          The netlist checks of release 1.1 take their      ``four-state`` on both ECO
+                 four-state testbench, which expects the ID        testbenches from the patched copy, for example    netlists
+                 0x5653_4401, also on the ECO netlist, because     by running the four-state script from that copy.
+                 the patch changes only the copy. With the ID of   Release 1.0 keeps its own testbench.
+                 release 1.1 the testbench reads 0x5653_4402 with
+                 OKAY and no unknown value, and gives FOUR STATE
+                 FAIL.
+DR-22  minor     An ``aclk`` register changes only on an ``aclk``  The specification sets ``frame`` at the first     ``frame_irq``, clear and event
+                 edge, one or two ``clk`` cycles after the edge    ``aclk`` edge after the edge at which ``FRAMES``  with the frame end at both
+                 at which ``FRAMES`` advances. With the frame end  advances, gives the collision rule for the        phases of ``aclk``
+                 at edge 35, an ``aclk`` edge, ``frame_seen``      ``aclk`` cycle that ends there, and raises
+                 samples the old toggle at 35 and ``frame`` is     ``irq`` one ``aclk`` cycle after that edge.
+                 set at 37. A write of 1 to bit 1 in the ``aclk``
+                 cycle from 35 to 37, one cycle after the frame
+                 end, leaves ``frame`` set where the
+                 specification clears it, and ``irq`` rises at 39
+                 rather than 37.
+DR-23  minor     A frame end's ``clk`` cycle ends at edge R1,      The specification leaves the outcome free for a   ``reset_core``, with ``rst_n``
+                 which is not an ``aclk`` edge, and ``rst_n``      frame end in whose own ``clk`` cycle ``rst_n``    kept out of the frame end's
+                 falls 0.1 ns before R1. ``FRAMES`` is reset at    falls, as it does for a write cut by              own cycle
+                 once and never advances, and ``clk_ready``,       ``aresetn``. The rules for the other cases stay
+                 whose D is the synchronised reset, is cleared at  as written.
+                 R1. ``frame_end`` reaches the D of
+                 ``frame_toggle`` about 0.5 ns after the reset,
+                 through ``drain_q`` and two gates, so the toggle
+                 still inverts at R1. ``frame_armed`` stays high
+                 until R2, an ``aclk`` edge, and ``frame`` is set
+                 at R2 for a frame that the reset cut.
+DR-24  minor     The case against a lost frame end rests on frame  The specification bounds the spacing by the 256   ``frame_irq``, also on
+                 ends at least 512 ``clk`` cycles apart, but only  beats of a score load. The design needs no        ``prune_one``
+                 the 256 beats of the next frame's score load      change, because the toggle loses a frame end
+                 bound them. In ``prune_one`` (MAX_ACTIVE 1) the   only when two fall within two ``clk`` cycles.
+                 first two frame ends are 262 cycles apart.
+=====  ========  ================================================  ================================================  ==============================

@@ -113,7 +113,7 @@ the register's own domain.
 ======  ===========  ======  ======  ============  ==========================================
 Offset  Name         Domain  Access  Reset         Fields
 ======  ===========  ======  ======  ============  ==========================================
-0x00    ID           aclk    RO      0x5653_4401   block identifier
+0x00    ID           aclk    RO      0x5653_4402   block identifier (0x5653_4401 in release 1.0)
 0x04    CONTROL      clk     W       0             [0] START, [1] STOP; reads 0
 0x08    STATUS       clk     RO      0             [0] running, [1] stop pending
 0x0C    BEAM         clk     RW      0x0000_0400   [15:0] beam
@@ -123,14 +123,19 @@ Offset  Name         Domain  Access  Reset         Fields
                                                    modulo 65,536
 0x1C    BP_COUNT     clk     RO      0             [15:0] records written, saturating; the
                                                    next record goes to BP_COUNT mod 512
-0x20    IRQ_STATUS   aclk    W1C     0             [0] done
-0x24    IRQ_ENABLE   aclk    RW      0             [0] done enable
+0x20    IRQ_STATUS   aclk    W1C     0             [0] done, [1] frame
+0x24    IRQ_ENABLE   aclk    RW      0             [0] done enable, [1] frame enable
 ======  ===========  ======  ======  ============  ==========================================
 
 ``irq`` is high while ``IRQ_STATUS.done`` and ``IRQ_ENABLE`` bit 0 are
-both set. ``IRQ_STATUS.done`` is set whenever ``STATUS.running`` falls,
-whether after a stop or because ``rst_n`` ended an utterance. When the
-event and a write of 1 to clear fall in one cycle, the bit stays set.
+both set, or ``IRQ_STATUS.frame`` and ``IRQ_ENABLE`` bit 1 are both
+set, one ``aclk`` cycle after the bits. ``IRQ_STATUS.done`` is set
+whenever ``STATUS.running`` falls, whether after a stop or because
+``rst_n`` ended an utterance. ``IRQ_STATUS.frame`` is set at every frame
+end, at the first ``aclk`` edge after the edge at which ``FRAMES``
+advances, and never by ``rst_n`` (specification 8.3). When an event and a write of 1 to clear its bit
+fall in one cycle, the bit stays set. Release 1.0 has neither
+``IRQ_STATUS.frame`` nor ``IRQ_ENABLE`` bit 1, which read 0 there.
 CONTROL acts only when ``axi_wstrb[0]`` is set.
 
 BEAM, PRUNE and START_LIST can be written only while the decoder is
@@ -184,4 +189,10 @@ A write and a read offered in one cycle         the write is served first
 ``aresetn`` alone, in mid-utterance             the decoder is unaffected; an AXI access in the
                                                 first ``aclk`` cycle after release completes
                                                 normally
+A frame end and a write of 1 to                 ``IRQ_STATUS.frame`` stays set (release 1.1)
+``IRQ_STATUS`` bit 1 in one ``aclk`` cycle
+A frame end and ``rst_n``                       a frame end in the last ``clk`` cycle before the
+                                                reset sets ``IRQ_STATUS.frame``; the frame that
+                                                the reset cuts does not (release 1.1,
+                                                specification 8.3)
 ==============================================  ====================================================

@@ -477,3 +477,159 @@ Utilization is the standard-cell area, taps included and fill and decap
 excluded, over the core less the macros and their keep-outs. The
 specification's targets are 43% in the base outline and at most 48% in
 the shorter one. The records of the runs give the figures.
+
+8. Release 1.1
+==============
+
+Release 1.1 adds a second interrupt source, the frame end, so that
+software can follow the decoder frame by frame without polling
+``FRAMES``. Release 1.0 has only the ``done`` source, and its ``ID``
+reads 0x5653_4401. Every port, pin, the abstract, ``FRAMES``, the
+word-end stream and the throughput are those of release 1.0. The change
+is built as an ECO on release 1.0's routed databases of both outlines,
+so that the top keeps the abstract and timing models that it already
+uses.
+
+8.1 Frame interrupt
+-------------------
+
+``IRQ_STATUS.frame`` (bit 1) is set at every frame end, whether or not
+the frame sent a word end. It is set at the first ``aclk`` edge after
+the ``clk`` edge at which ``FRAMES`` advances, which is one or two
+``clk`` cycles later. It is cleared by writing 1 to bit 1.
+``IRQ_ENABLE`` bit 1 enables the source. ``irq`` is a register output
+that follows the status and enable bits one ``aclk`` cycle later. The
+table gives the rules.
+
+==============================  ============================================
+Case                            Outcome
+==============================  ============================================
+Frame end                       ``frame`` set; it is counted once for every
+                                step of ``FRAMES``
+Frame end and a write of 1 to   ``frame`` stays set when the write acts at
+bit 1 in one ``aclk`` cycle     the edge that sets ``frame``
+Write of 1 to bit 1             ``frame`` cleared, ``done`` unchanged
+Write of 1 to bit 0             ``done`` cleared, ``frame`` unchanged
+``irq``                         (``done`` and enable bit 0) or (``frame``
+                                and enable bit 1), registered
+``ID``                          0x5653_4402
+==============================  ============================================
+
+8.2 Crossing of the frame end
+-----------------------------
+
+The frame end is a one-cycle event of the ``clk`` domain. It reaches
+the ``aclk`` domain as ``done`` does, as a level that the ``aclk`` side
+samples and compares with its previous sample. The ``clk`` side holds
+``frame_toggle``, which is inverted at every frame end. The ``aclk``
+side holds ``frame_seen``, which takes ``frame_toggle`` at every
+``aclk`` edge, and it sees a frame end wherever the two differ. The
+paths are timed, because ``aclk`` is ``clk`` divided by two in phase and
+every ``aclk`` edge falls on a ``clk`` edge.
+
+No frame end is lost, because two frame ends are at least 256 ``clk``
+cycles apart, the next frame's score load, and ``frame_toggle`` holds
+its value from one to the next, so the next ``aclk`` edge, at most two
+``clk`` cycles later, samples the change. The toggle would lose a frame
+end only if two fell within two ``clk`` cycles. None is counted twice, because ``frame_seen`` equals
+``frame_toggle`` from that edge until the next frame end.
+
+8.3 Resets
+----------
+
+The new bits follow the reset rules of section 3.4.
+
+* ``aresetn`` alone clears ``IRQ_STATUS.frame`` and ``IRQ_ENABLE`` bit
+  1, which stay clear while the ``aclk`` domain is in reset. A frame end
+  whose toggle change the ``aclk`` domain first samples after the reset
+  sets ``frame``, and one sampled during the reset is dropped.
+  ``frame_seen`` has no reset and follows ``frame_toggle`` through the
+  reset, so no stale difference remains when the reset ends.
+* ``rst_n`` alone never sets ``frame``. A frame cut by the reset is not
+  a frame end, because the frame sequencer is reset at once and
+  ``FRAMES`` does not advance. ``frame_toggle`` is cleared by the reset
+  one ``clk`` cycle late, at the second ``clk`` edge of the reset, and
+  ``frame_armed``, a copy of the bridge's ``clk_ready`` one ``clk``
+  cycle later, masks the comparison from the third edge of the reset
+  until the second edge after it. A frame end in the last cycle before
+  the reset is therefore still seen at the first or second edge of the
+  reset, one of which is an ``aclk`` edge, and the clear of the toggle is
+  never taken for a frame end. The reset synchroniser holds the domain
+  in reset for at least two ``clk`` edges, so ``frame_armed`` stays low
+  across at least one ``aclk`` edge, at which ``frame_seen`` takes the
+  cleared toggle.
+* When ``rst_n`` is asserted inside the ``clk`` cycle of a frame end,
+  the outcome is free. The sequencer is reset at once and ``FRAMES``
+  does not advance, but the frame end can still reach the toggle before
+  the edge, so ``frame`` may or may not be set.
+* In ``test_mode`` the resets come from the pins, and the rules above
+  hold for a reset of at least two ``clk`` cycles.
+
+``frame_toggle`` and ``frame_armed`` change only on ``clk`` edges and
+``frame_seen`` only on ``aclk`` edges, so the crossing stays a timed
+path, as section 3.4 requires of every crossing flip-flop.
+
+8.4 ECO
+-------
+
+The released RTL, testbench, model and flow scripts stay as release 1.0
+has them, and ``make`` still rebuilds release 1.0. The change to the
+RTL, testbench and model is the patch ``eco/release-1.1.patch``, which
+make applies to a copy under ``build/eco/src``. The copy is synthesized
+by the flow's synthesis script only to give the equivalence check its
+reference netlist. The change to the layout is the script
+``eco/eco.tcl``, run on each outline's released ``6_final.odb``. It
+finds every object by register, pin and port name, and then works as
+follows.
+
+1. The start figures are taken from the released database and its
+   parasitics.
+2. The new cells are made and connected: five scan flip-flops
+   (``frame_toggle`` and ``frame_armed`` on ``clk``, ``frame_seen``,
+   ``irq_frame`` and ``irq_frame_enable`` on ``aclk``), the address
+   decode of bit 1 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and one gate
+   each at the D pins of ``irq`` and of read data bits 0 and 1, which
+   changes those registers' next state as the patched RTL does.
+3. Each new cell starts beside a released cell that it serves. The
+   write address reaches only the released decode beside the west edge,
+   so the new write decode stands there and two strong gates carry the
+   decoded words to the interrupt registers. The read decode stands at
+   the read data registers, and the gate at ``irq`` beside its register
+   at the south pin.
+4. Each new flip-flop is stitched into a scan chain of its own clock,
+   ahead of the nearest released flip-flop of that chain, so chain ends
+   and scan ports stay, and takes that flip-flop's scan enable net. The
+   ``clk`` chains differ by at most one flip-flop, so a ``clk``
+   flip-flop joins one of the shortest ``clk`` chains. Each new
+   flip-flop is clocked from the nearest leaf buffer of its clock tree
+   that is not behind a clock gate.
+5. The new cells are placed in free sites near their start, with every
+   released cell locked, so that no released cell moves.
+6. The new and changed nets get an incremental global route. Only the
+   new paths are then repaired, on global-route parasitics for the
+   changed nets and the released extraction for the rest. A new gate
+   short of setup or over a slew or load limit is sized up. A released
+   net that its new loads take over a limit gets a buffer in front of
+   them, beside its released load nearest to them, so that its released
+   wire keeps its length. A new flip-flop keeps its size, as every
+   register does in both outlines, so its loads go behind a buffer. A
+   register input on a new net that is short of hold, at either corner
+   and in either mode, gets a delay cell. The rounds repeat until none
+   is needed. Only the changed nets lose their wires, and the detailed
+   router routes them again.
+7. The routed result is extracted at each corner in a session of its
+   own, and the same repairs are made on the extracted wires, with
+   another route, until none is needed.
+8. The script fails rather than write a database worse than release 1.0's
+   on setup, hold, slew, load, antenna or router markers. Fill, the final
+   database, netlist, parasitics and GDS come from the flow's own finish
+   stage and rules.
+
+The project's scan shift and four-state scripts run on each ECO netlist
+from the patched copy, so that they use the testbenches of release 1.1.
+
+The ECO's own sign-off goals are on the frozen figures: no released cell
+moves (``cells_moved`` 0), and ``cells_added`` and ``nets_rerouted``
+stay within twice the difference between the two synthesized netlists,
+which ``make eco-difference`` reports. The ceilings are derived in the
+records of the ECO run.

@@ -11,11 +11,15 @@ ECO_SRC    := $(ECO_DIR)/src
 ECO_PATCH  := eco/release-1.1.patch
 ECO_SYNTH  := $(ECO_DIR)/synth/vsd_synth.v
 ECO_RESULT := $(ECO_DIR)/$(OUTLINE)
-ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*)) $(sort $(wildcard model/*.py))
+ECO_NETLIST_SCRIPTS := flow/scan_shift.py flow/check_chains.py flow/four_state.sh
+ECO_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*)) $(sort $(wildcard model/*.py)) $(ECO_NETLIST_SCRIPTS)
 
 # Sub-makes on the ECO's results: the flow's own rules for fill, GDS,
-# hand-off and checks, with every result folder under build/eco
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(1)
+# hand-off and checks, with every result folder under build/eco. The
+# netlist simulations run from the patched copy, whose testbenches are
+# those of release 1.1 (DR-21).
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(VIEWS_DIR) OUTLINE=$(1) \
+  NETLIST_SCRIPTS=$(ECO_SRC)/flow
 
 .PHONY: eco-src eco-synth eco-difference eco-database eco-layout eco-handoff eco-function eco-signoff
 
@@ -32,9 +36,10 @@ $(ECO_SRC)/src.stamp: FORCE
 	$(call content_stamp,$(ECO_PATCH) $(ECO_COPIED))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/src.stamp
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	mkdir -p $(ECO_SRC)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/flow
+	mkdir -p $(ECO_SRC)/flow
 	cp -r rtl tb model $(ECO_SRC)/
+	cp $(ECO_NETLIST_SCRIPTS) $(ECO_SRC)/flow/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH)
 	touch $@
 

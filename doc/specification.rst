@@ -628,8 +628,14 @@ follows.
 The project's scan shift and four-state scripts run on each ECO netlist
 from the patched copy, so that they use the testbenches of release 1.1.
 
-The ECO's own sign-off goals are on the frozen figures: no released cell
-moves (``cells_moved`` 0), and ``cells_added`` and ``nets_rerouted``
-stay within twice the difference between the two synthesized netlists,
-which ``make eco-difference`` reports. The ceilings are derived in the
-records of the ECO run.
+The ECO's own sign-off goals are on the frozen figures. No released
+cell moves (``cells_moved`` 0), and ``cells_added`` and
+``nets_rerouted`` stay within twice the resynthesized difference, which
+``make eco-difference`` reports by comparing the two synthesized
+netlists by structure. The whole difference is 2,189 cells and 3,930
+nets, because ABC maps both changed modules anew. The part that the
+change needs is found from the inputs of the five new registers and of
+the three whose next state the patch changes (``irq`` and read data
+bits 0 and 1), back to logic that release 1.0's netlist has too. It
+holds 89 cells and 136 nets, so the ceilings are 178 cells added and
+272 nets rerouted.

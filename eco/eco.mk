@@ -58,9 +58,13 @@ $(ECO_SYNTH): $(ECO_DIR)/synth/synth.stamp
 eco-synth: $(ECO_SYNTH)
 
 # Cells and nets in which the two synthesized netlists differ, from
-# which the specification takes the ECO's ceilings
+# which the specification takes the ECO's ceilings. The registers named
+# are those whose next state the patch changes.
+ECO_CHANGED_REGISTERS := '\u_axi_regs.irq_reg' '\u_axi_regs.axi_rdata[0]_reg' '\u_axi_regs.axi_rdata[1]_reg'
+
 eco-difference: $(ECO_SYNTH)
-	python3 eco/netlist_difference.py $(SYNTH_NETLIST) $(ECO_SYNTH) | tee $(ECO_DIR)/synth/difference.rpt
+	python3 eco/netlist_difference.py $(SYNTH_NETLIST) $(ECO_SYNTH) $(ECO_CHANGED_REGISTERS) \
+	  | tee $(ECO_DIR)/synth/difference.rpt
 
 # ======================================================================
 # ECO on a released database
@@ -88,6 +92,12 @@ eco-handoff-%:
 	$(call ECO_MAKE,$*) -o $(ECO_DIR)/$*/6_final.odb handoff
 
 eco-handoff: eco-handoff-base eco-handoff-short
+
+# Release 1.1's timing models, committed beside release 1.0's where they
+# moved beyond the sign-off command's tolerance. The abstract is 1.0's.
+eco-release-views-%:
+	@mkdir -p views/$*/release-1.1
+	cp $(ECO_DIR)/$*/views/vsd_*.lib views/$*/release-1.1/
 
 # ======================================================================
 # Sign-off of release 1.1

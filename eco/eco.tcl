@@ -233,7 +233,9 @@ proc scan_chains {} {
 }
 
 # A new flip-flop goes into a chain of its clock, ahead of the nearest
-# released flip-flop there, and takes its scan enable. The clk chains
+# released flip-flop there, and takes its scan enable. Nearest counts
+# the way to that flip-flop and to the driver of its scan input, whose
+# net the new one joins. The clk chains
 # differ by at most one flip-flop, so a clk flip-flop goes into one of
 # the shortest. It hangs on the nearest leaf net of its clock root.
 proc hook_register {name reference leaves} {
@@ -254,7 +256,11 @@ proc hook_register {name reference leaves} {
     if {[llength [dict get $::chains $chain]] != $shortest} continue
     foreach candidate [dict get $::chains $chain] {
       if {[$candidate getName] in $::new_cells} continue
+      set scan_driver [net_driver [[$candidate findITerm SCD] getNet]]
       set gap [distance $here [centre $candidate]]
+      if {$scan_driver ne "NULL"} {
+        incr gap [distance $here [centre [$scan_driver getInst]]]
+      }
       if {$nearest eq {} || $gap < $best} {
         set nearest $candidate
         set nearest_chain $chain
@@ -366,7 +372,8 @@ proc repair_new_paths {{released_nets 1}} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
     set driver_name [[$driver getInst] getName]
-    if {$driver_name in $::new_cells && ![is_register [[$driver getInst] getMaster]]} {
+    if {$driver_name in $::new_cells && ![is_register [[$driver getInst] getMaster]]
+        && [stronger_cell [[[$driver getInst] getMaster] getName]] ne {}} {
       dict set strong $driver_name $pin
     } elseif {$driver_name in $::new_cells} {
       dict set shielded [$net getName] $pin
@@ -394,7 +401,8 @@ proc repair_new_paths {{released_nets 1}} {
   # A released net that the new loads take over a limit gets a buffer in
   # front of them, beside the released load nearest to them, so that the
   # released wire keeps its length. A new register keeps its size in
-  # both outlines, so its loads go behind a buffer beside it.
+  # both outlines, and a new gate may have no larger size, so their loads
+  # go behind a buffer beside them.
   dict for {name pin} $shielded {
     set loads {}
     set released {}
@@ -421,7 +429,7 @@ proc repair_new_paths {{released_nets 1}} {
     }
     set index [llength [lsearch -all $::new_cells eco_load_buffer_*]]
     set buffered [odb::dbNet_create [block] eco_load_buffer_${index}_out]
-    add_cell buf_4 eco_load_buffer_$index [list A [net $name] X $buffered]
+    add_cell [expr {$released eq {} ? "buf_8" : "buf_4"}] eco_load_buffer_$index [list A [net $name] X $buffered]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $buffered
@@ -525,18 +533,24 @@ if {![info exists ::env(ECO_CHECK)]} {
   # Frame end toggle, clk side
   # --------------------------------------------------------------------
 
+  # The toggle stands at the frame end's driver, whose paths are the
+  # decoder's critical ones, so that its net keeps its length, and a
+  # buffer carries clk_ready there from its single-drive register
   set clk_ready [net u_mem_bridge.clk_ready]
   set frame_end [net frame_end]
   set anchor u_mem_bridge.clk_ready_reg
-
-  add_cell sdfxtp_1 u_mem_bridge.frame_toggle_reg {}
   add_cell sdfxtp_1 u_mem_bridge.frame_armed_reg [list D $clk_ready]
+  set armed [output_net u_mem_bridge.frame_armed_reg Q u_mem_bridge.frame_armed]
+  set clk_ready_far [gate buf_2 eco_clk_ready_buffer [list A $clk_ready]]
+
+  set anchor [[net_driver $frame_end] getInst]
+  set anchor [$anchor getName]
+  add_cell sdfxtp_1 u_mem_bridge.frame_toggle_reg {}
   set toggle [output_net u_mem_bridge.frame_toggle_reg Q u_mem_bridge.frame_toggle]
-  set armed  [output_net u_mem_bridge.frame_armed_reg Q u_mem_bridge.frame_armed]
 
   # inverted at a frame end, cleared once clk_ready is low
   set flipped [gate xor2_1 eco_frame_flip [list A $toggle B $frame_end]]
-  set next    [gate and2_1 eco_frame_toggle_next [list A $clk_ready B $flipped]]
+  set next    [gate and2_1 eco_frame_toggle_next [list A $clk_ready_far B $flipped]]
   [[cell u_mem_bridge.frame_toggle_reg] findITerm D] connect $next
 
   # --------------------------------------------------------------------
@@ -572,8 +586,10 @@ if {![info exists ::env(ECO_CHECK)]} {
   set aw_mid  [gate nor4_1 eco_aw_zero_mid  [list A $awaddr(9) B $awaddr(8) C $awaddr(7) D $awaddr(6)] Y]
   set aw_low  [gate nor2_1 eco_aw_zero_low  [list A $awaddr(4) B $awaddr(3)] Y]
   set aw_zero [gate and3_1 eco_aw_zero      [list A $aw_high B $aw_mid C $aw_low]]
-  set aw_status [gate and3b_4 eco_aw_status_word [list A_N $awaddr(2) B $aw_zero C $awaddr(5)]]
-  set aw_enable [gate and3_4  eco_aw_enable_word [list A $awaddr(2) B $aw_zero C $awaddr(5)]]
+  set aw_status [gate and3b_1 eco_aw_status_word [list A_N $awaddr(2) B $aw_zero C $awaddr(5)]]
+  set aw_enable [gate and3_1  eco_aw_enable_word [list A $awaddr(2) B $aw_zero C $awaddr(5)]]
+  set aw_status [gate buf_16 eco_aw_status_buffer [list A $aw_status]]
+  set aw_enable [gate buf_16 eco_aw_enable_buffer [list A $aw_enable]]
 
   # --------------------------------------------------------------------
   # Interrupt registers
@@ -596,7 +612,8 @@ if {![info exists ::env(ECO_CHECK)]} {
 
   # irq from either source; irq_reg stands at the south pin, so the
   # frame source travels there from a strong driver
-  set frame_irq [gate and2_4 eco_irq_frame [list A $frame B $enable]]
+  set frame_irq [gate and2_1 eco_irq_frame [list A $frame B $enable]]
+  set frame_irq [gate buf_16 eco_irq_frame_buffer [list A $frame_irq]]
   set anchor u_axi_regs.irq_reg
   insert_at_d u_axi_regs.irq_reg or2_1 eco_irq_next [list A $frame_irq B OLD]
 
@@ -673,10 +690,6 @@ if {![info exists ::env(ECO_CHECK)]} {
       break
     }
   }
-
-  # Jumpers on the new long nets, as the flow's global-route stage
-  # makes them
-  repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margin 30
 
   # --------------------------------------------------------------------
   # Detailed route

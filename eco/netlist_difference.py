@@ -78,9 +78,35 @@ class Structure:
         return found
 
 
+def change_cone(changed, added, registers):
+    """Cells of the difference from the given registers' inputs back to
+    released logic, with the nets that they drive or read."""
+    spare = collections.Counter(added)
+    cells, nets, waiting = set(), set(), list(registers)
+    while waiting:
+        cell = waiting.pop()
+        if cell in cells:
+            continue
+        cells.add(cell)
+        kind, pins = changed.netlist.cells[cell]
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            net = changed.netlist.find(net)
+            nets.add(net)
+            if pin in check_chains.OUTPUTS or pin == "CLK":
+                continue
+            for driver, driver_pin in changed.netlist.drivers.get(net, []):
+                signature = changed.cell_signature(driver)
+                if not changed.is_register(driver) and spare[signature] > 0:
+                    spare[signature] -= 1
+                    waiting.append(driver)
+    return cells, nets
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: netlist_difference.py RELEASED.v CHANGED.v")
+    if len(sys.argv) < 3:
+        sys.exit("usage: netlist_difference.py RELEASED.v CHANGED.v [REGISTER ...]")
     released, changed = Structure(sys.argv[1]), Structure(sys.argv[2])
 
     old_cells, new_cells = released.cells(), changed.cells()
@@ -117,8 +143,19 @@ def main():
     for kind, count in sorted(by_type.items()):
         print(f"removed  {count:4d}  {kind}")
     print()
-    print(f"ceiling cells_added    {2 * sum(added.values())}")
-    print(f"ceiling nets_rerouted  {2 * nets_changed}")
+    print(f"twice the difference: cells {2 * sum(added.values())}, nets {2 * nets_changed}")
+
+    # The part of the difference that the change itself needs: the new
+    # registers and the named registers whose next state it changes,
+    # back to logic that the released netlist has too
+    targets = registers_added + [name for name in sys.argv[3:] if name in changed.netlist.cells]
+    missing = [name for name in sys.argv[3:] if name not in changed.netlist.cells]
+    if missing:
+        sys.exit(f"registers not in {sys.argv[2]}: {' '.join(missing)}")
+    cells, nets = change_cone(changed, added, targets)
+    print(f"change cone       {len(cells)} cells, {len(nets)} nets, from {len(targets)} registers")
+    print(f"ceiling cells_added    {2 * len(cells)}")
+    print(f"ceiling nets_rerouted  {2 * len(nets)}")
 
 
 if __name__ == "__main__":

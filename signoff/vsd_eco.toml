@@ -30,6 +30,17 @@ reason = "release 1.1 is an ECO on release 1.0's routed database, whose abstract
 # ECO targets
 # ======================================================================
 
+# No released cell moves. The ceilings are twice the part of the
+# resynthesized difference that the change needs, 89 cells and 136 nets
+# (make eco-difference, specification 8.4).
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 178
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 272

@@ -95,6 +95,7 @@ set new_cells {}
 # Each new cell starts beside a released cell that it serves, its
 # anchor, and the legaliser then finds it free sites nearby
 set anchor {}
+set anchors [dict create]
 
 proc add_cell {master name connections} {
   set lib_master [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
@@ -109,6 +110,7 @@ proc add_cell {master name connections} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend ::new_cells $name
+  dict set ::anchors $name $::anchor
   return $inst
 }
 
@@ -232,6 +234,33 @@ proc scan_chains {} {
   return $chains
 }
 
+# The shorter outline must keep the base outline's netlist, scan order
+# included, so both outlines choose the places in the chains on the
+# base outline's released placement.
+proc read_scan_placement {} {
+  if {$::outline eq "base"} {
+    set ::scan_block [ord::get_db_block]
+    return
+  }
+  set database [odb::dbDatabase_create]
+  odb::read_db $database [file join [file dirname $::release_dir] base 6_final.odb]
+  set ::scan_block [[$database getChip] getBlock]
+}
+
+# The register or port that drives a scan input, through the buffers
+# and delay cells that each outline's own repair put on the way
+proc scan_driver {net} {
+  set driver [net_driver $net]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
+      break
+    }
+    set driver [net_driver [[$inst findITerm A] getNet]]
+  }
+  return $driver
+}
+
 # A new flip-flop goes into a chain of its clock, ahead of the nearest
 # released flip-flop there, and takes its scan enable. Nearest counts
 # the way to that flip-flop and to the driver of its scan input, whose
@@ -240,7 +269,7 @@ proc scan_chains {} {
 # the shortest. It hangs on the nearest leaf net of its clock root.
 proc hook_register {name reference leaves} {
   set inst [cell $name]
-  set here [centre $inst]
+  set here [centre [$::scan_block findInst [dict get $::anchors $name]]]
   set root [clock_root [pin_net $reference CLK]]
   set clk_chains [expr {$root eq [clock_root [pin_net u_axi_regs.irq_done_reg CLK]] ? {7} : {0 1 2 3 4 5 6}}]
 
@@ -256,8 +285,9 @@ proc hook_register {name reference leaves} {
     if {[llength [dict get $::chains $chain]] != $shortest} continue
     foreach candidate [dict get $::chains $chain] {
       if {[$candidate getName] in $::new_cells} continue
-      set scan_driver [net_driver [[$candidate findITerm SCD] getNet]]
-      set gap [distance $here [centre $candidate]]
+      set placed [$::scan_block findInst [$candidate getName]]
+      set scan_driver [scan_driver [[$placed findITerm SCD] getNet]]
+      set gap [distance $here [centre $placed]]
       if {$scan_driver ne "NULL"} {
         incr gap [distance $here [centre [$scan_driver getInst]]]
       }
@@ -275,6 +305,7 @@ proc hook_register {name reference leaves} {
   $next_scan connect [[$inst findITerm Q] getNet]
   dict lappend ::chains $nearest_chain $inst
 
+  set here [centre $inst]
   set leaf {}
   foreach leaf_name [dict keys [dict get $leaves $root]] {
     set driver [net_driver [net $leaf_name]]
@@ -644,6 +675,7 @@ if {![info exists ::env(ECO_CHECK)]} {
   # --------------------------------------------------------------------
 
   lassign [released_registers] registers leaves
+  read_scan_placement
   set chains [scan_chains]
   dict for {chain flops} $chains {
     puts "eco        scan chain $chain: [llength $flops] flip-flops"

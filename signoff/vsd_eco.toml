@@ -11,13 +11,16 @@ synth = "build/eco/synth/vsd_synth.v"
 odb   = "build/eco/base/6_final.odb"
 gds   = "build/eco/base/6_final.gds"
 
-# The top keeps release 1.0's abstract and timing models
+# The top keeps release 1.0's abstract. The timing models moved beyond
+# the command's tolerance at the AXI inputs that the new decode reads,
+# so release 1.1's stand beside release 1.0's (integration notes,
+# section 10).
 [[rebuilt]]
 committed = "views/base/vsd.lef"
 built     = "build/eco/base/views/vsd.lef"
 
 [[rebuilt]]
-committed = "views/base/vsd_*.lib"
+committed = "views/base/release-1.1/vsd_*.lib"
 built     = "build/eco/base/views/vsd_*.lib"
 
 # The ECO adds cells in free sites and moves no released cell

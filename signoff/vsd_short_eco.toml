@@ -11,13 +11,16 @@ synth = "build/eco/synth/vsd_synth.v"
 odb   = "build/eco/short/6_final.odb"
 gds   = "build/eco/short/6_final.gds"
 
-# The top keeps release 1.0's abstract and timing models
+# The top keeps release 1.0's abstract. The timing models moved beyond
+# the command's tolerance at the AXI inputs that the new decode reads,
+# so release 1.1's stand beside release 1.0's (integration notes,
+# section 10).
 [[rebuilt]]
 committed = "views/short/vsd.lef"
 built     = "build/eco/short/views/vsd.lef"
 
 [[rebuilt]]
-committed = "views/short/vsd_*.lib"
+committed = "views/short/release-1.1/vsd_*.lib"
 built     = "build/eco/short/views/vsd_*.lib"
 
 # The ECO adds cells in free sites and moves no released cell

@@ -600,9 +600,12 @@ follows.
    ahead of the nearest released flip-flop of that chain, so chain ends
    and scan ports stay, and takes that flip-flop's scan enable net. The
    ``clk`` chains differ by at most one flip-flop, so a ``clk``
-   flip-flop joins one of the shortest ``clk`` chains. Each new
-   flip-flop is clocked from the nearest leaf buffer of its clock tree
-   that is not behind a clock gate.
+   flip-flop joins one of the shortest ``clk`` chains. Nearest counts
+   the way to that flip-flop and to the driver of its scan input, on
+   the base outline's released placement in both outlines, so that the
+   shorter outline keeps the base outline's netlist and scan order.
+   Each new flip-flop is clocked from the nearest leaf buffer of its
+   own outline's clock tree that is not behind a clock gate.
 5. The new cells are placed in free sites near their start, with every
    released cell locked, so that no released cell moves.
 6. The new and changed nets get an incremental global route. Only the

@@ -139,6 +139,11 @@ signoff-12 (base)       note 15  sign-off      +0.996    0.0         +0.045   n/
 signoff-12 (short)      note 15  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
 signoff-13 (base)       ef27d56  release       +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
 signoff-13 (short)      ef27d56  release       +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
+signoff-14 (base)       def2e80  release       +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
+signoff-14 (short)      def2e80  release       +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
+eco11-1 to eco11-6      note 16  ECO           n/a       n/a         n/a      n/a         n/a     n/a        `release 1.1 <release-1.1.rst>`_
+signoff-14 (eco base)   note 16  sign-off      +1.025    0.0         +0.046   n/a         0       381,100    `release 1.1 <release-1.1.rst>`_
+signoff-14 (eco short)  note 16  sign-off      +0.860    0.0         +0.041   n/a         0       380,280    `release 1.1 <release-1.1.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -236,6 +241,10 @@ a new checkout. Every stage ran as commit 0517f61 holds it, since the
 checkout was moved from commit 2cd5810 to 0517f61, before either repair
 stage began, by commits that changed only the repair stage's scripts,
 the pending list, the run records and the integration notes.
+
+Note 16: release 1.1's tries ran the ECO script of commits 4e66c83 to
+9d39abf on signoff-13's final databases, and signoff-14 ran the ECO of
+commit 9d39abf and was judged again at commit 4b8f2ee.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -47,10 +47,10 @@ twice the cone.
 3. ECO script
 =============
 
-The script makes 32 cells from the specification's plan: five scan
+The script makes 36 cells from the specification's plan: five scan
 flip-flops, the write decode beside the released one at the west edge,
-the read decode at the read data registers, and one gate at each changed
-D pin. The new flip-flops go into the chains of their own clocks. Chain
+the read decode at the read data registers, one gate at each changed D
+pin, and four buffers on the long new nets. The new flip-flops go into the chains of their own clocks. Chain
 0 was the shortest ``clk`` chain (974 against 975), so
 ``frame_toggle`` joined it. ``frame_armed`` joined chain 4, and the three
 ``aclk`` flip-flops chain 7 (95 to 98). Repairs then add buffers and
@@ -77,15 +77,101 @@ eco11-3     With each cell at the middle of its nets' pins, a     Each cell star
             the strip, and ``irq_frame`` missed setup by 4.07 ns  west edge and sends two decoded words on strong
             on global-route parasitics.                           gates.
 eco11-4     Eleven released nets read over the slew limit on      Released nets are judged only on extracted wires.
-            their global-route estimates and got buffers in front Inputs that the diodes leave get a buffer, as in
-            of the new loads. After the route 16 nets broke the   the flow's repair stage.
-            antenna rule, and 5 after two diode rounds, all on
-            long new nets.
+            their global-route estimates and got buffers in       Inputs that the diodes leave get a buffer, as in
+            front of the new loads. After the route 16 nets       the flow's repair stage.
+            broke the antenna rule, and 5 after two diode
+            rounds, all on long new nets.
 eco11-5     ``frame_toggle`` beside ``clk_ready`` lengthened the  The toggle and its gates stand at the frame end's
             ``frame_end`` net by 370 um, and setup fell from      driver.
             +0.994 to +0.284 ns on global-route parasitics.
-eco11-6     Jumpers from ``repair_antennas -jumper_only``, as     Jumpers are left out; the diode rounds and antenna
-            the flow's global-route stage makes them, acted on    buffers remain.
+eco11-6     Jumpers from ``repair_antennas -jumper_only``, as     Jumpers are left out, and the diode rounds and
+            the flow's global-route stage makes them, acted on    antenna buffers remain.
             the routed database's 404 nets within the margin,
             and the detailed route stood at 13,515 violations.
 ==========  ====================================================  ====================================================
+
+5. Run signoff-14
+=================
+
+Run signoff-14 ran ``make signoff THREADS=6 SIGNOFF_FLAGS=--release``
+from an empty build folder in a new checkout. It began at commit
+def2e80, and the checkout was moved to commit 9d39abf before the ECO
+stage began, by commits that changed only the ECO's files, the
+documents and the records, so release 1.0 was built from the files of
+release 1.0 throughout. Release 1.0 gave SIGNOFF PASS for both outlines
+with its release bars and signoff-12's figures, and every project
+script and the kept-pin comparison passed (section 17 of the sign-off
+record).
+
+The ECO then ran on both final databases. Its own lines are given
+below for the base outline.
+
+.. code-block:: text
+
+   eco        new cells 36
+   eco        design rules at u_mem_bridge.frame_toggle_reg/Q, 4 new loads of u_mem_bridge.frame_toggle behind eco_load_buffer_0
+   eco        antenna rounds 2
+   eco        antennas: place5898/A behind eco_antenna_buffer_0 (buf_8), ratio 1.39 times the allowed
+   eco        antenna inputs buffered 6, antenna rounds after the buffers 1
+   eco        design rules at input7144/X, 1 new loads of net7143 behind eco_load_buffer_3
+   eco        check 1: repairs on extracted parasitics 3
+   eco end    func  slow setup wns    1.019 ns  tns      0.000 ns
+   eco end    func  fast hold  wns    0.047 ns  tns      0.000 ns
+   eco end    slew violators 0  capacitance violators 0  antenna nets 0  drc markers 0  unrouted nets 0
+   eco        check 2: repairs on extracted parasitics 0
+   eco        new cells 47  run time 38.4 min
+
+The shorter outline needed one check round (40 cells, 26.7 minutes).
+The first judges failed on three counts: the abstracts matched release
+1.0's, but the timing models moved beyond the command's tolerance at
+the AXI inputs that the new logic reads, no figures were recorded yet,
+and the reroute ceiling was missed. Release 1.1's models were committed
+under ``views/*/release-1.1`` (commit 4b8f2ee) and both outlines were
+judged again with ``--record``, which gave SIGNOFF OPEN with every
+check passing and only ``goals`` open. The kept-pin comparison of the
+two ECO'd outlines and the frozen check of
+``signoff/vsd_eco_outlines.toml`` passed, so both hold one netlist.
+
+The table compares each ECO'd outline with release 1.0 from the
+sign-off command's figures of signoff-14 and the project's clock-tree
+script. Slack is in ns.
+
+================================  ==========  ==========  ==========  ==========
+Figure                            Base 1.0    Base 1.1    Short 1.0   Short 1.1
+================================  ==========  ==========  ==========  ==========
+Setup slack, ss                   +0.996      +1.025      +0.773      +0.860
+Hold slack, ff                    +0.045      +0.046      +0.042      +0.041
+Slew and load violations          0           0           0           0
+Clock slew at tt (ps)             139.6       139.6       138.5       138.5
+Skew at port registers            0.120       0.131       0.216       0.216
+clk spread, all sinks, ss         0.453       0.456       0.403       0.411
+Power on the workload (mW)        112.55      112.58      113.65      113.68
+Utilization (project script)      43.2%       43.3%       43.9%       44.0%
+Cells added                                   47                      40
+Cells moved or removed                        0                       0
+Nets rerouted (ceiling 272)                   461                     333
+================================  ==========  ==========  ==========  ==========
+
+The picture shows the base outline's strip between the macro columns,
+from x 600 to 1,200 um and y 1,000 to 1,700 um, with the new cells
+highlighted and the wires left out: the toggle beside the frame end's
+driver (lowest group), the interrupt registers (right) and the read
+decode at the read data registers (upper left).
+
+.. image:: pictures/signoff-14-eco-base.png
+
+6. Open and unchecked
+=====================
+
+The reroute ceiling was missed in both outlines. In the base outline the
+ECO changed the pins of 53 nets and made 47, and the detailed router
+rerouted 367 nets whose pins did not change, during its repair passes
+and the diode rounds around the changed regions. The router cannot be
+told to leave routed wires alone in place, so the next attempt must
+hold the unchanged nets out of its reach during the ECO's routes and
+splice the new wires back. The release runs of the two ECO
+configurations were not made, since their pending rows would fail
+them. Each netlist check of the patched copy's testbenches ran on the
+ECO netlists only through the make targets named in the README; no
+check was run on release 1.1 in test mode with a reset shorter than two
+``clk`` cycles, which the specification excludes.

@@ -20,6 +20,14 @@ four-state scripts passed on both final databases and netlists, and
 the kept-pin comparison passed on the two. The release runs and their
 commit are given under "Release 1.0" below.
 
+Release 1.1, the frame-end interrupt built as an ECO on release 1.0's
+routed databases, is **not signed off**. In run signoff-14 every check
+of `signoff/vsd_eco.toml` and `signoff/vsd_short_eco.toml` passed
+except one goal of the ECO itself: the detailed router rerouted 461 and
+333 nets against the specification's ceiling of 272, and that miss
+stands in `signoff/pending`, so both give SIGNOFF OPEN. See "Release
+1.1" below.
+
 ## Targets and results
 
 The figures below come from signoff-12. Slack, slew, skew, IR drop and
@@ -90,12 +98,77 @@ corner, and one stand-alone SDC per mode. doc/integration.rst gives the
 outlines, pins, clocks, resets, power hook-up, port budgets and the
 read-back of these views.
 
+## Release 1.1
+
+Release 1.1 adds the frame end as a second interrupt source:
+`IRQ_STATUS` bit 1, `IRQ_ENABLE` bit 1, and `ID` 0x5653_4402
+(specification, section 8; interface, section 2.1). It keeps every
+port, pin, the abstract, `FRAMES`, the word-end stream and the
+throughput. The released RTL, testbench, model and flow scripts are
+those of release 1.0, so `make` still rebuilds release 1.0. The RTL and
+testbench change is the patch `eco/release-1.1.patch`, which make
+applies to a copy under `build/eco/src`; the copy is synthesized only to
+give the equivalence check its reference netlist. The layout change is
+the script `eco/eco.tcl`, run on each outline's released
+`6_final.odb`. It adds 32 cells of logic and its own repair buffers,
+stitches the five new scan flip-flops into the chains of their own
+clocks without moving a chain end or a scan port, moves no released
+cell, reroutes the changed nets, repairs only the new paths, and fails
+rather than write a database worse than release 1.0's. The flow's
+finish stage, GDS rule, hand-off and judge are reused on its result.
+
+The figures below come from run signoff-14 (runs/release-1.1.rst):
+`make signoff` from an empty build folder in a new checkout, which
+built and judged release 1.0 and then ran the ECO on both outlines.
+The checkout was at commit def2e80 when it began and was moved to
+commit 9d39abf before the ECO stage began, by commits that changed only
+the ECO's files, the documents and the records; the ECO'd outlines were
+then judged again at commit 4b8f2ee with release 1.1's timing models
+committed and `--record`. The table gives each target against the
+result of each ECO'd outline.
+
+| Target | Requirement | Base outline (`vsd_eco`) | Shorter outline (`vsd_short_eco`) | Status |
+|---|---|---|---|---|
+| Testbench on RTL and gates, patched copy | every run passes | 15 of 15 on RTL, 22 of 22 on gates | same | met |
+| Coverage and mutants, patched copy | bars of the sign-off command | 99.1% lines, 97.8% branches; mutants 93.3%, control 100%, the two survivors of release 1.0 and none in the new logic | same RTL | met |
+| Equivalence with the resynthesized patched RTL | proved | proved | proved | met |
+| Same logic in both ECO'd outlines | `[frozen]` logic, ports and pin order | | passes (`signoff/vsd_eco_outlines.toml --only frozen`) | met |
+| Ports, pins, pin order, outline, placement of 1.0 | `[frozen]` | unchanged | unchanged | met |
+| No released cell moved | `cells_moved` 0 | 0 | 0 | met |
+| Cells added | at most 178 | 47 | 40 | met |
+| Nets rerouted | at most 272 | 461 | 333 | **missed**, pending |
+| Setup, 12.0 ns, ss, 5% OCV | slack >= 0 | +1.025 ns (1.0: +0.996) | +0.860 ns (1.0: +0.773) | met |
+| Hold, ff | slack >= 0 | +0.046 ns (1.0: +0.045) | +0.041 ns (1.0: +0.042) | met |
+| Slew, load, antennas, routing, DRC, LVS | clean | clean | clean | met |
+| Clock slew at tt, skew at port registers | 150 ps, 0.5 ns | 139.6 ps, 0.131 ns | 138.5 ps, 0.216 ns | met |
+| Abstract | equal to release 1.0's | equal | equal | met |
+| Timing models | committed beside 1.0's | `views/base/release-1.1` | `views/short/release-1.1` | met |
+| Throughput | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | same RTL | met |
+| Static IR drop | within 3% per rail | 0.17% (estimate) | 0.17% (estimate) | met |
+| Power on the workload | reported | 112.58 mW (estimate) | 113.68 mW (estimate) | reported |
+| Utilization (project script) | 43% base, at most 48% shorter | 43.3% | 44.0% | met |
+| Scan shift through every chain, longer chains included | passes | passes (chains 0 and 4 hold 975 and 976, chain 7 98) | passes | met |
+| Four-state simulation, release 1.1 testbench | no unknown control output | passes | passes | met |
+| Kept-edge pins of the two ECO'd outlines | unchanged | | passes | met |
+| Sign-off | SIGNOFF PASS | OPEN (nets rerouted) | OPEN (nets rerouted) | not signed off |
+
+The ECO touches 100 nets through their pins in the base outline (53
+changed and 47 new); the other 367 rerouted nets kept their pins and
+were rerouted by the detailed router's repair passes and the diode
+rounds around the changed regions. Holding those wires needs the
+routed nets to be kept out of the router's reach during the ECO's
+routes, which is not built yet. `signoff run ... --release` cannot pass
+for the two ECO configurations while that row stands, and was not
+claimed. `make eco-handoff` builds release 1.1's views from the ECO'd
+databases, and doc/integration.rst, section 10, gives what the top
+must do for release 1.1.
+
 ## Closed and open
 
 Closed:
 
 - Specification, interface, integration notes and the review record
-  (DR-1 to DR-19).
+  (DR-1 to DR-24).
 - Reference model with a self-check, and a case generator with ten cases.
 - Whole RTL at full size (four lanes, ten SRAM macros), and a testbench
   with coverage and mutants at their bars, all in CI.
@@ -148,7 +221,27 @@ Closed:
   `make handoff-check` reads each view back as the top would, and
   `make pin-table` generates the integration notes' pin table.
 
+- Release 1.1: the frame interrupt specified and reviewed (DR-20 to
+  DR-24), the patch with its own testbench runs (`frame_irq`, and the
+  reset runs extended), the ECO script on both released databases, both
+  ECO'd outlines judged with every check passing except the reroute
+  ceiling, the same logic in both ECO'd outlines by the frozen check,
+  the kept-pin comparison and every project script passing on both, the
+  abstract kept and release 1.1's timing models committed.
+
 Open, and known weaknesses:
+
+- Release 1.1 is not signed off: the detailed router rerouted 461 nets
+  in the base outline and 333 in the shorter one against the ceiling of
+  272 (`signoff/pending`), because its repair passes and the diode
+  rounds reroute neighbouring nets whose pins did not change (367 in the
+  base outline). One attempt was made; holding those wires through the
+  ECO's routes is the next one. The release runs of the two ECO
+  configurations were not made.
+- The ECO reroutes the released nets whose pins it changes, among them
+  long AXI address nets. In the base outline two released inputs took
+  antenna buffers (`place5898/A`, `_24930_/A`), and three read address
+  nets took a buffer in front of their new loads after extraction.
 
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
@@ -180,7 +273,8 @@ macros. The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's self-check; the sign-off command's lock, design,
-bench, coverage and mutant checks; a quick placement of the base
+bench, coverage and mutant checks; the design and bench checks of
+release 1.1 on the patched copy (`make eco-function`); a quick placement of the base
 outline in a folder of its own (`PLACE_EFFORT=quick`, without the
 timing and routability loops and without repair); the sign-off
 command's early checks on that placement; and the project's floorplan
@@ -191,9 +285,14 @@ side at six threads each, builds each outline's hand-off views, then
 runs the whole sign-off command on each
 (`signoff/vsd.toml` for the base outline, `signoff/vsd_short.toml` for
 the shorter one), the project's own scripts on each final database and
-netlist, and the comparison of the kept pins. It took three and a half
+netlist, and the comparison of the kept pins, and then runs release
+1.1's ECO on both final databases and judges the results in the same way
+(`make eco-signoff`, with `signoff/vsd_eco.toml`,
+`signoff/vsd_short_eco.toml` and the frozen check of
+`signoff/vsd_eco_outlines.toml`). It took three and a half
 hours on 15 cores from an empty build folder (signoff-2), and about two
-and a quarter hours in signoff-12. The stages
+and a quarter hours in signoff-12; signoff-14, with release 1.1's ECO
+and its judges, took three and a half hours. The stages
 are `make synth floorplan pdn place cts groute route eco finish gds`,
 with `OUTLINE=base` or `OUTLINE=short`; each runs again when the content
 of its inputs changes. `make handoff OUTLINE=...` writes the hand-off

@@ -110,7 +110,8 @@ testbench change is the patch `eco/release-1.1.patch`, which make
 applies to a copy under `build/eco/src`; the copy is synthesized only to
 give the equivalence check its reference netlist. The layout change is
 the script `eco/eco.tcl`, run on each outline's released
-`6_final.odb`. It adds 32 cells of logic and its own repair buffers,
+`6_final.odb`. It adds 36 cells, the logic and four buffers on its long
+nets, and its own repair buffers,
 stitches the five new scan flip-flops into the chains of their own
 clocks without moving a chain end or a scan port, moves no released
 cell, reroutes the changed nets, repairs only the new paths, and fails
@@ -238,6 +239,10 @@ Open, and known weaknesses:
   base outline). One attempt was made; holding those wires through the
   ECO's routes is the next one. The release runs of the two ECO
   configurations were not made.
+- The ECO script places the changed cells, takes the wires off their
+  nets and routes them globally in the same eight lines after the
+  antenna buffers and after a check's repairs. They are left as they
+  are so that the script stays the one that signoff-14 ran.
 - The ECO reroutes the released nets whose pins it changes, among them
   long AXI address nets. In the base outline two released inputs took
   antenna buffers (`place5898/A`, `_24930_/A`), and three read address

@@ -54,7 +54,22 @@ pin, and four buffers on the long new nets. The new flip-flops go into the chain
 0 was the shortest ``clk`` chain (974 against 975), so
 ``frame_toggle`` joined it. ``frame_armed`` joined chain 4, and the three
 ``aclk`` flip-flops chain 7 (95 to 98). Repairs then add buffers and
-delay cells as section 8.4 of the specification gives them.
+delay cells as section 8.4 of the specification gives them. No released
+cell became unused, because each changed register keeps its released
+logic as one input of the new gate at its D pin, so none was removed.
+
+The cells that signoff-14 added are listed below. Antenna diodes are
+left out, as the sign-off command's count leaves them out.
+
+=========================================  ==========  ==========
+Cells                                      Base        Short
+=========================================  ==========  ==========
+Logic and buffers of the plan              36          36
+Buffers in front of new loads              5           1
+Delay cells for hold                       0           1
+Antenna buffers                            6           2
+Total (``cells_added``)                    47          40
+=========================================  ==========  ==========
 
 4. Runs on the way
 ==================

@@ -178,10 +178,11 @@ decode at the read data registers (upper left).
 6. Open and unchecked
 =====================
 
-The reroute ceiling was missed in both outlines. In the base outline the
-ECO changed the pins of 53 nets and made 47, and the detailed router
-rerouted 367 nets whose pins did not change, during its repair passes
-and the diode rounds around the changed regions. The router cannot be
+The reroute ceiling was missed in both outlines. In the base outline a
+comparison of the frozen check's start and final DEFs finds 47 new
+nets, 53 nets with changed pins and 367 nets that kept their pins and
+were rerouted by the detailed router during its repair passes and the
+diode rounds around the changed regions (the command counts 461). The router cannot be
 told to leave routed wires alone in place, so the next attempt must
 hold the unchanged nets out of its reach during the ECO's routes and
 splice the new wires back. The release runs of the two ECO

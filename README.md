@@ -153,10 +153,11 @@ result of each ECO'd outline.
 | Kept-edge pins of the two ECO'd outlines | unchanged | | passes | met |
 | Sign-off | SIGNOFF PASS | OPEN (nets rerouted) | OPEN (nets rerouted) | not signed off |
 
-The ECO touches 100 nets through their pins in the base outline (53
-changed and 47 new); the other 367 rerouted nets kept their pins and
-were rerouted by the detailed router's repair passes and the diode
-rounds around the changed regions. Holding those wires needs the
+In the base outline a comparison of the frozen check's start and final
+DEFs finds 47 new nets, 53 nets with changed pins, and 367 nets that
+kept their pins and were rerouted by the detailed router's repair
+passes and the diode rounds around the changed regions (the command
+counts 461 in all). Holding those wires needs the
 routed nets to be kept out of the router's reach during the ECO's
 routes, which is not built yet. `signoff run ... --release` cannot pass
 for the two ECO configurations while that row stands, and was not

@@ -516,36 +516,30 @@ proc antenna_buffers {report} {
   return $count
 }
 
-# Detailed route of the changed nets, then buffers at the inputs that
-# break the antenna rule and a route of their nets. Diodes come last,
-# only for what the buffers leave: in signoff-14 the first diode round
-# alone rerouted 209 nets whose pins had not changed, against 102 for
-# the first route and 9 for the route after the buffers.
+# Detailed route of the changed nets with the flow's diode rounds, then
+# buffers at the inputs that the diodes leave and the rounds once more
 proc route_and_diodes {} {
   file delete $::result_dir/reports/eco_drc.rpt
   detailed_route {*}$::route_options
+  puts "eco        antenna rounds [antenna_rounds eco $::route_options]"
   set report $::result_dir/reports/eco_antennas.rpt
-  set buffered 0
-  for {set round 0} {$round < 2} {incr round} {
-    check_antennas -report_file $report
-    if {[antenna_pins $report] eq {}} {
-      break
-    }
-    global_route -start_incremental
-    set snapshot [layout_snapshot]
-    incr buffered [antenna_buffers $report]
-    place_changes $snapshot
-    foreach name [changed_nets $snapshot [rewired_nets $snapshot]] {
-      set changed [[block] findNet $name]
-      if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
-        odb::dbWire_destroy [$changed getWire]
-      }
-    }
-    global_route -end_incremental -allow_congestion
-    detailed_route {*}$::route_options
+  if {[antenna_pins $report] eq {}} {
+    return
   }
-  puts "eco        antenna inputs buffered $buffered in $round rounds, diode rounds after the buffers\
-    [antenna_rounds eco $::route_options]"
+  global_route -start_incremental
+  set snapshot [layout_snapshot]
+  set buffered [antenna_buffers $report]
+  place_changes $snapshot
+  foreach name [changed_nets $snapshot [rewired_nets $snapshot]] {
+    set changed [[block] findNet $name]
+    if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$::route_options
+  puts "eco        antenna inputs buffered $buffered, antenna rounds after the buffers\
+    [antenna_rounds eco_buffered $::route_options]"
 }
 
 # ======================================================================

@@ -182,10 +182,28 @@ The reroute ceiling was missed in both outlines. In the base outline a
 comparison of the frozen check's start and final DEFs finds 47 new
 nets, 53 nets with changed pins and 367 nets that kept their pins and
 were rerouted by the detailed router during its repair passes and the
-diode rounds around the changed regions (the command counts 461). The router cannot be
-told to leave routed wires alone in place, so the next attempt must
-hold the unchanged nets out of its reach during the ECO's routes and
-splice the new wires back. The release runs of the two ECO
+diode rounds around the changed regions (the command counts 461). A probe, the same ECO run on
+signoff-13's base database with a DEF written after each detailed
+route, repeated the 367 and counted them by route, against the released
+DEF.
+
+.. code-block:: text
+
+   first route                      cumulative unchanged-pin reroutes 102
+   first diode round                cumulative unchanged-pin reroutes 311
+   second diode round               cumulative unchanged-pin reroutes 356
+   route after the antenna buffers  cumulative unchanged-pin reroutes 365
+   diode round after the buffers    cumulative unchanged-pin reroutes 365
+   route of the check's repairs     cumulative unchanged-pin reroutes 367
+
+The diode rounds cost most. A second attempt (commit cc874d4, run on
+signoff-14's released databases) buffered the inputs that break the
+rule first and kept diodes for what the buffers leave. It routed clean
+(base +1.105 ns, hold +0.046 ns) but needed 82 and 71 new cells, and a
+comparison of the released and ECO'd DEFs found 460 and 312 rerouted
+nets (320 and 188 with unchanged pins), so the ceiling was missed again.
+The attempt was reverted, and the next one must hold the unchanged nets
+out of the router's reach. The release runs of the two ECO
 configurations were not made, since their pending rows would fail
 them. Each netlist check of the patched copy's testbenches ran on the
 ECO netlists only through the make targets named in the README; no

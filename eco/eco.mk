@@ -74,7 +74,7 @@ eco-difference: $(ECO_SYNTH)
 # and writes 5_eco.odb under build/eco. Fill, the final database,
 # netlist, parasitics, GDS and views then come from the flow's rules.
 $(ECO_RESULT)/5_eco.stamp: FORCE
-	$(call content_stamp,$(RESULT_DIR)/6_final.stamp eco/eco.tcl flow/setup.tcl flow/eco.tcl $(SDC_INPUTS) $(SHIFT_SDC),$(OUTLINE) $(THREADS))
+	$(call content_stamp,$(RESULT_DIR)/6_final.stamp eco/eco.tcl flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/cts.tcl $(SDC_INPUTS) $(SHIFT_SDC),$(OUTLINE) $(THREADS))
 
 $(ECO_RESULT)/5_eco.odb: $(ECO_RESULT)/5_eco.stamp
 	@mkdir -p $(ECO_RESULT)/logs $(ECO_RESULT)/reports

@@ -8,7 +8,7 @@ set release_dir $::env(RELEASE_DIR)
 set eco_script  [file normalize [info script]]
 file mkdir $result_dir/reports
 
-# Procedures of the flow's repair stage, read from its own files without
+# Procedures of the flow's repair and clock-tree stages, read from their own files without
 # running the stage
 proc source_procedures {path} {
   set channel [open $path]
@@ -30,6 +30,7 @@ proc source_procedures {path} {
 set flow_dir [file join [file dirname $eco_script] .. flow]
 source_procedures $flow_dir/eco.tcl
 source_procedures $flow_dir/eco_route.tcl
+source_procedures $flow_dir/cts.tcl
 set eco_changed [dict create]
 set eco_rewired [dict create]
 set stopped_file $result_dir/eco_stopped_nets.txt
@@ -153,27 +154,6 @@ proc insert_at_d {register master name connections {output X}} {
 # Scan, clock and placement of new cells
 # ======================================================================
 
-# The net that a clock net comes from through buffers and inverters: a
-# clock port, or a clock gate's output
-set clock_roots [dict create]
-
-proc clock_root {net} {
-  set name [$net getName]
-  if {[dict exists $::clock_roots $name]} {
-    return [dict get $::clock_roots $name]
-  }
-  set root $name
-  set driver [net_driver $net]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]} {
-      set root [clock_root [[$inst findITerm A] getNet]]
-    }
-  }
-  dict set ::clock_roots $name $root
-  return $root
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -183,20 +163,21 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Released scan flip-flops and clock leaf nets of each clock root
-proc released_registers {} {
-  set registers [dict create]
+# Clock leaf nets of released scan flip-flops that are not behind a
+# clock gate, by clock port
+proc released_leaves {} {
   set leaves [dict create]
   foreach inst [[block] getInsts] {
     if {[$inst getName] in $::new_cells || ![string match *__sdf* [[$inst getMaster] getName]]} {
       continue
     }
-    set clock [[$inst findITerm CLK] getNet]
-    set root [clock_root $clock]
-    dict lappend registers $root $inst
-    dict set leaves $root [$clock getName] 1
+    set clock [$inst findITerm CLK]
+    set port [clock_port $clock]
+    if {$port ne ""} {
+      dict set leaves $port [[$clock getNet] getName] 1
+    }
   }
-  return [list $registers $leaves]
+  return $leaves
 }
 
 # Scan chains as stitched, from each scan input through the scan data
@@ -266,12 +247,12 @@ proc scan_driver {net} {
 # the way to that flip-flop and to the driver of its scan input, whose
 # net the new one joins. The clk chains
 # differ by at most one flip-flop, so a clk flip-flop goes into one of
-# the shortest. It hangs on the nearest leaf net of its clock root.
+# the shortest. It hangs on the nearest ungated leaf net of its clock.
 proc hook_register {name reference leaves} {
   set inst [cell $name]
   set here [centre [$::scan_block findInst [dict get $::anchors $name]]]
-  set root [clock_root [pin_net $reference CLK]]
-  set clk_chains [expr {$root eq [clock_root [pin_net u_axi_regs.irq_done_reg CLK]] ? {7} : {0 1 2 3 4 5 6}}]
+  set root [clock_port [[cell $reference] findITerm CLK]]
+  set clk_chains [expr {$root eq "aclk" ? {7} : {0 1 2 3 4 5 6}}]
 
   set shortest {}
   foreach chain $clk_chains {
@@ -335,10 +316,6 @@ proc output_pin {inst} {
     }
   }
   return NULL
-}
-
-proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 # Register inputs on the new nets: the new registers' own inputs, and
@@ -423,7 +400,6 @@ proc repair_new_paths {{released_nets 1}} {
   dict for {name pin} $strong {
     set inst [cell $name]
     set stronger [stronger_cell [[$inst getMaster] getName]]
-    if {$stronger eq {}} continue
     $inst swapMaster [[ord::get_db] findMaster $stronger]
     puts "eco        design rules at $pin, $name sized to $stronger"
     incr changes
@@ -471,7 +447,6 @@ proc repair_new_paths {{released_nets 1}} {
   dict for {name slack} $setup {
     set inst [cell $name]
     set stronger [stronger_cell [[$inst getMaster] getName]]
-    if {$stronger eq {}} continue
     $inst swapMaster [[ord::get_db] findMaster $stronger]
     puts [format "eco        setup %.3f ns at %s, sized to %s" $slack $name $stronger]
     incr changes
@@ -574,8 +549,7 @@ if {![info exists ::env(ECO_CHECK)]} {
   set armed [output_net u_mem_bridge.frame_armed_reg Q u_mem_bridge.frame_armed]
   set clk_ready_far [gate buf_2 eco_clk_ready_buffer [list A $clk_ready]]
 
-  set anchor [[net_driver $frame_end] getInst]
-  set anchor [$anchor getName]
+  set anchor [[[net_driver $frame_end] getInst] getName]
   add_cell sdfxtp_1 u_mem_bridge.frame_toggle_reg {}
   set toggle [output_net u_mem_bridge.frame_toggle_reg Q u_mem_bridge.frame_toggle]
 
@@ -674,7 +648,7 @@ if {![info exists ::env(ECO_CHECK)]} {
   # Places, scan and clocks
   # --------------------------------------------------------------------
 
-  lassign [released_registers] registers leaves
+  set leaves [released_leaves]
   read_scan_placement
   set chains [scan_chains]
   dict for {chain flops} $chains {

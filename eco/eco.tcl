@@ -491,6 +491,19 @@ proc antenna_buffers {report} {
   return $count
 }
 
+# Placement of the cells changed since the snapshot, and an incremental
+# global route of their nets with the wires taken off
+proc reroute_changes {snapshot} {
+  place_changes $snapshot
+  foreach name [changed_nets $snapshot [rewired_nets $snapshot]] {
+    set changed [[block] findNet $name]
+    if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+}
+
 # Detailed route of the changed nets with the flow's diode rounds, then
 # buffers at the inputs that the diodes leave and the rounds once more
 proc route_and_diodes {} {
@@ -504,14 +517,7 @@ proc route_and_diodes {} {
   global_route -start_incremental
   set snapshot [layout_snapshot]
   set buffered [antenna_buffers $report]
-  place_changes $snapshot
-  foreach name [changed_nets $snapshot [rewired_nets $snapshot]] {
-    set changed [[block] findNet $name]
-    if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
-      odb::dbWire_destroy [$changed getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion
+  reroute_changes $snapshot
   detailed_route {*}$::route_options
   puts "eco        antenna inputs buffered $buffered, antenna rounds after the buffers\
     [antenna_rounds eco_buffered $::route_options]"
@@ -751,14 +757,7 @@ set repairs [repair_new_paths]
 puts "eco        check $::env(ECO_CHECK): repairs on extracted parasitics $repairs"
 
 if {$repairs > 0} {
-  place_changes $snapshot
-  foreach name [changed_nets $snapshot [rewired_nets $snapshot]] {
-    set changed [[block] findNet $name]
-    if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
-      odb::dbWire_destroy [$changed getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion
+  reroute_changes $snapshot
   route_and_diodes
   write_db $result_dir/5_eco_routed.odb
   set state [open $result_dir/eco_state.tcl w]

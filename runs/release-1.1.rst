@@ -175,6 +175,13 @@ decode at the read data registers (upper left).
 
 .. image:: pictures/signoff-14-eco-base.png
 
+The ECO script was then tidied without a change of function (commits
+73039b2 and 2a6f5d6). Its run of commit 2a6f5d6 on the same released
+databases printed the same 145 ECO lines as signoff-14, with the same
+chain places, clock leaves, repairs, cell counts and end figures, and
+the frozen check on its results counted the same 461 and 333 rerouted
+nets.
+
 6. Open and unchecked
 =====================
 

@@ -125,7 +125,12 @@ The checkout was at commit def2e80 when it began and was moved to
 commit 9d39abf before the ECO stage began, by commits that changed only
 the ECO's files, the documents and the records; the ECO'd outlines were
 then judged again at commit 4b8f2ee with release 1.1's timing models
-committed and `--record`. The table gives each target against the
+committed and `--record`. The ECO script was later tidied (commits
+73039b2 and 2a6f5d6: the clock-tree stage's `clock_port` in place of a
+tracer of its own, one procedure for the reroute of changed nets), and
+its run of commit 2a6f5d6 on signoff-14's released databases printed
+the same 145 ECO lines, choices, repairs and figures as signoff-14,
+and the frozen check counted the same 461 and 333 rerouted nets. The table gives each target against the
 result of each ECO'd outline.
 
 | Target | Requirement | Base outline (`vsd_eco`) | Shorter outline (`vsd_short_eco`) | Status |
@@ -237,18 +242,15 @@ Open, and known weaknesses:
   in the base outline and 333 in the shorter one against the ceiling of
   272 (`signoff/pending`), because its repair passes and the diode
   rounds reroute neighbouring nets whose pins did not change (367 in the
-  base outline). One attempt was made; holding those wires through the
-  ECO's routes is the next one. The release runs of the two ECO
-  configurations were not made.
-- The ECO script places the changed cells, takes the wires off their
-  nets and routes them globally in the same eight lines after the
-  antenna buffers and after a check's repairs. They are left as they
-  are so that the script stays the one that signoff-14 ran.
+  base outline). Two attempts were made: the diode rounds of signoff-14,
+  and antenna buffers ahead of the diodes, which still rerouted 460 and
+  312 nets and was reverted (runs/release-1.1.rst, section 6). Holding
+  the unchanged wires through the ECO's routes is the next one. The
+  release runs of the two ECO configurations were not made.
 - The ECO reroutes the released nets whose pins it changes, among them
   long AXI address nets. In the base outline two released inputs took
   antenna buffers (`place5898/A`, `_24930_/A`), and three read address
   nets took a buffer in front of their new loads after extraction.
-
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
   earlier write, which the later item supersedes. The simulation model

@@ -35,6 +35,8 @@ set eco_changed [dict create]
 set eco_rewired [dict create]
 set stopped_file $result_dir/eco_stopped_nets.txt
 
+set first_iterations {8 24}
+set release_tries 4
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \
@@ -504,12 +506,192 @@ proc reroute_changes {snapshot} {
   global_route -end_incremental -allow_congestion
 }
 
+# ======================================================================
+# Routes with the released wires held
+# ======================================================================
+
+# The detailed router's repair passes rip up neighbouring nets too, and
+# with the diode rounds they rerouted 367 released nets whose pins had
+# not changed in signoff-14. The changed nets are therefore routed in a
+# session of their own, read from DEF, in which every net that still has
+# its wires is special wiring, which the router keeps as it is. Their
+# new wires and diodes are then copied into the database.
+proc held_route {} {
+  set folder $::result_dir/eco_scratch
+  file mkdir $folder
+  set released {}
+  for {set try 0} {$try < $::release_tries} {incr try} {
+    set scratch $folder/route[llength [glob -nocomplain $folder/*_in.def]]
+    write_def ${scratch}_in.def
+    write_guides ${scratch}_in.guide
+    write_names ${scratch}_released.txt $released
+    exec env ECO_SCRATCH=$scratch openroad -exit -no_init -threads $::env(THREADS) $::eco_script \
+      >@ stdout 2>@ stderr
+    if {[file exists ${scratch}_out.odb]} {
+      break
+    }
+    lappend released {*}[read_names ${scratch}_blocking.txt]
+  }
+  if {$try == $::release_tries} {
+    error "eco: held nets still in the router's way after $::release_tries tries"
+  }
+  foreach name $released {
+    odb::dbWire_destroy [[net $name] getWire]
+  }
+  copy_routes ${scratch}_out.odb
+  check_antennas -report_file $::result_dir/reports/eco_antennas.rpt
+}
+
+# Every wire shape of a net, as layer or via name and box
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path  [odb::new_dbWirePath]
+  set item  [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      set point [odb::dbWirePathShape_point_get $item]
+      if {[odb::dbShape_isVia $shape]} {
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        lappend shapes [list via $via [$point getX] [$point getY]]
+      } else {
+        set box [odb::dbShape_getBox $shape]
+        lappend shapes [list layer [odb::dbShape_getTechLayer $shape] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $item
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  return $shapes
+}
+
+# A routed net becomes special wiring with the same shapes
+proc hold_net {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $shape kind layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net clearGuides
+  $net setSpecial
+}
+
+# Held nets named in a router's marker report
+proc held_in_markers {report held} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)} $line match sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source match name] && [dict exists $held $name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+
+proc read_names {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set channel [open $path]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
+proc write_names {path names} {
+  set channel [open $path w]
+  puts $channel [join $names \n]
+  close $channel
+}
+
+# Shapes by name, for comparing wires of two databases
+proc shape_names {net} {
+  lmap shape [wire_shapes $net] {
+    lreplace $shape 1 1 [[lindex $shape 1] getName]
+  }
+}
+
+# A wire of another database on the net of the same name here, which
+# must come out shape for shape
+proc copy_wire {source target} {
+  odb::dbWire_append [odb::dbWire_create $target] [$source getWire]
+  if {[shape_names $source] ne [shape_names $target]} {
+    error "wire of [$source getName] not copied shape for shape"
+  }
+}
+
+# The scratch session's diodes and the wires of the nets that it routed.
+# It may add cells but neither move nor remove one.
+proc copy_routes {path} {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  set source_block [[$database getChip] getBlock]
+  set added 0
+  foreach inst [$source_block getInsts] {
+    set target [[block] findInst [$inst getName]]
+    if {$target ne "NULL"} {
+      if {[$inst getLocation] ne [$target getLocation] || [$inst getOrient] ne [$target getOrient]} {
+        error "scratch route moved [$inst getName]"
+      }
+      continue
+    }
+    set target [odb::dbInst_create [block] [[ord::get_db] findMaster [[$inst getMaster] getName]] [$inst getName]]
+    $target setOrient [$inst getOrient]
+    $target setLocation {*}[$inst getLocation]
+    $target setPlacementStatus [$inst getPlacementStatus]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$target findITerm [[$iterm getMTerm] getName]] connect [net [[$iterm getNet] getName]]
+      }
+    }
+    incr added
+  }
+  if {[llength [[block] getInsts]] != [llength [$source_block getInsts]]} {
+    error "scratch route removed cells"
+  }
+  set copied 0
+  foreach source [$source_block getNets] {
+    if {[$source isSpecial] || [$source getWire] eq "NULL"} continue
+    set target [net [$source getName]]
+    if {[$target getWire] ne "NULL"} {
+      error "[$source getName] routed in both sessions"
+    }
+    copy_wire $source $target
+    incr copied
+  }
+  odb::dbDatabase_destroy $database
+  global_connect
+  puts "eco        scratch route: wires of $copied nets and $added diodes copied"
+}
+
 # Detailed route of the changed nets with the flow's diode rounds, then
 # buffers at the inputs that the diodes leave and the rounds once more
 proc route_and_diodes {} {
-  file delete $::result_dir/reports/eco_drc.rpt
-  detailed_route {*}$::route_options
-  puts "eco        antenna rounds [antenna_rounds eco $::route_options]"
+  held_route
   set report $::result_dir/reports/eco_antennas.rpt
   if {[antenna_pins $report] eq {}} {
     return
@@ -518,9 +700,52 @@ proc route_and_diodes {} {
   set snapshot [layout_snapshot]
   set buffered [antenna_buffers $report]
   reroute_changes $snapshot
-  detailed_route {*}$::route_options
-  puts "eco        antenna inputs buffered $buffered, antenna rounds after the buffers\
-    [antenna_rounds eco_buffered $::route_options]"
+  held_route
+  puts "eco        antenna inputs buffered $buffered"
+}
+
+# ======================================================================
+# Scratch route session
+# ======================================================================
+
+if {[info exists ::env(ECO_SCRATCH)]} {
+  set scratch $::env(ECO_SCRATCH)
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  read_def ${scratch}_in.def
+  read_guides ${scratch}_in.guide
+  prepare_design
+  set released [read_names ${scratch}_released.txt]
+  set held [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getName] in $released} {
+      odb::dbWire_destroy [$net getWire]
+    } else {
+      hold_net $net
+      dict set held [$net getName] 1
+    }
+  }
+  puts "eco        scratch route: [dict size $held] nets held as special wiring, [llength $released] released"
+
+  # A held net in the router's way is released, and the route starts
+  # again without it. A short first route finds most of them.
+  file delete $result_dir/reports/eco_drc.rpt
+  foreach iterations [list {*}$first_iterations [dict get $route_options -droute_end_iter]] {
+    detailed_route {*}[dict replace $route_options -droute_end_iter $iterations]
+    set blocking [held_in_markers $result_dir/reports/eco_drc.rpt $held]
+    if {$blocking ne {}} {
+      set channel [open ${scratch}_blocking.txt w]
+      puts $channel [join $blocking \n]
+      close $channel
+      puts "eco        scratch route: held nets in the way [join $blocking { }]"
+      exit
+    }
+  }
+  puts "eco        antenna rounds [antenna_rounds eco_scratch $route_options]"
+  write_db ${scratch}_out.odb
+  exit
 }
 
 # ======================================================================
@@ -707,6 +932,7 @@ if {![info exists ::env(ECO_CHECK)]} {
   # Detailed route
   # --------------------------------------------------------------------
 
+  write_db $result_dir/5_eco_placed.odb
   route_and_diodes
   write_db $result_dir/5_eco_routed.odb
 

@@ -618,12 +618,19 @@ follows.
    register does in both outlines, so its loads go behind a buffer. A
    register input on a new net that is short of hold, at either corner
    and in either mode, gets a delay cell. The rounds repeat until none
-   is needed. Only the changed nets lose their wires, and the detailed
-   router routes them again.
-7. The routed result is extracted at each corner in a session of its
+   is needed. Only the changed nets lose their wires.
+7. The changed nets are routed in a session of their own, read from a
+   DEF of the database, in which every other routed net is held as
+   special wiring with the same shapes, so that the detailed router and
+   its diode rounds cannot reroute it. A held net named in the router's
+   markers is released, loses its wires and is routed again with the
+   changed nets, in a new session. The new wires and diodes are then
+   copied into the database, and each copied wire must match its
+   source shape for shape.
+8. The routed result is extracted at each corner in a session of its
    own, and the same repairs are made on the extracted wires, with
    another route, until none is needed.
-8. The script fails rather than write a database worse than release 1.0's
+9. The script fails rather than write a database worse than release 1.0's
    on setup, hold, slew, load, antenna or router markers. Fill, the final
    database, netlist, parasitics and GDS come from the flow's own finish
    stage and rules.

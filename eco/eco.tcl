@@ -36,7 +36,7 @@ set eco_rewired [dict create]
 set stopped_file $result_dir/eco_stopped_nets.txt
 
 set first_iterations {8 24}
-set release_tries 4
+set release_tries 6
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \
@@ -515,11 +515,13 @@ proc reroute_changes {snapshot} {
 # not changed in signoff-14. The changed nets are therefore routed in a
 # session of their own, read from DEF, in which every net that still has
 # its wires is special wiring, which the router keeps as it is. Their
-# new wires and diodes are then copied into the database.
+# new wires and diodes are then copied into the database. Nets released
+# by an earlier route, in this session or another, are released again
+# from the start.
 proc held_route {} {
   set folder $::result_dir/eco_scratch
   file mkdir $folder
-  set released {}
+  set released [read_names $::result_dir/eco_released.txt]
   for {set try 0} {$try < $::release_tries} {incr try} {
     set scratch $folder/route[llength [glob -nocomplain $folder/*_in.def]]
     write_def ${scratch}_in.def
@@ -535,8 +537,11 @@ proc held_route {} {
   if {$try == $::release_tries} {
     error "eco: held nets still in the router's way after $::release_tries tries"
   }
+  write_names $::result_dir/eco_released.txt $released
   foreach name $released {
-    odb::dbWire_destroy [[net $name] getWire]
+    if {[[net $name] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[net $name] getWire]
+    }
   }
   copy_routes ${scratch}_out.odb
   check_antennas -report_file $::result_dir/reports/eco_antennas.rpt
@@ -762,6 +767,7 @@ if {![info exists ::env(ECO_CHECK)]} {
     read_spef -corner $corner $result_dir/eco_start_$corner.spef
   }
   set start_figures [eco_figures start $release_dir/reports/eco_drc.rpt]
+  file delete -force $result_dir/eco_scratch $result_dir/eco_released.txt
 
   remove_fillers
   global_route -start_incremental

@@ -36,7 +36,7 @@ set eco_rewired [dict create]
 set stopped_file $result_dir/eco_stopped_nets.txt
 
 set first_iterations {8 24}
-set release_tries 6
+set release_tries 12
 set route_options [list \
   -droute_end_iter      64 \
   -verbose              1 \
@@ -515,9 +515,10 @@ proc reroute_changes {snapshot} {
 # not changed in signoff-14. The changed nets are therefore routed in a
 # session of their own, read from DEF, in which every net that still has
 # its wires is special wiring, which the router keeps as it is. Their
-# new wires and diodes are then copied into the database. Nets released
-# by an earlier route, in this session or another, are released again
-# from the start.
+# new wires and diodes are then copied into the database. Every net that
+# an earlier route gave new wires, in this session or another, is
+# released again from the start: it counts as rerouted already, and held
+# it blocked the check sessions' routes in signoff-16.
 proc held_route {} {
   set folder $::result_dir/eco_scratch
   file mkdir $folder
@@ -537,13 +538,14 @@ proc held_route {} {
   if {$try == $::release_tries} {
     error "eco: held nets still in the router's way after $::release_tries tries"
   }
-  write_names $::result_dir/eco_released.txt $released
   foreach name $released {
-    if {[[net $name] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[net $name] getWire]
+    set found [[block] findNet $name]
+    if {$found ne "NULL" && [$found getWire] ne "NULL"} {
+      odb::dbWire_destroy [$found getWire]
     }
   }
-  copy_routes ${scratch}_out.odb
+  set routed [copy_routes ${scratch}_out.odb]
+  write_names $::result_dir/eco_released.txt [lsort -unique [concat $released $routed]]
   check_antennas -report_file $::result_dir/reports/eco_antennas.rpt
 }
 
@@ -678,7 +680,7 @@ proc copy_routes {path} {
   if {[llength [[block] getInsts]] != [llength [$source_block getInsts]]} {
     error "scratch route removed cells"
   }
-  set copied 0
+  set copied {}
   foreach source [$source_block getNets] {
     if {[$source isSpecial] || [$source getWire] eq "NULL"} continue
     set target [net [$source getName]]
@@ -686,11 +688,12 @@ proc copy_routes {path} {
       error "[$source getName] routed in both sessions"
     }
     copy_wire $source $target
-    incr copied
+    lappend copied [$source getName]
   }
   odb::dbDatabase_destroy $database
   global_connect
-  puts "eco        scratch route: wires of $copied nets and $added diodes copied"
+  puts "eco        scratch route: wires of [llength $copied] nets and $added diodes copied"
+  return $copied
 }
 
 # Detailed route of the changed nets with the flow's diode rounds, then

@@ -146,6 +146,8 @@ signoff-14 (eco base)   note 16  sign-off      +1.025    0.0         +0.046   n/
 signoff-14 (eco short)  note 16  sign-off      +0.860    0.0         +0.041   n/a         0       380,280    `release 1.1 <release-1.1.rst>`_
 signoff-15 (base)       f02478a  sign-off      +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
 signoff-15 (short)      f02478a  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
+signoff-16 (base)       82298b3  sign-off      +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
+signoff-16 (short)      82298b3  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_

@@ -148,6 +148,8 @@ signoff-15 (base)       f02478a  sign-off      +0.996    0.0         +0.045   n/
 signoff-15 (short)      f02478a  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
 signoff-16 (base)       82298b3  sign-off      +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
 signoff-16 (short)      82298b3  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
+signoff-16 (eco base)   96cdfa7  sign-off      +0.958    0.0         +0.045   n/a         5       381,114    `release 1.1 <release-1.1.rst>`_
+signoff-16 (eco short)  96cdfa7  ECO, stopped  n/a       n/a         n/a      n/a         n/a     n/a        `release 1.1 <release-1.1.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_

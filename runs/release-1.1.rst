@@ -182,7 +182,107 @@ chain places, clock leaves, repairs, cell counts and end figures, and
 the frozen check on its results counted the same 461 and 333 rerouted
 nets.
 
-6. Open and unchecked
+6. Third attempt: the held route (signoff-16)
+=============================================
+
+The third attempt keeps the released wires out of the router's reach
+(commits 9e78ce0, 82298b3 and 96cdfa7, specification section 8.4, step
+7). The changed nets are routed in a scratch session read from DEF, in
+which every other routed net is special wiring, which the detailed
+router keeps as it is. A held net named in the router's markers is
+released and the route starts again, and the new wires and diodes are
+then copied back shape for shape. A net that an earlier route gave new
+wires is released again in later routes, since it counts as rerouted
+already.
+
+Run signoff-16 rebuilt release 1.0 from empty at commit 82298b3
+(sign-off record, section 19) and ran the ECO. The base outline's first
+check session gave up after six tries, five of whose blockers were the
+ECO's own new nets, held since the first route:
+
+.. code-block:: text
+
+   eco        scratch route: held nets in the way eco_id_read_out net5137 eco_ar_zero_mid_out bridge_address\[6\]
+   eco        scratch route: held nets in the way net5674 u_axi_regs.irq_frame _15565_ net5664 net7148 _19508_ eco_load_buffer_1_out
+   Error: eco.tcl, 1014 eco: held nets still in the router's way after 6 tries
+
+Commit 96cdfa7 releases those nets again and allows twelve tries, and
+``make eco-signoff`` ran again on the same build folder. The base
+outline then finished in 57.9 minutes with three check rounds (4, 5 and
+0 repairs), and the shorter outline stopped after its third round:
+
+.. code-block:: text
+
+   eco        scratch route: wires of 112 nets and 83 diodes copied
+   eco end    slew violators 27  capacitance violators 2  antenna nets 0  drc markers 0  unrouted nets 0
+   eco        check 1: repairs on extracted parasitics 4
+   eco        check 2: repairs on extracted parasitics 5
+   eco end    slew violators 0  capacitance violators 0  antenna nets 0  drc markers 0  unrouted nets 0
+   eco        check 3: repairs on extracted parasitics 0
+   eco        new cells 49  run time 57.9 min
+   (shorter outline)
+   eco        design rules at input4949/X, 1 new loads of net4942 behind eco_load_buffer_5
+   eco        check 3: repairs on extracted parasitics 1
+   Error: eco.tcl, 973 eco: new paths still need repair after 3 rounds
+
+The base outline's ECO met the reroute ceiling, but the sign-off
+command found met1 shorts between wires and new cells:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   fail pending/nets_rerouted: nothing fails under the pending row vsd_eco:goals:nets_rerouted: remove the row
+   fail shorts: 3 shorts: net5664 to u_prune_merge.bin_counts[233] on met1 at 1025.455 1353.370 um,
+     backptr_dout1[15] to eco_load_buffer_1_out on met1 at 778.418 1358.470 um, ...
+   fail rule/m1.2: 2 of 'm1.2 : min. m1 spacing : 0.14um' at (884.35, 1153.97) in vsd, (1016.82, 1352.53) in vsd
+   SIGNOFF FAIL vsd_eco (not signed off): 27 passed; failed: routing, drc, lvs, goals
+
+Every fault lies on a new cell (``frame_toggle``, ``irq_frame_enable``,
+``frame_armed``, ``eco_load_buffer_1``) or beside a diode. The new cells
+stand in sites over which release 1.0 had met1 wires, and the router
+reads a held net as fixed wiring, so a held wire over a new cell's met1
+is no marker of its own and that net is never released. The next fix
+is to release, before the first try, every held net whose wires cross
+the outline of a new cell on met1. In the shorter outline each check
+round buffered new loads of long AXI read address nets, and the buffer
+was placed beside the new loads, 740 um from the west-edge driver, so
+the released net kept its length and its slew. The buffer must stand at
+the released load nearest to the driver's end of the wire, as the
+repair's own comment intends.
+
+The table compares the base outline's result with signoff-14. Slack is
+in ns.
+
+================================  ==========  ==============  ==============
+Figure                            Base 1.0    signoff-14      signoff-16
+================================  ==========  ==============  ==============
+Setup slack, ss                   +0.996      +1.025          +0.958
+Hold slack, ff                    +0.045      +0.046          +0.045
+Slew and load violations          0           0               0
+Antenna nets                      0           0               0
+Power on the workload (mW)        112.55      112.58          112.57
+Cells added (ceiling 178)                     47              49
+Cells moved                                   0               0
+Nets rerouted (ceiling 272)                   461             126
+Routing, DRC, LVS                 clean       clean           5 met1 faults
+================================  ==========  ==============  ==============
+
+The picture shows the same region as section 5, from the final
+database of signoff-16.
+
+.. image:: pictures/signoff-16-eco-base.png
+
+The hand-off views of this database moved beyond the command's
+tolerance against the committed release 1.1 models (``axi_araddr[6]``
+by -0.640 ns at the slow corner, from ``eco/model_difference.py``).
+They were not committed, because the database has routing faults, so
+the committed models and the integration notes stay those of
+signoff-14. In signoff-16 the shorter outline had no ECO result, so its
+judge, the kept-pin comparison of the two ECO'd outlines and the frozen
+check of ``signoff/vsd_eco_outlines.toml`` failed on missing files and
+judged nothing.
+
+7. Open and unchecked
 =====================
 
 The reroute ceiling was missed in both outlines. In the base outline a
@@ -209,8 +309,7 @@ rule first and kept diodes for what the buffers leave. It routed clean
 (base +1.105 ns, hold +0.046 ns) but needed 82 and 71 new cells, and a
 comparison of the released and ECO'd DEFs found 460 and 312 rerouted
 nets (320 and 188 with unchanged pins), so the ceiling was missed again.
-The attempt was reverted, and the next one must hold the unchanged nets
-out of the router's reach. The release runs of the two ECO
+The attempt was reverted. The third attempt, the held route, is section 6. The release runs of the two ECO
 configurations were not made, since their pending rows would fail
 them. Each netlist check of the patched copy's testbenches ran on the
 ECO netlists only through the make targets named in the README; no

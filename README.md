@@ -24,9 +24,11 @@ Release 1.1, the frame-end interrupt built as an ECO on release 1.0's
 routed databases, is **not signed off**. In run signoff-14 every check
 of `signoff/vsd_eco.toml` and `signoff/vsd_short_eco.toml` passed
 except one goal of the ECO itself: the detailed router rerouted 461 and
-333 nets against the specification's ceiling of 272, and that miss
-stands in `signoff/pending`, so both give SIGNOFF OPEN. See "Release
-1.1" below.
+333 nets against the specification's ceiling of 272. The third attempt,
+the held route of commit 96cdfa7, rerouted 126 nets in the base outline
+in run signoff-16, but left five met1 faults at new cells, and stopped
+in the shorter outline. Both misses stand in `signoff/pending`. See
+"Release 1.1" below.
 
 ## Targets and results
 
@@ -66,7 +68,10 @@ result of each outline.
 | No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | 0 unknown values | met |
 | Sign-off | SIGNOFF PASS, both outlines | PASS | PASS | met |
 
-The pending list (`signoff/pending`) is empty.
+The pending list (`signoff/pending`) holds no row of release 1.0.
+Release 1.0's figures above were given again, value for value, by runs
+signoff-15 (commit f02478a) and signoff-16 (commit 82298b3), each from
+an empty build folder.
 
 ## Release 1.0
 
@@ -142,10 +147,10 @@ result of each ECO'd outline.
 | Ports, pins, pin order, outline, placement of 1.0 | `[frozen]` | unchanged | unchanged | met |
 | No released cell moved | `cells_moved` 0 | 0 | 0 | met |
 | Cells added | at most 178 | 47 | 40 | met |
-| Nets rerouted | at most 272 | 461 | 333 | **missed**, pending |
+| Nets rerouted | at most 272 | 461 (signoff-16, held route: 126) | 333 (signoff-16: the ECO stopped) | **missed**, pending |
 | Setup, 12.0 ns, ss, 5% OCV | slack >= 0 | +1.025 ns (1.0: +0.996) | +0.860 ns (1.0: +0.773) | met |
 | Hold, ff | slack >= 0 | +0.046 ns (1.0: +0.045) | +0.041 ns (1.0: +0.042) | met |
-| Slew, load, antennas, routing, DRC, LVS | clean | clean | clean | met |
+| Slew, load, antennas, routing, DRC, LVS | clean | clean (signoff-16, held route: 5 met1 faults at new cells) | clean | met in signoff-14 only |
 | Clock slew at tt, skew at port registers | 150 ps, 0.5 ns | 139.6 ps, 0.131 ns | 138.5 ps, 0.216 ns | met |
 | Abstract | equal to release 1.0's | equal | equal | met |
 | Timing models | committed beside 1.0's | `views/base/release-1.1` | `views/short/release-1.1` | met |
@@ -162,9 +167,19 @@ In the base outline a comparison of the frozen check's start and final
 DEFs finds 47 new nets, 53 nets with changed pins, and 367 nets that
 kept their pins and were rerouted by the detailed router's repair
 passes and the diode rounds around the changed regions (the command
-counts 461 in all). Holding those wires needs the
-routed nets to be kept out of the router's reach during the ECO's
-routes, which is not built yet. `signoff run ... --release` cannot pass
+counts 461 in all). The third attempt holds those wires as special
+wiring while the changed nets are routed in a session of their own
+(runs/release-1.1.rst, section 6). In run signoff-16 (ECO of commit
+96cdfa7) it rerouted 126 nets and added 49 cells in the base outline,
+with setup +0.958 ns and hold +0.045 ns, but the sign-off command found
+3 met1 shorts, 2 met1 spacing faults and the same shorts in LVS, all at
+new cells placed under held wires, which the router does not flag. In
+the shorter outline the ECO stopped after three check rounds, because
+its load buffers on long AXI read address nets were placed beside the
+new loads and left the released wire as long as before. Both are open,
+and the figures in the table are signoff-14's unless marked. The
+committed release 1.1 timing models are those of signoff-14.
+`signoff run ... --release` cannot pass
 for the two ECO configurations while that row stands, and was not
 claimed. `make eco-handoff` builds release 1.1's views from the ECO'd
 databases, and doc/integration.rst, section 10, gives what the top
@@ -242,11 +257,17 @@ Open, and known weaknesses:
   in the base outline and 333 in the shorter one against the ceiling of
   272 (`signoff/pending`), because its repair passes and the diode
   rounds reroute neighbouring nets whose pins did not change (367 in the
-  base outline). Two attempts were made: the diode rounds of signoff-14,
-  and antenna buffers ahead of the diodes, which still rerouted 460 and
-  312 nets and was reverted (runs/release-1.1.rst, section 6). Holding
-  the unchanged wires through the ECO's routes is the next one. The
-  release runs of the two ECO configurations were not made.
+  base outline). Three attempts were made: the diode rounds of
+  signoff-14; antenna buffers ahead of the diodes, which still rerouted
+  460 and 312 nets and was reverted; and the held route of commit
+  96cdfa7, which rerouted 126 nets in the base outline in signoff-16 but
+  left 5 met1 faults at new cells placed under held wires, and stopped
+  in the shorter outline on load buffers placed at the far end of long
+  AXI nets (runs/release-1.1.rst, sections 6 and 7). The next fixes are
+  to release every held net that crosses a new cell's outline on met1
+  before the first try, and to stand each load buffer at the released
+  load nearest the driver. The release runs of the two ECO
+  configurations were not made.
 - The ECO reroutes the released nets whose pins it changes, among them
   long AXI address nets. In the base outline two released inputs took
   antenna buffers (`place5898/A`, `_24930_/A`), and three read address

@@ -517,8 +517,8 @@ proc reroute_changes {snapshot} {
 # its wires is special wiring, which the router keeps as it is. Their
 # new wires and diodes are then copied into the database. Every net that
 # an earlier route gave new wires, in this session or another, is
-# released again from the start: it counts as rerouted already, and held
-# it blocked the check sessions' routes in signoff-16.
+# released again from the start, since it counts as rerouted already.
+# Held, such nets blocked the check sessions' routes in signoff-16.
 proc held_route {} {
   set folder $::result_dir/eco_scratch
   file mkdir $folder
@@ -539,9 +539,8 @@ proc held_route {} {
     error "eco: held nets still in the router's way after $::release_tries tries"
   }
   foreach name $released {
-    set found [[block] findNet $name]
-    if {$found ne "NULL" && [$found getWire] ne "NULL"} {
-      odb::dbWire_destroy [$found getWire]
+    if {[[net $name] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[net $name] getWire]
     }
   }
   set routed [copy_routes ${scratch}_out.odb]

@@ -197,8 +197,8 @@ already.
 
 Run signoff-16 rebuilt release 1.0 from empty at commit 82298b3
 (sign-off record, section 19) and ran the ECO. The base outline's first
-check session gave up after six tries, five of whose blockers were the
-ECO's own new nets, held since the first route:
+check session gave up after six tries. Several of its blockers were
+nets that the ECO's first route had given new wires, held since then:
 
 .. code-block:: text
 

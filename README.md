@@ -147,7 +147,7 @@ result of each ECO'd outline.
 | Ports, pins, pin order, outline, placement of 1.0 | `[frozen]` | unchanged | unchanged | met |
 | No released cell moved | `cells_moved` 0 | 0 | 0 | met |
 | Cells added | at most 178 | 47 | 40 | met |
-| Nets rerouted | at most 272 | 461 (signoff-16, held route: 126) | 333 (signoff-16: the ECO stopped) | **missed**, pending |
+| Nets rerouted | at most 272 | 461 (signoff-16, held route: 126) | 333 (signoff-16: the ECO stopped) | base met in signoff-16 only; shorter **missed**, pending |
 | Setup, 12.0 ns, ss, 5% OCV | slack >= 0 | +1.025 ns (1.0: +0.996) | +0.860 ns (1.0: +0.773) | met |
 | Hold, ff | slack >= 0 | +0.046 ns (1.0: +0.045) | +0.041 ns (1.0: +0.042) | met |
 | Slew, load, antennas, routing, DRC, LVS | clean | clean (signoff-16, held route: 5 met1 faults at new cells) | clean | met in signoff-14 only |
@@ -180,7 +180,7 @@ new loads and left the released wire as long as before. Both are open,
 and the figures in the table are signoff-14's unless marked. The
 committed release 1.1 timing models are those of signoff-14.
 `signoff run ... --release` cannot pass
-for the two ECO configurations while that row stands, and was not
+for the two ECO configurations while those rows stand, and was not
 claimed. `make eco-handoff` builds release 1.1's views from the ECO'd
 databases, and doc/integration.rst, section 10, gives what the top
 must do for release 1.1.
@@ -253,9 +253,9 @@ Closed:
 
 Open, and known weaknesses:
 
-- Release 1.1 is not signed off: the detailed router rerouted 461 nets
-  in the base outline and 333 in the shorter one against the ceiling of
-  272 (`signoff/pending`), because its repair passes and the diode
+- Release 1.1 is not signed off (`signoff/pending`). In signoff-14 the
+  detailed router rerouted 461 nets in the base outline and 333 in the
+  shorter one against the ceiling of 272, because its repair passes and the diode
   rounds reroute neighbouring nets whose pins did not change (367 in the
   base outline). Three attempts were made: the diode rounds of
   signoff-14; antenna buffers ahead of the diodes, which still rerouted

@@ -411,17 +411,42 @@ proc repair_new_paths {{released_nets 1}} {
   # front of them, beside the released load nearest to them, so that the
   # released wire keeps its length. A new register keeps its size in
   # both outlines, and a new gate may have no larger size, so their loads
-  # go behind a buffer beside them.
+  # go behind a buffer beside them. The ECO's diodes are not released
+  # loads: one that stands nearer a new load than any released load goes
+  # behind the buffer with it, since it would otherwise keep the new
+  # branch on the driver's net (signoff-16, shorter outline).
+  set added [dict create]
+  foreach added_name [new_cell_names] {
+    dict set added $added_name 1
+  }
   dict for {name pin} $shielded {
     set loads {}
+    set diodes {}
     set released {}
     set driver [[net_driver [net $name]] getInst]
     foreach iterm [[net $name] getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {[[$iterm getInst] getName] in $::new_cells || [$driver getName] in $::new_cells} {
+      set load_name [[$iterm getInst] getName]
+      if {[dict exists $added [$driver getName]]} {
         lappend loads $iterm
-      } else {
+      } elseif {[string match ANTENNA_* $load_name] && [dict exists $added $load_name]} {
+        lappend diodes $iterm
+      } elseif {[dict exists $added $load_name] && ![string match eco_load_buffer_* $load_name]} {
+        lappend loads $iterm
+      } elseif {![dict exists $added $load_name]} {
         lappend released [$iterm getInst]
+      }
+    }
+    if {$loads eq {}} {
+      puts "eco        design rules at $pin: $name has no new load left to buffer"
+      continue
+    }
+    foreach diode $diodes {
+      set here [centre [$diode getInst]]
+      set nearest_new [tcl::mathfunc::min {*}[lmap iterm $loads {distance $here [centre [$iterm getInst]]}]]
+      set nearest_released [tcl::mathfunc::min inf {*}[lmap inst $released {distance $here [centre $inst]}]]
+      if {$nearest_new < $nearest_released} {
+        lappend loads $diode
       }
     }
     set xs [lmap iterm $loads {lindex [centre [$iterm getInst]] 0}]
@@ -518,7 +543,11 @@ proc reroute_changes {snapshot} {
 # new wires and diodes are then copied into the database. Every net that
 # an earlier route gave new wires, in this session or another, is
 # released again from the start, since it counts as rerouted already.
-# Held, such nets blocked the check sessions' routes in signoff-16.
+# Held, such nets blocked the check sessions' routes in signoff-16. So
+# is every net whose wire lies on a new cell's li1 or met1, because the
+# router checks no fixed shape against another, and such wires were
+# the met1 shorts and spacing faults of signoff-16. The markers are read
+# after the diode rounds too.
 proc held_route {} {
   set folder $::result_dir/eco_scratch
   file mkdir $folder
@@ -528,6 +557,7 @@ proc held_route {} {
     write_def ${scratch}_in.def
     write_guides ${scratch}_in.guide
     write_names ${scratch}_released.txt $released
+    write_names ${scratch}_new_cells.txt [new_cell_names]
     exec env ECO_SCRATCH=$scratch openroad -exit -no_init -threads $::env(THREADS) $::eco_script \
       >@ stdout 2>@ stderr
     if {[file exists ${scratch}_out.odb]} {
@@ -538,6 +568,7 @@ proc held_route {} {
   if {$try == $::release_tries} {
     error "eco: held nets still in the router's way after $::release_tries tries"
   }
+  lappend released {*}[read_names ${scratch}_over_new_cells.txt]
   foreach name $released {
     if {[[net $name] getWire] ne "NULL"} {
       odb::dbWire_destroy [[net $name] getWire]
@@ -583,9 +614,9 @@ proc wire_shapes {net} {
 }
 
 # A routed net becomes special wiring with the same shapes
-proc hold_net {net} {
+proc hold_net {net shapes} {
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $net] {
+  foreach shape $shapes {
     if {[lindex $shape 0] eq "via"} {
       lassign $shape kind via x y
       odb::dbSBox_create $swire $via $x $y NONE
@@ -597,6 +628,106 @@ proc hold_net {net} {
   odb::dbWire_destroy [$net getWire]
   $net clearGuides
   $net setSpecial
+}
+
+# Cells that release 1.0 does not have
+proc new_cell_names {} {
+  set released [dict create]
+  foreach name [read_names $::result_dir/eco_released_cells.txt] {
+    dict set released $name 1
+  }
+  set names {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $released [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Signal pin and obstruction boxes of cells on li1 and met1, with the
+# layer's spacing, filed by every row that the spacing reaches
+set spacing_um {li1 0.17 met1 0.14}
+
+proc cell_boxes {names} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  set rows [dict create]
+  foreach name $names {
+    set inst [cell $name]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    foreach shape $shapes {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || ![dict exists $::spacing_um [$layer getName]]} continue
+      set space [expr {round([dict get $::spacing_um [$layer getName]] * $dbu)}]
+      set x0 [$shape xMin]
+      set x1 [$shape xMax]
+      set y0 [$shape yMin]
+      set y1 [$shape yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1
+      }
+      set placed [list [$layer getName] [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+        [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] $space $name]
+      for {set row [expr {([lindex $placed 2] - $space) / $row_height}]} \
+          {$row <= ([lindex $placed 4] + $space) / $row_height} {incr row} {
+        dict lappend rows $row $placed
+      }
+    }
+  }
+  return [list $row_height $rows]
+}
+
+# The first new cell that a wire's li1 or met1 shapes come closer to
+# than the layer's spacing, or nothing. Both are fixed shapes to the
+# detailed router, which does not check one against the other.
+proc over_cells {shapes cell_boxes} {
+  lassign $cell_boxes row_height rows
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      set boxes {}
+      foreach via_box [$via getBoxes] {
+        set layer [$via_box getTechLayer]
+        if {$layer ne "NULL"} {
+          lappend boxes [list $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+        }
+      }
+    } else {
+      set boxes [list [lrange $shape 1 end]]
+    }
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set layer [$layer getName]
+      if {![dict exists $::spacing_um $layer]} continue
+      for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+        if {![dict exists $rows $row]} continue
+        foreach cell_box [dict get $rows $row] {
+          lassign $cell_box cell_layer cx0 cy0 cx1 cy1 space name
+          if {$cell_layer ne $layer} continue
+          set dx [expr {max(0, $cx0 - $x1, $x0 - $cx1)}]
+          set dy [expr {max(0, $cy0 - $y1, $y0 - $cy1)}]
+          if {$dx * $dx + $dy * $dy < $space * $space} {
+            return $name
+          }
+        }
+      }
+    }
+  }
+  return {}
 }
 
 # Held nets named in a router's marker report
@@ -724,33 +855,46 @@ if {[info exists ::env(ECO_SCRATCH)]} {
   read_guides ${scratch}_in.guide
   prepare_design
   set released [read_names ${scratch}_released.txt]
+  set new_boxes [cell_boxes [read_names ${scratch}_new_cells.txt]]
+  set over_new {}
   set held [dict create]
   foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     if {[$net getName] in $released} {
       odb::dbWire_destroy [$net getWire]
+      continue
+    }
+    set shapes [wire_shapes $net]
+    set cell [over_cells $shapes $new_boxes]
+    if {$cell ne {}} {
+      puts "eco        scratch route: [$net getName] released, its wire lies on $cell"
+      odb::dbWire_destroy [$net getWire]
+      lappend over_new [$net getName]
     } else {
-      hold_net $net
+      hold_net $net $shapes
       dict set held [$net getName] 1
     }
   }
-  puts "eco        scratch route: [dict size $held] nets held as special wiring, [llength $released] released"
+  write_names ${scratch}_over_new_cells.txt $over_new
+  puts "eco        scratch route: [dict size $held] nets held as special wiring, [llength $released] released,\
+    [llength $over_new] over new cells"
 
   # A held net in the router's way is released, and the route starts
   # again without it. A short first route finds most of them.
   file delete $result_dir/reports/eco_drc.rpt
-  foreach iterations [list {*}$first_iterations [dict get $route_options -droute_end_iter]] {
-    detailed_route {*}[dict replace $route_options -droute_end_iter $iterations]
+  foreach iterations [list {*}$first_iterations [dict get $route_options -droute_end_iter] diodes] {
+    if {$iterations eq "diodes"} {
+      puts "eco        antenna rounds [antenna_rounds eco_scratch $route_options]"
+    } else {
+      detailed_route {*}[dict replace $route_options -droute_end_iter $iterations]
+    }
     set blocking [held_in_markers $result_dir/reports/eco_drc.rpt $held]
     if {$blocking ne {}} {
-      set channel [open ${scratch}_blocking.txt w]
-      puts $channel [join $blocking \n]
-      close $channel
+      write_names ${scratch}_blocking.txt $blocking
       puts "eco        scratch route: held nets in the way [join $blocking { }]"
       exit
     }
   }
-  puts "eco        antenna rounds [antenna_rounds eco_scratch $route_options]"
   write_db ${scratch}_out.odb
   exit
 }
@@ -772,6 +916,7 @@ if {![info exists ::env(ECO_CHECK)]} {
   file delete -force $result_dir/eco_scratch $result_dir/eco_released.txt
 
   remove_fillers
+  write_names $result_dir/eco_released_cells.txt [lmap inst [[block] getInsts] {$inst getName}]
   global_route -start_incremental
   set snapshot [layout_snapshot]
   # --------------------------------------------------------------------

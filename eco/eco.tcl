@@ -547,7 +547,7 @@ proc reroute_changes {snapshot} {
 # is every net whose wire lies on a new cell's li1 or met1, because the
 # router checks no fixed shape against another, and such wires were
 # the met1 shorts and spacing faults of signoff-16. The markers are read
-# after the diode rounds too.
+# after the diode rounds too, and a held net keeps its patches.
 proc held_route {} {
   set folder $::result_dir/eco_scratch
   file mkdir $folder
@@ -611,6 +611,34 @@ proc wire_shapes {net} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathItr $paths
   return $shapes
+}
+
+# Patches of routed nets in a DEF, by net, as layer and box. The wire
+# path iterator does not return them, and a held net without its
+# patches let a released net's via short to one in signoff-17.
+proc def_patches {path} {
+  set patches [dict create]
+  set tech [ord::get_db_tech]
+  set channel [open $path]
+  set in_nets 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {!$in_nets} continue
+    if {[regexp {^\s*- (\S+)} $line match name]} continue
+    if {[string first RECT $line] < 0} continue
+    if {![regexp {(?:NEW|\+ ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+          match layer x y x0 y0 x1 y1]} {
+      error "unparsed patch of $name in $path: $line"
+    }
+    dict lappend patches $name [list layer [$tech findLayer $layer] \
+      [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  close $channel
+  return $patches
 }
 
 # A routed net becomes special wiring with the same shapes
@@ -855,6 +883,7 @@ if {[info exists ::env(ECO_SCRATCH)]} {
   read_guides ${scratch}_in.guide
   prepare_design
   set released [read_names ${scratch}_released.txt]
+  set patches [def_patches ${scratch}_in.def]
   set new_boxes [cell_boxes [read_names ${scratch}_new_cells.txt]]
   set over_new {}
   set held [dict create]
@@ -865,6 +894,9 @@ if {[info exists ::env(ECO_SCRATCH)]} {
       continue
     }
     set shapes [wire_shapes $net]
+    if {[dict exists $patches [$net getName]]} {
+      lappend shapes {*}[dict get $patches [$net getName]]
+    }
     set cell [over_cells $shapes $new_boxes]
     if {$cell ne {}} {
       puts "eco        scratch route: [$net getName] released, its wire lies on $cell"

@@ -614,17 +614,23 @@ follows.
    short of setup or over a slew or load limit is sized up. A released
    net that its new loads take over a limit gets a buffer in front of
    them, beside its released load nearest to them, so that its released
-   wire keeps its length. A new flip-flop keeps its size, as every
+   wire keeps its length. The ECO's own diodes count as new loads there,
+   and one that stands nearer a new load than any released load goes
+   behind the buffer with them. A new flip-flop keeps its size, as every
    register does in both outlines, so its loads go behind a buffer. A
    register input on a new net that is short of hold, at either corner
    and in either mode, gets a delay cell. The rounds repeat until none
    is needed. Only the changed nets lose their wires.
 7. The changed nets are routed in a session of their own, read from a
    DEF of the database, in which every other routed net is held as
-   special wiring with the same shapes, so that the detailed router and
-   its diode rounds cannot reroute it. A held net named in the router's
-   markers is released, loses its wires and is routed again with the
-   changed nets, in a new session. The new wires and diodes are then
+   special wiring with the same shapes, patches included, so that the
+   detailed router and its diode rounds cannot reroute it. The router
+   checks no fixed shape against another, so a held net whose wire comes
+   closer than the layer's spacing to the li1 or met1 of a cell that
+   release 1.0 does not have is released before the route. A held net
+   named in the router's markers, after any route or diode round, is
+   released, loses its wires and is routed again with the changed nets,
+   in a new session. The new wires and diodes are then
    copied into the database, and each copied wire must match its
    source shape for shape.
 8. The routed result is extracted at each corner in a session of its

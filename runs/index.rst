@@ -150,6 +150,10 @@ signoff-16 (base)       82298b3  sign-off      +0.996    0.0         +0.045   n/
 signoff-16 (short)      82298b3  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
 signoff-16 (eco base)   96cdfa7  sign-off      +0.958    0.0         +0.045   n/a         5       381,114    `release 1.1 <release-1.1.rst>`_
 signoff-16 (eco short)  96cdfa7  ECO, stopped  n/a       n/a         n/a      n/a         n/a     n/a        `release 1.1 <release-1.1.rst>`_
+signoff-17 (base)       0d79d8a  sign-off      +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
+signoff-17 (short)      0d79d8a  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
+signoff-17 (eco base)   note 17  sign-off      +0.969    0.0         +0.045   n/a         1       381,159    `release 1.1 <release-1.1.rst>`_
+signoff-17 (eco short)  note 17  sign-off      +0.782    0.0         +0.041   n/a         3       380,228    `release 1.1 <release-1.1.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -251,6 +255,10 @@ the pending list, the run records and the integration notes.
 Note 16: release 1.1's tries ran the ECO script of commits 4e66c83 to
 9d39abf on signoff-13's final databases, and signoff-14 ran the ECO of
 commit 9d39abf and was judged again at commit 4b8f2ee.
+
+Note 17: signoff-17 ran the ECO of commit 54376dd on its own release
+1.0 databases, and was judged at commit af22d49, which holds the timing
+models of this run.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

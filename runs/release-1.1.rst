@@ -282,17 +282,112 @@ judge, the kept-pin comparison of the two ECO'd outlines and the frozen
 check of ``signoff/vsd_eco_outlines.toml`` failed on missing files and
 judged nothing.
 
-7. Open and unchecked
+7. The held route mended (signoff-17)
+=====================================
+
+Run signoff-17 rebuilt release 1.0 from an empty build folder in a new
+checkout of commit 0d79d8a (sign-off record, section 20) and ran the
+ECO of commit 54376dd, which mends the held route of section 6 in
+three places:
+
+* Before the first try, a held net whose wire comes closer than the
+  layer's spacing to the li1 or met1 of a cell that release 1.0 does
+  not have is released. The scan flip-flops carry met1 inside, and
+  the router checks no fixed shape against another.
+* The router's markers are read after the diode rounds too, and a held
+  net in them starts the route again.
+* A load buffer's anchor is the released load nearest the new loads.
+  The ECO's own diodes are no longer taken for released loads, and a
+  diode that stands nearer a new load than any released load moves
+  behind the buffer with the new loads. In signoff-16 a diode beside
+  the new read-address gates drew the buffer to them, so the long wire
+  stayed on the west-edge driver's net. A net whose only new load is a
+  load buffer is not buffered again.
+
+Before the change went in, the release check was tried on signoff-17's
+first routed base database with each of its 6,899 scan flip-flops
+taken as new. It found no spacing fault except wires on a flip-flop's
+own pins, and a flip-flop placed over a met1 wire was caught in both
+orientations. Both ECOs converged:
+
+.. code-block:: text
+
+   eco        scratch route: u_prune_merge.bin_counts\[233\] released, its wire lies on u_axi_regs.irq_frame_enable_reg
+   eco        scratch route: 38182 nets held as special wiring, 0 released, 8 over new cells
+   eco        check 3: repairs on extracted parasitics 0
+   eco        new cells 48  run time 62.0 min
+   (shorter outline)
+   eco        scratch route: 38249 nets held as special wiring, 46 released, 4 over new cells
+   eco        check 1: repairs on extracted parasitics 0
+   eco        new cells 38  run time 47.5 min
+
+``bin_counts[233]`` was one of signoff-16's shorts. The sign-off
+command met the reroute ceiling in both outlines for the first time,
+and DRC was clean in the base outline, but one met1 short remained
+there and three met1 spacing faults in the shorter outline:
+
+.. code-block:: text
+
+   fail shorts: 1 shorts: _13662_ to u_mem_bridge.window_wstrb[0] on met1 at 779.798 1222.470 um
+   SIGNOFF FAIL vsd_eco (not signed off): 28 passed; failed: drc; open: routing, lvs
+   fail rules/Metal_Spacing/met1: 3 in .../violations.txt: _13586_ and clknet_3_4__leaf_aclk at 769.723 1258.170 um,
+     _13598_ and scan_en_net_0_145 at 753.622 1532.550 um, _13752_ and scan_en_net_0_145 at 778.003 1521.670 um
+   SIGNOFF FAIL vsd_short_eco (not signed off): 28 passed; failed: routing, drc, goals
+
+The DRC and goals failures are the pending rows that no longer fail
+(``nothing fails under the pending row``). Each of the four faults lies
+at the end of a met1 patch of a held net, a ``RECT ( 0 -70 340 70 )``
+beside a via in the DEF, such as ``NEW met1 ( 779485 1222470 ) RECT (
+0 -70 340 70 )`` of ``_13662_``. The wire path iterator that copies a
+held net into special wiring does not return patches, so the scratch
+router never saw them, and the released net's via stands 0.14 um or
+less from the patch. The short of ``_13662_`` was also among
+signoff-16's faults. Release 1.0's base DEF holds 4,240 such patches
+on 2,603 nets. Commit c6acea0 reads the patches from the scratch
+session's DEF and adds them to each held net. That fix has not yet run
+through a judged ECO.
+
+The table compares the ECO'd outlines of signoff-17 with release 1.0.
+Slack is in ns.
+
+================================  ==========  ==========  ==========  ==========
+Figure                            Base 1.0    Base 1.1    Short 1.0   Short 1.1
+================================  ==========  ==========  ==========  ==========
+Setup slack, ss                   +0.996      +0.969      +0.773      +0.782
+Hold slack, ff                    +0.045      +0.045      +0.042      +0.041
+Slew and load violations          0           0           0           0
+Antenna nets                      0           0           0           0
+Clock slew at tt (ps)             139.6       139.6       138.5       138.5
+Skew at port registers, ss        0.120       0.123       0.216       0.211
+Power on the workload (mW)        112.55      112.57      113.65      113.69
+Cells added (ceiling 178)                     48                      38
+Cells moved                                   0                       0
+Nets rerouted (ceiling 272)                   136                     132
+Routing, DRC, LVS                 clean       1 short     clean       3 spacing
+================================  ==========  ==========  ==========  ==========
+
+The frozen check of ``signoff/vsd_eco_outlines.toml`` passed, so both
+ECO'd outlines hold the same logic, and the kept-pin comparison, the
+floorplan check (43.3% and 44.0%), the clock report, the scan shift
+through the longer chains and the four-state simulation passed on both
+ECO'd databases. The timing models moved against signoff-14's by up to
+0.68 ns (``axi_araddr[6]``, base outline, slow corner), so they were
+committed from this run in commit af22d49, and the rebuilt check then
+passed in both judges. The picture shows the same region as section 5.
+
+.. image:: pictures/signoff-17-eco-base.png
+
+8. Open and unchecked
 =====================
 
-The reroute ceiling was missed in both outlines. In the base outline a
-comparison of the frozen check's start and final DEFs finds 47 new
-nets, 53 nets with changed pins and 367 nets that kept their pins and
-were rerouted by the detailed router during its repair passes and the
-diode rounds around the changed regions (the command counts 461). A probe, the same ECO run on
-signoff-13's base database with a DEF written after each detailed
-route, repeated the 367 and counted them by route, against the released
-DEF.
+The first two attempts missed the reroute ceiling. In signoff-14's base
+outline a comparison of the frozen check's start and final DEFs found
+47 new nets, 53 nets with changed pins and 367 nets that kept their
+pins and were rerouted by the detailed router during its repair passes
+and the diode rounds around the changed regions (the command counted
+461). A probe, the same ECO run on signoff-13's base database with a
+DEF written after each detailed route, repeated the 367 and counted
+them by route, against the released DEF.
 
 .. code-block:: text
 
@@ -309,9 +404,31 @@ rule first and kept diodes for what the buffers leave. It routed clean
 (base +1.105 ns, hold +0.046 ns) but needed 82 and 71 new cells, and a
 comparison of the released and ECO'd DEFs found 460 and 312 rerouted
 nets (320 and 188 with unchanged pins), so the ceiling was missed again.
-The attempt was reverted. The third attempt, the held route, is section 6. The release runs of the two ECO
-configurations were not made, since their pending rows would fail
-them. Each netlist check of the patched copy's testbenches ran on the
-ECO netlists only through the make targets named in the README; no
-check was run on release 1.1 in test mode with a reset shorter than two
+The attempt was reverted. The third attempt, the held route (sections 6
+and 7), met the ceiling in both outlines in signoff-17 (136 and 132).
+
+These items are open:
+
+* The four met1 faults of section 7. The fix of commit c6acea0 has not
+  yet been through a judged ECO.
+* The explanation of the shorter outline's stop in signoff-16, a diode
+  taken for a released load, rests on that run's log lines and on the
+  repair's code. The database of signoff-16 was lost with its build
+  folder, so it was not confirmed there. In signoff-17 the shorter
+  outline needed no repair after its first route.
+* Each held route releases every net that an earlier route rerouted,
+  so those nets' wires, and their slew, change again in every check
+  round. The base outline needed all three of the rounds that the ECO
+  allows in signoff-17 (3, 6 and 0 repairs).
+* The ``scan_in[0]`` arcs moved by +1.2 ns at the slow corner. The new
+  flip-flop ``frame_toggle`` went to the head of chain 0, the route of
+  the chain's scan input from the south edge was taken off and routed
+  again, and the diode rounds gave it several diodes. The scan shift
+  passes, and the sign-off command times shift mode on the netlist.
+* The release runs of the two ECO configurations were not made, since
+  their pending rows would fail them.
+
+Each netlist check of the patched copy's testbenches ran on the ECO
+netlists only through the make targets named in the README. No check
+was run on release 1.1 in test mode with a reset shorter than two
 ``clk`` cycles, which the specification excludes.

@@ -21,14 +21,15 @@ the kept-pin comparison passed on the two. The release runs and their
 commit are given under "Release 1.0" below.
 
 Release 1.1, the frame-end interrupt built as an ECO on release 1.0's
-routed databases, is **not signed off**. In run signoff-14 every check
-of `signoff/vsd_eco.toml` and `signoff/vsd_short_eco.toml` passed
-except one goal of the ECO itself: the detailed router rerouted 461 and
-333 nets against the specification's ceiling of 272. The third attempt,
-the held route of commit 96cdfa7, rerouted 126 nets in the base outline
-in run signoff-16, but left five met1 faults at new cells, and stopped
-in the shorter outline. Both misses stand in `signoff/pending`. See
-"Release 1.1" below.
+routed databases, is **not signed off**. In run signoff-17 the held
+route of commit 54376dd met the specification's reroute ceiling of 272
+in both outlines (136 and 132 nets), and every check of
+`signoff/vsd_eco.toml` and `signoff/vsd_short_eco.toml` passed except
+routing, DRC and LVS, on one met1 short in the base outline and three
+met1 spacing faults in the shorter one. Each lies at a met1 patch of a
+held net that the held route had left out. Commit c6acea0 keeps the
+patches and has not yet run through a judged ECO. The faults stand in
+`signoff/pending`. See "Release 1.1" below.
 
 ## Targets and results
 
@@ -70,8 +71,8 @@ result of each outline.
 
 The pending list (`signoff/pending`) holds no row of release 1.0.
 Release 1.0's figures above were given again, value for value, by runs
-signoff-15 (commit f02478a) and signoff-16 (commit 82298b3), each from
-an empty build folder.
+signoff-15 (commit f02478a), signoff-16 (commit 82298b3) and
+signoff-17 (commit 0d79d8a), each from an empty build folder.
 
 ## Release 1.0
 
@@ -116,26 +117,19 @@ applies to a copy under `build/eco/src`; the copy is synthesized only to
 give the equivalence check its reference netlist. The layout change is
 the script `eco/eco.tcl`, run on each outline's released
 `6_final.odb`. It adds 36 cells, the logic and four buffers on its long
-nets, and its own repair buffers,
+nets, and its own repair buffers and diodes,
 stitches the five new scan flip-flops into the chains of their own
 clocks without moving a chain end or a scan port, moves no released
 cell, reroutes the changed nets, repairs only the new paths, and fails
 rather than write a database worse than release 1.0's. The flow's
 finish stage, GDS rule, hand-off and judge are reused on its result.
 
-The figures below come from run signoff-14 (runs/release-1.1.rst):
-`make signoff` from an empty build folder in a new checkout, which
-built and judged release 1.0 and then ran the ECO on both outlines.
-The checkout was at commit def2e80 when it began and was moved to
-commit 9d39abf before the ECO stage began, by commits that changed only
-the ECO's files, the documents and the records; the ECO'd outlines were
-then judged again at commit 4b8f2ee with release 1.1's timing models
-committed and `--record`. The ECO script was later tidied (commits
-73039b2 and 2a6f5d6: the clock-tree stage's `clock_port` in place of a
-tracer of its own, one procedure for the reroute of changed nets), and
-its run of commit 2a6f5d6 on signoff-14's released databases printed
-the same 145 ECO lines, choices, repairs and figures as signoff-14,
-and the frozen check counted the same 461 and 333 rerouted nets. The table gives each target against the
+The figures below come from run signoff-17 (runs/release-1.1.rst,
+section 7), which built release 1.0 from an empty build folder in a new
+checkout of commit 0d79d8a by the steps of `make signoff`, ran the ECO
+of commit 54376dd on both outlines, and judged the ECO'd outlines at
+commit af22d49, which holds this run's timing models. Commit 54376dd
+changed only `eco/eco.tcl`. The table gives each target against the
 result of each ECO'd outline.
 
 | Target | Requirement | Base outline (`vsd_eco`) | Shorter outline (`vsd_short_eco`) | Status |
@@ -146,42 +140,40 @@ result of each ECO'd outline.
 | Same logic in both ECO'd outlines | `[frozen]` logic, ports and pin order | | passes (`signoff/vsd_eco_outlines.toml --only frozen`) | met |
 | Ports, pins, pin order, outline, placement of 1.0 | `[frozen]` | unchanged | unchanged | met |
 | No released cell moved | `cells_moved` 0 | 0 | 0 | met |
-| Cells added | at most 178 | 47 | 40 | met |
-| Nets rerouted | at most 272 | 461 (signoff-16, held route: 126) | 333 (signoff-16: the ECO stopped) | base met in signoff-16 only; shorter **missed**, pending |
-| Setup, 12.0 ns, ss, 5% OCV | slack >= 0 | +1.025 ns (1.0: +0.996) | +0.860 ns (1.0: +0.773) | met |
-| Hold, ff | slack >= 0 | +0.046 ns (1.0: +0.045) | +0.041 ns (1.0: +0.042) | met |
-| Slew, load, antennas, routing, DRC, LVS | clean | clean (signoff-16, held route: 5 met1 faults at new cells) | clean | met in signoff-14 only |
-| Clock slew at tt, skew at port registers | 150 ps, 0.5 ns | 139.6 ps, 0.131 ns | 138.5 ps, 0.216 ns | met |
+| Cells added | at most 178 | 48 | 38 | met |
+| Nets rerouted | at most 272 | 136 | 132 | met |
+| Setup, 12.0 ns, ss, 5% OCV | slack >= 0 | +0.969 ns (1.0: +0.996) | +0.782 ns (1.0: +0.773) | met |
+| Hold, ff | slack >= 0 | +0.045 ns (1.0: +0.045) | +0.041 ns (1.0: +0.042) | met |
+| Slew, load, antennas | clean | clean | clean | met |
+| Routing, DRC, LVS | clean | 1 met1 short (routing, LVS) | 3 met1 spacing faults (routing, DRC) | **open**, pending |
+| Clock slew at tt, skew at port registers | 150 ps, 0.5 ns | 139.6 ps, 0.123 ns | 138.5 ps, 0.211 ns | met |
 | Abstract | equal to release 1.0's | equal | equal | met |
 | Timing models | committed beside 1.0's | `views/base/release-1.1` | `views/short/release-1.1` | met |
 | Throughput | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | same RTL | met |
 | Static IR drop | within 3% per rail | 0.17% (estimate) | 0.17% (estimate) | met |
-| Power on the workload | reported | 112.58 mW (estimate) | 113.68 mW (estimate) | reported |
+| Power on the workload | reported | 112.57 mW (estimate) | 113.69 mW (estimate) | reported |
 | Utilization (project script) | 43% base, at most 48% shorter | 43.3% | 44.0% | met |
 | Scan shift through every chain, longer chains included | passes | passes (chains 0 and 4 hold 975 and 976, chain 7 98) | passes | met |
 | Four-state simulation, release 1.1 testbench | no unknown control output | passes | passes | met |
 | Kept-edge pins of the two ECO'd outlines | unchanged | | passes | met |
-| Sign-off | SIGNOFF PASS | OPEN (nets rerouted) | OPEN (nets rerouted) | not signed off |
+| Sign-off | SIGNOFF PASS | FAIL (routing, LVS) | FAIL (routing, DRC) | not signed off |
 
-In the base outline a comparison of the frozen check's start and final
-DEFs finds 47 new nets, 53 nets with changed pins, and 367 nets that
-kept their pins and were rerouted by the detailed router's repair
-passes and the diode rounds around the changed regions (the command
-counts 461 in all). The third attempt holds those wires as special
-wiring while the changed nets are routed in a session of their own
-(runs/release-1.1.rst, section 6). In run signoff-16 (ECO of commit
-96cdfa7) it rerouted 126 nets and added 49 cells in the base outline,
-with setup +0.958 ns and hold +0.045 ns, but the sign-off command found
-3 met1 shorts, 2 met1 spacing faults and the same shorts in LVS, all at
-new cells placed under held wires, which the router does not flag. In
-the shorter outline the ECO stopped after three check rounds, because
-its load buffers on long AXI read address nets were placed beside the
-new loads and left the released wire as long as before. Both are open,
-and the figures in the table are signoff-14's unless marked. The
-committed release 1.1 timing models are those of signoff-14.
-`signoff run ... --release` cannot pass
-for the two ECO configurations while those rows stand, and was not
-claimed. `make eco-handoff` builds release 1.1's views from the ECO'd
+The first two attempts at the reroute ceiling, in signoff-14 and after
+it, rerouted 461 and 333 nets, because the detailed router's repair
+passes and the diode rounds reroute neighbouring nets whose pins did
+not change. The third attempt, the held route, routes the changed nets
+in a session of its own in which every other routed net is special
+wiring that the router keeps (runs/release-1.1.rst, sections 6 and 7).
+Its first run, signoff-16, left five met1 faults at new cells placed
+under held wires, which the router does not check against each other,
+and stopped in the shorter outline. Commit 54376dd releases a held net
+whose wire comes within spacing of a new cell, reads the router's
+markers after the diode rounds too, and no longer takes the ECO's
+diodes for released loads when it places a load buffer. With it,
+signoff-17 met the ceiling in both outlines. Its four remaining faults
+lie at met1 patches of held nets, which the copy into special wiring
+left out, and commit c6acea0 adds them. `signoff run ... --release` cannot pass for the two ECO
+configurations while those rows stand, and was not run. `make eco-handoff` builds release 1.1's views from the ECO'd
 databases, and doc/integration.rst, section 10, gives what the top
 must do for release 1.1.
 
@@ -246,28 +238,29 @@ Closed:
 - Release 1.1: the frame interrupt specified and reviewed (DR-20 to
   DR-24), the patch with its own testbench runs (`frame_irq`, and the
   reset runs extended), the ECO script on both released databases, both
-  ECO'd outlines judged with every check passing except the reroute
-  ceiling, the same logic in both ECO'd outlines by the frozen check,
+  ECO'd outlines judged in signoff-17 with every check passing except
+  routing, DRC and LVS on four met1 faults, the reroute ceiling met in
+  both, the same logic in both ECO'd outlines by the frozen check,
   the kept-pin comparison and every project script passing on both, the
   abstract kept and release 1.1's timing models committed.
 
 Open, and known weaknesses:
 
-- Release 1.1 is not signed off (`signoff/pending`). In signoff-14 the
-  detailed router rerouted 461 nets in the base outline and 333 in the
-  shorter one against the ceiling of 272, because its repair passes and the diode
-  rounds reroute neighbouring nets whose pins did not change (367 in the
-  base outline). Three attempts were made: the diode rounds of
-  signoff-14; antenna buffers ahead of the diodes, which still rerouted
-  460 and 312 nets and was reverted; and the held route of commit
-  96cdfa7, which rerouted 126 nets in the base outline in signoff-16 but
-  left 5 met1 faults at new cells placed under held wires, and stopped
-  in the shorter outline on load buffers placed at the far end of long
-  AXI nets (runs/release-1.1.rst, sections 6 and 7). The next fixes are
-  to release every held net that crosses a new cell's outline on met1
-  before the first try, and to stand each load buffer at the released
-  load nearest the driver. The release runs of the two ECO
-  configurations were not made.
+- Release 1.1 is not signed off (`signoff/pending`). In signoff-17 the
+  held route met the reroute ceiling in both outlines (136 and 132 nets
+  against 272), but left one met1 short in the base outline and three
+  met1 spacing faults in the shorter one, each at a met1 patch of a
+  held net that its copy into special wiring had left out
+  (runs/release-1.1.rst, sections 7 and 8). Commit c6acea0 keeps the
+  patches and has not yet run through a judged ECO. The release runs of
+  the two ECO configurations were not made.
+- Each held route releases again every net that an earlier route gave
+  new wires, so their slew changes in every check round, and the base
+  outline used all three check rounds that the ECO allows in
+  signoff-17. The `scan_in[0]` arcs of release 1.1's models moved by
+  +1.2 ns, since the new `frame_toggle` flip-flop heads chain 0 and
+  the chain's long scan input net was routed again with several
+  diodes.
 - The ECO reroutes the released nets whose pins it changes, among them
   long AXI address nets. In the base outline two released inputs took
   antenna buffers (`place5898/A`, `_24930_/A`), and three read address

@@ -154,6 +154,8 @@ signoff-17 (base)       0d79d8a  sign-off      +0.996    0.0         +0.045   n/
 signoff-17 (short)      0d79d8a  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
 signoff-17 (eco base)   note 17  sign-off      +0.969    0.0         +0.045   n/a         1       381,159    `release 1.1 <release-1.1.rst>`_
 signoff-17 (eco short)  note 17  sign-off      +0.782    0.0         +0.041   n/a         3       380,228    `release 1.1 <release-1.1.rst>`_
+eco11-7 (base)          note 18  sign-off      +0.957    0.0         +0.045   n/a         0       381,089    `release 1.1 <release-1.1.rst>`_
+eco11-7 (short)         note 18  sign-off      +0.882    0.0         +0.041   n/a         0       380,409    `release 1.1 <release-1.1.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -259,6 +261,10 @@ commit 9d39abf and was judged again at commit 4b8f2ee.
 Note 17: signoff-17 ran the ECO of commit 54376dd on its own release
 1.0 databases, and was judged at commit af22d49, which holds the timing
 models of this run.
+
+Note 18: eco11-7 ran the ECO of commit c6acea0 on signoff-17's release
+1.0 databases and was judged with its own timing models and an empty
+pending list, as the commit after d9f07bd holds them.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

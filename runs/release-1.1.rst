@@ -377,7 +377,58 @@ passed in both judges. The picture shows the same region as section 5.
 
 .. image:: pictures/signoff-17-eco-base.png
 
-8. Open and unchecked
+8. Patches kept: both outlines pass (eco11-7)
+=============================================
+
+Run eco11-7 ran the ECO of commit c6acea0, which adds each held net's
+DEF patches to its special wiring, on signoff-17's release 1.0
+databases, copied into a new build folder, in a new checkout with
+``THREADS=6``. The views, the patched copy and both judges with
+``SIGNOFF_FLAGS=--record`` followed, with this run's timing models in
+the checkout and the four pending rows of section 7 taken out. The base
+outline needed three check rounds (49 cells, 54.9 minutes) and the
+shorter outline three (46 cells, 74.1 minutes).
+
+.. code-block:: text
+
+   SIGNOFF PASS vsd_eco: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS vsd_short_eco: 31 passed; not applicable: levels, faults, record
+   kept pins: PASS
+   PASS  frozen       3 of 3 items passed, 54 s    (signoff/vsd_eco_outlines.toml)
+
+The floorplan check, the clock report, the scan shift and the
+four-state simulation passed on both ECO'd databases. An earlier judge
+of the base outline, with the pending rows still in, found routing and
+LVS clean and failed only on those rows, and was stopped. The table
+compares the ECO'd outlines with release 1.0. Slack is in ns.
+
+================================  ==========  ==========  ==========  ==========
+Figure                            Base 1.0    Base 1.1    Short 1.0   Short 1.1
+================================  ==========  ==========  ==========  ==========
+Setup slack, ss                   +0.996      +0.957      +0.773      +0.882
+Hold slack, ff                    +0.045      +0.045      +0.042      +0.041
+Slew and load violations          0           0           0           0
+Antenna nets                      0           0           0           0
+Clock slew at tt (ps)             139.6       139.6       138.5       138.5
+Skew at port registers, ss        0.120       0.124       0.216       0.214
+Power on the workload (mW)        112.55      112.57      113.65      113.68
+Cells added (ceiling 178)                     49                      46
+Cells moved                                   0                       0
+Nets rerouted (ceiling 272)                   144                     143
+Routing, DRC, LVS                 clean       clean       clean       clean
+================================  ==========  ==========  ==========  ==========
+
+The timing models moved against signoff-17's, so this run's models are
+committed. The picture shows the same region as section 5.
+
+.. image:: pictures/eco11-7-base.png
+
+This is not yet the single ``make signoff`` from an empty build folder
+that release 1.1 needs: release 1.0 came from signoff-17, and the steps
+were run one at a time. The ``--release`` runs of the two ECO
+configurations were not made.
+
+9. Open and unchecked
 =====================
 
 The first two attempts missed the reroute ceiling. In signoff-14's base
@@ -405,12 +456,13 @@ rule first and kept diodes for what the buffers leave. It routed clean
 comparison of the released and ECO'd DEFs found 460 and 312 rerouted
 nets (320 and 188 with unchanged pins), so the ceiling was missed again.
 The attempt was reverted. The third attempt, the held route (sections 6
-and 7), met the ceiling in both outlines in signoff-17 (136 and 132).
+and 7), met the ceiling in both outlines in signoff-17 (136 and 132) and in
+eco11-7 (144 and 143).
 
 These items are open:
 
-* The four met1 faults of section 7. The fix of commit c6acea0 has not
-  yet been through a judged ECO.
+* One ``make signoff`` from an empty build folder in a new checkout,
+  and the ``--release`` runs of the two ECO configurations.
 * The explanation of the shorter outline's stop in signoff-16, a diode
   taken for a released load, rests on that run's log lines and on the
   repair's code. The database of signoff-16 was lost with its build
@@ -420,13 +472,11 @@ These items are open:
   so those nets' wires, and their slew, change again in every check
   round. The base outline needed all three of the rounds that the ECO
   allows in signoff-17 (3, 6 and 0 repairs).
-* The ``scan_in[0]`` arcs moved by +1.2 ns at the slow corner. The new
-  flip-flop ``frame_toggle`` went to the head of chain 0, the route of
-  the chain's scan input from the south edge was taken off and routed
-  again, and the diode rounds gave it several diodes. The scan shift
-  passes, and the sign-off command times shift mode on the netlist.
-* The release runs of the two ECO configurations were not made, since
-  their pending rows would fail them.
+* The new flip-flop ``frame_toggle`` heads chain 0, so the chain's
+  scan input net from the south edge is routed again by every ECO run,
+  and its ``scan_in[0]`` arcs moved by +1.2 ns in signoff-17 and by
+  -1.2 ns in eco11-7 at the slow corner. The scan shift passes, and the
+  sign-off command times shift mode on the netlist.
 
 Each netlist check of the patched copy's testbenches ran on the ECO
 netlists only through the make targets named in the README. No check

@@ -21,15 +21,14 @@ the kept-pin comparison passed on the two. The release runs and their
 commit are given under "Release 1.0" below.
 
 Release 1.1, the frame-end interrupt built as an ECO on release 1.0's
-routed databases, is **not signed off**. In run signoff-17 the held
-route of commit 54376dd met the specification's reroute ceiling of 272
-in both outlines (136 and 132 nets), and every check of
-`signoff/vsd_eco.toml` and `signoff/vsd_short_eco.toml` passed except
-routing, DRC and LVS, on one met1 short in the base outline and three
-met1 spacing faults in the shorter one. Each lies at a met1 patch of a
-held net that the held route had left out. Commit c6acea0 keeps the
-patches and has not yet run through a judged ECO. The faults stand in
-`signoff/pending`. See "Release 1.1" below.
+routed databases, is **not yet signed off**, though both ECO'd outlines
+now pass. In run eco11-7 the ECO of commit c6acea0, run on signoff-17's
+release 1.0 databases, gave SIGNOFF PASS for `signoff/vsd_eco.toml`
+and `signoff/vsd_short_eco.toml`, within the reroute ceiling of 272
+(144 and 143 nets), and every project script passed. The one
+`make signoff` from an empty build folder that covers all four
+configurations, and the `--release` runs of the ECO configurations,
+have not been made. See "Release 1.1" below.
 
 ## Targets and results
 
@@ -124,13 +123,13 @@ cell, reroutes the changed nets, repairs only the new paths, and fails
 rather than write a database worse than release 1.0's. The flow's
 finish stage, GDS rule, hand-off and judge are reused on its result.
 
-The figures below come from run signoff-17 (runs/release-1.1.rst,
-section 7), which built release 1.0 from an empty build folder in a new
-checkout of commit 0d79d8a by the steps of `make signoff`, ran the ECO
-of commit 54376dd on both outlines, and judged the ECO'd outlines at
-commit af22d49, which holds this run's timing models. Commit 54376dd
-changed only `eco/eco.tcl`. The table gives each target against the
-result of each ECO'd outline.
+The figures below come from run eco11-7 (runs/release-1.1.rst,
+section 8): the ECO of commit c6acea0 on the release 1.0 databases that
+run signoff-17 built from an empty build folder at commit 0d79d8a, its
+views, and both judges, with the timing models and the empty pending
+list of the commit that records it. The steps of `make signoff` were
+run one at a time. The table gives each target against the result of
+each ECO'd outline.
 
 | Target | Requirement | Base outline (`vsd_eco`) | Shorter outline (`vsd_short_eco`) | Status |
 |---|---|---|---|---|
@@ -140,23 +139,23 @@ result of each ECO'd outline.
 | Same logic in both ECO'd outlines | `[frozen]` logic, ports and pin order | | passes (`signoff/vsd_eco_outlines.toml --only frozen`) | met |
 | Ports, pins, pin order, outline, placement of 1.0 | `[frozen]` | unchanged | unchanged | met |
 | No released cell moved | `cells_moved` 0 | 0 | 0 | met |
-| Cells added | at most 178 | 48 | 38 | met |
-| Nets rerouted | at most 272 | 136 | 132 | met |
-| Setup, 12.0 ns, ss, 5% OCV | slack >= 0 | +0.969 ns (1.0: +0.996) | +0.782 ns (1.0: +0.773) | met |
+| Cells added | at most 178 | 49 | 46 | met |
+| Nets rerouted | at most 272 | 144 | 143 | met |
+| Setup, 12.0 ns, ss, 5% OCV | slack >= 0 | +0.957 ns (1.0: +0.996) | +0.882 ns (1.0: +0.773) | met |
 | Hold, ff | slack >= 0 | +0.045 ns (1.0: +0.045) | +0.041 ns (1.0: +0.042) | met |
 | Slew, load, antennas | clean | clean | clean | met |
-| Routing, DRC, LVS | clean | 1 met1 short (routing, LVS) | 3 met1 spacing faults (routing, DRC) | **open**, pending |
-| Clock slew at tt, skew at port registers | 150 ps, 0.5 ns | 139.6 ps, 0.123 ns | 138.5 ps, 0.211 ns | met |
+| Routing, DRC, LVS | clean | clean | clean | met |
+| Clock slew at tt, skew at port registers | 150 ps, 0.5 ns | 139.6 ps, 0.124 ns | 138.5 ps, 0.214 ns | met |
 | Abstract | equal to release 1.0's | equal | equal | met |
 | Timing models | committed beside 1.0's | `views/base/release-1.1` | `views/short/release-1.1` | met |
 | Throughput | frame_cycles - fanout_entries <= 520 | 747 - 230 = 517 | same RTL | met |
 | Static IR drop | within 3% per rail | 0.17% (estimate) | 0.17% (estimate) | met |
-| Power on the workload | reported | 112.57 mW (estimate) | 113.69 mW (estimate) | reported |
+| Power on the workload | reported | 112.57 mW (estimate) | 113.68 mW (estimate) | reported |
 | Utilization (project script) | 43% base, at most 48% shorter | 43.3% | 44.0% | met |
 | Scan shift through every chain, longer chains included | passes | passes (chains 0 and 4 hold 975 and 976, chain 7 98) | passes | met |
 | Four-state simulation, release 1.1 testbench | no unknown control output | passes | passes | met |
 | Kept-edge pins of the two ECO'd outlines | unchanged | | passes | met |
-| Sign-off | SIGNOFF PASS | FAIL (routing, LVS) | FAIL (routing, DRC) | not signed off |
+| Sign-off | SIGNOFF PASS | PASS (eco11-7) | PASS (eco11-7) | not signed off until one `make signoff` from empty gives it |
 
 The first two attempts at the reroute ceiling, in signoff-14 and after
 it, rerouted 461 and 333 nets, because the detailed router's repair
@@ -171,9 +170,10 @@ whose wire comes within spacing of a new cell, reads the router's
 markers after the diode rounds too, and no longer takes the ECO's
 diodes for released loads when it places a load buffer. With it,
 signoff-17 met the ceiling in both outlines. Its four remaining faults
-lie at met1 patches of held nets, which the copy into special wiring
-left out, and commit c6acea0 adds them. `signoff run ... --release` cannot pass for the two ECO
-configurations while those rows stand, and was not run. `make eco-handoff` builds release 1.1's views from the ECO'd
+lay at met1 patches of held nets, which the copy into special wiring
+left out, and with commit c6acea0, which adds them, eco11-7 passed.
+`signoff run ... --release` for the two ECO
+configurations was not run. `make eco-handoff` builds release 1.1's views from the ECO'd
 databases, and doc/integration.rst, section 10, gives what the top
 must do for release 1.1.
 
@@ -238,29 +238,25 @@ Closed:
 - Release 1.1: the frame interrupt specified and reviewed (DR-20 to
   DR-24), the patch with its own testbench runs (`frame_irq`, and the
   reset runs extended), the ECO script on both released databases, both
-  ECO'd outlines judged in signoff-17 with every check passing except
-  routing, DRC and LVS on four met1 faults, the reroute ceiling met in
-  both, the same logic in both ECO'd outlines by the frozen check,
+  ECO'd outlines passing sign-off in eco11-7 with the reroute ceiling
+  met, the same logic in both ECO'd outlines by the frozen check,
   the kept-pin comparison and every project script passing on both, the
   abstract kept and release 1.1's timing models committed.
 
 Open, and known weaknesses:
 
-- Release 1.1 is not signed off (`signoff/pending`). In signoff-17 the
-  held route met the reroute ceiling in both outlines (136 and 132 nets
-  against 272), but left one met1 short in the base outline and three
-  met1 spacing faults in the shorter one, each at a met1 patch of a
-  held net that its copy into special wiring had left out
-  (runs/release-1.1.rst, sections 7 and 8). Commit c6acea0 keeps the
-  patches and has not yet run through a judged ECO. The release runs of
-  the two ECO configurations were not made.
+- Release 1.1 is not signed off. Both ECO'd outlines pass in eco11-7,
+  but one `make signoff` from an empty build folder in a new checkout
+  has not yet given SIGNOFF PASS for all four configurations, and the
+  `--release` runs of the two ECO configurations were not made
+  (runs/release-1.1.rst, sections 8 and 9).
 - Each held route releases again every net that an earlier route gave
   new wires, so their slew changes in every check round, and the base
   outline used all three check rounds that the ECO allows in
-  signoff-17. The `scan_in[0]` arcs of release 1.1's models moved by
-  +1.2 ns, since the new `frame_toggle` flip-flop heads chain 0 and
-  the chain's long scan input net was routed again with several
-  diodes.
+  signoff-17 and in eco11-7. The new `frame_toggle` flip-flop heads
+  chain 0, so each ECO run routes the chain's long scan input net
+  again, and its `scan_in[0]` arcs moved by +1.2 ns in signoff-17 and
+  -1.2 ns in eco11-7.
 - The ECO reroutes the released nets whose pins it changes, among them
   long AXI address nets. In the base outline two released inputs took
   antenna buffers (`place5898/A`, `_24930_/A`), and three read address

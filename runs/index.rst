@@ -264,7 +264,7 @@ models of this run.
 
 Note 18: eco11-7 ran the ECO of commit c6acea0 on signoff-17's release
 1.0 databases and was judged with its own timing models and an empty
-pending list, as the commit after d9f07bd holds them.
+pending list, as commit b8673d1 holds them.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

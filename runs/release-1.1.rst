@@ -418,8 +418,9 @@ Nets rerouted (ceiling 272)                   144                     143
 Routing, DRC, LVS                 clean       clean       clean       clean
 ================================  ==========  ==========  ==========  ==========
 
-The timing models moved against signoff-17's, so this run's models are
-committed. The picture shows the same region as section 5.
+The patch reader fails on a patch line that it cannot parse, and was
+seen to do so on a DEF line whose point held ``*``. The timing models
+moved against signoff-17's, so this run's models are committed. The picture shows the same region as section 5.
 
 .. image:: pictures/eco11-7-base.png
 
@@ -463,6 +464,9 @@ These items are open:
 
 * One ``make signoff`` from an empty build folder in a new checkout,
   and the ``--release`` runs of the two ECO configurations.
+* Each wire copied back from the scratch session is compared shape for
+  shape through the wire path iterator, which leaves out patches, so a
+  copied patch is not compared. The copy itself takes the whole wire.
 * The explanation of the shorter outline's stop in signoff-16, a diode
   taken for a released load, rests on that run's log lines and on the
   repair's code. The database of signoff-16 was lost with its build

@@ -258,9 +258,10 @@ Open, and known weaknesses:
   again, and its `scan_in[0]` arcs moved by +1.2 ns in signoff-17 and
   -1.2 ns in eco11-7.
 - The ECO reroutes the released nets whose pins it changes, among them
-  long AXI address nets. In the base outline two released inputs took
-  antenna buffers (`place5898/A`, `_24930_/A`), and three read address
-  nets took a buffer in front of their new loads after extraction.
+  long AXI input nets. In eco11-7's base outline two new inputs took
+  antenna buffers (`u_mem_bridge.frame_toggle_reg/SCD`,
+  `eco_irq_next/A`), and nine AXI input nets took a buffer in front of
+  their new loads after extraction.
 - The SRAM read of a token word on the edge on which another item writes
   it (two items on one group nine cycles apart) is avoided by dropping the
   earlier write, which the later item supersedes. The simulation model

@@ -156,6 +156,10 @@ signoff-17 (eco base)   note 17  sign-off      +0.969    0.0         +0.045   n/
 signoff-17 (eco short)  note 17  sign-off      +0.782    0.0         +0.041   n/a         3       380,228    `release 1.1 <release-1.1.rst>`_
 eco11-7 (base)          note 18  sign-off      +0.957    0.0         +0.045   n/a         0       381,089    `release 1.1 <release-1.1.rst>`_
 eco11-7 (short)         note 18  sign-off      +0.882    0.0         +0.041   n/a         0       380,409    `release 1.1 <release-1.1.rst>`_
+signoff-18 (base)       bb9ab87  sign-off      +0.996    0.0         +0.045   n/a         0       380,163    `sign-off runs <signoff.rst>`_
+signoff-18 (short)      bb9ab87  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
+signoff-18 (eco base)   bb9ab87  sign-off      +0.957    0.0         +0.045   n/a         0       381,089    `release 1.1 <release-1.1.rst>`_
+signoff-18 (eco short)  bb9ab87  sign-off      +0.882    0.0         +0.041   n/a         0       380,409    `release 1.1 <release-1.1.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_

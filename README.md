@@ -27,8 +27,14 @@ release 1.0 databases, gave SIGNOFF PASS for `signoff/vsd_eco.toml`
 and `signoff/vsd_short_eco.toml`, within the reroute ceiling of 272
 (144 and 143 nets), and every project script passed. The one
 `make signoff` from an empty build folder that covers all four
-configurations, and the `--release` runs of the ECO configurations,
-have not been made. See "Release 1.1" below.
+configurations was then made as run signoff-18, in a new checkout of
+commit bb9ab87: SIGNOFF PASS for `vsd`, `vsd_short`, `vsd_eco` and
+`vsd_short_eco` with eco11-7's figures, value for value, and the
+kept-pin comparison (1.0 and ECO'd databases), the frozen check of the
+two ECO'd outlines, and the floorplan, clock, scan-shift and
+four-state scripts passed. The `--release` runs of the two ECO
+configurations have not been made yet, so release 1.1 is not signed
+off. See "Release 1.1" below.
 
 ## Targets and results
 

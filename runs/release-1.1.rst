@@ -460,10 +460,18 @@ The attempt was reverted. The third attempt, the held route (sections 6
 and 7), met the ceiling in both outlines in signoff-17 (136 and 132) and in
 eco11-7 (144 and 143).
 
+Run signoff-18 (runs/signoff.rst, section 21), one ``make signoff`` from
+an empty build folder in a new checkout of commit bb9ab87, gave SIGNOFF
+PASS for all four configurations with eco11-7's figures, and the
+release runs then passed on its build folder at commit 61fd78f:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsd_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS vsd_short_eco: 32 passed; not applicable: levels, faults
+
 These items are open:
 
-* One ``make signoff`` from an empty build folder in a new checkout,
-  and the ``--release`` runs of the two ECO configurations.
 * Each wire copied back from the scratch session is compared shape for
   shape through the wire path iterator, which leaves out patches, so a
   copied patch is not compared. The copy itself takes the whole wire.

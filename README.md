@@ -21,20 +21,15 @@ the kept-pin comparison passed on the two. The release runs and their
 commit are given under "Release 1.0" below.
 
 Release 1.1, the frame-end interrupt built as an ECO on release 1.0's
-routed databases, is **not yet signed off**, though both ECO'd outlines
-now pass. In run eco11-7 the ECO of commit c6acea0, run on signoff-17's
-release 1.0 databases, gave SIGNOFF PASS for `signoff/vsd_eco.toml`
-and `signoff/vsd_short_eco.toml`, within the reroute ceiling of 272
-(144 and 143 nets), and every project script passed. The one
-`make signoff` from an empty build folder that covers all four
-configurations was then made as run signoff-18, in a new checkout of
-commit bb9ab87: SIGNOFF PASS for `vsd`, `vsd_short`, `vsd_eco` and
-`vsd_short_eco` with eco11-7's figures, value for value, and the
-kept-pin comparison (1.0 and ECO'd databases), the frozen check of the
-two ECO'd outlines, and the floorplan, clock, scan-shift and
-four-state scripts passed. The `--release` runs of the two ECO
-configurations have not been made yet, so release 1.1 is not signed
-off. See "Release 1.1" below.
+routed databases, is **signed off**. Run signoff-18, one `make signoff`
+from an empty build folder in a new checkout of commit bb9ab87, gave
+SIGNOFF PASS for `vsd`, `vsd_short`, `vsd_eco` and `vsd_short_eco`, and
+the kept-pin comparison (release 1.0 and ECO'd databases), the frozen
+check of the two ECO'd outlines, and the floorplan, clock, scan-shift
+and four-state scripts passed. The `--release` runs of the two ECO
+configurations then passed on that build folder at commit 61fd78f,
+which changed only the README and the run table. See "Release 1.1"
+below.
 
 ## Targets and results
 
@@ -134,8 +129,9 @@ section 8): the ECO of commit c6acea0 on the release 1.0 databases that
 run signoff-17 built from an empty build folder at commit 0d79d8a, its
 views, and both judges, with the timing models and the empty pending
 list of the commit that records it. The steps of `make signoff` were
-run one at a time. The table gives each target against the result of
-each ECO'd outline.
+run one at a time. Run signoff-18, one `make signoff` from an empty
+build folder at commit bb9ab87, gave every figure of the table again.
+The table gives each target against the result of each ECO'd outline.
 
 | Target | Requirement | Base outline (`vsd_eco`) | Shorter outline (`vsd_short_eco`) | Status |
 |---|---|---|---|---|
@@ -161,7 +157,7 @@ each ECO'd outline.
 | Scan shift through every chain, longer chains included | passes | passes (chains 0 and 4 hold 975 and 976, chain 7 98) | passes | met |
 | Four-state simulation, release 1.1 testbench | no unknown control output | passes | passes | met |
 | Kept-edge pins of the two ECO'd outlines | unchanged | | passes | met |
-| Sign-off | SIGNOFF PASS | PASS (eco11-7) | PASS (eco11-7) | not signed off until one `make signoff` from empty gives it |
+| Sign-off | SIGNOFF PASS | PASS (eco11-7, signoff-18) | PASS (eco11-7, signoff-18) | met |
 
 The first two attempts at the reroute ceiling, in signoff-14 and after
 it, rerouted 461 and 333 nets, because the detailed router's repair
@@ -178,8 +174,17 @@ diodes for released loads when it places a load buffer. With it,
 signoff-17 met the ceiling in both outlines. Its four remaining faults
 lay at met1 patches of held nets, which the copy into special wiring
 left out, and with commit c6acea0, which adds them, eco11-7 passed.
-`signoff run ... --release` for the two ECO
-configurations was not run. `make eco-handoff` builds release 1.1's views from the ECO'd
+Run signoff-18 then gave the same figures, value for value, from one
+`make signoff` in a new checkout of commit bb9ab87 with an empty build
+folder (runs/signoff.rst, section 21), and the release runs were made
+on its build folder at commit 61fd78f:
+
+| Command | Verdict |
+|---|---|
+| `signoff run signoff/vsd_eco.toml --release` | SIGNOFF PASS vsd_eco: 32 passed; not applicable: levels, faults |
+| `signoff run signoff/vsd_short_eco.toml --release` | SIGNOFF PASS vsd_short_eco: 32 passed; not applicable: levels, faults |
+
+`make eco-handoff` builds release 1.1's views from the ECO'd
 databases, and doc/integration.rst, section 10, gives what the top
 must do for release 1.1.
 
@@ -244,18 +249,14 @@ Closed:
 - Release 1.1: the frame interrupt specified and reviewed (DR-20 to
   DR-24), the patch with its own testbench runs (`frame_irq`, and the
   reset runs extended), the ECO script on both released databases, both
-  ECO'd outlines passing sign-off in eco11-7 with the reroute ceiling
-  met, the same logic in both ECO'd outlines by the frozen check,
+  ECO'd outlines passing sign-off in eco11-7 and again, with releases
+  1.0 and 1.1 built in one `make signoff` from empty, in signoff-18,
+  with the reroute ceiling met, both `--release` runs passing, the same logic in both ECO'd outlines by the frozen check,
   the kept-pin comparison and every project script passing on both, the
   abstract kept and release 1.1's timing models committed.
 
 Open, and known weaknesses:
 
-- Release 1.1 is not signed off. Both ECO'd outlines pass in eco11-7,
-  but one `make signoff` from an empty build folder in a new checkout
-  has not yet given SIGNOFF PASS for all four configurations, and the
-  `--release` runs of the two ECO configurations were not made
-  (runs/release-1.1.rst, sections 8 and 9).
 - Each held route releases again every net that an earlier route gave
   new wires, so their slew changes in every check round, and the base
   outline used all three check rounds that the ECO allows in

@@ -71,8 +71,9 @@ result of each outline.
 
 The pending list (`signoff/pending`) holds no row of release 1.0.
 Release 1.0's figures above were given again, value for value, by runs
-signoff-15 (commit f02478a), signoff-16 (commit 82298b3) and
-signoff-17 (commit 0d79d8a), each from an empty build folder.
+signoff-15 (commit f02478a), signoff-16 (commit 82298b3),
+signoff-17 (commit 0d79d8a) and signoff-18 (commit bb9ab87), each from
+an empty build folder.
 
 ## Release 1.0
 
@@ -174,10 +175,8 @@ diodes for released loads when it places a load buffer. With it,
 signoff-17 met the ceiling in both outlines. Its four remaining faults
 lay at met1 patches of held nets, which the copy into special wiring
 left out, and with commit c6acea0, which adds them, eco11-7 passed.
-Run signoff-18 then gave the same figures, value for value, from one
-`make signoff` in a new checkout of commit bb9ab87 with an empty build
-folder (runs/signoff.rst, section 21), and the release runs were made
-on its build folder at commit 61fd78f:
+The release runs were made on signoff-18's build folder at commit
+61fd78f (runs/signoff.rst, section 21):
 
 | Command | Verdict |
 |---|---|
@@ -249,10 +248,10 @@ Closed:
 - Release 1.1: the frame interrupt specified and reviewed (DR-20 to
   DR-24), the patch with its own testbench runs (`frame_irq`, and the
   reset runs extended), the ECO script on both released databases, both
-  ECO'd outlines passing sign-off in eco11-7 and again, with releases
-  1.0 and 1.1 built in one `make signoff` from empty, in signoff-18,
-  with the reroute ceiling met, both `--release` runs passing, the same logic in both ECO'd outlines by the frozen check,
-  the kept-pin comparison and every project script passing on both, the
+  ECO'd outlines passing sign-off within the reroute ceiling, in
+  eco11-7 and in one `make signoff` from empty with release 1.0
+  (signoff-18), both `--release` runs passing, the same logic in both
+  ECO'd outlines by the frozen check, the kept-pin comparison and every project script passing on both, the
   abstract kept and release 1.1's timing models committed.
 
 Open, and known weaknesses:
@@ -318,7 +317,8 @@ netlist, and the comparison of the kept pins, and then runs release
 `signoff/vsd_eco_outlines.toml`). It took three and a half
 hours on 15 cores from an empty build folder (signoff-2), and about two
 and a quarter hours in signoff-12; signoff-14, with release 1.1's ECO
-and its judges, took three and a half hours. The stages
+and its judges, took three and a half hours, and signoff-18, the same
+work in one command, about five and three quarter hours. The stages
 are `make synth floorplan pdn place cts groute route eco finish gds`,
 with `OUTLINE=base` or `OUTLINE=short`; each runs again when the content
 of its inputs changes. `make handoff OUTLINE=...` writes the hand-off

@@ -42,8 +42,6 @@ picture: $(RESULT_DIR)/$(STAGE).odb
 
 NETLIST_FINAL ?= $(RESULT_DIR)/6_final.v
 
-# The scripts take their testbenches from the tree that they stand in,
-# so release 1.1 runs them from its patched copy
 NETLIST_SCRIPTS ?= flow
 
 scan-shift: $(NETLIST_FINAL)
@@ -54,16 +52,22 @@ four-state: $(NETLIST_FINAL)
 	@mkdir -p $(RESULT_DIR)/reports
 	$(NETLIST_SCRIPTS)/four_state.sh $(NETLIST_FINAL) 2>&1 | tee $(RESULT_DIR)/reports/four_state.rpt
 
-.PHONY: scan-shift four-state
+# The reset split check runs on the RTL, with forces inside the bridge
+# that a netlist would not keep. SPLIT_SOURCE points it at another tree.
+SPLIT_SOURCE ?= .
+
+reset-split:
+	flow/reset_split.sh $(SPLIT_SOURCE)
+
+.PHONY: scan-shift four-state reset-split
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
 # The flow runs through a quick placement in a folder of its own (see
-# flow/place.tcl), so that CI stays near 20 minutes. Release 1.1's
-# design and bench checks run on the patched copy.
-ci: model-check function eco-function
+# flow/place.tcl), so that CI stays near 20 minutes.
+ci: model-check function reset-split
 	$(MAKE) --no-print-directory place early check-floorplan PLACE_EFFORT=quick
 
 # ======================================================================
@@ -87,7 +91,6 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 2 layout-base layout-short || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 judge-base judge-short || status=1; \
 	$(MAKE) --no-print-directory -o $(KEPT_BASE) -o $(KEPT_SHORT) kept-pins || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The netlist is built once, ahead of the two flows, which would
@@ -119,5 +122,3 @@ judge:
 	exit $$status
 
 .PHONY: judge
-
-include eco/eco.mk

@@ -65,7 +65,8 @@
       "+test=control",
       "+test=reset_core",
       "+test=reset_bus",
-      "+test=backptr"
+      "+test=backptr",
+      "+test=frame_irq"
     ]
   },
   "spec": "doc/specification.rst",

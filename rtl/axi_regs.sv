@@ -31,9 +31,11 @@ module axi_regs (
   input  logic        bridge_free,
   input  logic        bridge_pending,
   input  logic        bridge_done,
+  output logic        bridge_answered,
   input  logic        bridge_error,
   input  logic [31:0] bridge_rdata,
-  input  logic        running_fell
+  input  logic        running_fell,
+  input  logic        frame_ended
 );
 
   // ----------------------------------------------------------------------
@@ -43,7 +45,7 @@ module axi_regs (
   localparam logic [11:0] ID_WORD         = 12'h000;
   localparam logic [11:0] IRQ_STATUS_WORD = 12'h008;
   localparam logic [11:0] IRQ_ENABLE_WORD = 12'h009;
-  localparam logic [31:0] ID_VALUE        = 32'h5653_4401;
+  localparam logic [31:0] ID_VALUE        = 32'h5653_4402;
 
   localparam logic [1:0]  OKAY            = 2'b00;
   localparam logic [1:0]  SLVERR          = 2'b10;
@@ -71,6 +73,10 @@ module axi_regs (
   logic        write_ready;
   logic        read_ready;
   logic        access_write;
+  logic        access_clk;
+  logic        write_handshake;
+  logic        read_handshake;
+  logic        bridge_waiting;
   logic [1:0]  response;
   logic        idle;
   logic        write_to_clk;
@@ -84,10 +90,16 @@ module axi_regs (
   logic [31:0] local_rdata;
   logic        irq_done;
   logic        irq_enable;
+  logic        irq_frame;
+  logic        irq_frame_enable;
   logic        done_clear;
+  logic        frame_clear;
   logic        enable_write;
 
-  assign idle           = !(write_ready || read_ready || bridge_pending || (axi_bvalid && !axi_bready) || (axi_rvalid && !axi_rready));
+  assign bridge_answered = axi_bvalid || axi_rvalid;
+  assign bridge_waiting  = bridge_pending && !bridge_answered;
+
+  assign idle           = !(write_ready || read_ready || bridge_waiting || (axi_bvalid && !axi_bready) || (axi_rvalid && !axi_rready));
   assign write_to_clk   = in_clk_domain(axi_awaddr);
   assign read_to_clk    = in_clk_domain(axi_araddr);
   assign write_unmapped = !write_to_clk && !in_aclk_domain(axi_awaddr);
@@ -99,11 +111,14 @@ module axi_regs (
   assign write_accept   = idle && write_select;
   assign read_accept    = idle && axi_arvalid && (bridge_free || !read_to_clk) && !write_select;
 
-  // The command is chosen without the response handshakes in idle, which
-  // arrive late, since the bridge takes it only with bridge_start.
-  assign bridge_start   = (write_accept && write_to_clk) || (read_accept && read_to_clk);
-  assign bridge_write   = write_select;
-  assign bridge_address = write_select ? axi_awaddr : axi_araddr;
+  // An access acts at its handshake, never at the choice one cycle
+  // earlier, since a reset can still withdraw it in between.
+  assign write_handshake = write_ready && axi_awvalid && axi_wvalid;
+  assign read_handshake  = read_ready && axi_arvalid;
+
+  assign bridge_start   = (write_handshake || read_handshake) && access_clk;
+  assign bridge_write   = access_write;
+  assign bridge_address = access_write ? axi_awaddr : axi_araddr;
   assign bridge_wdata   = axi_wdata;
   assign bridge_wstrb   = axi_wstrb;
 
@@ -112,7 +127,7 @@ module axi_regs (
   // ----------------------------------------------------------------------
 
   // local accesses end at handshake
-  assign complete = ((write_ready || read_ready) && !bridge_pending) || bridge_done;
+  assign complete = ((write_handshake || read_handshake) && !access_clk) || bridge_done;
 
   // ready and valid flags
   always_ff @(posedge aclk or negedge aclk_reset_n) begin
@@ -129,26 +144,31 @@ module axi_regs (
     end
   end
 
-  // response code and read data
+  // A bridge access's response code and read data follow the clk side
+  // until the response is valid, so that only the valid flag takes the
+  // late decision in bridge_done.
   always_ff @(posedge aclk or negedge aclk_reset_n) begin
     if (!aclk_reset_n) begin
       access_write <= 1'b0;
+      access_clk   <= 1'b0;
       response     <= OKAY;
       axi_rdata    <= 32'd0;
     end else begin
       if (write_accept) begin
         access_write <= 1'b1;
+        access_clk   <= write_to_clk;
         response     <= write_unmapped ? DECERR : OKAY;
       end else if (read_accept) begin
         access_write <= 1'b0;
+        access_clk   <= read_to_clk;
         response     <= read_unmapped ? DECERR : OKAY;
-      end else if (bridge_done) begin
+      end else if (bridge_waiting) begin
         response     <= bridge_error ? SLVERR : OKAY;
       end
 
       if (read_accept) begin
         axi_rdata <= local_rdata;
-      end else if (bridge_done) begin
+      end else if (bridge_waiting) begin
         axi_rdata <= bridge_rdata;
       end
     end
@@ -168,29 +188,33 @@ module axi_regs (
   always_comb begin
     case (axi_araddr)
       ID_WORD:         local_rdata = ID_VALUE;
-      IRQ_STATUS_WORD: local_rdata = {31'd0, irq_done};
-      IRQ_ENABLE_WORD: local_rdata = {31'd0, irq_enable};
+      IRQ_STATUS_WORD: local_rdata = {30'd0, irq_frame, irq_done};
+      IRQ_ENABLE_WORD: local_rdata = {30'd0, irq_frame_enable, irq_enable};
       default:         local_rdata = 32'd0;
     endcase
   end
 
-  // Local writes act when the write is selected, one cycle ahead of its
-  // handshake, because the master must hold a transfer until it is taken.
-  assign done_clear   = write_accept && axi_awaddr == IRQ_STATUS_WORD && axi_wstrb[0] && axi_wdata[0];
-  assign enable_write = write_accept && axi_awaddr == IRQ_ENABLE_WORD && axi_wstrb[0];
+  // local writes at handshake
+  assign done_clear   = write_handshake && axi_awaddr == IRQ_STATUS_WORD && axi_wstrb[0] && axi_wdata[0];
+  assign frame_clear  = write_handshake && axi_awaddr == IRQ_STATUS_WORD && axi_wstrb[0] && axi_wdata[1];
+  assign enable_write = write_handshake && axi_awaddr == IRQ_ENABLE_WORD && axi_wstrb[0];
 
   // interrupt status, enable and output
   always_ff @(posedge aclk or negedge aclk_reset_n) begin
     if (!aclk_reset_n) begin
-      irq_done   <= 1'b0;
-      irq_enable <= 1'b0;
-      irq        <= 1'b0;
+      irq_done         <= 1'b0;
+      irq_enable       <= 1'b0;
+      irq_frame        <= 1'b0;
+      irq_frame_enable <= 1'b0;
+      irq              <= 1'b0;
     end else begin
-      irq_done <= running_fell || (irq_done && !done_clear);
+      irq_done  <= running_fell || (irq_done && !done_clear);
+      irq_frame <= frame_ended || (irq_frame && !frame_clear);
       if (enable_write) begin
-        irq_enable <= axi_wdata[0];
+        irq_enable       <= axi_wdata[0];
+        irq_frame_enable <= axi_wdata[1];
       end
-      irq <= irq_done && irq_enable;
+      irq <= (irq_done && irq_enable) || (irq_frame && irq_frame_enable);
     end
   end
 

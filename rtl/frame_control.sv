@@ -53,6 +53,7 @@ module frame_control
   logic         update_go;
   logic         issue_complete;
   logic         tail_done;
+  logic         word_end_room;
   logic         next_load;
   logic         stop_done;
   logic [16:0]  floor_difference;
@@ -92,14 +93,17 @@ module frame_control
 
   // The next load opens in the fourth cycle after the last item, so that
   // its first beat is written one edge after the last senone read of the
-  // frame. It also waits for a free word-end output.
-  assign tail_done  = state_q == FRAME_TAIL && quiet_q == 2'd3;
-  assign next_load  = tail_done && !stop_pending && !word_end_valid && !word_end_pending;
-  assign stop_done  = state_q == FRAME_STOP && !drain_q && ready_q && !word_end_pending;
-  assign clear      = state_q == FRAME_IDLE && start_request;
-  assign load_start = clear || next_load;
-  assign prime      = clear_q || merge_done;
-  assign frame_end  = drain_q && !pipeline_busy && !fanout_busy;
+  // frame. It also waits until the word end of the frame before this one
+  // has been taken: before this frame ends, the output and the waiting
+  // place must both be empty, and after it they must not both be full.
+  assign tail_done     = state_q == FRAME_TAIL && quiet_q == 2'd3;
+  assign word_end_room = drain_q ? !word_end_valid && !word_end_pending : !(word_end_valid && word_end_pending);
+  assign next_load     = tail_done && !stop_pending && word_end_room;
+  assign stop_done     = state_q == FRAME_STOP && !drain_q && ready_q && !word_end_pending;
+  assign clear         = state_q == FRAME_IDLE && start_request;
+  assign load_start    = clear || next_load;
+  assign prime         = clear_q || merge_done;
+  assign frame_end     = drain_q && !pipeline_busy && !fanout_busy;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

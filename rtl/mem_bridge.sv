@@ -15,9 +15,12 @@ module mem_bridge (
   output logic        bridge_free,
   output logic        bridge_pending,
   output logic        bridge_done,
+  input  logic        bridge_answered,
   output logic        bridge_error,
   output logic [31:0] bridge_rdata,
   output logic        running_fell,
+  input  logic        frame_end,
+  output logic        frame_ended,
   output logic [15:0] beam,
   output logic [8:0]  max_active,
   output logic [3:0]  bin_shift,
@@ -59,9 +62,10 @@ module mem_bridge (
   // Request, aclk side
   // ----------------------------------------------------------------------
 
-  // Every flip-flop here resets synchronously. Those that the other clock
-  // samples must change only on their own clock edge, even while the other
-  // domain is in reset, and the rest follow to keep one reset style per net.
+  // Each flag that the other clock samples is one flop, reset
+  // synchronously, and the registers that it qualifies have no reset. A
+  // reset asserted close to an edge can then leave one flop to settle,
+  // but never load part of a group.
 
   logic        request;
   logic        request_write;
@@ -75,32 +79,39 @@ module mem_bridge (
   logic        response_error;
   logic [31:0] response_rdata;
 
-  // The command is sampled in every cycle without a request and held
-  // with it, so that the late AXI handshakes in bridge_start reach only
-  // the request flop.
+  // The request rises at the access's handshake and falls once its
+  // response is valid. The command is sampled in every cycle without a
+  // request and held with it, so that the late AXI handshakes in
+  // bridge_start reach only the request flop.
   always_ff @(posedge aclk) begin
     if (!aclk_reset_n) begin
-      request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= 12'd0;
-      request_wdata   <= 32'd0;
-      request_wstrb   <= 4'd0;
+      request <= 1'b0;
     end else begin
-      request <= bridge_start || (request && !acknowledge);
-      if (!request) begin
-        request_write   <= bridge_write;
-        request_address <= bridge_address;
-        request_wdata   <= bridge_wdata;
-        request_wstrb   <= bridge_wstrb;
-      end
+      request <= bridge_start || (request && !bridge_answered);
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!request) begin
+      request_write   <= bridge_write;
+      request_address <= bridge_address;
+      request_wdata   <= bridge_wdata;
+      request_wstrb   <= bridge_wstrb;
     end
   end
 
   // A request starts only after the clk side has let go of the previous
-  // one, which after aclk_reset_n alone may still be in progress.
-  assign bridge_free    = clk_ready && !acknowledge && !window_valid;
+  // one, which after aclk_reset_n alone may still be in progress. An
+  // answered request falls at the next aclk edge, before the clk side
+  // can see the new one, so its acknowledge no longer counts.
+  assign bridge_free    = clk_ready && (!acknowledge || bridge_answered) && !window_valid;
   assign bridge_pending = request;
-  assign bridge_done    = request && acknowledge;
+
+  // rst_n undoes an access that it meets before the access's response,
+  // so the acknowledge counts only while the clk domain is out of reset.
+  // The response flag is the one flop that samples this, and the request
+  // falls only after it.
+  assign bridge_done    = request && acknowledge && !bridge_answered && clk_reset_n;
   assign bridge_error   = response_error;
   assign bridge_rdata   = response_rdata;
 
@@ -114,6 +125,19 @@ module mem_bridge (
   end
 
   assign running_fell = running_seen && !running_status;
+
+  // The frame end crosses as a toggle. The copy has no reset, so that it
+  // follows the toggle through an aclk reset and leaves no stale
+  // difference behind.
+  logic        frame_toggle;
+  logic        frame_armed;
+  logic        frame_seen;
+
+  always_ff @(posedge aclk) begin
+    frame_seen <= frame_toggle;
+  end
+
+  assign frame_ended = frame_armed && frame_seen != frame_toggle;
 
   // ----------------------------------------------------------------------
   // Decode, clk side
@@ -131,7 +155,7 @@ module mem_bridge (
 
   // access decode
   assign region         = request_address[11:10];
-  assign accept         = request && !acknowledge && !window_valid;
+  assign accept         = request && clk_ready && !acknowledge && !window_valid;
   assign idle_window    = region == NETWORK || region == FANOUT;
   assign settings_word  = request_address == BEAM_WORD || request_address == PRUNE_WORD || request_address == START_LIST_WORD;
   assign refused        = (running && (idle_window || (request_write && settings_word))) || (request_write && region == BACKPOINTER);
@@ -164,24 +188,45 @@ module mem_bridge (
       running_status <= 1'b0;
       acknowledge    <= 1'b0;
       window_valid   <= 1'b0;
-      response_error <= 1'b0;
-      response_rdata <= 32'd0;
     end else begin
       clk_ready      <= 1'b1;
       running_status <= running;
       if (accept) begin
-        acknowledge    <= !forward;
-        window_valid   <= forward;
-        response_error <= refused;
-        response_rdata <= register_rdata;
+        acknowledge  <= !forward;
+        window_valid <= forward;
       end else if (window_valid && window_done) begin
-        acknowledge    <= 1'b1;
-        window_valid   <= 1'b0;
-        response_rdata <= window_rdata;
+        acknowledge  <= 1'b1;
+        window_valid <= 1'b0;
       end else if (!request) begin
-        acknowledge    <= 1'b0;
+        acknowledge  <= 1'b0;
       end
     end
+  end
+
+  // response, held under acknowledge
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      response_error <= refused;
+      response_rdata <= register_rdata;
+    end else if (window_valid && window_done) begin
+      response_rdata <= window_rdata;
+    end
+  end
+
+  // Frame end toggle
+  // The toggle clears only once clk_ready is low, one cycle into a
+  // reset, so that a frame end just before the reset still reaches aclk.
+  // frame_armed masks the clear itself on the aclk side.
+  always_ff @(posedge clk) begin
+    if (!clk_ready) begin
+      frame_toggle <= 1'b0;
+    end else if (frame_end) begin
+      frame_toggle <= !frame_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_armed <= clk_ready;
   end
 
   // window command, held under window_valid

@@ -77,9 +77,12 @@ module vsd
   logic        bridge_free;
   logic        bridge_pending;
   logic        bridge_done;
+  logic        bridge_answered;
   logic        bridge_error;
   logic [31:0] bridge_rdata;
   logic        running_fell;
+  logic        frame_ended;
+  logic        frame_end;
   logic [15:0] beam;
   logic [8:0]  max_active;
   logic [3:0]  bin_shift;
@@ -100,73 +103,78 @@ module vsd
   logic [31:0] window_rdata;
 
   axi_regs u_axi_regs (
-    .aclk           (aclk),
-    .aclk_reset_n   (aclk_reset_n),
-    .axi_awaddr     (axi_awaddr[13:2]),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_wdata      (axi_wdata),
-    .axi_wstrb      (axi_wstrb),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_bresp      (axi_bresp),
-    .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
-    .axi_araddr     (axi_araddr[13:2]),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
-    .axi_rdata      (axi_rdata),
-    .axi_rresp      (axi_rresp),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
-    .irq            (irq),
-    .bridge_start   (bridge_start),
-    .bridge_write   (bridge_write),
-    .bridge_address (bridge_address),
-    .bridge_wdata   (bridge_wdata),
-    .bridge_wstrb   (bridge_wstrb),
-    .bridge_free    (bridge_free),
-    .bridge_pending (bridge_pending),
-    .bridge_done    (bridge_done),
-    .bridge_error   (bridge_error),
-    .bridge_rdata   (bridge_rdata),
-    .running_fell   (running_fell)
+    .aclk            (aclk),
+    .aclk_reset_n    (aclk_reset_n),
+    .axi_awaddr      (axi_awaddr[13:2]),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_araddr      (axi_araddr[13:2]),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .irq             (irq),
+    .bridge_start    (bridge_start),
+    .bridge_write    (bridge_write),
+    .bridge_address  (bridge_address),
+    .bridge_wdata    (bridge_wdata),
+    .bridge_wstrb    (bridge_wstrb),
+    .bridge_free     (bridge_free),
+    .bridge_pending  (bridge_pending),
+    .bridge_done     (bridge_done),
+    .bridge_answered (bridge_answered),
+    .bridge_error    (bridge_error),
+    .bridge_rdata    (bridge_rdata),
+    .running_fell    (running_fell),
+    .frame_ended     (frame_ended)
   );
 
   mem_bridge u_mem_bridge (
-    .aclk           (aclk),
-    .aclk_reset_n   (aclk_reset_n),
-    .clk            (clk),
-    .clk_reset_n    (clk_reset_n),
-    .bridge_start   (bridge_start),
-    .bridge_write   (bridge_write),
-    .bridge_address (bridge_address),
-    .bridge_wdata   (bridge_wdata),
-    .bridge_wstrb   (bridge_wstrb),
-    .bridge_free    (bridge_free),
-    .bridge_pending (bridge_pending),
-    .bridge_done    (bridge_done),
-    .bridge_error   (bridge_error),
-    .bridge_rdata   (bridge_rdata),
-    .running_fell   (running_fell),
-    .beam           (beam),
-    .max_active     (max_active),
-    .bin_shift      (bin_shift),
-    .start_list     (start_list),
-    .start_request  (start_request),
-    .stop_request   (stop_request),
-    .running        (running),
-    .stop_pending   (stop_pending),
-    .frames         (frames),
-    .bp_count       (record_count),
-    .window_valid   (window_valid),
-    .window_write   (window_write),
-    .window_select  (window_select),
-    .window_index   (window_index),
-    .window_wdata   (window_wdata),
-    .window_wstrb   (window_wstrb),
-    .window_done    (window_done),
-    .window_rdata   (window_rdata)
+    .aclk            (aclk),
+    .aclk_reset_n    (aclk_reset_n),
+    .clk             (clk),
+    .clk_reset_n     (clk_reset_n),
+    .bridge_start    (bridge_start),
+    .bridge_write    (bridge_write),
+    .bridge_address  (bridge_address),
+    .bridge_wdata    (bridge_wdata),
+    .bridge_wstrb    (bridge_wstrb),
+    .bridge_free     (bridge_free),
+    .bridge_pending  (bridge_pending),
+    .bridge_done     (bridge_done),
+    .bridge_answered (bridge_answered),
+    .bridge_error    (bridge_error),
+    .bridge_rdata    (bridge_rdata),
+    .running_fell    (running_fell),
+    .frame_end       (frame_end),
+    .frame_ended     (frame_ended),
+    .beam            (beam),
+    .max_active      (max_active),
+    .bin_shift       (bin_shift),
+    .start_list      (start_list),
+    .start_request   (start_request),
+    .stop_request    (stop_request),
+    .running         (running),
+    .stop_pending    (stop_pending),
+    .frames          (frames),
+    .bp_count        (record_count),
+    .window_valid    (window_valid),
+    .window_write    (window_write),
+    .window_select   (window_select),
+    .window_index    (window_index),
+    .window_wdata    (window_wdata),
+    .window_wstrb    (window_wstrb),
+    .window_done     (window_done),
+    .window_rdata    (window_rdata)
   );
 
   // ======================================================================
@@ -191,7 +199,6 @@ module vsd
   logic        fanout_busy;
   logic        pipeline_busy;
   logic        word_end_pending;
-  logic        frame_end;
   logic [15:0] frame_best;
 
   frame_control u_frame_control (

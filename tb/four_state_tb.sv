@@ -13,7 +13,7 @@ module four_state_tb;
   localparam int  AXI_TIMEOUT  = 64;
   localparam int  REPORT_LIMIT = 20;
 
-  localparam logic [31:0] ID_VALUE = 32'h5653_4401;
+  localparam logic [31:0] ID_VALUE = 32'h5653_4402;
   localparam logic [1:0]  OKAY     = 2'b00;
 
   // ======================================================================

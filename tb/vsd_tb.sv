@@ -18,6 +18,7 @@ module vsd_tb;
   localparam int AXI_TIMEOUT     = 4000;
   localparam int WAIT_TIMEOUT    = 40000;
   localparam int ERROR_LIMIT     = 20;
+  localparam int IRQ_TRACE       = 1024;
 
   localparam int WORKLOAD_FRAMES = 32;
 
@@ -35,7 +36,7 @@ module vsd_tb;
   localparam logic [13:0] FANOUT_BASE     = 14'h2000;
   localparam logic [13:0] BACKPTR_BASE    = 14'h3000;
 
-  localparam logic [31:0] ID_VALUE        = 32'h5653_4401;
+  localparam logic [31:0] ID_VALUE        = 32'h5653_4402;
   localparam logic [31:0] BEAM_RESET      = 32'h0000_0400;
   localparam logic [31:0] PRUNE_RESET     = 32'h0006_0100;
   localparam logic [31:0] BEAM_MASK       = 32'h0000_FFFF;
@@ -45,6 +46,8 @@ module vsd_tb;
   localparam logic [31:0] CONTROL_STOP    = 32'h2;
   localparam logic [31:0] STATUS_RUNNING  = 32'h1;
   localparam logic [31:0] STATUS_STOPPING = 32'h3;
+  localparam logic [31:0] IRQ_DONE        = 32'h1;
+  localparam logic [31:0] IRQ_FRAME       = 32'h2;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -372,6 +375,23 @@ module vsd_tb;
   end
 
   // ====================================================================
+  // irq trace
+  // ====================================================================
+
+  int   clk_edges = 0;
+  logic irq_trace [IRQ_TRACE];
+
+  // irq just after each rising clk edge, by edge number
+  initial begin
+    forever begin
+      @(posedge clk);
+      clk_edges++;
+      #(skew_ns / 2.0);
+      irq_trace[clk_edges % IRQ_TRACE] = irq;
+    end
+  end
+
+  // ====================================================================
   // Waiting
   // ====================================================================
 
@@ -385,6 +405,27 @@ module vsd_tb;
     repeat (count)
       @(posedge aclk);
     #(skew_ns);
+  endtask
+
+  // Called away from a clk edge, returns just after edge `number`.
+  task automatic wait_clk_edge(input int number);
+    if (number <= clk_edges)
+      report_error($sformatf("clk edge %0d had passed at edge %0d", number, clk_edges));
+    repeat (number - clk_edges)
+      @(posedge clk);
+    #(skew_ns);
+  endtask
+
+  task automatic wait_irq(input string situation);
+    int waited;
+
+    waited = 0;
+    while (irq !== 1'b1) begin
+      aclk_cycles(1);
+      waited++;
+      if (waited > WAIT_TIMEOUT / 2)
+        fatal($sformatf("no irq %s after %0d aclk cycles", situation, waited));
+    end
   endtask
 
   task automatic wait_beats(input int count);
@@ -424,6 +465,9 @@ module vsd_tb;
   realtime stop_accept_time;
   realtime stop_response_time;
   bit      irq_enabled = 1'b0;
+
+  // IRQ_STATUS.frame as the bench expects it away from frame ends
+  bit      frame_status = 1'b0;
 
   task automatic read_status(output logic [31:0] status);
     read_register(ADDR_STATUS, status);
@@ -477,12 +521,38 @@ module vsd_tb;
       report_error($sformatf("irq %b %s", irq, situation));
   endtask
 
+  function automatic logic [31:0] irq_status(input bit done);
+    return {30'd0, frame_status, done};
+  endfunction
+
+  task automatic clear_frame();
+    write_register(ADDR_IRQ_STATUS, IRQ_FRAME);
+    frame_status = 1'b0;
+  endtask
+
+  task automatic poll_frame();
+    logic [31:0] status;
+    int          polls;
+
+    polls = 0;
+    do begin
+      read_register(ADDR_IRQ_STATUS, status);
+      polls++;
+      if (polls > WAIT_TIMEOUT / 16)
+        fatal($sformatf("case %s: no frame end in %0d polls of IRQ_STATUS", case_name, polls));
+    end while (!status[1]);
+    frame_status = 1'b1;
+  endtask
+
+  // done alone, then frame
   task automatic check_done_and_clear();
-    read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
+    read_expect(ADDR_IRQ_STATUS, irq_status(1'b1), OKAY);
     check_irq(irq_enabled, "with IRQ_STATUS.done set");
-    write_register(ADDR_IRQ_STATUS, 32'h1);
-    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    write_register(ADDR_IRQ_STATUS, IRQ_DONE);
+    read_expect(ADDR_IRQ_STATUS, irq_status(1'b0), OKAY);
     check_irq(1'b0, "after IRQ_STATUS.done was cleared");
+    clear_frame();
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
   endtask
 
   // Returns the number of frames decoded once everything observable has been checked against the case.
@@ -510,6 +580,8 @@ module vsd_tb;
 
     // counters, word ends, records
     read_expect(ADDR_FRAMES, frames, OKAY);
+    if (frames > 0)
+      frame_status = 1'b1;
     wait_word_ends(frames);
     read_expect(ADDR_BP_COUNT, records_before[frames] > 32'hFFFF ? 32'hFFFF : records_before[frames], OKAY);
     records_verified = records_before[frames] - RING > records_verified ? records_before[frames] - RING : records_verified;
@@ -642,11 +714,11 @@ module vsd_tb;
     write_register(ADDR_START_LIST, 32'hFFFF_FFFF);
     read_expect(ADDR_START_LIST, START_LIST_MASK, OKAY);
     write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
-    read_expect(ADDR_IRQ_ENABLE, 32'h1, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_FRAME, OKAY);
     irq_enabled = 1'b1;
     write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
-    check_irq(1'b0, "with IRQ_STATUS.done clear");
+    check_irq(1'b0, "with IRQ_STATUS clear");
     set_irq_enable(1'b0);
 
     // read-only registers
@@ -663,7 +735,7 @@ module vsd_tb;
     check_strobes(ADDR_BEAM,       BEAM_MASK);
     check_strobes(ADDR_PRUNE,      PRUNE_MASK);
     check_strobes(ADDR_START_LIST, START_LIST_MASK);
-    check_strobes(ADDR_IRQ_ENABLE, 32'h1);
+    check_strobes(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_FRAME);
     write_register(ADDR_IRQ_ENABLE, 32'h0);
     check_strobes(NETWORK_BASE + 14'h0FFC, 32'hFFFF_FFFF);
     check_strobes(NETWORK_BASE + 14'h0A28, 32'hFFFF_FFFF);
@@ -812,6 +884,55 @@ module vsd_tb;
     return best;
   endfunction
 
+  // The sink takes frame 0's word end only after frame 1 has ended, and then holds frame 1's.
+  task automatic hold_word_ends();
+    int waited;
+    int decoded;
+
+    word_end_hold_at = 0;
+    start_utterance(4);
+    wait_beats(2 * BEATS);
+    clk_cycles(2 * FRAME_BOUND);
+    if (beats_accepted != 2 * BEATS)
+      report_error($sformatf("%0d beats accepted with no word end taken, expected %0d", beats_accepted, 2 * BEATS));
+    if (!word_end_valid || word_end_data !== case_word_end[0])
+      report_error($sformatf("word end of frame 0 not offered while held (valid %b, 0x%08h)",
+                             word_end_valid, word_end_data));
+
+    // frame 2 after the word end of frame 0
+    word_end_hold_at = 1;
+    waited           = 0;
+    while (beats_accepted == 2 * BEATS && waited < 2 * FRAME_BOUND) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(skew_ns);
+    if (word_ends_taken != 1)
+      report_error($sformatf("%0d word ends taken, expected that of frame 0 alone", word_ends_taken));
+
+    // frame 3 waits for the word end of frame 1
+    if (beats_accepted == 2 * BEATS) begin
+      report_error($sformatf("frame 2 not loaded %0d cycles after the word end of frame 0 was taken", waited));
+    end else begin
+      wait_beats(3 * BEATS);
+      clk_cycles(BEATS + 2 * FRAME_BOUND);
+      if (beats_accepted != 3 * BEATS)
+        report_error($sformatf("%0d beats accepted with the word end of frame 1 held, expected %0d",
+                               beats_accepted, 3 * BEATS));
+      if (!word_end_valid || word_end_data !== case_word_end[1])
+        report_error($sformatf("word end of frame 1 not offered while held (valid %b, 0x%08h)",
+                               word_end_valid, word_end_data));
+    end
+
+    // release
+    word_end_hold_at = -1;
+    wait_word_ends(4);
+    stop_utterance(CONTROL_STOP);
+    finish_utterance(decoded);
+    if (decoded != 4)
+      report_error($sformatf("case %s: %0d frames decoded after held word ends, 4 sent", case_name, decoded));
+  endtask
+
   task automatic test_control();
     int          frames;
     int          load_stop;
@@ -863,13 +984,14 @@ module vsd_tb;
     stop_utterance(CONTROL_STOP);
     wait_idle();
     wait_word_ends(1);
-    read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
+    frame_status = 1'b1;
+    read_expect(ADDR_IRQ_STATUS, irq_status(1'b1), OKAY);
     check_irq(1'b0, "with IRQ_ENABLE clear");
     set_irq_enable(1'b1);
     check_irq(1'b1, "with IRQ_STATUS.done and IRQ_ENABLE set");
     write_register(ADDR_IRQ_STATUS, 32'h0);
-    write_expect(ADDR_IRQ_STATUS, 32'h1, 4'hE, OKAY);
-    read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
+    write_expect(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME, 4'hE, OKAY);
+    read_expect(ADDR_IRQ_STATUS, irq_status(1'b1), OKAY);
     set_irq_enable(1'b0);
     check_irq(1'b0, "after IRQ_ENABLE was cleared");
     set_irq_enable(1'b1);
@@ -907,6 +1029,9 @@ module vsd_tb;
       if (decoded != 1)
         report_error($sformatf("STOP with %0d beats of frame 0 accepted: %0d frames decoded", 1 << k, decoded));
     end
+
+    // word ends held from frame 0, then from frame 1
+    hold_word_ends();
 
     // CONTROL while idle
     scorer_enabled = 1'b1;
@@ -964,6 +1089,177 @@ module vsd_tb;
                              bus_read_data, response_name(bus_read_response), expected));
   endtask
 
+  realtime choice_time;
+  realtime core_reset_time;
+  realtime core_release_time;
+  realtime response_time;
+
+  // One access with rst_n asserted `offset` ns after the aclk edge that chooses it, held for six clk cycles;
+  // none for a negative offset. Edges are sampled 0.5 ns late, so offsets start at 1 ns.
+  task automatic access_over_core_reset(input bus_kind_t   kind,
+                                        input logic [13:0] address,
+                                        input logic [31:0] data,
+                                        input realtime     offset);
+    aclk_cycles(2);
+    core_reset_time   = 0.0;
+    core_release_time = 0.0;
+    fork
+      bus_request(kind, address, data, 4'hF);
+      begin
+        do begin
+          @(posedge aclk);
+          #0.5;
+        end while (!axi_awready && !axi_arready);
+        choice_time = $realtime - 0.5;
+        if (offset >= 0.0) begin
+          #(offset - 0.5);
+          rst_n           = 1'b0;
+          core_reset_time = $realtime;
+          #(6.0 * period_ns);
+          rst_n = 1'b1;
+          repeat (2)
+            @(posedge clk);
+          core_release_time = $realtime;
+        end
+      end
+      begin
+        do begin
+          @(posedge aclk);
+          #0.5;
+        end while (!axi_bvalid && !axi_rvalid);
+        response_time = $realtime - 0.5;
+      end
+    join
+    clk_cycles(4);
+  endtask
+
+  // A BEAM write, a START while idle or a STATUS read while running, over rst_n. An access that answered
+  // before the reset has completed and the reset undoes it; any other is performed after the reset.
+  task automatic reset_in_access(input int variant, input realtime offset, output bit undone);
+    bus_kind_t   kind;
+    logic [13:0] address;
+    logic [31:0] data;
+    logic [1:0]  response;
+    realtime     accept_time;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string       access;
+    string       target;
+    int          waited;
+
+    kind    = variant == 2 ? BUS_READ : BUS_WRITE;
+    address = variant == 0 ? ADDR_BEAM : variant == 1 ? ADDR_CONTROL : ADDR_STATUS;
+    data    = variant == 0 ? 32'h0000_BA0D : CONTROL_START;
+    access  = variant == 0 ? "BEAM write" : variant == 1 ? "START" : "STATUS read";
+    target  = variant == 0 ? "BEAM" : "STATUS";
+
+    // running for the read
+    expect_score_idle = 1'b0;
+    if (variant == 2)
+      write_register(ADDR_CONTROL, CONTROL_START);
+
+    access_over_core_reset(kind, address, data, offset);
+    undone      = offset >= 0.0 && response_time < core_reset_time;
+    response    = variant == 2 ? bus_read_response : bus_write_response;
+    accept_time = variant == 2 ? read_accept_time : write_accept_time;
+    if (int'((accept_time - choice_time) / period_ns) != 2)
+      report_error($sformatf("%s, rst_n %0.0f ns after its choice: handshake at %0.0f ns, not at the next aclk edge",
+                             access, offset, accept_time - choice_time));
+    if (offset >= 0.0 && !undone && response_time <= core_release_time)
+      report_error($sformatf("%s, rst_n %0.0f ns after its choice: response at %0.0f ns, in the reset (to %0.0f ns)",
+                             access, offset, response_time - choice_time, core_release_time - choice_time));
+    if (response !== OKAY)
+      report_error($sformatf("%s, rst_n %0.0f ns after its choice: response %s", access, offset,
+                             response_name(response)));
+
+    // outcome
+    case (variant)
+      0: begin
+        expected = undone ? BEAM_RESET : 32'h0000_BA0D;
+        read_register(ADDR_BEAM, value);
+      end
+      1: begin
+        expected = undone ? 32'h0 : STATUS_RUNNING;
+        waited   = 0;
+        while (!undone && !score_ready && waited < FRAME_BOUND) begin
+          @(posedge clk);
+          waited++;
+        end
+        #(skew_ns);
+        if (!undone && !score_ready)
+          report_error($sformatf("START, rst_n %0.0f ns after its choice: score_ready low after %0d cycles",
+                                 offset, waited));
+        read_register(ADDR_STATUS, value);
+      end
+      default: begin
+        expected = offset < 0.0 || undone ? STATUS_RUNNING : 32'h0;
+        value    = bus_read_data;
+      end
+    endcase
+    if (value !== expected)
+      report_error($sformatf("%s, rst_n %0.0f ns after its choice, response at %0.0f ns: %s 0x%08h, expected 0x%08h",
+                             access, offset, response_time - choice_time, target, value, expected));
+
+    // idle again
+    read_register(ADDR_STATUS, value);
+    if (value[0]) begin
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      wait_idle();
+    end
+    expect_score_idle = 1'b1;
+    write_register(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME);
+  endtask
+
+  // rst_n from the edge that chooses an access until after its response, in steps of 3 ns
+  task automatic sweep_core_reset();
+    realtime latency;
+    int      points;
+    int      undone_count;
+    bit      undone;
+
+    scorer_enabled = 1'b0;
+    for (int variant = 0; variant < 3; variant++) begin
+      reset_in_access(variant, -1.0, undone);
+      latency      = response_time - choice_time;
+      points       = 0;
+      undone_count = 0;
+      for (realtime offset = 1.0; offset < latency + period_ns; offset += 3.0) begin
+        reset_in_access(variant, offset, undone);
+        points++;
+        undone_count += int'(undone);
+      end
+      $display("rst_n over access %0d: response %0.0f ns after the choice, %0d points, %0d answered before the reset",
+               variant, latency, points, undone_count);
+    end
+  endtask
+
+  // rst_n alone after beat 137 of frame 1. After the one frame end before it frame_toggle is high, so the
+  // reset's own clear of the toggle changes it, unlike the cut of frame 2.
+  task automatic cut_frame_one(input bit keep_frame);
+    write_settings();
+    start_utterance(case_frame_count);
+    beat_limit = BEATS + 138;
+    wait_beats(beat_limit);
+    if (word_ends_taken != 1)
+      report_error($sformatf("%0d word ends before the reset in frame 1", word_ends_taken));
+    read_expect(ADDR_IRQ_STATUS, IRQ_FRAME, OKAY);
+    if (!keep_frame)
+      clear_frame();
+
+    // cut
+    rst_n          = 1'b0;
+    word_end_limit = 0;
+    clk_cycles(2);
+    expect_score_idle = 1'b1;
+    clk_cycles(4);
+    rst_n = 1'b1;
+    clk_cycles(16);
+    read_expect(ADDR_IRQ_STATUS, keep_frame ? IRQ_DONE | IRQ_FRAME : IRQ_DONE, OKAY);
+    read_expect(ADDR_FRAMES, 32'h0, OKAY);
+    write_register(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME);
+    frame_status = 1'b0;
+  endtask
+
   task automatic test_reset_core();
     int frame;
     int decoded;
@@ -982,6 +1278,11 @@ module vsd_tb;
     wait_beats(beat_limit);
     if (word_ends_taken != frame)
       report_error($sformatf("%0d word ends before the reset in frame %0d", word_ends_taken, frame));
+
+    // The load waits for beat 138, so no frame can end until the reset.
+    read_expect(ADDR_IRQ_STATUS, IRQ_FRAME, OKAY);
+    clear_frame();
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
     rst_n          = 1'b0;
     beat_limit     = case_frame_count * BEATS;
     word_end_limit = 0;
@@ -1051,6 +1352,13 @@ module vsd_tb;
       read_expect(ADDR_IRQ_STATUS, 32'h0,                 OKAY);
     end
 
+    // rst_n across one access
+    sweep_core_reset();
+
+    // cut frames after an odd count of frame ends
+    cut_frame_one(1'b0);
+    cut_frame_one(1'b1);
+
     // In test mode both resets come from the pins, without the synchronisers' two cycles. Each read is
     // then accepted one aclk cycle earlier: two clk cycles for rst_n, and for aresetn two aclk cycles
     // less the first, in which the read may not yet be offered.
@@ -1090,9 +1398,69 @@ module vsd_tb;
     axi_bready  = 1'b0;
     axi_arvalid = 1'b0;
     axi_rready  = 1'b0;
-    aresetn     = 1'b0;
-    irq_enabled = 1'b0;
+    aresetn      = 1'b0;
+    irq_enabled  = 1'b0;
+    frame_status = 1'b0;
     aclk_cycles(aclk_count);
+  endtask
+
+  // Frame ends are at least 256 clk cycles apart, so the accesses that follow meet no other frame end.
+  task automatic wait_frame_end();
+    clear_frame();
+    poll_frame();
+  endtask
+
+  // Offers a write, which the slave chooses at the next aclk edge, and asserts aresetn 1 ns after that edge,
+  // before the handshake.
+  task automatic cut_chosen_write(input logic [13:0] address, input logic [31:0] data);
+    aclk_cycles(2);
+    axi_awaddr  = address;
+    axi_wdata   = data;
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    @(posedge aclk);
+    #0.5;
+    if (!axi_awready || !axi_wready)
+      report_error($sformatf("write 0x%04h not chosen at the first aclk edge", address));
+    #0.5;
+    bus_reset(2);
+    aresetn = 1'b1;
+  endtask
+
+  // decoder still idle
+  task automatic stop_if_running(input string situation);
+    logic [31:0] status;
+
+    clk_cycles(16);
+    if (score_ready)
+      report_error($sformatf("score_ready high %s", situation));
+    read_status(status);
+    if (status != 32'h0) begin
+      report_error($sformatf("STATUS 0x%08h %s", status, situation));
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      wait_idle();
+      write_register(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME);
+    end
+    expect_score_idle = 1'b1;
+  endtask
+
+  task automatic cut_chosen_writes();
+    logic [31:0] beam;
+
+    write_register(NETWORK_BASE + 14'h0D30, 32'h0);
+    cut_chosen_write(NETWORK_BASE + 14'h0D30, 32'h00FF_00F0);
+    read_expect(NETWORK_BASE + 14'h0D30, 32'h0, OKAY);
+    write_register(NETWORK_BASE + 14'h0D30, case_network[844]);
+
+    read_register(ADDR_BEAM, beam);
+    cut_chosen_write(ADDR_BEAM, beam ^ BEAM_MASK);
+    read_expect(ADDR_BEAM, beam, OKAY);
+    write_register(ADDR_BEAM, beam);
+
+    expect_score_idle = 1'b0;
+    cut_chosen_write(ADDR_CONTROL, CONTROL_START);
+    stop_if_running("after a START cut by aresetn before its handshake");
   endtask
 
   task automatic test_reset_bus();
@@ -1106,6 +1474,9 @@ module vsd_tb;
     if (frames < 6)
       fatal($sformatf("case basic: %0d frames, the bus reset test needs 6", frames));
 
+    // writes cut before their handshake
+    cut_chosen_writes();
+
     // empty utterance sets done
     expect_score_idle = 1'b0;
     write_register(ADDR_CONTROL, CONTROL_START);
@@ -1115,9 +1486,13 @@ module vsd_tb;
     set_irq_enable(1'b1);
     check_irq(1'b1, "with IRQ_STATUS.done and IRQ_ENABLE set");
 
-    // read in flight
+    // read in flight, every interrupt bit set
+    write_register(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_FRAME);
     start_utterance(frames);
     wait_beats(2 * BEATS + 50);
+    wait_frame_end();
+    read_expect(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_FRAME, OKAY);
     bus_request(BUS_READ_ADDRESS, ADDR_BP_COUNT, '0, '0);
     bus_reset(5);
     aresetn = 1'b1;
@@ -1128,15 +1503,22 @@ module vsd_tb;
     read_expect(ADDR_IRQ_ENABLE, 32'h0, OKAY);
     check_irq(1'b0, "after aresetn");
 
+    // frame end after the reset
+    write_register(ADDR_IRQ_ENABLE, IRQ_FRAME);
+    wait_frame_end();
+    check_irq(1'b1, "with IRQ_STATUS.frame set after aresetn");
+    read_expect(ADDR_IRQ_STATUS, IRQ_FRAME, OKAY);
+
     // write in flight
     wait_beats(4 * BEATS + 50);
+    wait_frame_end();
     bus_request(BUS_WRITE_ADDRESS, ADDR_BEAM, 32'h0000_00AB, 4'hF);
     bus_reset(4);
     aresetn = 1'b1;
     set_irq_enable(1'b1);
     read_expect(ADDR_IRQ_ENABLE, 32'h1, OKAY);
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
-    check_irq(1'b0, "after aresetn with IRQ_STATUS.done clear");
+    check_irq(1'b0, "after aresetn with IRQ_STATUS clear");
 
     // utterance unchanged
     wait_beats(frames * BEATS);
@@ -1145,6 +1527,263 @@ module vsd_tb;
     if (decoded != frames)
       report_error($sformatf("case basic: %0d frames decoded, %0d sent", decoded, frames));
     check_settings();
+  endtask
+
+  // ====================================================================
+  // Test: frame interrupt
+  // ====================================================================
+
+  int set_delay [2];
+  int end_delay [2];
+  int clear_delay;
+
+  // irq for every IRQ_ENABLE value
+  task automatic check_enables(input logic [31:0] status);
+    for (int enable = 0; enable < 4; enable++) begin
+      write_register(ADDR_IRQ_ENABLE, 32'(enable));
+      read_expect(ADDR_IRQ_ENABLE, 32'(enable), OKAY);
+      check_irq((status & 32'(enable)) != 0, $sformatf("with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", status, enable));
+    end
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // irq at and after a write's handshake
+  task automatic write_and_follow(input logic [13:0] address, input logic [31:0] data, input logic expected);
+    logic previous;
+
+    previous = irq;
+    bus_request(BUS_WRITE_ADDRESS, address, data, 4'hF);
+    if (irq !== previous)
+      report_error($sformatf("irq %b at the handshake edge of a write of 0x%0h to 0x%04h, expected %b until the next",
+                             irq, data, address, previous));
+    aclk_cycles(1);
+    if (irq !== expected)
+      report_error($sformatf("irq %b one aclk cycle after the handshake of a write of 0x%0h to 0x%04h, expected %b",
+                             irq, data, address, expected));
+    bus_request(BUS_WRITE_RESPONSE, address, data, 4'hF);
+    if (bus_write_response !== OKAY)
+      report_error($sformatf("write 0x%04h = 0x%08h: response %s", address, data, response_name(bus_write_response)));
+    aclk_cycles(2);
+  endtask
+
+  task automatic one_frame();
+    start_utterance(1);
+    wait_beats(BEATS);
+    stop_utterance(CONTROL_STOP);
+    wait_idle();
+    wait_word_ends(1);
+  endtask
+
+  // One-frame utterance whose first beat is accepted at clk edge origin + 2 + shift, origin being an aclk
+  // edge. Frame 0 updates no group, so its end lies a fixed number of cycles after its first beat.
+  task automatic start_single_frame(input int shift, output int origin);
+    start_utterance(1, 0);
+    aclk_cycles(32);
+    origin = clk_edges;
+    repeat (shift)
+      @(posedge clk);
+    @(negedge clk);
+    beat_limit = BEATS;
+  endtask
+
+  task automatic stop_single_frame();
+    stop_utterance(CONTROL_STOP);
+    wait_idle();
+    wait_word_ends(1);
+    write_register(ADDR_IRQ_STATUS, IRQ_DONE);
+  endtask
+
+  function automatic string phase_name(input int shift);
+    return end_delay[shift] % 2 == 0 ? "on an aclk edge" : "between aclk edges";
+  endfunction
+
+  // Frame 0 at both phases of aclk. irq rises one aclk cycle after the edge that sets frame, which is the
+  // first aclk edge after the clk edge at which FRAMES advances. Moving the load by one clk cycle leaves
+  // that aclk edge in place when the frame end moves off an aclk edge, and moves it by one aclk cycle
+  // when the frame end moves onto one, which gives the clk edge of each frame end.
+  task automatic measure_frame_end();
+    int origin;
+    int call;
+    int fall;
+
+    write_register(ADDR_IRQ_ENABLE, IRQ_FRAME);
+    for (int shift = 0; shift < 2; shift++) begin
+      write_register(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME);
+      start_single_frame(shift, origin);
+      if (irq !== 1'b0)
+        report_error("irq high with IRQ_STATUS clear");
+      wait_irq("from frame 0");
+      set_delay[shift] = clk_edges - 2 - origin;
+
+      // clear timing, no frame end due
+      if (shift == 0) begin
+        aclk_cycles(4);
+        call = clk_edges;
+        write_register(ADDR_IRQ_STATUS, IRQ_FRAME);
+        aclk_cycles(4);
+        fall = call + 1;
+        while (fall < clk_edges && irq_trace[fall % IRQ_TRACE] !== 1'b0)
+          fall++;
+        clear_delay = fall - 2 - call;
+        if (fall >= clk_edges || clear_delay <= 0 || clear_delay % 2 != 0)
+          fatal($sformatf("irq did not fall in the aclk cycle after a clear of IRQ_STATUS.frame (%0d clk edges)",
+                          fall - call));
+      end
+      stop_single_frame();
+    end
+    frame_status = 1'b1;
+
+    if (set_delay[1] == set_delay[0])
+      end_delay[0] = set_delay[0] - 2;
+    else if (set_delay[1] == set_delay[0] + 2)
+      end_delay[0] = set_delay[0] - 1;
+    else
+      fatal($sformatf("frame 0 sets IRQ_STATUS.frame %0d and %0d clk edges after loads one clk cycle apart",
+                      set_delay[0], set_delay[1]));
+    end_delay[1] = end_delay[0] + 1;
+    $display("frame 0 ends %0d and %0d clk edges after the origin, sets frame at %0d and %0d; clear acts %0d late",
+             end_delay[0], end_delay[1], set_delay[0], set_delay[1], clear_delay);
+  endtask
+
+  // clear offset aclk cycles from the set edge
+  task automatic clear_at_frame_end(input int shift, input int offset);
+    int origin;
+    int set_edge;
+    int clear_edge;
+    bit frame;
+
+    frame = frame_status;
+    start_single_frame(shift, origin);
+    set_edge   = origin + set_delay[shift];
+    clear_edge = set_edge + 2 * offset;
+    wait_clk_edge(clear_edge - clear_delay);
+    write_register(ADDR_IRQ_STATUS, IRQ_FRAME);
+    wait_clk_edge(set_edge + 16);
+
+    // set wins at its own edge
+    for (int aclk_edge = set_edge - 6; aclk_edge <= set_edge + 6; aclk_edge += 2) begin
+      frame = aclk_edge == set_edge || (frame && aclk_edge != clear_edge);
+      if (irq_trace[(aclk_edge + 2) % IRQ_TRACE] !== frame)
+        report_error($sformatf("frame end %s, clear %0d from the set edge: irq %b at %0d from it, expected %b",
+                               phase_name(shift), offset, irq_trace[(aclk_edge + 2) % IRQ_TRACE],
+                               (aclk_edge + 2 - set_edge) / 2, frame));
+    end
+    frame_status = frame;
+    read_expect(ADDR_IRQ_STATUS, irq_status(1'b0), OKAY);
+    stop_single_frame();
+  endtask
+
+  // rst_n just after FRAMES advances
+  task automatic reset_after_frame_end(input int shift);
+    int origin;
+
+    write_register(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME);
+    start_single_frame(shift, origin);
+    wait_clk_edge(origin + end_delay[shift]);
+    rst_n          = 1'b0;
+    word_end_limit = 0;
+    clk_cycles(2);
+    expect_score_idle = 1'b1;
+    clk_cycles(4);
+    rst_n = 1'b1;
+    clk_cycles(16);
+    read_expect(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME, OKAY);
+    read_expect(ADDR_FRAMES, 32'h0, OKAY);
+    write_settings();
+  endtask
+
+  // aresetn over a frame end
+  task automatic bus_reset_over_frame_end();
+    int origin;
+
+    write_register(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME);
+    start_single_frame(0, origin);
+    wait_clk_edge(origin + set_delay[0] - 40);
+    bus_reset(40);
+    aresetn = 1'b1;
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    read_expect(ADDR_FRAMES, 32'h1, OKAY);
+    aclk_cycles(8);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    stop_single_frame();
+  endtask
+
+  task automatic test_frame_irq();
+    int frames;
+    int decoded;
+    int first;
+
+    // prune_one has the closest frame ends of all cases.
+    prepare_case("prune_one");
+    frames = case_frame_count;
+    read_expect(ADDR_ID, ID_VALUE, OKAY);
+
+    // one event per frame, the first half by irq, the rest by polling with the frame enable clear
+    write_register(ADDR_IRQ_ENABLE, IRQ_FRAME);
+    start_utterance(frames);
+    for (int ended = 1; ended <= frames; ended++) begin
+      if (ended <= frames / 2) begin
+        wait_irq($sformatf("for frame end %0d", ended));
+      end else begin
+        if (ended == frames / 2 + 1)
+          set_irq_enable(1'b1);
+        poll_frame();
+      end
+      read_expect(ADDR_FRAMES, ended, OKAY);
+      read_expect(ADDR_IRQ_STATUS, IRQ_FRAME, OKAY);
+      check_irq(ended <= frames / 2, $sformatf("with IRQ_STATUS.frame set by frame end %0d", ended));
+      if (ended < frames) begin
+        clear_frame();
+        check_irq(1'b0, "after IRQ_STATUS.frame was cleared");
+      end
+    end
+    stop_utterance(CONTROL_STOP);
+    finish_utterance(decoded);
+    if (decoded != frames)
+      report_error($sformatf("case %s: %0d frames decoded, %0d sent", case_name, decoded, frames));
+    set_irq_enable(1'b0);
+
+    // clear of one bit, irq for each enable
+    one_frame();
+    read_expect(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME, OKAY);
+    check_enables(IRQ_DONE | IRQ_FRAME);
+    write_expect(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME, 4'hE, OKAY);
+    read_expect(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_FRAME, OKAY);
+    write_register(ADDR_IRQ_STATUS, IRQ_FRAME);
+    read_expect(ADDR_IRQ_STATUS, IRQ_DONE, OKAY);
+    check_enables(IRQ_DONE);
+    one_frame();
+    write_register(ADDR_IRQ_STATUS, IRQ_DONE);
+    read_expect(ADDR_IRQ_STATUS, IRQ_FRAME, OKAY);
+    check_enables(IRQ_FRAME);
+    write_register(ADDR_IRQ_STATUS, IRQ_FRAME);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    check_enables(32'h0);
+    frame_status = 1'b0;
+
+    // irq one aclk cycle after the handshake
+    one_frame();
+    write_register(ADDR_IRQ_STATUS, IRQ_FRAME);
+    aclk_cycles(2);
+    write_and_follow(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b1);
+    write_and_follow(ADDR_IRQ_ENABLE, 32'h0,    1'b0);
+    write_and_follow(ADDR_IRQ_ENABLE, IRQ_DONE, 1'b1);
+    write_and_follow(ADDR_IRQ_STATUS, IRQ_DONE, 1'b0);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+
+    // clear and frame end in one aclk cycle, at both phases
+    measure_frame_end();
+    for (int shift = 0; shift < 2; shift++)
+      for (int offset = -1; offset <= 1; offset++)
+        clear_at_frame_end(shift, offset);
+
+    // resets at a frame end
+    // The frame end between aclk edges goes first, so that the other starts from a toggle cleared by rst_n.
+    first = end_delay[0] % 2 == 1 ? 0 : 1;
+    reset_after_frame_end(first);
+    reset_after_frame_end(1 - first);
+    bus_reset_over_frame_end();
   endtask
 
   // ====================================================================
@@ -1249,6 +1888,7 @@ module vsd_tb;
       "reset_core": test_reset_core();
       "reset_bus":  test_reset_bus();
       "backptr":    test_backptr();
+      "frame_irq":  test_frame_irq();
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -9,8 +9,8 @@ set aclk_period 40.0
 # past their synchronisers.
 set_case_analysis 1 [get_ports test_mode]
 
-# The tester holds scan_en high, so the flops shift and every clock
-# gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en high while it shifts, but the port is left
+# free so that the enable tree, which reaches every scan flop and every
+# clock gate, is timed here against the scan ports' 6.0 ns budget.
 
 source [file join [file dirname [info script]] common.tcl]

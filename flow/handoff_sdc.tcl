@@ -169,7 +169,7 @@ foreach mode $modes {
   }
 
   puts $sdc "\n# [string repeat = 70]\n# Mode\n# [string repeat = 70]\n"
-  puts $sdc "# test_mode and scan_en held as the mode requires"
+  puts $sdc "# Constants of the mode"
   foreach line $cases {
     puts $sdc $line
   }

@@ -16,7 +16,9 @@ second holds six cases from a second reading of the plan (DR-12 to
 DR-17), each of which held against the plan as first written. The third
 holds the change to the floorplan that the trial runs called for
 (DR-18), and a fault of the plan for the shorter outline that its first
-sign-off run showed (DR-19).
+sign-off run showed (DR-19). The last two hold the review of release
+1.1 (DR-20 to DR-24) and the faults mended in release 1.2 (DR-25 to
+DR-29).
 
 The "covered by" column names the testbench run (``+test=NAME``) or the
 flow run that shows the fix.
@@ -166,4 +168,41 @@ DR-24  minor     The case against a lost frame end rests on frame  The specifica
                  the 256 beats of the next frame's score load      change, because the toggle loses a frame end
                  bound them. In ``prune_one`` (MAX_ACTIVE 1) the   only when two fall within two ``clk`` cycles.
                  first two frame ends are 262 cycles apart.
+=====  ========  ================================================  ================================================  ==============================
+
+6. Release 1.2
+==============
+
+The faults below were found in release 1.1 after its sign-off, each
+with its failing case, and release 1.2 mends them (specification,
+section 9). DR-28 replaces the fix of DR-16.
+
+=====  ========  ================================================  ================================================  ==============================
+Id     Severity  Failing case                                      Fix                                               Covered by
+=====  ========  ================================================  ================================================  ==============================
+DR-25  serious   START with ``word_end_ready`` low. Frames 0 and   Once the frame before has ended, the next load    ``control``
+                 1 load, the sink takes frame 0's word end and     starts unless the output and the waiting place
+                 then holds ready low. Frame 2 did not load        are both full. While its word end is still to
+                 20,000 cycles later, one frame earlier than the   come, both must be empty as before.
+                 specification allows.
+DR-26  serious   A write offered before the choosing edge, then    The bridge's request rises at the handshake,      ``reset_bus``, ``frame_irq``
+                 ``aresetn`` 1 ns after that edge. The master      not at the choice, and the interrupt registers
+                 drops VALID and the handshake never takes place,  take writes at the handshake, so ``irq`` follows
+                 but the ``clk`` half wrote 0x00FF_00F0 to         them one ``aclk`` cycle later.
+                 network word 0x1D30. ``irq`` moved at the
+                 handshake edge of each ``IRQ_ENABLE`` write.
+DR-27  serious   A BEAM write performed at the ``clk`` edge after  The ``aclk`` half takes the acknowledge only      ``reset_core``
+                 the choice, then ``rst_n`` 4 ns later. The        while the ``clk`` domain's synchronised reset is
+                 handshake came at the next ``aclk`` edge with     high, the response valid flag alone samples it,
+                 OKAY, during the reset, and BEAM read 0x0400      and the request falls only after the response is
+                 after it. A START answered this way never         valid. The cut access is performed again after
+                 started an utterance.                             the reset.
+DR-28  serious   ``aresetn`` alone a few hundred ps before the     Each crossing flag is one flip-flop, and the      ``make reset-split``
+                 edge that loads a write of network state 1. With  registers that it qualifies have no reset, so a
+                 ``request_address[10]`` reset and the other       reset near an edge leaves at most one flip-flop
+                 request bits loaded, the write went to CONTROL    to settle. The request rises only at a
+                 and started the decoder.                          handshake, which the reset withdraws.
+DR-29  minor     ``scan_en`` was held by case analysis in both     The shift mode leaves ``scan_en`` free, so its    sign-off timing of the shift
+                 modes, so no path from it was timed and its       paths are timed at the shift period.              mode in both outlines
+                 6.0 ns budget applied to nothing.
 =====  ========  ================================================  ================================================  ==============================

@@ -67,9 +67,13 @@ is taken. It is low during ``rst_n``.
 
 The slave serves one access at a time. It accepts a write only when
 address and data are offered together, and raises ``axi_awready`` and
-``axi_wready`` in the same cycle. When a write and a read are both
-offered in a cycle in which the slave is free, the write is served
-first. Address bits 1:0 are ignored. Byte strobes are honoured in every
+``axi_wready`` in the same cycle. A write takes effect no earlier than
+its handshake. When a write and a read are both offered in a cycle in
+which the slave is free, the write is served first. The slave chooses
+at the ``aclk`` edge at which it becomes free, among the requests
+offered before that edge, and raises the chosen ready in the next
+cycle. A request offered later waits for the next choice. Address bits
+1:0 are ignored. Byte strobes are honoured in every
 register and memory window that can be written.
 
 ======  ======  ===================================================
@@ -115,14 +119,17 @@ Offset  Name         Domain  Access  Reset         Fields
 ======  ===========  ======  ======  ============  ==========================================
 0x00    ID           aclk    RO      0x5653_4402   block identifier (0x5653_4401 in release 1.0)
 0x04    CONTROL      clk     W       0             [0] START, [1] STOP; reads 0
-0x08    STATUS       clk     RO      0             [0] running, [1] stop pending
+0x08    STATUS       clk     RO      0             [0] running, [1] stop pending, set by STOP
+                                                   while running and cleared when running
+                                                   falls
 0x0C    BEAM         clk     RW      0x0000_0400   [15:0] beam
 0x10    PRUNE        clk     RW      0x0006_0100   [8:0] MAX_ACTIVE, [19:16] BIN_SHIFT
 0x14    START_LIST   clk     RW      0             [7:0] fan-out index of the start list
 0x18    FRAMES       clk     RO      0             [15:0] frames ended in this utterance,
                                                    modulo 65,536
-0x1C    BP_COUNT     clk     RO      0             [15:0] records written, saturating; the
-                                                   next record goes to BP_COUNT mod 512
+0x1C    BP_COUNT     clk     RO      0             [15:0] records written, saturating at
+                                                   65,535; below that, the next record goes
+                                                   to BP_COUNT mod 512
 0x20    IRQ_STATUS   aclk    W1C     0             [0] done, [1] frame
 0x24    IRQ_ENABLE   aclk    RW      0             [0] done enable, [1] frame enable
 ======  ===========  ======  ======  ============  ==========================================

@@ -46,11 +46,12 @@ Frame period, fully active                at most 520 + F cycles
 SRAM macros                               10
 ========================================  ==========================
 
-F is the number of fan-out slots issued in the frame.
+F is the number of fan-out entries read in the frame, record-only
+entries included.
 
-The RTL is frozen at commit 36e4ecb. A later change to it needs a
+The RTL was frozen at commit 36e4ecb. A later change to it needs a
 reason from a report, a review or a failing test, given with the
-change.
+change. Section 9 lists the changes since the freeze.
 
 2. Arithmetic
 =============
@@ -113,7 +114,8 @@ from 255 to 0. Every list must hold a last entry, because a list without
 one is read without end and stalls the decoder.
 
 Every exit writes one backpointer record with the frame number, the word
-id of its list's first entry, and ``x``. Every entry not marked record
+id of its list's first entry, and ``x``. A frame's records are written
+in ascending order of the exiting state. Every entry not marked record
 only issues a fan-out slot to its target state ``s`` with the entry score
 ``e = sub(x, entry_penalty)``. The slot then pays the target's acoustic
 cost of frame t:
@@ -203,7 +205,11 @@ The utterance ends when the host writes the stop bit. The frame whose
 first beat has been accepted is completed, and a load whose first beat
 has not been accepted is cancelled. The decoder becomes idle
 (``STATUS.running`` falls) once the last frame's word end has been
-placed in the output, whether or not it has been taken.
+placed in the output, whether or not it has been taken, and its pruning
+merge has ended. That is at most 72 ``clk`` cycles after the later of
+that placement and the STOP's response. With the output free,
+``STATUS.running`` falls at the end of the merge, 72 cycles after the
+edge at which the frame's word end enters the output.
 
 3.2 Frame sequence
 ------------------
@@ -225,7 +231,10 @@ A frame has three phases:
 
 The next frame's score load starts once every senone read of the frame
 has been issued, including those of its last fan-out slots. The write
-drain, the pruning merge and the word-end offer overlap that load. A
+drain, the pruning merge and the word-end offer overlap that load. The
+frame end and its word end do not wait for the next frame's beats.
+``FRAMES`` advances at the frame end, and the frame's word end enters
+the output at the next ``clk`` edge, or once the output is free. A
 frame's update may begin before its last beat has been written, because
 its first senone read comes several cycles after the group is issued,
 after the last beat has been written.
@@ -240,7 +249,8 @@ accepted beat to the next frame's is at most 520 + F cycles.
 The scorer may pause at any beat. The word-end output holds one word
 end, and one more waits inside the decoder. The score load of a frame
 does not start while the word end of the frame two before it has not
-been taken.
+been taken. Frames are counted across utterances, so the first frames
+of an utterance also wait for the last word ends of the one before.
 
 3.4 Resets
 ----------
@@ -259,22 +269,36 @@ A reset of one domain alone acts as follows.
   and the decoder is idle when the reset ends. ``score_ready`` stays low
   until the host writes the start bit. AXI accesses to ``aclk``
   registers and to unmapped addresses still complete, while accesses to
-  every other address wait with their address ready low until the clock
-  domain has left reset. An access accepted before the reset waits and
-  is performed after it, again if it had already been performed before
-  the reset. A read of an ``aclk`` register may then be served ahead of
-  a waiting write. ``IRQ_STATUS.done`` is set if an utterance was
-  running.
+  every other address wait with their address ready low from the first
+  ``clk`` edge after the assertion until the clock domain has left
+  reset. An access accepted before the reset waits and is performed
+  after it, again if it had already been performed before the reset,
+  and its response comes after the reset. An access whose ready was
+  raised before ``rst_n`` is asserted, or at that first ``clk`` edge, is
+  still taken at the next ``aclk`` edge and counts as accepted before
+  the reset. An access whose response is already valid when ``rst_n``
+  is asserted has completed. A read of an ``aclk`` register may be
+  served ahead of a waiting write. ``IRQ_STATUS.done`` is set if an
+  utterance was running.
 * ``aresetn`` alone ends any AXI access in progress and clears the
   interrupt registers. The decoder, its settings and the utterance in
-  progress are unchanged. A write whose address and data were accepted
-  before the reset may or may not take effect.
+  progress are unchanged. A write whose handshake has not taken place
+  has no effect. A write whose address and data were accepted before
+  the reset may or may not take effect.
 
-Every flip-flop whose output crosses between the two clocks is reset
-synchronously by its own domain's synchronised reset, so that it changes
-only on its own clock edge and the crossing stays a timed path. In
-``test_mode`` the synchronisers are bypassed and both resets come from
-the pins.
+Each flag that crosses between the two clocks is a single flip-flop,
+reset synchronously by its own domain's synchronised reset, and the
+registers that such a flag qualifies (the bridge's command, response
+code and read data) have no reset. A reset asserted just before an edge
+can therefore leave one flip-flop to settle, but it never loads the
+reset value into part of a group and the data into the rest, and each
+crossing stays a timed path. The bridge's ``aclk`` half takes the
+acknowledge of an access only while the ``clk`` domain's synchronised
+reset is high, so that an access that ``rst_n`` meets before its
+response is not answered. That is the one path from a reset into the
+other domain, and the response valid flag is the one flip-flop that
+samples it. In ``test_mode`` the synchronisers are bypassed and both
+resets come from the pins.
 
 4. Memories
 ===========
@@ -400,7 +424,9 @@ shift         1          1
 
 In capture mode the decoder works as in func mode, except that both
 resets come straight from their pins, so a domain leaves reset one
-cycle earlier.
+cycle earlier. The shift mode's constraints leave ``scan_en`` free, so
+that the enable tree to every scan flip-flop and clock gate is timed at
+the shift period against the scan ports' budget of 6.0 ns.
 
 7. Floorplan
 ============
@@ -484,11 +510,8 @@ the shorter one. The records of the runs give the figures.
 Release 1.1 adds a second interrupt source, the frame end, so that
 software can follow the decoder frame by frame without polling
 ``FRAMES``. Release 1.0 has only the ``done`` source, and its ``ID``
-reads 0x5653_4401. Every port, pin, the abstract, ``FRAMES``, the
-word-end stream and the throughput are those of release 1.0. The change
-is built as an ECO on release 1.0's routed databases of both outlines,
-so that the top keeps the abstract and timing models that it already
-uses.
+reads 0x5653_4401. Every port, pin, ``FRAMES``, the word-end stream
+and the throughput are those of release 1.0.
 
 8.1 Frame interrupt
 -------------------
@@ -569,89 +592,51 @@ The new bits follow the reset rules of section 3.4.
 ``frame_seen`` only on ``aclk`` edges, so the crossing stays a timed
 path, as section 3.4 requires of every crossing flip-flop.
 
-8.4 ECO
--------
+8.4 Build
+---------
 
-The released RTL, testbench, model and flow scripts stay as release 1.0
-has them, and ``make`` still rebuilds release 1.0. The change to the
-RTL, testbench and model is the patch ``eco/release-1.1.patch``, which
-make applies to a copy under ``build/eco/src``. The copy is synthesized
-by the flow's synthesis script only to give the equivalence check its
-reference netlist. The change to the layout is the script
-``eco/eco.tcl``, run on each outline's released ``6_final.odb``. It
-finds every object by register, pin and port name, and then works as
-follows.
+Release 1.1 was first built as an ECO on release 1.0's routed databases:
+the patch ``eco/release-1.1.patch`` to the RTL and testbench, the script
+``eco/eco.tcl`` on each outline's final database, and the sign-off
+configurations under ``eco/``. They run at commit 04e3a4b with ``make
+eco-signoff``, and the release record of runs eco11-1 to eco11-7 gives
+the results. From release 1.2 the frame interrupt stands in the RTL and
+both outlines are laid out from its netlist, so the ECO is no longer
+part of the build.
 
-1. The start figures are taken from the released database and its
-   parasitics.
-2. The new cells are made and connected: five scan flip-flops
-   (``frame_toggle`` and ``frame_armed`` on ``clk``, ``frame_seen``,
-   ``irq_frame`` and ``irq_frame_enable`` on ``aclk``), the address
-   decode of bit 1 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and one gate
-   each at the D pins of ``irq`` and of read data bits 0 and 1, which
-   changes those registers' next state as the patched RTL does.
-3. Each new cell starts beside a released cell that it serves. The
-   write address reaches only the released decode beside the west edge,
-   so the new write decode stands there and two strong gates carry the
-   decoded words to the interrupt registers. The read decode stands at
-   the read data registers, and the gate at ``irq`` beside its register
-   at the south pin.
-4. Each new flip-flop is stitched into a scan chain of its own clock,
-   ahead of the nearest released flip-flop of that chain, so chain ends
-   and scan ports stay, and takes that flip-flop's scan enable net. The
-   ``clk`` chains differ by at most one flip-flop, so a ``clk``
-   flip-flop joins one of the shortest ``clk`` chains. Nearest counts
-   the way to that flip-flop and to the driver of its scan input, on
-   the base outline's released placement in both outlines, so that the
-   shorter outline keeps the base outline's netlist and scan order.
-   Each new flip-flop is clocked from the nearest leaf buffer of its
-   own outline's clock tree that is not behind a clock gate.
-5. The new cells are placed in free sites near their start, with every
-   released cell locked, so that no released cell moves.
-6. The new and changed nets get an incremental global route. Only the
-   new paths are then repaired, on global-route parasitics for the
-   changed nets and the released extraction for the rest. A new gate
-   short of setup or over a slew or load limit is sized up. A released
-   net that its new loads take over a limit gets a buffer in front of
-   them, beside its released load nearest to them, so that its released
-   wire keeps its length. The ECO's own diodes count as new loads there,
-   and one that stands nearer a new load than any released load goes
-   behind the buffer with them. A new flip-flop keeps its size, as every
-   register does in both outlines, so its loads go behind a buffer. A
-   register input on a new net that is short of hold, at either corner
-   and in either mode, gets a delay cell. The rounds repeat until none
-   is needed. Only the changed nets lose their wires.
-7. The changed nets are routed in a session of their own, read from a
-   DEF of the database, in which every other routed net is held as
-   special wiring with the same shapes, patches included, so that the
-   detailed router and its diode rounds cannot reroute it. The router
-   checks no fixed shape against another, so a held net whose wire comes
-   closer than the layer's spacing to the li1 or met1 of a cell that
-   release 1.0 does not have is released before the route. A held net
-   named in the router's markers, after any route or diode round, is
-   released, loses its wires and is routed again with the changed nets,
-   in a new session. The new wires and diodes are then
-   copied into the database, and each copied wire must match its
-   source shape for shape.
-8. The routed result is extracted at each corner in a session of its
-   own, and the same repairs are made on the extracted wires, with
-   another route, until none is needed.
-9. The script fails rather than write a database worse than release 1.0's
-   on setup, hold, slew, load, antenna or router markers. Fill, the final
-   database, netlist, parasitics and GDS come from the flow's own finish
-   stage and rules.
+9. Release 1.2
+==============
 
-The project's scan shift and four-state scripts run on each ECO netlist
-from the patched copy, so that they use the testbenches of release 1.1.
+Release 1.2 lays both outlines out anew from one netlist, with the
+frame interrupt of release 1.1 in the RTL and the changes below. Every
+port, pin position, register, ``ID``, ``FRAMES``, the word-end stream
+and the throughput are those of release 1.1. A bridge access to a
+``clk`` register or window takes one ``aclk`` cycle more than before,
+because its ``clk`` half starts only after the handshake.
 
-The ECO's own sign-off goals are on the frozen figures. No released
-cell moves (``cells_moved`` 0), and ``cells_added`` and
-``nets_rerouted`` stay within twice the resynthesized difference, which
-``make eco-difference`` reports by comparing the two synthesized
-netlists by structure. The whole difference is 2,189 cells and 3,930
-nets, because ABC maps both changed modules anew. The part that the
-change needs is found from the inputs of the five new registers and of
-the three whose next state the patch changes (``irq`` and read data
-bits 0 and 1), back to logic that release 1.0's netlist has too. It
-holds 89 cells and 136 nets, so the ceilings are 178 cells added and
-272 nets rerouted.
+The changes to the RTL since the freeze are listed below with their
+reasons.
+
+=======  ==========================================  ==========================================
+Release  Change                                      Reason
+=======  ==========================================  ==========================================
+1.1      Frame interrupt (section 8)                 new function, reviewed as DR-20 to DR-24
+1.2      The next score load waits only for the      the ``control`` run: after one of two
+         word end of the frame two before it         waiting word ends was taken, frame 2 did
+         (section 3.3)                               not load
+1.2      A write acts at its handshake, in the       the ``reset_bus`` run: a write that
+         bridge and in the interrupt registers       ``aresetn`` withdrew before its handshake
+         (sections 3.4 and 8.1)                      took effect; the ``frame_irq`` run:
+                                                     ``irq`` moved at the handshake edge
+1.2      An access that ``rst_n`` meets before its   the ``reset_core`` run: a BEAM write was
+         response is performed again after the       answered OKAY during the reset and read
+         reset (section 3.4)                         0x0400 after it
+1.2      Crossing flags are single flip-flops and    the project's reset split check (``make
+         the registers they qualify have no reset    reset-split``): a reset reaching part of
+         (section 3.4)                               the bridge's request turned a table write
+                                                     into a START
+=======  ==========================================  ==========================================
+
+The shift mode's constraints also changed: ``scan_en`` is no longer held
+at 1 there, because with it held in both modes no path from it was
+timed (section 6).

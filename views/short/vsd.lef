@@ -913,6 +913,22 @@ MACRO vsd
         RECT  800 0 800.14 1 ;
     END
   END clk
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER met2 ;
+        RECT  938 0 938.14 1 ;
+    END
+  END scan_out[0]
+  PIN scan_out[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER met2 ;
+        RECT  956.4 0 956.54 1 ;
+    END
+  END scan_out[2]
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
@@ -937,14 +953,6 @@ MACRO vsd
         RECT  836.8 0 836.94 1 ;
     END
   END irq
-  PIN scan_out[3]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER met2 ;
-        RECT  965.6 0 965.74 1 ;
-    END
-  END scan_out[3]
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -1305,30 +1313,6 @@ MACRO vsd
         RECT  855.2 0 855.34 1 ;
     END
   END test_mode
-  PIN scan_out[0]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER met2 ;
-        RECT  938 0 938.14 1 ;
-    END
-  END scan_out[0]
-  PIN scan_out[2]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER met2 ;
-        RECT  956.4 0 956.54 1 ;
-    END
-  END scan_out[2]
-  PIN scan_out[7]
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER met2 ;
-        RECT  1002.4 0 1002.54 1 ;
-    END
-  END scan_out[7]
   PIN scan_out[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
@@ -1337,6 +1321,22 @@ MACRO vsd
         RECT  993.2 0 993.34 1 ;
     END
   END scan_out[6]
+  PIN scan_out[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER met2 ;
+        RECT  1002.4 0 1002.54 1 ;
+    END
+  END scan_out[7]
+  PIN scan_out[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER met2 ;
+        RECT  965.6 0 965.74 1 ;
+    END
+  END scan_out[3]
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;

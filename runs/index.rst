@@ -160,6 +160,9 @@ signoff-18 (base)       bb9ab87  sign-off      +0.996    0.0         +0.045   n/
 signoff-18 (short)      bb9ab87  sign-off      +0.773    0.0         +0.042   n/a         0       379,569    `sign-off runs <signoff.rst>`_
 signoff-18 (eco base)   bb9ab87  sign-off      +0.957    0.0         +0.045   n/a         0       381,089    `release 1.1 <release-1.1.rst>`_
 signoff-18 (eco short)  bb9ab87  sign-off      +0.882    0.0         +0.041   n/a         0       380,409    `release 1.1 <release-1.1.rst>`_
+function-3              8896264  RTL checks    n/a       n/a         n/a      n/a         n/a     n/a        `release 1.2 <release-1.2.rst>`_
+signoff-19 (base)       note 19  sign-off      +1.225    0.0         +0.048   n/a         0       381,789    `release 1.2 <release-1.2.rst>`_
+signoff-19 (short)      note 19  sign-off      +0.946    0.0         +0.050   n/a         0       377,252    `release 1.2 <release-1.2.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -269,6 +272,11 @@ models of this run.
 Note 18: eco11-7 ran the ECO of commit c6acea0 on signoff-17's release
 1.0 databases and was judged with its own timing models and an empty
 pending list, as commit b8673d1 holds them.
+
+Note 19: signoff-19 laid both outlines out from an empty build folder
+at c2f43ee, whose stage inputs equal those of dde370c, and was judged at
+cd6cb0d, which adds its views. The base outline failed the sign-off
+command's clock slew at the typical corner (runs/release-1.2.rst).
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

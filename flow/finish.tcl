@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_eco
+load_stage 5_clock
 
 # ======================================================================
 # Fill

@@ -136,9 +136,16 @@ $(RESULT_DIR)/5_eco.stamp: $(RESULT_DIR)/5_route.odb FORCE
 $(RESULT_DIR)/5_eco.odb: $(RESULT_DIR)/5_eco.stamp
 	$(call run_openroad,eco)
 
+# Clock leaves over their slew target, resized in place and rerouted
+$(RESULT_DIR)/5_clock.stamp: $(RESULT_DIR)/5_eco.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/5_eco.stamp flow/setup.tcl flow/clock_repair.tcl $(SDC_INPUTS))
+
+$(RESULT_DIR)/5_clock.odb: $(RESULT_DIR)/5_clock.stamp
+	$(call run_openroad,clock_repair)
+
 # Fill, final database, netlist and parasitics
-$(RESULT_DIR)/6_final.stamp: $(RESULT_DIR)/5_eco.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/5_eco.stamp flow/setup.tcl flow/finish.tcl $(SDC_INPUTS) $(SHIFT_SDC))
+$(RESULT_DIR)/6_final.stamp: $(RESULT_DIR)/5_clock.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/5_clock.stamp flow/setup.tcl flow/finish.tcl $(SDC_INPUTS) $(SHIFT_SDC))
 
 # One run writes all three; a plain rule with three targets ran the
 # stage once for each.
@@ -257,6 +264,7 @@ cts:       $(RESULT_DIR)/4_cts.odb
 groute:    $(RESULT_DIR)/5_groute.odb
 route:     $(RESULT_DIR)/5_route.odb
 eco:       $(RESULT_DIR)/5_eco.odb
+clock:     $(RESULT_DIR)/5_clock.odb
 finish:    $(RESULT_DIR)/6_final.odb
 gds:       $(RESULT_DIR)/6_final.gds
 handoff:   $(HANDOFF_DIR)/vsd.lef
@@ -293,4 +301,4 @@ kept-pins:
 
 FORCE:
 
-.PHONY: views synth floorplan pdn place cts groute route eco finish gds handoff check-floorplan clock-report kept-pins FORCE
+.PHONY: views synth floorplan pdn place cts groute route eco clock finish gds handoff check-floorplan clock-report kept-pins FORCE

@@ -405,7 +405,10 @@ horizontal and met4 for vertical runs, as they are routed, because an
 estimate on met3 alone balanced ``clk`` 0.47 ns later than its routes.
 The clock cells keep their places through the repair at global route,
 so that the incremental global route leaves their nets on met3 and
-met4.
+met4. On the routed database, a leaf whose clock pins read over
+140 ps at the typical corner, against the sign-off limit of 150 ps,
+takes the next clkbuf with twice the drive in the free sites beside it,
+and its nets are routed again.
 
 6. Test
 =======

@@ -163,6 +163,8 @@ signoff-18 (eco short)  bb9ab87  sign-off      +0.882    0.0         +0.041   n/
 function-3              8896264  RTL checks    n/a       n/a         n/a      n/a         n/a     n/a        `release 1.2 <release-1.2.rst>`_
 signoff-19 (base)       note 19  sign-off      +1.225    0.0         +0.048   n/a         0       381,789    `release 1.2 <release-1.2.rst>`_
 signoff-19 (short)      note 19  sign-off      +0.946    0.0         +0.050   n/a         0       377,252    `release 1.2 <release-1.2.rst>`_
+signoff-20 (base)       note 20  sign-off      +1.225    0.0         +0.048   n/a         0       381,800    `release 1.2 <release-1.2.rst>`_
+signoff-20 (short)      note 20  sign-off      +0.946    0.0         +0.050   n/a         0       377,252    `release 1.2 <release-1.2.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -277,6 +279,10 @@ Note 19: signoff-19 laid both outlines out from an empty build folder
 at c2f43ee, whose stage inputs equal those of dde370c, and was judged at
 cd6cb0d, which adds its views. The base outline failed the sign-off
 command's clock slew at the typical corner (runs/release-1.2.rst).
+
+Note 20: signoff-20 ran the clock repair stage of ca7fd00 on
+signoff-19's repaired databases, then finish, GDS and views, and was
+judged at e25a241. Both outlines passed sign-off.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

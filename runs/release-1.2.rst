@@ -121,21 +121,84 @@ reset pins, which shift mode reaches through the synchronisers' bypass.
 The paths from ``scan_en`` kept +28.68 ns of setup and +0.414 ns of
 hold on the flow's extraction (integration notes, section 10.1).
 
-5. Cause of the misses, and what was not run
-============================================
+5. Cause of the misses
+======================
 
 Both misses lie in the base outline's clock tree. The leaf clkbuf_8 of
 ``u_fanout_unit.g_exit[3].entry_clk`` drives 12 flip-flops spread over
 105 by 68 um, and its slew at the typical corner reaches 152.5 ps. The
 tree's spread over all ``clk`` sinks at the slow corner is 0.503 ns, 3
 ps over the flow's working limit. The shorter outline, placed from the
-same scan netlist, meets both (137.5 ps and 0.466 ns). No repair of
-either has been tried yet, so both stand in the pending list as first
-findings. A repair of the leaf and a look at the skew, as a scripted
-stage on the routed base database, are the next work.
+same scan netlist, meets both (137.5 ps and 0.466 ns). The flow had no
+stage that reads clock pins against the sign-off command's limit at the
+typical corner, since the repair stage leaves clock nets to the clock
+tree, and the clock tree stage estimates its wires.
 
-Not run: ``make signoff`` from an empty build folder at a commit of
-``main`` (the layouts ran at c2f43ee, whose stage inputs equal those of
-cd6cb0d, and the judges at cd6cb0d), and the ``--release`` runs.
-``make handoff-check`` ran on both outlines' views and passed
-(integration notes, section 9).
+6. Run signoff-20: clock repair stage
+=====================================
+
+Commit ca7fd00 adds a stage between the repair stage and the finish
+stage (``flow/clock_repair.tcl``). It extracts the routed database at
+the typical corner in a session of its own, reads the slew at every CLK
+pin, and gives each clock leaf whose pins read over 140 ps the next
+clkbuf with at least twice the drive, in the free sites beside it in
+its row, so that no other cell moves. The leaf's two nets lose their
+wires and are routed again, and the stage fails on any router marker
+or antenna left. A first try extracted in the routing session and the
+router then stopped on the extracted wires:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(37.26, 1467.78) end=(40.48, 1467.85), layer met3 on net macro_input_net_2059187
+
+so the extraction moved to a session of its own, as in the repair
+stage. Run signoff-20 ran the stage on signoff-19's repaired databases,
+then the finish stage, the GDS, the hand-off views and the judges. The
+stage's lines were:
+
+.. code-block:: text
+
+   clock repair: clkbuf_3_1__f_u_fanout_unit.g_exit\[3\].entry_clk drives clock pins up to 0.1525 ns at tt
+   clock repair: 12 clock pins over 0.140 ns at tt, 1 drivers
+   clock repair: clkbuf_3_1__f_u_fanout_unit.g_exit\[3\].entry_clk resized to sky130_fd_sc_hd__clkbuf_16 at 797.64 103.36
+   [INFO DRT-0199]   Number of violations = 0.
+   clock repair: nets rewired 2
+
+and in the shorter outline ``0 clock pins over 0.140 ns at tt``. The
+shorter outline's final database, netlist and views came out equal to
+signoff-19's. The base outline's timing models moved by no arc beyond
+the command's tolerance, and were committed again (54c65de). The first
+judge at 54c65de passed the clock check and failed only because the
+pending list still held its row, which the command asks to be removed.
+With the row removed (e25a241), both judges ran again:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsd: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS vsd_short: 31 passed; not applicable: levels, faults, record
+
+The worst clock slew at the typical corner became 140.0 ps in the base
+outline, at another leaf. The floorplan, scan-shift and four-state
+scripts and the kept-pin comparison passed on both outlines. The
+project's clock script still gives the base outline's ``clk`` spread
+at 0.503 ns against 0.5 ns, since the latest and earliest sinks lie on
+other leaves, and that row stays in the pending list. The base
+outline's cell area rose by 11 um2 to 381,800 um2, and setup, hold,
+power and IR drop were unchanged.
+
+During the run a command started the base outline's floorplan and
+power-grid stages at seven threads, which rewrote their databases and
+stamps before it was stopped in the placement stage. Both stages were
+run again at six threads, which gave back the stamps of signoff-19, and
+the later stages' databases, which that command had not reached, were
+kept with their dates renewed, so that make took them as up to date.
+
+7. What was not run
+===================
+
+``make signoff`` from an empty build folder at a commit of ``main``
+(the layouts ran at c2f43ee, whose stage inputs equal those of dde370c,
+the clock repair stage at ca7fd00, and the judges at e25a241), and the
+``--release`` runs. ``make handoff-check`` ran on signoff-19's views of
+both outlines and passed (integration notes, section 9); it was not
+repeated on the base outline's views of signoff-20.

@@ -1,20 +1,20 @@
 name,figure,value
 vsd,bench_fanout_entries,230
 vsd,bench_frame_cycles,747
-vsd,cell_area_um2,381789
+vsd,cell_area_um2,381800
 vsd,core_area_um2,3.76932e+06
 vsd,die_area_um2,3.85328e+06
 vsd,excepted_endpoints,2426
 vsd,exceptions,5
 vsd,frame_core_cycles,517
-vsd,hold_slack_ns,0.047714
+vsd,hold_slack_ns,0.047715
 vsd,max_delays_ns,6
 vsd,period_ns,12
 vsd,power_mw,113.079
 vsd,setup_slack_ns,0.682622
 vsd,synth_cells,32533
 vsd,timed_endpoints,39188
-vsd,wire_length_um,2.66227e+06
+vsd,wire_length_um,2.66226e+06
 vsd_eco,bench_fanout_entries,230
 vsd_eco,bench_frame_cycles,747
 vsd_eco,cell_area_um2,381089

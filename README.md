@@ -9,26 +9,26 @@ frame's best word end. It is built in sky130 (`sky130_fd_sc_hd`) on an
 83.3 MHz core clock with ten OpenRAM 1RW+1R macros, and is delivered in
 two outlines: the base outline and one 2% shorter at the north edge.
 
-![Base outline of release 1.2, run signoff-19](runs/pictures/signoff-19-base.png)
+![Base outline of release 1.2, run signoff-20](runs/pictures/signoff-20-base.png)
 
 The current design is release 1.2: the frame interrupt of release 1.1 in
 the RTL, four mends of the register bridge, the resets and the word-end
 stall, and `scan_en` timed in shift mode (decoder datasheet, section 9),
-laid out anew in both outlines. The shorter outline passes sign-off: run
-signoff-19 laid both outlines out from an empty build folder, and `make
-signoff` at commit cd6cb0d on that build gave SIGNOFF PASS for
-`signoff/vsd_short.toml`. The base outline is **not signed off**: its
-judge failed one check, the clock slew at the typical corner (152.5 ps
-against 150 ps at the 12 loads of one leaf buffer), and the project's
-clock script found its `clk` spread at 0.503 ns against 0.5 ns. Both
-misses stand in `signoff/pending` and under "Open" below. Every other
-check of the sign-off command and of the project's scripts passed on both
-outlines.
+laid out anew in both outlines. Both outlines pass sign-off: run
+signoff-19 laid them out from an empty build folder, run signoff-20
+added the clock repair stage on its databases, and the judges at commit
+e25a241 gave SIGNOFF PASS for `signoff/vsd.toml` and
+`signoff/vsd_short.toml`. The project's floorplan, scan-shift and
+four-state scripts and the kept-pin comparison passed on both. The
+project's clock script finds the base outline's `clk` spread at 0.503 ns
+against the flow's working limit of 0.5 ns, which stands in
+`signoff/pending`. One `make signoff` from an empty build folder at a
+commit of `main` has not been run for release 1.2 (see "Open").
 
 ## Targets and results
 
-The figures below come from run signoff-19 (runs/release-1.2.rst),
-judged at commit cd6cb0d. Slack, slew, skew, IR drop and power
+The figures below come from runs signoff-19 and signoff-20
+(runs/release-1.2.rst), judged at commit e25a241. Slack, slew, skew, IR drop and power
 figures are the sign-off command's, on its own extraction of the final
 layout, unless the row says otherwise. Figures that rest on the SRAMs'
 typical-only Liberty are estimates.
@@ -49,7 +49,7 @@ result of each outline.
 | `scan_en` in shift mode (flow's extraction) | 6.0 ns budget | +28.68 ns setup, +0.414 ns hold | +28.81 ns, +0.414 ns | met |
 | Hold, 50 ps, at ff | slack >= 0 | +0.048 ns | +0.050 ns | met |
 | Slew and load | Liberty and SDC limits | no violation | no violation | met |
-| Clock slew | 150 ps at tt | 152.5 ps at 12 of 6,925 clock pins | 137.5 ps | **base missed** |
+| Clock slew | 150 ps at tt | 140.0 ps | 137.5 ps | met |
 | Skew at port registers | 0.5 ns | 0.130 ns | 0.127 ns | met |
 | Clock skew, all clk sinks (project script) | 0.5 ns, the flow's working limit | 0.503 ns | 0.466 ns | **base missed** |
 | aclk matched to clk (project script) | mean arrival within 0.3 ns | 0.033 ns | 0.010 ns | met |
@@ -64,7 +64,7 @@ result of each outline.
 | Same netlist in both outlines | sign-off `[frozen]` ports, logic and pin order | | passes | met |
 | Scan chains | every flop on eight chains, shift passes | 6,925 flops, shift passes | shift passes | met |
 | No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | 0 unknown values | met |
-| Sign-off | SIGNOFF PASS, both outlines | FAIL (clocks) | PASS | **open** |
+| Sign-off | SIGNOFF PASS, both outlines | PASS | PASS | met |
 
 ## Release 1.2
 
@@ -97,14 +97,15 @@ reaches inside the design. The `ID` stays 0x5653_4402.
 The layouts of signoff-19 ran from an empty build folder in a new
 checkout of c2f43ee, a commit outside `main` whose RTL, constraints,
 flow scripts, sign-off configurations and views equal those of dde370c.
-Its views were then committed (cd6cb0d), and `make signoff` at cd6cb0d
-on the same build folder found every stage up to date by its content
-stamps and ran the judges, the project's scripts and the kept-pin
-comparison. One `make signoff` from an empty build folder at a commit
-of `main`, and the `--release` runs, have not been run for release 1.2.
-The abstracts of both outlines keep release 1.0's pins, shapes and
-obstructions; the timing models moved and are committed under `views/`
-(integration notes, section 10).
+The base outline then missed the clock slew at the typical corner (152.5
+ps at the 12 loads of one leaf clkbuf_8), so commit ca7fd00 added the
+clock repair stage, which resized that leaf in place and routed its two
+nets again (signoff-20). Every later step, from the stage through the
+finish stage, the GDS, the views (committed as 54c65de) and the judges
+at e25a241, ran in the same build folder, and make found every earlier
+stage up to date by its content stamps. The abstracts of both outlines
+keep release 1.0's pins, shapes and obstructions; the timing models
+moved and are committed under `views/` (integration notes, section 10).
 
 ## Earlier releases
 
@@ -172,7 +173,7 @@ Closed:
   eight chains, four-state reset simulation, clock-tree skew and
   insertion report with the SRAM clock pins counted, and the kept-pin
   comparison of the two outlines, and the reset split check on the
-  RTL. All pass on signoff-12, and on signoff-19 all but the clock
+  RTL. All pass on signoff-12, and on signoff-20 all but the clock
   script on the base outline.
 - Hand-off views of both outlines: `make handoff` writes the abstract,
   timing models at three corners (one corner a session, without the
@@ -189,21 +190,22 @@ Closed:
 - Release 1.2: the frame interrupt in the RTL; the word-end stall, the
   write at its handshake, the access met by `rst_n` and the crossing
   registers mended, each with a test that failed before; `scan_en`
-  timed in shift mode; both outlines laid out anew in signoff-19, the
-  shorter one passing sign-off; `make reset-split` in CI.
+  timed in shift mode; both outlines laid out anew in signoff-19, with
+  the clock repair stage of signoff-20, both passing sign-off at
+  e25a241; `make reset-split` in CI.
 
 Open, and known weaknesses:
 
-- The base outline of release 1.2 is not signed off. The sign-off
-  command's clock slew at the typical corner is 152.5 ps against 150 ps
-  at the 12 flip-flops of one leaf clkbuf_8
-  (`u_fanout_unit.g_exit[3].entry_clk`), and the project's clock script
-  finds the `clk` spread over all sinks at 0.503 ns against 0.5 ns
-  (`signoff/pending`). No repair has been tried yet.
+- The project's clock script finds the base outline's `clk` spread
+  over all sinks at 0.503 ns at the slow corner against the flow's
+  working limit of 0.5 ns (`signoff/pending`). The sign-off command's
+  skew at port registers is 0.130 ns against 0.5 ns. No repair has been
+  tried yet.
 - Release 1.2's layouts ran from empty at c2f43ee, whose stage inputs
-  equal those of dde370c, and were judged at cd6cb0d. One `make
-  signoff` from an empty build folder at a commit of `main`, and the
-  `--release` runs, are still to be run.
+  equal those of dde370c, its clock repair stage at ca7fd00 and its
+  judges at e25a241. One `make signoff` from an empty build folder at a
+  commit of `main`, the `--release` runs, and the read-back of the base
+  outline's views after the clock repair, are still to be run.
 - The response valid flag of a bridge access samples the `clk`
   domain's synchronised reset directly, so that an access that `rst_n`
   meets before its response is not answered. That one flip-flop can
@@ -260,7 +262,8 @@ the shorter one), the project's own scripts on each final database and
 netlist, and the comparison of the kept pins. In signoff-19 the two
 layouts took about three hours on 15 cores from an empty build folder,
 and the judges about a quarter of an hour. The stages
-are `make synth floorplan pdn place cts groute route eco finish gds`,
+are `make synth floorplan pdn place cts groute route eco clock finish
+gds`,
 with `OUTLINE=base` or `OUTLINE=short`; each runs again when the content
 of its inputs changes. `make handoff OUTLINE=...` writes the hand-off
 views from the final files as they stand, without running a stage

@@ -134,8 +134,9 @@ Closed:
   with coverage and mutants at their bars, all in CI.
 - RTL freeze at commit 36e4ecb. The changes since, release 1.1's frame
   interrupt and release 1.2's mends, are listed with their reasons in
-  the datasheet, section 9. At global route of signoff-4 the AXI input paths kept +0.81 ns (base)
-  and +1.05 ns (shorter), so they are not registered beside the pins.
+  the datasheet, section 9. At global route of signoff-4 the AXI input
+  paths kept +0.81 ns (base) and +1.05 ns (shorter), so they are not
+  registered beside the pins.
 - One SDC per mode, passing the sign-off command's constraint checks.
 - Flow scripts from synthesis to GDS driven by make, and `make signoff`
   for both outlines, which signed off both in signoff-12.
@@ -201,6 +202,16 @@ Open, and known weaknesses:
   working limit of 0.5 ns (`signoff/pending`). The sign-off command's
   skew at port registers is 0.130 ns against 0.5 ns. No repair has been
   tried yet.
+- The clock repair stage mends a leaf after the route, not its cause.
+  The clock tree stage groups a leaf's sinks within a reach of 100 um
+  of its driver, and the base outline's leaf of
+  `u_fanout_unit.g_exit[3].entry_clk` ended with 12 flip-flops over
+  105 by 68 um, at 152.5 ps at the typical corner before the repair.
+  A leaf without free sites beside it would stay over the limit, and
+  only the sign-off check would report it.
+- `flow/clock_repair.tcl` writes again two small steps of the repair
+  stage, the count of router markers and the choice of a stronger
+  cell, because `flow/eco.tcl` runs its steps when it is sourced.
 - Release 1.2's layouts ran from empty at c2f43ee, whose stage inputs
   equal those of dde370c, its clock repair stage at ca7fd00 and its
   judges at e25a241. One `make signoff` from an empty build folder at a

@@ -533,11 +533,19 @@ report_clock_latency -scenes slow -include_internal_latency > $result_dir/report
 # slow corner). Every clock gate, SRAM leaf and leaf buffer of ungated
 # registers is a balance point, with the mean arrival of its sinks. The
 # target is the arrival that 49 points in 50 reach, and each point that
-# comes earlier takes a delay cell at its input, sized to the gap. Later
-# points stay as they are: taking out the tree buffer in front of one,
-# with remove_buffers, upset the arrivals of the whole tree in a trial.
-# With nine points in ten, register leaves of the register tree stayed
-# up to 0.18 ns over the target, which set the spread.
+# comes earlier takes a delay cell at its input, sized to the gap. With
+# nine points in ten, register leaves of the register tree stayed up to
+# 0.18 ns over the target, which set the spread.
+#
+# A point that comes later than the target by more than the tolerance
+# is moved one level up the tree instead: its input joins the net that
+# feeds its driver, and the next pass gives it a delay cell if it then
+# comes early. Left as they were, gated branches with a tree of their
+# own ended 0.3 to 0.47 ns over the target once routed, and set the
+# 0.503 ns spread of signoff-20's base tree. Taking out the buffer in
+# front of such a point with remove_buffers upset the arrivals of the
+# whole tree in an earlier trial, so the buffer is removed only when
+# the move leaves it without a load.
 set delay_cells {
   0.85 sky130_fd_sc_hd__clkdlybuf4s50_1
   0.50 sky130_fd_sc_hd__clkdlybuf4s25_1
@@ -595,8 +603,27 @@ proc delay_input {iterm gap index} {
     -buffer_name clock_balance_${index}_ -net_name clock_balance_net_${index}_
 }
 
+# the net one level up the tree from a balance point, or nothing where
+# that level is a trunk or a root
+proc tree_parent {iterm} {
+  set driver [clock_driver $iterm]
+  if {$driver eq "" || ![is_clock_buffer $driver]} {
+    return ""
+  }
+  set above [clock_driver [$driver findITerm A]]
+  if {$above eq "" || ![is_clock_buffer $above]} {
+    return ""
+  }
+  foreach inst [list $driver $above] {
+    if {[$inst getName] in $::roots || [regexp {^(clk|aclk)_(pin_buffer|trunk)_|^clock_balance_} [$inst getName]]} {
+      return ""
+    }
+  }
+  return [[$driver findITerm A] getNet]
+}
+
 set stages 0
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   set points [dict create]
   set ungated [dict create]
   dict for {inst arrival} [clock_arrivals] {
@@ -628,16 +655,35 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set target [lindex $ranked [expr {int($balance_quantile * ([llength $ranked] - 1))}]]
   }
   set inserted 0
+  set lifted 0
+  set left_drivers {}
   dict for {iterm arrival} $means {
     set gap [expr {$target - $arrival}]
+    if {$gap < -$balance_tolerance} {
+      set parent [tree_parent $iterm]
+      if {$parent ne ""} {
+        lappend left_drivers [clock_driver $iterm]
+        $iterm disconnect
+        $iterm connect $parent
+        incr lifted
+      }
+      continue
+    }
     if {$gap <= $balance_tolerance} continue
     delay_input $iterm $gap $stages
     incr stages
     incr inserted
   }
-  puts [format "cts        balance pass %d: %d points from %.3f to %.3f ns, target %.3f ns, %d delay cells" \
-    $pass [dict size $means] [lindex $ranked 0] [lindex $ranked end] $target $inserted]
-  if {$inserted == 0} break
+  foreach driver [lsort -unique $left_drivers] {
+    set below [[$driver findITerm X] getNet]
+    if {[$below getITermCount] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $below
+    }
+  }
+  puts [format "cts        balance pass %d: %d points from %.3f to %.3f ns, target %.3f ns, %d delay cells, %d lifted" \
+    $pass [dict size $means] [lindex $ranked 0] [lindex $ranked end] $target $inserted $lifted]
+  if {$inserted == 0 && $lifted == 0} break
   detailed_placement -max_displacement {600 300}
   estimate_parasitics -placement
 }

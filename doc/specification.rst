@@ -399,6 +399,9 @@ The tree is balanced at its gates, SRAM leaves and register leaves
 rather than at the tree builder's sinks. Each such point whose sinks
 arrive more than 0.08 ns before the arrival that 49 points in 50
 reach takes a clock delay cell sized to its gap, with no dummy loads.
+A point that arrives more than 0.08 ns after it is moved one level up
+the tree, onto the net that feeds its driver, and takes a delay cell
+in the next pass if it then arrives early.
 ``aclk`` takes delay cells at its pin until its mean arrival is within
 0.1 ns of that of ``clk``. Clock wires are estimated on met3 for
 horizontal and met4 for vertical runs, as they are routed, because an

@@ -1,20 +1,20 @@
 name,figure,value
 vsd,bench_fanout_entries,230
 vsd,bench_frame_cycles,747
-vsd,cell_area_um2,381800
+vsd,cell_area_um2,381213
 vsd,core_area_um2,3.76932e+06
 vsd,die_area_um2,3.85328e+06
 vsd,excepted_endpoints,2426
 vsd,exceptions,5
 vsd,frame_core_cycles,517
-vsd,hold_slack_ns,0.047715
+vsd,hold_slack_ns,0.036366
 vsd,max_delays_ns,6
 vsd,period_ns,12
-vsd,power_mw,113.079
-vsd,setup_slack_ns,0.682622
+vsd,power_mw,113.016
+vsd,setup_slack_ns,0.659432
 vsd,synth_cells,32533
 vsd,timed_endpoints,39188
-vsd,wire_length_um,2.66226e+06
+vsd,wire_length_um,2.66188e+06
 vsd_eco,bench_fanout_entries,230
 vsd_eco,bench_frame_cycles,747
 vsd_eco,cell_area_um2,381089
@@ -33,20 +33,20 @@ vsd_eco,timed_endpoints,31919
 vsd_eco,wire_length_um,2.68965e+06
 vsd_short,bench_fanout_entries,230
 vsd_short,bench_frame_cycles,747
-vsd_short,cell_area_um2,377252
+vsd_short,cell_area_um2,376858
 vsd_short,core_area_um2,3.69187e+06
 vsd_short,die_area_um2,3.77482e+06
-vsd_short,excepted_endpoints,2444
+vsd_short,excepted_endpoints,2436
 vsd_short,exceptions,5
 vsd_short,frame_core_cycles,517
-vsd_short,hold_slack_ns,0.050009
+vsd_short,hold_slack_ns,0.040143
 vsd_short,max_delays_ns,6
 vsd_short,period_ns,12
-vsd_short,power_mw,111.836
-vsd_short,setup_slack_ns,0.946084
+vsd_short,power_mw,111.766
+vsd_short,setup_slack_ns,0.922045
 vsd_short,synth_cells,32533
-vsd_short,timed_endpoints,39197
-vsd_short,wire_length_um,2.60027e+06
+vsd_short,timed_endpoints,39193
+vsd_short,wire_length_um,2.59947e+06
 vsd_short_eco,bench_fanout_entries,230
 vsd_short_eco,bench_frame_cycles,747
 vsd_short_eco,cell_area_um2,380409

@@ -165,6 +165,12 @@ signoff-19 (base)       note 19  sign-off      +1.225    0.0         +0.048   n/
 signoff-19 (short)      note 19  sign-off      +0.946    0.0         +0.050   n/a         0       377,252    `release 1.2 <release-1.2.rst>`_
 signoff-20 (base)       note 20  sign-off      +1.225    0.0         +0.048   n/a         0       381,800    `release 1.2 <release-1.2.rst>`_
 signoff-20 (short)      note 20  sign-off      +0.946    0.0         +0.050   n/a         0       377,252    `release 1.2 <release-1.2.rst>`_
+base-cts-19             note 21  clock tree    +1.021    0.0         +0.041   n/a         n/a     376,736    `release 1.2 <release-1.2.rst>`_
+short-cts-7             note 21  clock tree    +1.037    0.0         +0.038   n/a         n/a     374,851    `release 1.2 <release-1.2.rst>`_
+signoff-21 (base)       note 21  sign-off      +1.377    0.0         +0.036   n/a         0       381,213    `release 1.2 <release-1.2.rst>`_
+signoff-21 (short)      note 21  sign-off      +0.931    0.0         +0.040   n/a         0       376,858    `release 1.2 <release-1.2.rst>`_
+release-21 (base)       884af44  release       +1.377    0.0         +0.036   n/a         0       381,213    `release 1.2 <release-1.2.rst>`_
+release-21 (short)      884af44  release       +0.931    0.0         +0.040   n/a         0       376,858    `release 1.2 <release-1.2.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -283,6 +289,15 @@ command's clock slew at the typical corner (runs/release-1.2.rst).
 Note 20: signoff-20 ran the clock repair stage of ca7fd00 on
 signoff-19's repaired databases, then finish, GDS and views, and was
 judged at e25a241. Both outlines passed sign-off.
+
+Note 21: base-cts-19 and short-cts-7 ran the clock tree stage on
+signoff-20's placements at six threads in a folder of their own, from a
+working tree that removed a driver left without a load at once rather
+than after the pass, as 6b0864b does. base-cts-19 was repeated at
+6b0864b and gave the same figures. signoff-21 laid both outlines out from an empty build folder at
+6b0864b and was judged at b164212, which adds its timing models and
+changes no stage input. Both outlines passed sign-off. release-21 is
+the ``--release`` run of signoff-21's final databases at 884af44.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -193,12 +193,213 @@ run again at six threads, which gave back the stamps of signoff-19, and
 the later stages' databases, which that command had not reached, were
 kept with their dates renewed, so that make took them as up to date.
 
-7. What was not run
-===================
+7. What was not run in signoff-19 and signoff-20
+================================================
 
 ``make signoff`` from an empty build folder at a commit of ``main``
 (the layouts ran at c2f43ee, whose stage inputs equal those of dde370c,
 the clock repair stage at ca7fd00, and the judges at e25a241), and the
 ``--release`` runs. ``make handoff-check`` ran on signoff-19's views of
-both outlines and passed (integration notes, section 9); it was not
-repeated on the base outline's views of signoff-20.
+both outlines and passed; it was not repeated on the base outline's
+views of signoff-20. Run signoff-21 (section 8) did all three.
+
+8. Clock spread and run signoff-21
+==================================
+
+8.1 Cause
+---------
+
+The project's clock script gave signoff-20's base tree a ``clk``
+spread of 0.503 ns over all sinks at the slow corner. A listing of
+every sink's arrival on signoff-20's final database showed the late end
+made of a few gated branches with a tree of their own below the gate,
+and of row gates that drive eight registers:
+
+.. code-block:: text
+
+   5.403 u_prune_merge.g_bin[3].count_q[0]_reg/CLK    clkbuf_1_0__f_u_prune_merge.g_bin[3].bin_clk/X
+   5.374 u_prune_merge.g_bin[18].count_q[0]_reg/CLK   clkbuf_1_1__f_u_prune_merge.g_bin[18].bin_clk/X
+   5.373 u_prune_merge.g_cur[26].block_q[1]_reg/CLK   clkbuf_1_1__f_u_prune_merge.g_cur[26].block_clk/X
+   5.337 u_prune_merge.g_cur[19].block_q[0]_reg/CLK   u_prune_merge.g_cur[19].u_gate.u_cell/GCLK
+   4.900 u_token3.u_macro/clk1                        sram_clock_leaf_19/X
+
+The clock tree stage balances each clock gate, SRAM leaf and register
+leaf to the arrival that 49 points in 50 reach, and gave an early point
+a delay cell, but left a late point as it was. The branches with a tree
+below the gate carry one buffer level more than the others, so they
+came 0.3 ns over the target at the clock tree stage and up to 0.47 ns
+over it once routed.
+
+8.2 Fix and trials
+------------------
+
+Commit 6b0864b moves a point that arrives more than the tolerance of
+0.08 ns after the target one level up the tree: its input joins the
+net that feeds its driver, and the next pass gives it a delay cell if
+it then arrives early. A driver that the move leaves without a load is
+removed. The passes rise from four to six. Trials base-cts-19 and
+short-cts-7 ran the stage on signoff-20's placements in a folder of
+their own at six threads, from a working tree that removed a driver
+left without a load at once rather than after the pass. base-cts-19,
+repeated at 6b0864b, gave the same lines. The base outline's balance
+lines were:
+
+.. code-block:: text
+
+   cts        balance pass 0: 753 points from 3.180 to 5.230 ns, target 4.932 ns, 722 delay cells, 9 lifted
+   cts        balance pass 1: 753 points from 4.003 to 5.012 ns, target 4.932 ns, 374 delay cells, 2 lifted
+   cts        balance pass 2: 753 points from 4.560 to 5.188 ns, target 4.932 ns, 35 delay cells, 12 lifted
+   cts        balance pass 3: 753 points from 4.852 to 5.054 ns, target 4.932 ns, 0 delay cells, 0 lifted
+
+The table gives the project clock script's spread over all ``clk``
+sinks at the slow corner, with placement parasitics after the clock
+tree stage and global-route parasitics after the global-route stage, in
+ns.
+
+=====================  ============  ============  ============  ============
+Stage                  Base before   Base after    Short before  Short after
+=====================  ============  ============  ============  ============
+Clock tree             0.435         0.265         0.465         0.324
+Global route           0.418         0.263         n/a           n/a
+=====================  ============  ============  ============  ============
+
+The global-route row reads signoff-20's and signoff-21's databases.
+
+Setup and hold after the clock tree stage were unchanged (+1.021 and
++0.041 ns in the base outline, +1.037 and +0.038 ns in the shorter
+one), and the cell area fell by 170 and 106 um2.
+
+8.3 Run signoff-21
+------------------
+
+Run signoff-21 was one ``make signoff THREADS=6 SIGNOFF_FLAGS=--record``
+from an empty build folder in a new checkout of commit 6b0864b on
+``main``, with the clock repair stage in the flow. Synthesis gave the
+netlist of signoff-19, the base outline's placement database was equal
+to signoff-19's byte for byte, and the clock tree stages of both
+outlines gave the balance lines of the trials. The flow's own figures were as follows, in ns.
+
+=====================  ===========  ===========  ===========  ===========
+Stage                  Base setup   Base hold    Short setup  Short hold
+=====================  ===========  ===========  ===========  ===========
+Global route           +0.888       +0.051       +0.907       +0.051
+Detailed route         +1.053       +0.048       +1.037       +0.043
+Repair stage, end      +1.378       +0.048       +0.933       +0.040
+=====================  ===========  ===========  ===========  ===========
+
+Global route ended with no overflow, and both detailed routes with no
+DRC marker after two antenna rounds. The shorter outline's repair stage
+took a last round, which split two nets over their slew. The clock
+repair stage changed nothing in the shorter outline and resized two
+drivers in the base outline:
+
+.. code-block:: text
+
+   clock repair: clkbuf_3_1__f_u_fanout_unit.g_exit\[3\].entry_clk drives clock pins up to 0.1520 ns at tt
+   clock repair: delaybuf_84_clk drives clock pins up to 0.3395 ns at tt
+   clock repair: 22 clock pins over 0.140 ns at tt, 2 drivers
+
+The first is the leaf that signoff-20 resized. The second is a tree
+delay buffer, sized clkbuf_8 by the clock tree stage, onto whose net
+the new balance step had moved ten clock gates and one buffer, spread
+over 620 um. As clkbuf_16 it gives 209 ps at tt at their clock pins,
+within the gates' Liberty limit. The sign-off command's clock slew
+counts the 6,925 flip-flop clock pins, and its worst was 137.5 ps.
+
+The judges at 6b0864b failed only the ``rebuilt`` check, because the
+committed timing models were signoff-20's. The abstracts were equal.
+The models of signoff-21 were committed (b164212), with the pending
+list emptied, and ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` was
+run again in the same checkout and build folder at b164212. Make found
+every stage up to date by its content stamps, since no stage input
+differs between the two commits, and ran the hand-off views, the
+judges, the project's scripts and the kept-pin comparison:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsd: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS vsd_short: 31 passed; not applicable: levels, faults, record
+   clock tree: PASS on build/vsd/base/6_final.odb
+   clock tree: PASS on build/vsd/short/6_final.odb
+   kept pins: PASS
+
+The floorplan, scan-shift and four-state scripts passed on both
+outlines. The project's clock script gave:
+
+.. code-block:: text
+
+   slow    clk       all sinks            6846    4.862    5.104    5.357    0.496     0.5   PASS
+   slow    clk       all sinks            6846    4.792    4.943    5.200    0.409     0.5   PASS
+
+8.4 Figures before and after
+----------------------------
+
+The table compares the judges' figures of signoff-20 with those of
+signoff-21.
+
+==========================  ============  ============  ============  ============
+Figure                      20 base       21 base       20 short      21 short
+==========================  ============  ============  ============  ============
+Setup, func, ss (ns)        +1.225        +1.377        +0.946        +0.931
+Worst setup or recovery,    +0.683        +0.659        +1.008        +0.922
+shift, ss (ns)
+Hold, ff (ns)               +0.048        +0.036        +0.050        +0.040
+Clock slew, tt (ps)         140.0         137.5         137.5         136.0
+Skew at port registers,     0.130         0.115         0.127         0.126
+clk, ss (ns)
+clk spread, all sinks,      0.503         0.496         0.466         0.409
+ss (ns, project script)
+Power, workload (mW)        113.08        113.02        111.84        111.77
+Cell area (um2)             381,800       381,213       377,252       376,858
+Utilization (script)        43.3%         43.3%         43.7%         43.6%
+==========================  ============  ============  ============  ============
+
+The static IR drop stayed at 0.17% on each rail (3.05 mV on VPWR and
+3.11 mV on VGND) in both outlines.
+
+8.5 Where the spread went
+-------------------------
+
+The base outline's spread was 0.263 ns after global route, 0.430 ns on
+the repair stage's last extraction, and 0.496 ns on the final database.
+After the route the fanout unit's gated trees (``g_exit[*].entry_clk``,
+three buffer levels below their gates) came last, at 5.29 to 5.357 ns,
+about 0.3 ns later than at global route, which is the gap between the
+clock wire estimate and the routes that runs/clock.rst describes. The
+early end moved when the clock repair stage resized
+``delaybuf_84_clk``: the gates on its net (``u_prune_merge.g_cur[16]``
+to ``g_cur[23]`` and four ``g_bin`` gates) came 0.06 ns earlier, and
+their registers became the earliest sinks at 4.862 ns. The spread
+therefore meets the flow's working limit by 4 ps in the base outline.
+The sign-off command's own ``clock_skew_ns`` figure was 0.499 ns.
+
+8.6 Release runs and read-back
+------------------------------
+
+The ``--release`` runs at b164212 compared the figures with signoff-20's
+record. The base outline passed, and the shorter outline failed only
+that comparison:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 2436, recorded as 2444 (within 0.02)
+
+With signoff-21's figures recorded (884af44), both ran again there:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsd: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS vsd_short: 32 passed; not applicable: levels, faults
+
+``make handoff-check`` passed on the views of both outlines
+(integration notes, section 9).
+
+8.7 What was not run
+--------------------
+
+No ``make signoff`` has run from an empty build folder at a commit that
+already holds its own timing models. signoff-21's layouts ran at
+6b0864b, and its passing judges at b164212 on the same build folder,
+because the models that the ``rebuilt`` check compares can be
+committed only after the layout.

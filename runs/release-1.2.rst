@@ -277,7 +277,8 @@ from an empty build folder in a new checkout of commit 6b0864b on
 ``main``, with the clock repair stage in the flow. Synthesis gave the
 netlist of signoff-19, the base outline's placement database was equal
 to signoff-19's byte for byte, and the clock tree stages of both
-outlines gave the balance lines of the trials. The flow's own figures were as follows, in ns.
+outlines gave the balance lines of the trials. The flow's own figures
+were as follows, in ns.
 
 =====================  ===========  ===========  ===========  ===========
 Stage                  Base setup   Base hold    Short setup  Short hold
@@ -367,11 +368,22 @@ three buffer levels below their gates) came last, at 5.29 to 5.357 ns,
 about 0.3 ns later than at global route, which is the gap between the
 clock wire estimate and the routes that runs/clock.rst describes. The
 early end moved when the clock repair stage resized
-``delaybuf_84_clk``: the gates on its net (``u_prune_merge.g_cur[16]``
-to ``g_cur[23]`` and four ``g_bin`` gates) came 0.06 ns earlier, and
-their registers became the earliest sinks at 4.862 ns. The spread
-therefore meets the flow's working limit by 4 ps in the base outline.
-The sign-off command's own ``clock_skew_ns`` figure was 0.499 ns.
+``delaybuf_84_clk``. The gates on its net (``u_prune_merge.g_cur[20]``
+to ``g_cur[23]`` and six ``g_bin`` gates) and the four behind
+``delaybuf_83_clk``, which it also drives (``g_cur[16]`` to
+``g_cur[19]``), came 0.22 to 0.24 ns earlier. Their registers moved
+from the middle of the spread (5.08 to 5.13 ns on the repair stage's
+extraction) to its early end (4.862 to 4.911 ns). The spread therefore
+meets the flow's working limit by 4 ps in the base outline, and would
+have been 0.430 ns without that resize. The sign-off command's own
+``clock_skew_ns`` figure was 0.499 ns.
+
+The same move set the base outline's worst hold path at sign-off,
++0.036 ns from ``u_prune_merge.g_cur[21].block_q[3]_reg`` to
+``u_group_scanner.summary_q[10]_reg``, against +0.048 ns on the repair
+stage's last extraction. The clock repair stage reads every pin named
+CLK, the clock gates' included, resizes a tree buffer as it does a
+leaf, and reads no arrival or hold slack afterwards.
 
 8.6 Release runs and read-back
 ------------------------------

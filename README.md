@@ -142,8 +142,8 @@ Closed:
 - The clock tree is balanced at its gates, SRAM leaves and register
   leaves, with late points moved up a level (runs/clock.rst,
   runs/release-1.2.rst, section 8), and a clock repair stage on the
-  routed database resizes a leaf whose clock pins read over 140 ps at
-  the typical corner.
+  routed database resizes a clock driver whose clock pins read over
+  140 ps at the typical corner.
 - The antenna scheme: buffers at SRAM inputs driven from beyond 50 um,
   jumpers at global route, diodes only after the detailed route, and a
   buffer at each input that the diodes leave (runs/antenna.rst).
@@ -176,9 +176,10 @@ Open, and known weaknesses:
 - The base outline's `clk` spread meets the flow's working limit by
   4 ps. Its late end is the fanout unit's gated trees, which come about
   0.3 ns later once routed than the clock tree stage estimates. Its
-  early end is the clock gates that the balance step moved onto the
-  net of one tree delay buffer, which came 0.06 ns earlier when the
-  clock repair stage resized that buffer.
+  early end is the registers of 14 clock gates below one tree delay
+  buffer, which came 0.22 to 0.24 ns earlier when the clock repair
+  stage resized that buffer. Without the resize the spread was 0.430
+  ns.
 - The balance step hangs a late point on the net above it without a
   buffer of its own and reads no slew after the move. In the base
   outline one tree delay buffer took ten clock gates and a buffer over
@@ -186,6 +187,12 @@ Open, and known weaknesses:
   until the clock repair stage resized it (209 ps, within the gates'
   Liberty limit; the sign-off command's clock slew counts the
   flip-flops' clock pins).
+- The clock repair stage reads every pin named CLK, clock gates'
+  included, resizes a tree buffer as it does a leaf, and reads no
+  arrival or hold slack afterwards. The resize above set the base
+  outline's worst hold path (+0.036 ns at sign-off, +0.048 ns on the
+  repair stage's last extraction), which starts at a register of one
+  of those gates (runs/release-1.2.rst, section 8.5).
 - The judges of the sign-off ran on the build made at 6b0864b, because
   the timing models that the sign-off command holds equal to the built
   ones can be committed only after their layout. No `make signoff` has

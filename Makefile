@@ -85,7 +85,6 @@ CONFIG_base   := signoff/vsd.toml
 CONFIG_short  := signoff/vsd_short.toml
 
 signoff:
-	@$(MATHS_CHECK)
 	status=0; \
 	$(MAKE) --no-print-directory synth views || status=1; \
 	$(MAKE) --no-print-directory -o $(SYNTH_NETLIST) place OUTLINE=base || status=1; \

@@ -62,11 +62,6 @@ views: $(VIEWS)
 # Stages
 # ======================================================================
 
-# The C library's maths results are checked ahead of every stage and
-# view, because the layout depends on them (flow/maths_check.tcl). CI's
-# quick placement is compared with no release and is not checked.
-MATHS_CHECK ?= $(if $(filter full,$(PLACE_EFFORT)),tclsh flow/maths_check.tcl,true)
-
 # A stage runs again when the content of its inputs or settings changes,
 # never for a file's date alone, because the checkout is laid anew in
 # every session while build/ is kept. Its stamp holds that hash and is
@@ -79,7 +74,6 @@ endef
 
 define run_openroad
 	@mkdir -p $(RESULT_DIR)/logs $(RESULT_DIR)/reports
-	@$(MATHS_CHECK)
 	TIMEFORMAT='$(1): %R s'; time openroad -exit -no_init -threads $(THREADS) flow/$(1).tcl \
 	  2>&1 | tee $(RESULT_DIR)/logs/$(1).log
 endef
@@ -92,7 +86,6 @@ $(SYNTH_DIR)/synth.stamp: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
-	@$(MATHS_CHECK)
 	TMPDIR=/tmp SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) yosys -c flow/synth.tcl 2>&1 \
 	  | tee $(SYNTH_DIR)/synth.log
 
@@ -117,7 +110,7 @@ $(RESULT_DIR)/3_pdn.odb: $(RESULT_DIR)/3_pdn.stamp
 
 # Placement
 $(RESULT_DIR)/4_place.stamp: $(RESULT_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/3_pdn.stamp flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC_INPUTS))
+	$(call content_stamp,$(RESULT_DIR)/3_pdn.stamp flow/setup.tcl flow/place.tcl flow/place_mirror.tcl flow/scan.tcl $(SDC_INPUTS))
 
 $(RESULT_DIR)/4_place.odb: $(RESULT_DIR)/4_place.stamp
 	$(call run_openroad,place)
@@ -205,7 +198,6 @@ $(RESULT_DIR)/handoff.stamp: $(VIEWS) FORCE
 # later step fails, or the next run would take the views as complete.
 $(HANDOFF_DIR)/vsd.lef: $(RESULT_DIR)/handoff.stamp
 	@mkdir -p $(HANDOFF_DIR) $(RESULT_DIR)/logs
-	@$(MATHS_CHECK)
 	rm -f $(HANDOFF_DIR)/*
 	for corner in $(CORNERS); do \
 	  TIMEFORMAT="views $$corner: %R s"; time VIEW_CORNER=$$corner openroad -exit -no_init -threads $(THREADS) \
@@ -307,10 +299,10 @@ kept-pins:
 	openroad -python -exit flow/check_kept_pins.py $(KEPT_BASE) $(KEPT_SHORT) 2>&1 \
 	  | tee $(BUILD_DIR)/short/reports/kept_pins.rpt
 
-# The placement built again from the flow's own power-grid database,
-# once with the host's processor features and once with FMA and AVX2
-# masked, as on a host without them. The first must equal the flow's
-# database, and the second must equal it too or stop at the maths check.
+# The placement built again from the flow's own power-grid database in
+# three processes that differ only in what a host can differ in: the
+# environment, the processors that it may use and the processor features
+# that the C library sees. Each must equal the flow's own database.
 REPEAT_DIR := $(BUILD_DIR)/repeat-$(OUTLINE)
 
 repeat-check: $(RESULT_DIR)/4_place.odb

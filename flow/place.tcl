@@ -208,41 +208,13 @@ if {!$quick} {
 # Bands keep only a few rows, so a cell may have to move along them
 # further than the legaliser's default reach.
 detailed_placement -max_displacement {600 300}
-optimize_mirroring
-check_placement -verbose
 
-# ======================================================================
-# Reports
-# ======================================================================
-
-estimate_parasitics -placement
-report_figures place
-
-# Functional mode holds the test controls low
-read_sdc $::env(FUNC_SDC)
-report_figures "place func"
-
-foreach net {VPWR VGND} {
-  check_power_grid -net $net -error_file $result_dir/reports/power_grid_$net.rpt
-}
-
-# Static drop with 4 mW in each SRAM, fed over the met5 straps
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.004
-  }
-}
-set_pdnsim_net_voltage -net VPWR -voltage 1.8 -corner typical
-set_pdnsim_net_voltage -net VGND -voltage 0.0 -corner typical
-foreach net {VPWR VGND} {
-  analyze_power_grid -net $net -corner typical -source_type STRAPS \
-    -voltage_file $result_dir/reports/ir_$net.csv
-}
-
-report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock \
-  > $result_dir/reports/place_setup.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock \
-  > $result_dir/reports/place_hold.rpt
-
-save_layout_image $result_dir/reports/place.png
-write_db $result_dir/4_place.odb
+# Mirroring and the reports run in a session of their own on the written
+# database. In the placement's session optimize_mirroring turned 13,916
+# or 13,917 cells of one legalized placement, depending on what had run
+# before it in the process, so one register of the base outline lay
+# either way round from run to run. On a database read afresh it gave
+# one result in every try (runs/release-1.2.rst, section 9).
+write_db $result_dir/4_place_legal.odb
+exec openroad -exit -no_init -threads $::env(THREADS) [file dirname [info script]]/place_mirror.tcl \
+  >@ stdout 2>@ stderr

@@ -735,22 +735,9 @@ repair_timing -hold  -hold_margin  0.05
 report_figures "cts shift"
 
 detailed_placement -max_displacement {600 300}
-optimize_mirroring
-check_placement -verbose
 
-# ======================================================================
-# Reports
-# ======================================================================
-
-read_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
-report_figures "cts func"
-report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock \
-  > $result_dir/reports/cts_setup.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock \
-  > $result_dir/reports/cts_hold.rpt
-report_clock_skew -setup >  $result_dir/reports/cts_skew.rpt
-report_clock_skew -hold  >> $result_dir/reports/cts_skew.rpt
-
-save_layout_image $result_dir/reports/cts.png
-write_db $result_dir/4_cts.odb
+# Mirroring and the reports run on the written database in a session of
+# their own, as in the placement stage (flow/place.tcl).
+write_db $result_dir/4_cts_legal.odb
+exec openroad -exit -no_init -threads $::env(THREADS) [file dirname [info script]]/cts_mirror.tcl \
+  >@ stdout 2>@ stderr

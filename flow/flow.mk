@@ -171,7 +171,7 @@ $(RESULT_DIR)/6_final.gds: $(RESULT_DIR)/6_final.def $(RESULT_DIR)/klayout.lyt
 
 # Clock trees and repair
 $(RESULT_DIR)/4_cts.stamp: $(RESULT_DIR)/4_place.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/4_place.stamp flow/setup.tcl flow/cts.tcl $(SDC_INPUTS) $(SHIFT_SDC))
+	$(call content_stamp,$(RESULT_DIR)/4_place.stamp flow/setup.tcl flow/cts.tcl flow/cts_mirror.tcl $(SDC_INPUTS) $(SHIFT_SDC))
 
 $(RESULT_DIR)/4_cts.odb: $(RESULT_DIR)/4_cts.stamp
 	$(call run_openroad,cts)
@@ -299,13 +299,14 @@ kept-pins:
 	openroad -python -exit flow/check_kept_pins.py $(KEPT_BASE) $(KEPT_SHORT) 2>&1 \
 	  | tee $(BUILD_DIR)/short/reports/kept_pins.rpt
 
-# The placement built again from the flow's own power-grid database in
-# three processes that differ only in what a host can differ in: the
-# environment, the processors that it may use and the processor features
-# that the C library sees. Each must equal the flow's own database.
+# The placement and clock tree stages built again from the flow's own
+# power-grid database in three processes that differ only in what a
+# host can differ in: the environment, the processors that it may use
+# and the processor features that the C library sees. Each database must
+# equal the flow's own.
 REPEAT_DIR := $(BUILD_DIR)/repeat-$(OUTLINE)
 
-repeat-check: $(RESULT_DIR)/4_place.odb
+repeat-check: $(RESULT_DIR)/4_cts.odb
 	flow/repeat_check.sh $(RESULT_DIR) $(REPEAT_DIR) 2>&1 | tee $(RESULT_DIR)/reports/repeat_check.rpt
 
 FORCE:

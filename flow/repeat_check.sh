@@ -1,22 +1,24 @@
 #!/bin/bash
 # ======================================================================
-# repeat_check.sh: placement rebuilt under three process conditions
+# repeat_check.sh: placement and tree rebuilt in three processes
 # ======================================================================
 
 set -u
 result_dir=$1
 repeat_dir=$2
-reference=$result_dir/4_place.odb
+stages="4_place 4_cts"
 
 #         name       command prefix
 variants=(plain      "env"
           affinity   "env REPEAT_PADDING=$(printf '%0300d' 0) taskset -c 0-3"
           features   "env GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA")
 
-if [ ! -f $reference ]; then
-  echo "repeat: FAIL no $reference"
-  exit 1
-fi
+for stage in $stages; do
+  if [ ! -f $result_dir/$stage.odb ]; then
+    echo "repeat: FAIL no $result_dir/$stage.odb"
+    exit 1
+  fi
+done
 rm -rf $repeat_dir
 
 # All three builds through make, side by side
@@ -25,7 +27,7 @@ for ((index = 0; index < ${#variants[@]}; index += 2)); do
   name=${variants[index]}
   mkdir -p $repeat_dir/$name
   cp $result_dir/3_pdn.odb $result_dir/3_pdn.stamp $repeat_dir/$name/
-  ${variants[index + 1]} ${MAKE:-make} --no-print-directory -o $repeat_dir/$name/3_pdn.odb place \
+  ${variants[index + 1]} ${MAKE:-make} --no-print-directory -o $repeat_dir/$name/3_pdn.odb cts \
     RESULT_DIR=$repeat_dir/$name > $repeat_dir/$name.log 2>&1 &
   jobs+=($!)
 done
@@ -35,16 +37,20 @@ for ((index = 0; index < ${#variants[@]}; index += 2)); do
   name=${variants[index]}
   wait ${jobs[index / 2]}
   status=$?
-  mirrored=$(grep -h 'DPL-0020' $repeat_dir/$name.log | tail -n 1)
   if [ $status -ne 0 ]; then
     echo "repeat: FAIL $name: make stopped with status $status, see $repeat_dir/$name.log"
     failed=1
-  elif cmp -s $repeat_dir/$name/4_place.odb $reference; then
-    echo "repeat: PASS $name: 4_place.odb equal to $reference ($mirrored)"
-  else
-    echo "repeat: FAIL $name: 4_place.odb differs from $reference ($mirrored)"
-    failed=1
+    continue
   fi
+  mirrored=$(grep -h 'DPL-0020' $repeat_dir/$name.log | tr -s ' ' | cut -d ' ' -f 4 | paste -sd /)
+  for stage in $stages; do
+    if cmp -s $repeat_dir/$name/$stage.odb $result_dir/$stage.odb; then
+      echo "repeat: PASS $name: $stage.odb equal to the flow's (cells mirrored $mirrored)"
+    else
+      echo "repeat: FAIL $name: $stage.odb differs from the flow's (cells mirrored $mirrored)"
+      failed=1
+    fi
+  done
 done
 
 if [ $failed -ne 0 ]; then

@@ -302,8 +302,8 @@ kept-pins:
 # The placement and clock tree stages built again from the flow's own
 # power-grid database in three processes that differ only in what a
 # host can differ in: the environment, the processors that it may use
-# and the processor features that the C library sees. Each database must
-# equal the flow's own.
+# and the processor features that the C library sees. Each layout must
+# equal the flow's own, compared as DEF.
 REPEAT_DIR := $(BUILD_DIR)/repeat-$(OUTLINE)
 
 repeat-check: $(RESULT_DIR)/4_cts.odb

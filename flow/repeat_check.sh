@@ -32,6 +32,20 @@ for ((index = 0; index < ${#variants[@]}; index += 2)); do
   jobs+=($!)
 done
 
+# Each database is compared as DEF, because the clock tree stage's
+# databases carry internal lists whose order differs from process to
+# process where the layout does not.
+cat > $repeat_dir/def.tcl <<'SCRIPT'
+read_db $::env(REPEAT_ODB)
+write_def $::env(REPEAT_DEF)
+SCRIPT
+write_def() {
+  REPEAT_ODB=$1 REPEAT_DEF=$2 openroad -exit -no_init $repeat_dir/def.tcl > $2.log 2>&1 && [ -s $2 ]
+}
+for stage in $stages; do
+  write_def $result_dir/$stage.odb $repeat_dir/$stage.def || { echo "repeat: FAIL no DEF of $result_dir/$stage.odb"; exit 1; }
+done
+
 failed=0
 for ((index = 0; index < ${#variants[@]}; index += 2)); do
   name=${variants[index]}
@@ -44,10 +58,13 @@ for ((index = 0; index < ${#variants[@]}; index += 2)); do
   fi
   mirrored=$(grep -h 'DPL-0020' $repeat_dir/$name.log | tr -s ' ' | cut -d ' ' -f 4 | paste -sd /)
   for stage in $stages; do
-    if cmp -s $repeat_dir/$name/$stage.odb $result_dir/$stage.odb; then
-      echo "repeat: PASS $name: $stage.odb equal to the flow's (cells mirrored $mirrored)"
+    if ! write_def $repeat_dir/$name/$stage.odb $repeat_dir/$name/$stage.def; then
+      echo "repeat: FAIL $name: no DEF of $stage.odb"
+      failed=1
+    elif cmp -s $repeat_dir/$name/$stage.def $repeat_dir/$stage.def; then
+      echo "repeat: PASS $name: $stage equal to the flow's as DEF (cells mirrored $mirrored)"
     else
-      echo "repeat: FAIL $name: $stage.odb differs from the flow's (cells mirrored $mirrored)"
+      echo "repeat: FAIL $name: $stage differs from the flow's as DEF (cells mirrored $mirrored)"
       failed=1
     fi
   done

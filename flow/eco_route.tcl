@@ -12,9 +12,10 @@ if {$last_round} {
 }
 source $result_dir/eco_state.tcl
 
-# Wires off the nets of earlier stops
+# Wires off the nets of earlier stops, in the last round too, since
+# its route can stop on the same pin as a try's
 set stopped_file $result_dir/eco_stopped_nets.txt
-if {!$last_round && [file exists $stopped_file]} {
+if {[file exists $stopped_file]} {
   set channel [open $stopped_file]
   foreach name [split [string trim [read $channel]] \n] {
     set net [[ord::get_db_block] findNet $name]
@@ -24,6 +25,16 @@ if {!$last_round && [file exists $stopped_file]} {
     puts "eco        route try $::env(ECO_ROUTE): wires of $name taken off"
   }
   close $channel
+}
+
+proc stopped_count {} {
+  if {![file exists $::stopped_file]} {
+    return 0
+  }
+  set channel [open $::stopped_file]
+  set count [llength [split [string trim [read $channel]] \n]]
+  close $channel
+  return $count
 }
 
 # A stop on a pin without access point names the pin's net in the
@@ -169,12 +180,25 @@ puts [format "eco        changed nets %d  route tries %d  run time %.1f min" $ch
 # Nets left over their slew or load go to the last round, which runs in
 # a session of its own because the router misreads extracted wires
 # (DRT-1010). This try's result is kept for study.
+# A last round that stops on a pin without access point runs again on
+# this try's result with that pin's net unrouted, rather than the whole
+# try. Its first stop in signoff-22 (shorter outline) cost a new try of
+# over an hour, and each try's last round stopped on the same pin.
 if {!$last_round && [dict get $end_figures slew] + [dict get $end_figures capacitance] > 0} {
   file copy -force $routed_result $result_dir/5_eco_before_last.odb
   puts "eco        slew or load violators left, last round"
-  exec env ECO_ROUTE=$::env(ECO_ROUTE) ECO_LAST=1 openroad -exit -no_init -threads $::env(THREADS) $eco_script \
-    >@ stdout 2>@ stderr
-  exit
+  for {set round 1} {$round <= 3} {incr round} {
+    set before [stopped_count]
+    if {![catch {exec env ECO_ROUTE=$::env(ECO_ROUTE) ECO_LAST=1 openroad -exit -no_init -threads $::env(THREADS) \
+        $eco_script >@ stdout 2>@ stderr} message]} {
+      exit
+    }
+    if {[stopped_count] <= $before} {
+      error "eco last round failed: $message"
+    }
+    puts "eco        last round $round stopped on a pin without access point"
+  }
+  error "eco last round stopped on a pin without access point in each of 3 rounds"
 }
 
 # The stage fails rather than hand on a database worse than the one it

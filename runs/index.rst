@@ -171,6 +171,9 @@ signoff-21 (base)       note 21  sign-off      +1.377    0.0         +0.036   n/
 signoff-21 (short)      note 21  sign-off      +0.931    0.0         +0.040   n/a         0       376,858    `release 1.2 <release-1.2.rst>`_
 release-21 (base)       884af44  release       +1.377    0.0         +0.036   n/a         0       381,213    `release 1.2 <release-1.2.rst>`_
 release-21 (short)      884af44  release       +0.931    0.0         +0.040   n/a         0       376,858    `release 1.2 <release-1.2.rst>`_
+signoff-22 (base)       6a166eb  ECO           +1.052    n/a         +0.051   n/a         n/a     n/a        `release 1.2 <release-1.2.rst>`_
+signoff-22 (short)      6a166eb  ECO, stopped  +0.951    n/a         +0.039   n/a         n/a     n/a        `release 1.2 <release-1.2.rst>`_
+repeat-place            note 22  placement     n/a       n/a         n/a      n/a         n/a     n/a        `release 1.2 <release-1.2.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -298,6 +301,13 @@ than after the pass, as 6b0864b does. base-cts-19 was repeated at
 6b0864b and was judged at b164212, which adds its timing models and
 changes no stage input. Both outlines passed sign-off. release-21 is
 the ``--release`` run of signoff-21's final databases at 884af44.
+
+Note 22: signoff-22 was a ``make signoff`` of 6a166eb from an empty
+build folder on a host with 8 processors, and its figures are the
+repair stage's own at the end of its last try. repeat-place stands for
+the base placement built 23 times from one power-grid database at
+6a166eb, 8455890, 7624700 and c6e6c79, and for eight mirroring sessions
+on one legalized database, all listed in the record.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

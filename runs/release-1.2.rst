@@ -415,3 +415,181 @@ already holds its own timing models. signoff-21's layouts ran at
 6b0864b, and its passing judges at b164212 on the same build folder,
 because the models that the ``rebuilt`` check compares can be
 committed only after the layout.
+
+9. Mirroring that changed from run to run, and run signoff-23
+===============================================================
+
+9.1 What was seen
+-----------------
+
+Run signoff-22 was one ``make signoff`` with its defaults (six threads)
+from an empty build folder in a clean checkout of 6a166eb, on a host
+with 8 processors. Up to the detailed route it gave signoff-21's
+figures: the clock tree stage printed the same four balance lines, and
+the detailed route gave +1.053 / +0.048 ns (base) and +1.037 / +0.043
+ns (shorter). From the repair stage on, the layouts differed.
+
+=============================  ==================  ==================
+Item, base outline             signoff-21          signoff-22
+=============================  ==================  ==================
+Repair stage end, setup/hold   +1.378 / +0.048 ns  +1.052 / +0.051 ns
+Last round of the repair       none                split ``net4816``
+``delaybuf_84_clk`` at tt      0.3395 ns           0.3353 ns
+Project clock spread           0.496 ns            0.397 ns
+=============================  ==================  ==================
+
+The sign-off command failed the base outline on the two checks that
+compare the build with what is committed:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed
+           fail views/base/vsd_slow.lib: 604 entries differ from build/vsd/base/views/vsd_slow.lib: ...
+   FAIL  record       17 of 18 items passed
+           fail excepted_endpoints: 2430, recorded as 2426 (within 0.02)
+   SIGNOFF FAIL vsd (not signed off): 28 passed; failed: rebuilt, record
+
+The shorter outline's repair stage stopped on a pin without access
+point in each route try (``DRT-1231`` at
+``u_prune_merge.active_next[74]_reg/RESET_B``), and its judges did not
+run. The base repair stage, run again on that host from its routed
+database, wrote the same database byte for byte, with 8 and with 4
+processors.
+
+9.2 Cause
+---------
+
+On this host the base placement was built again from signoff-21's
+power-grid database (equal byte for byte to the one that every build
+below read) in nine processes. Each log was equal to every other up to
+``optimize_mirroring``, which mirrored 13,916 cells in some and 13,917
+in others:
+
+.. code-block:: text
+
+   [INFO DPL-0020] Mirrored 13916 instances
+   [INFO DPL-0022] HPWL after           2121098.6 u
+
+   [INFO DPL-0020] Mirrored 13917 instances
+   [INFO DPL-0022] HPWL after           2121098.7 u
+
+The two databases differ in one cell only:
+``u_fanout_unit.g_slot[7].score_q[3]_reg`` stands R0 after the first
+and MY after the second, at the same place. The table gives each
+build, all at six threads.
+
+==========================  ==============================================  ========
+Build                       Process                                         Mirrored
+==========================  ==============================================  ========
+``make place``              as ``make signoff`` runs it                     13,916
+``make place``              a second clean checkout                         13,916
+``make place``              FMA and AVX2 masked from the C library          13,917
+``openroad``                stage script alone                              13,917
+``openroad``                stage script alone, FMA and AVX2 masked         13,917
+``openroad``                stage script alone, 4 processors                13,916
+``make place``              repeat check, plain                             13,917
+``make place``              repeat check, 4 processors, longer environment  13,917
+``make place``              repeat check, FMA and AVX2 masked               13,916
+==========================  ==============================================  ========
+
+No setting of the process decides the outcome: the same plain build
+gave both, and so did the masked one. The choice depends on the state
+that the placement's session leaves in memory, which the thread timing
+of its earlier steps can change. The legalized database before the
+mirroring was then written and read in eight new sessions, with
+environments of other sizes and with 4 processors, and each mirrored
+13,917 cells.
+
+One register turned the other way changes the pin positions of its
+nets, and the tree, the routes and the repair then part. The host of
+signoff-22 built the second placement, as this host did in four of
+the nine builds. signoff-19 and signoff-21 had built the first.
+Masking FMA and AVX2 changes the last bit of the C library's ``exp``,
+``log``, ``pow`` and trigonometric results, but it did not decide the
+mirroring, and the clock tree stage built on the second placement with
+and without the mask gave the same DEF.
+
+9.3 Fix
+-------
+
+The placement stage writes the legalized database and runs the
+mirroring and the stage's reports in a session of their own on it
+(``flow/place_mirror.tcl``, commit 8455890). The clock tree stage ends
+with the same two commands, so it takes the same split
+(``flow/cts_mirror.tcl``, commit 7624700). Its mirroring turned 15,346
+cells in both builds of the second placement above, one of them with
+FMA and AVX2 masked, and their DEFs were equal. Their databases still
+differed in 3,193 bytes, where two object numbers stand swapped in the
+database's own lists, which the DEF does not show.
+
+``make repeat-check`` builds the placement and clock tree stages again
+from the flow's own power-grid database in three processes side by
+side: one as make runs it, one with 4 processors and 300 more bytes of
+environment, and one with FMA and AVX2 masked. It writes each database
+as DEF and fails unless each equals the flow's. The clock tree stage's
+databases are not compared byte for byte, because three builds of one
+placement at 7624700 gave three databases that differed from the flow's
+in 3,250 to 1,193,625 bytes, while their DEFs were equal, and so were
+the global routes built on two of them (DEF and guides). On 6a166eb's
+placement stage the first form of the check, which compared the
+placement's database byte for byte, failed:
+
+.. code-block:: text
+
+   repeat: FAIL plain: 4_place.odb differs from build/vsd/base/4_place.odb ([INFO DPL-0020] Mirrored 13917 instances)
+   repeat: FAIL affinity: 4_place.odb differs from build/vsd/base/4_place.odb ([INFO DPL-0020] Mirrored 13917 instances)
+   repeat: PASS features: 4_place.odb equal to build/vsd/base/4_place.odb ([INFO DPL-0020] Mirrored 13916 instances)
+   repeat: FAIL
+
+As DEF, the two placements differ in that one line:
+
+.. code-block:: text
+
+   <     - u_fanout_unit.g_slot\[7\].score_q\[3\]_reg sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 1070880 669120 ) N ;
+   >     - u_fanout_unit.g_slot\[7\].score_q\[3\]_reg sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 1070880 669120 ) FN ;
+
+At 8455890 the placement check passed twice, each time with 13,917
+cells mirrored in all three processes, and at c6e6c79 the check of both
+stages passed on the databases of run signoff-23:
+
+.. code-block:: text
+
+   repeat: PASS plain: 4_place equal to the flow's as DEF (cells mirrored 13917/15346)
+   repeat: PASS plain: 4_cts equal to the flow's as DEF (cells mirrored 13917/15346)
+   repeat: PASS affinity: 4_place equal to the flow's as DEF (cells mirrored 13917/15346)
+   repeat: PASS affinity: 4_cts equal to the flow's as DEF (cells mirrored 13917/15346)
+   repeat: PASS features: 4_place equal to the flow's as DEF (cells mirrored 13917/15346)
+   repeat: PASS features: 4_cts equal to the flow's as DEF (cells mirrored 13917/15346)
+   repeat: PASS
+
+The repair stage's route had a fault of its own that signoff-22 showed
+in the shorter outline. A last round that stopped on a pin without
+access point failed its whole try, and the next try, which took that
+pin's net off, routed every change again and ran a last round that
+stopped on the same pin, because the last round took no net off.
+Commit 4f35921 takes the nets of earlier stops off in the last round
+too, and runs a stopped last round again on its try's result, up to
+three times.
+
+The fixed placement stage builds, byte for byte, the placement that the
+unfixed stage built when it mirrored 13,917 cells. The layout of
+release 1.2 is therefore now built from the placement of signoff-22's
+host, not from signoff-21's.
+
+9.4 Run signoff-23
+------------------
+
+Run signoff-23 is one ``make signoff THREADS=6 SIGNOFF_FLAGS=--record``
+from an empty build folder in a clean checkout of 7624700. The checkout
+was moved to 4f35921 during the detailed route, before either repair
+stage began. Every stage input up to the detailed route is equal at the
+two commits, so the repair stage and all after it run as 4f35921 holds
+them. Synthesis, the floorplan, the power grid and the scan netlist
+were equal byte for byte to those of 6a166eb, and the base outline's
+clock tree stage printed signoff-21's four balance lines. The flow's
+own figures were as follows, in ns.
+
+=====================  ===========  ===========  ===========  ===========
+Stage                  Base setup   Base hold    Short setup  Short hold
+=====================  ===========  ===========  ===========  ===========
+Detailed route         +1.053       +0.048       +0.989       +0.045

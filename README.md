@@ -12,21 +12,28 @@ two outlines: the base outline and one 2% shorter at the north edge.
 ![Base outline of release 1.2, run signoff-21](runs/pictures/signoff-21-base.png)
 
 The current design is release 1.2 (decoder datasheet, section 9).
-Release 1.2 is signed off. Run signoff-21 laid both outlines out from
-an empty build folder in a clean checkout of commit 6b0864b of `main`,
-with the clock repair stage in the flow, and `make signoff` at commit
-b164212, which adds the run's timing models and changes no stage input,
-gave SIGNOFF PASS for `signoff/vsd.toml` and `signoff/vsd_short.toml`.
-The project's floorplan, clock, scan-shift and four-state scripts and
-the kept-pin comparison passed on both outlines, the `--release` runs of
-both configurations passed at commit 884af44, and `make handoff-check`
-passed on the views of both outlines. The pending list is empty.
+Release 1.2 is not signed off. The flow's placement had mirrored one
+register either way from run to run, so that a `make signoff` of commit
+6a166eb on another host (run signoff-22) built another layout than run
+signoff-21 had, and failed the sign-off command's `rebuilt` and
+`record` checks against signoff-21's committed timing models and
+figures. Since commits 8455890 and 7624700 the placement and clock tree
+stages mirror cells in a session of their own, which gives one result
+in every process tried, and `make repeat-check` holds both stages to
+that (runs/release-1.2.rst, section 9). The fixed flow builds the other
+placement, so the views and record of signoff-21 under `views/` and in
+`runs/signoff.csv` no longer match what it builds, and those two checks
+stand in `signoff/pending` for both outlines. Run signoff-23, one
+`make signoff` of the fixed flow from an empty build folder, was in its
+repair stage when this landed, so no layout of the fixed flow has been
+judged yet.
 
 ## Targets and results
 
 The figures below come from run signoff-21 (runs/release-1.2.rst,
 section 8): layouts from an empty build folder at commit 6b0864b, judges
-at commit b164212. Slack, slew, skew, IR drop and power figures are the
+at commit b164212. They are the figures of the committed views, whose
+placement the flow no longer builds. Slack, slew, skew, IR drop and power figures are the
 sign-off command's, on its own extraction of the final layout, unless
 the row says otherwise. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -62,8 +69,9 @@ result of each outline.
 | Same netlist in both outlines | sign-off `[frozen]` ports, logic and pin order | | passes | met |
 | Scan chains | every flop on eight chains, shift passes | 6,925 flops, shift passes | shift passes | met |
 | No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | 0 unknown values | met |
-| Sign-off | SIGNOFF PASS, both outlines | PASS | PASS | met |
-| Release bars | `signoff run --release`, both outlines | PASS | PASS | met |
+| Sign-off | SIGNOFF PASS, both outlines | PASS in signoff-21; signoff-22 failed `rebuilt` and `record`; the fixed flow not judged | PASS in signoff-21; the fixed flow not judged | not met |
+| Release bars | `signoff run --release`, both outlines | PASS at 884af44; open since, with `rebuilt` and `record` pending | same | not met |
+| One layout from a clean checkout on any host | `make signoff` repeats | placement and clock tree: `make repeat-check` passes; later stages not held by a check | same | open |
 
 ## Release 1.2
 
@@ -136,7 +144,8 @@ Closed:
   session of its own, restarting after a stop on a pin without access
   point (DRT-1231). A net still over its slew or load after the route
   is split by a buffer halfway to its far loads in a last round of its
-  own (commit 01ac291), because the incremental global route counts
+  own (commit 01ac291), which runs again with the net unrouted if it
+  stops on such a pin (commit 4f35921), because the incremental global route counts
   routed wires as blockages and lengthened some rerouted nets by up to
   2.15 times (runs/signoff.rst, section 14).
 - The clock tree is balanced at its gates, SRAM leaves and register
@@ -144,6 +153,15 @@ Closed:
   runs/release-1.2.rst, section 8), and a clock repair stage on the
   routed database resizes a clock driver whose clock pins read over
   140 ps at the typical corner.
+- The placement and clock tree stages mirror cells in a session of
+  their own on the written legalized database (commits 8455890 and
+  7624700), because in the stage's own session the mirroring chose
+  differently from run to run and so from host to host
+  (runs/release-1.2.rst, section 9). `make repeat-check` builds both
+  stages again in three processes, one as make runs it, one on 4
+  processors with a longer environment and one with FMA and AVX2
+  masked from the C library, and fails unless each layout equals the
+  flow's as DEF.
 - The antenna scheme: buffers at SRAM inputs driven from beyond 50 um,
   jumpers at global route, diodes only after the detailed route, and a
   buffer at each input that the diodes leave (runs/antenna.rst).
@@ -193,11 +211,22 @@ Open, and known weaknesses:
   outline's worst hold path (+0.036 ns at sign-off, +0.048 ns on the
   repair stage's last extraction), which starts at a register of one
   of those gates (runs/release-1.2.rst, section 8.5).
-- The judges of the sign-off ran on the build made at 6b0864b, because
-  the timing models that the sign-off command holds equal to the built
-  ones can be committed only after their layout. No `make signoff` has
-  been run from an empty build folder at a commit that already holds
-  its own models.
+- No layout of the fixed flow has been judged, and its timing models
+  and record are not committed. Once they are, a `make signoff` from an
+  empty build folder at the commit that holds them is still needed,
+  because the models can be committed only after their layout.
+- `make repeat-check` holds only the placement and clock tree stages
+  to one result. The stages after them were compared between processes
+  only in a few cases: two global routes of one clock tree gave equal
+  DEFs and guides, and the base outline's detailed route of signoff-23
+  gave signoff-22's figures (+1.053 / +0.048 ns). The repair stage
+  repeated byte for byte on signoff-22's host.
+- The clock tree stage writes databases that differ from process to
+  process in the order of internal lists, 3,250 to 1,193,625 bytes in
+  three builds of one placement, while their DEFs are equal. Where that
+  order comes from has not been read.
+- The clock spread, clock slew and hold figures in these items are
+  signoff-21's. The fixed flow's layout has not been measured.
 - The clock repair stage mends a leaf after the route, not its cause.
   The clock tree stage groups a leaf's sinks within a reach of 100 um
   of its driver, and the base outline's leaf of
@@ -268,7 +297,9 @@ groute route eco clock finish gds`, with `OUTLINE=base` or
 `OUTLINE=short`; each runs again when the content of its inputs
 changes. `make handoff OUTLINE=...` writes the hand-off views from the
 final files as they stand, without running a stage again; `make
-handoff-check` reads them back as the top would, `make pin-table`
+handoff-check` reads them back as the top would, `make repeat-check`
+builds the placement and clock tree stages again in three processes
+and compares them with the flow's (about 20 minutes), `make pin-table`
 writes the pin table of the integration notes, and `make release-views`
 copies the abstract and timing models under `views/`, where the
 sign-off command compares them with the views that each run builds.

@@ -593,3 +593,28 @@ own figures were as follows, in ns.
 Stage                  Base setup   Base hold    Short setup  Short hold
 =====================  ===========  ===========  ===========  ===========
 Detailed route         +1.053       +0.048       +0.989       +0.045
+=====================  ===========  ===========  ===========  ===========
+
+The base outline's detailed route gave signoff-22's figures, and the
+shorter outline's differed from both earlier runs (+1.037 / +0.043 ns).
+The shorter outline places the scan netlist anew and mirrors its own
+placement, so the fixed stages give it another layout too. Which cells
+turned was not read. The picture shows the base outline's routed
+database.
+
+.. image:: pictures/signoff-23-base-route.png
+   :width: 400
+
+9.5 What was not run
+--------------------
+
+Run signoff-23 was in its repair stage in both outlines when this
+record landed, so neither outline of the fixed flow has been through
+the clock repair, finish and GDS stages, the hand-off views, the
+sign-off command, the project's scripts or the kept-pin comparison.
+Its timing models and record are not committed, and ``rebuilt`` and
+``record`` stand in ``signoff/pending`` for both outlines. Once they
+are committed, one ``make signoff`` from an empty build folder at that
+commit is still needed. ``make repeat-check`` was run on the base
+outline only, and its later stages were compared between processes
+only as 9.2 and 9.3 give.

@@ -174,6 +174,8 @@ release-21 (short)      884af44  release       +0.931    0.0         +0.040   n/
 signoff-22 (base)       6a166eb  ECO           +1.052    n/a         +0.051   n/a         n/a     n/a        `release 1.2 <release-1.2.rst>`_
 signoff-22 (short)      6a166eb  ECO, stopped  +0.951    n/a         +0.039   n/a         n/a     n/a        `release 1.2 <release-1.2.rst>`_
 repeat-place            note 22  placement     n/a       n/a         n/a      n/a         n/a     n/a        `release 1.2 <release-1.2.rst>`_
+signoff-23 (base)       note 23  sign-off      +1.377    0.0         +0.036   n/a         0       381,213    `release 1.2 <release-1.2.rst>`_
+signoff-23 (short)      note 23  ECO, stopped  +1.354    0.0         +0.018   n/a         0       n/a        `release 1.2 <release-1.2.rst>`_
 short-ecoant-1          db2d3b6  ECO, antenna  n/a       n/a         n/a      n/a         0       n/a        `incremental repair <eco.rst>`_
 short-capture-1         note 12  global route  -0.066    n/a         n/a      stopped     n/a     n/a        `short outline <short.rst>`_
 short-capture-2         c749c23  global route  +0.837    0.0         +0.050   0           n/a     n/a        `short outline <short.rst>`_
@@ -308,6 +310,12 @@ repair stage's own at the end of its last try. repeat-place stands for
 the base placement built 23 times from one power-grid database at
 6a166eb, 8455890, 7624700 and c6e6c79, and for eight mirroring sessions
 on one legalized database, all listed in the record.
+
+Note 23: signoff-23 was a ``make signoff`` from an empty build folder
+in a clean checkout of 7624700, moved to 4f35921 before the repair
+stages. The base judges ran at 4f35921 and passed. The shorter outline
+was stopped in the last round of its repair stage when the record
+landed, and its figures are those of its first route try.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -501,10 +501,11 @@ environments of other sizes and with 4 processors, and each mirrored
 13,917 cells.
 
 One register turned the other way changes the pin positions of its
-nets, and the tree, the routes and the repair then part. The host of
-signoff-22 built the second placement, as this host did in four of
-the nine builds. signoff-19 and signoff-21 had built the first.
-Masking FMA and AVX2 changes the last bit of the C library's ``exp``,
+nets, and the tree, the routes and the repair then part. The records of
+signoff-21 and signoff-22 do not say which placement each had. The
+fixed flow builds the second, and its base outline gave signoff-21's
+repair figures (section 9.4), so signoff-21 had the second placement
+and signoff-22 most likely the first. Masking FMA and AVX2 changes the last bit of the C library's ``exp``,
 ``log``, ``pow`` and trigonometric results, but it did not decide the
 mirroring, and the clock tree stage built on the second placement with
 and without the mask gave the same DEF.
@@ -572,9 +573,7 @@ too, and runs a stopped last round again on its try's result, up to
 three times.
 
 The fixed placement stage builds, byte for byte, the placement that the
-unfixed stage built when it mirrored 13,917 cells. The layout of
-release 1.2 is therefore now built from the placement of signoff-22's
-host, not from signoff-21's.
+unfixed stage built when it mirrored 13,917 cells.
 
 9.4 Run signoff-23
 ------------------
@@ -593,14 +592,54 @@ own figures were as follows, in ns.
 Stage                  Base setup   Base hold    Short setup  Short hold
 =====================  ===========  ===========  ===========  ===========
 Detailed route         +1.053       +0.048       +0.989       +0.045
+Repair stage, try 1    +1.378       +0.048       +1.354       +0.018
 =====================  ===========  ===========  ===========  ===========
 
-The base outline's detailed route gave signoff-22's figures, and the
-shorter outline's differed from both earlier runs (+1.037 / +0.043 ns).
-The shorter outline places the scan netlist anew and mirrors its own
-placement, so the fixed stages give it another layout too. Which cells
-turned was not read. The picture shows the base outline's routed
-database.
+The base outline's repair stage routed in one try with no slew, load,
+antenna, DRC or unrouted fault left, and no last round, in 50.0
+minutes, as in signoff-21. Its clock repair stage printed signoff-21's
+lines:
+
+.. code-block:: text
+
+   clock repair: clkbuf_3_1__f_u_fanout_unit.g_exit\[3\].entry_clk drives clock pins up to 0.1520 ns at tt
+   clock repair: delaybuf_84_clk drives clock pins up to 0.3395 ns at tt
+   clock repair: 22 clock pins over 0.140 ns at tt, 2 drivers
+
+The base outline's hand-off views were equal byte for byte to the
+committed ones of signoff-21 (``vsd.lef`` and the three timing models),
+so the fixed flow rebuilt signoff-21's base layout, and signoff-21 had
+the placement with 13,917 cells mirrored. The base judges were started
+by hand (``make judge OUTLINE=base``) while the shorter outline was in
+its repair stage, at 4f35921, whose pending list is empty:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vsd: 31 passed; not applicable: frozen, levels, faults
+   clock tree: PASS on build/vsd/base/6_final.odb
+
+Its figures equal signoff-21's: setup +1.377 ns (functional, slow
+corner), +0.659 ns in shift mode, hold +0.036 ns, clock slew 137.5 ps,
+cell area 381,213 um2 and power 113.02 mW (estimate). The project's
+floorplan, clock (clk spread 0.496 ns), scan-shift and four-state
+scripts passed on the base outline:
+
+.. code-block:: text
+
+   floorplan check: passed on build/vsd/base/6_final.odb, 0 open
+   slow    clk       all sinks            6846    4.862    5.104    5.357    0.496     0.5   PASS
+   SCAN SHIFT PASS
+   FOUR STATE PASS
+
+The shorter outline's first try left 24 slew violators and one load
+violator, and its last round split ``net_dout0[46]``, ``frames[0]``
+and ``net5172``. It was routing that round when this record landed.
+The shorter outline's detailed route already differed from
+signoff-21's, so its views cannot equal the committed ones.
+
+The picture shows the base outline's routed database.
 
 .. image:: pictures/signoff-23-base-route.png
    :width: 400
@@ -608,13 +647,13 @@ database.
 9.5 What was not run
 --------------------
 
-Run signoff-23 was in its repair stage in both outlines when this
-record landed, so neither outline of the fixed flow has been through
-the clock repair, finish and GDS stages, the hand-off views, the
-sign-off command, the project's scripts or the kept-pin comparison.
-Its timing models and record are not committed, and ``rebuilt`` and
-``record`` stand in ``signoff/pending`` for both outlines. Once they
-are committed, one ``make signoff`` from an empty build folder at that
-commit is still needed. ``make repeat-check`` was run on the base
-outline only, and its later stages were compared between processes
-only as 9.2 and 9.3 give.
+The shorter outline of run signoff-23 had not finished its repair
+stage when this record landed, so it has not been through the clock
+repair, finish and GDS stages, its views, the sign-off command, the
+project's scripts or the kept-pin comparison. ``rebuilt`` and
+``record`` of the shorter outline stand in ``signoff/pending``. Its
+views and record must be written by a layout of the fixed flow and
+committed, and then one ``make signoff`` from an empty build folder at
+that commit is needed. The ``--release`` runs and ``make
+handoff-check`` were not run. ``make repeat-check`` was run on the base
+outline only.

@@ -12,30 +12,30 @@ two outlines: the base outline and one 2% shorter at the north edge.
 ![Base outline of release 1.2, run signoff-21](runs/pictures/signoff-21-base.png)
 
 The current design is release 1.2 (decoder datasheet, section 9).
-Release 1.2 is not signed off. The flow's placement had mirrored one
-register either way from run to run, so that a `make signoff` of commit
-6a166eb on another host (run signoff-22) built another layout than run
-signoff-21 had, and failed the sign-off command's `rebuilt` and
-`record` checks against signoff-21's committed timing models and
-figures. Since commits 8455890 and 7624700 the placement and clock tree
-stages mirror cells in a session of their own, which gives one result
-in every process tried, and `make repeat-check` holds both stages to
-that (runs/release-1.2.rst, section 9). The fixed flow builds the other
-placement, so the views and record of signoff-21 under `views/` and in
-`runs/signoff.csv` no longer match what it builds, and those two checks
-stand in `signoff/pending` for both outlines. Run signoff-23, one
-`make signoff` of the fixed flow from an empty build folder, was in its
-repair stage when this landed, so no layout of the fixed flow has been
-judged yet.
+Release 1.2 is not signed off, because its shorter outline is not.
+The flow's mirroring of cells had chosen differently from run to run,
+so a `make signoff` of commit 6a166eb on another host (run signoff-22)
+built another layout than run signoff-21 and failed the `rebuilt` and
+`record` checks (runs/release-1.2.rst, section 9). Since commits
+8455890 and 7624700 the mirroring runs in a session of its own. Run
+signoff-23, one `make signoff` of the fixed flow from an empty build
+folder in a clean checkout that holds signoff-21's views and record,
+built signoff-21's base layout again, with hand-off views equal byte
+for byte, and its judges gave SIGNOFF PASS for `signoff/vsd.toml`,
+`rebuilt` and `record` included. The fixed flow builds another layout
+of the shorter outline, so that outline's `rebuilt` and `record` stand
+in `signoff/pending`, and its repair stage was still running when this
+landed.
 
 ## Targets and results
 
 The figures below come from run signoff-21 (runs/release-1.2.rst,
 section 8): layouts from an empty build folder at commit 6b0864b, judges
-at commit b164212. They are the figures of the committed views, whose
-placement the flow no longer builds. Slack, slew, skew, IR drop and power figures are the
-sign-off command's, on its own extraction of the final layout, unless
-the row says otherwise. Figures that rest on the SRAMs' typical-only
+at commit b164212. Run signoff-23 of the fixed flow gave the same base
+outline and figures. The shorter outline's figures are those of the
+committed views, whose layout the fixed flow no longer builds. Slack, slew, skew, IR drop and
+power figures are the sign-off command's, on its own extraction of the
+final layout, unless the row says otherwise. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
 
 The table gives each target with the requirement's figure and the
@@ -69,9 +69,9 @@ result of each outline.
 | Same netlist in both outlines | sign-off `[frozen]` ports, logic and pin order | | passes | met |
 | Scan chains | every flop on eight chains, shift passes | 6,925 flops, shift passes | shift passes | met |
 | No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | 0 unknown values | met |
-| Sign-off | SIGNOFF PASS, both outlines | PASS in signoff-21; signoff-22 failed `rebuilt` and `record`; the fixed flow not judged | PASS in signoff-21; the fixed flow not judged | not met |
-| Release bars | `signoff run --release`, both outlines | PASS at 884af44; open since, with `rebuilt` and `record` pending | same | not met |
-| One layout from a clean checkout on any host | `make signoff` repeats | placement and clock tree: `make repeat-check` passes; later stages not held by a check | same | open |
+| Sign-off | SIGNOFF PASS, both outlines | PASS in signoff-23 (fixed flow, from empty) | PASS in signoff-21; the fixed flow's layout not judged, `rebuilt` and `record` pending | not met |
+| Release bars | `signoff run --release`, both outlines | PASS at 884af44; not run since | open, with `rebuilt` and `record` pending | not met |
+| One layout from a clean checkout on any host | `make signoff` repeats | placement and clock tree: `make repeat-check` passes; signoff-23 rebuilt signoff-21's views | not shown | open |
 
 ## Release 1.2
 
@@ -211,22 +211,24 @@ Open, and known weaknesses:
   outline's worst hold path (+0.036 ns at sign-off, +0.048 ns on the
   repair stage's last extraction), which starts at a register of one
   of those gates (runs/release-1.2.rst, section 8.5).
-- No layout of the fixed flow has been judged, and its timing models
-  and record are not committed. Once they are, a `make signoff` from an
-  empty build folder at the commit that holds them is still needed,
-  because the models can be committed only after their layout.
+- The shorter outline's layout of the fixed flow has not been judged,
+  and its timing models and record are not committed. Once they are, a
+  `make signoff` from an empty build folder at the commit that holds
+  them is still needed, because the models can be committed only after
+  their layout.
 - `make repeat-check` holds only the placement and clock tree stages
   to one result. The stages after them were compared between processes
   only in a few cases: two global routes of one clock tree gave equal
-  DEFs and guides, and the base outline's detailed route of signoff-23
-  gave signoff-22's figures (+1.053 / +0.048 ns). The repair stage
-  repeated byte for byte on signoff-22's host.
+  DEFs and guides, signoff-23 rebuilt signoff-21's base views byte for
+  byte from an empty build folder, and the repair stage repeated byte for byte
+  on signoff-22's host.
 - The clock tree stage writes databases that differ from process to
   process in the order of internal lists, 3,250 to 1,193,625 bytes in
   three builds of one placement, while their DEFs are equal. Where that
   order comes from has not been read.
 - The clock spread, clock slew and hold figures in these items are
-  signoff-21's. The fixed flow's layout has not been measured.
+  signoff-21's, which signoff-23 gave again in the base outline. The
+  fixed flow's shorter outline has not been measured.
 - The clock repair stage mends a leaf after the route, not its cause.
   The clock tree stage groups a leaf's sinks within a reach of 100 um
   of its driver, and the base outline's leaf of

@@ -33,10 +33,10 @@ The figures below come from run signoff-21 (runs/release-1.2.rst,
 section 8): layouts from an empty build folder at commit 6b0864b, judges
 at commit b164212. Run signoff-23 of the fixed flow gave the same base
 outline and figures. The shorter outline's figures are those of the
-committed views, whose layout the fixed flow no longer builds. Slack, slew, skew, IR drop and
-power figures are the sign-off command's, on its own extraction of the
-final layout, unless the row says otherwise. Figures that rest on the SRAMs' typical-only
-Liberty are estimates.
+committed views, whose layout the fixed flow no longer builds. Slack,
+slew, skew, IR drop and power figures are the sign-off command's, on
+its own extraction of the final layout, unless the row says otherwise.
+Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The table gives each target with the requirement's figure and the
 result of each outline.

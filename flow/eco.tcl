@@ -711,6 +711,24 @@ proc antenna_buffer {pin master factor index} {
 }
 
 # ======================================================================
+# Stopped routes
+# ======================================================================
+
+# Each route that stops on a pin without access point (DRT-1231) adds
+# the pin's net to this file, one a line
+set stopped_file $result_dir/eco_stopped_nets.txt
+
+proc stopped_nets {} {
+  if {![file exists $::stopped_file]} {
+    return {}
+  }
+  set channel [open $::stopped_file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
+# ======================================================================
 # Start
 # ======================================================================
 
@@ -822,7 +840,6 @@ puts $state [list set changed_count [dict size $eco_changed]]
 puts $state [list set start_time $start_time]
 close $state
 
-set stopped_file $result_dir/eco_stopped_nets.txt
 file delete $stopped_file
 set tries 4
 for {set try 1} {$try <= $tries} {incr try} {
@@ -830,13 +847,7 @@ for {set try 1} {$try <= $tries} {incr try} {
       >@ stdout 2>@ stderr} message]} {
     break
   }
-  set stopped {}
-  if {[file exists $stopped_file]} {
-    set channel [open $stopped_file]
-    set stopped [split [string trim [read $channel]] \n]
-    close $channel
-  }
-  if {[llength $stopped] < $try} {
+  if {[llength [stopped_nets]] < $try} {
     error "eco route try $try failed: $message"
   }
 }

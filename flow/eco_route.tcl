@@ -14,27 +14,12 @@ source $result_dir/eco_state.tcl
 
 # Wires off the nets of earlier stops, in the last round too, since
 # its route can stop on the same pin as a try's
-set stopped_file $result_dir/eco_stopped_nets.txt
-if {[file exists $stopped_file]} {
-  set channel [open $stopped_file]
-  foreach name [split [string trim [read $channel]] \n] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco        route try $::env(ECO_ROUTE): wires of $name taken off"
+foreach name [stopped_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  close $channel
-}
-
-proc stopped_count {} {
-  if {![file exists $::stopped_file]} {
-    return 0
-  }
-  set channel [open $::stopped_file]
-  set count [llength [split [string trim [read $channel]] \n]]
-  close $channel
-  return $count
+  puts "eco        route try $::env(ECO_ROUTE): wires of $name taken off"
 }
 
 # A stop on a pin without access point names the pin's net in the
@@ -179,21 +164,21 @@ puts [format "eco        changed nets %d  route tries %d  run time %.1f min" $ch
 
 # Nets left over their slew or load go to the last round, which runs in
 # a session of its own because the router misreads extracted wires
-# (DRT-1010). This try's result is kept for study.
-# A last round that stops on a pin without access point runs again on
-# this try's result with that pin's net unrouted, rather than the whole
-# try. Its first stop in signoff-22 (shorter outline) cost a new try of
-# over an hour, and each try's last round stopped on the same pin.
+# (DRT-1010). This try's result is kept for study. A last round that
+# stops on a pin without access point runs again on this try's result
+# with that pin's net unrouted, rather than the whole try, because in
+# signoff-22 (shorter outline) each new try took over an hour and its
+# last round stopped on the same pin.
 if {!$last_round && [dict get $end_figures slew] + [dict get $end_figures capacitance] > 0} {
   file copy -force $routed_result $result_dir/5_eco_before_last.odb
   puts "eco        slew or load violators left, last round"
   for {set round 1} {$round <= 3} {incr round} {
-    set before [stopped_count]
+    set before [llength [stopped_nets]]
     if {![catch {exec env ECO_ROUTE=$::env(ECO_ROUTE) ECO_LAST=1 openroad -exit -no_init -threads $::env(THREADS) \
         $eco_script >@ stdout 2>@ stderr} message]} {
       exit
     }
-    if {[stopped_count] <= $before} {
+    if {[llength [stopped_nets]] <= $before} {
       error "eco last round failed: $message"
     }
     puts "eco        last round $round stopped on a pin without access point"

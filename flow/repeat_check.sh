@@ -13,13 +13,21 @@ variants=(plain      "env"
           affinity   "env REPEAT_PADDING=$(printf '%0300d' 0) taskset -c 0-3"
           features   "env GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA")
 
-for stage in $stages; do
-  if [ ! -f $result_dir/$stage.odb ]; then
-    echo "repeat: FAIL no $result_dir/$stage.odb"
-    exit 1
-  fi
-done
+# Each database is compared as DEF, because the clock tree stage's
+# databases carry internal lists whose order differs from process to
+# process where the layout does not.
 rm -rf $repeat_dir
+mkdir -p $repeat_dir
+cat > $repeat_dir/def.tcl <<'SCRIPT'
+read_db $::env(REPEAT_ODB)
+write_def $::env(REPEAT_DEF)
+SCRIPT
+write_def() {
+  [ -f $1 ] && REPEAT_ODB=$1 REPEAT_DEF=$2 openroad -exit -no_init $repeat_dir/def.tcl > $2.log 2>&1 && [ -s $2 ]
+}
+for stage in $stages; do
+  write_def $result_dir/$stage.odb $repeat_dir/$stage.def || { echo "repeat: FAIL no DEF of $result_dir/$stage.odb"; exit 1; }
+done
 
 # All three builds through make, side by side
 jobs=()
@@ -30,20 +38,6 @@ for ((index = 0; index < ${#variants[@]}; index += 2)); do
   ${variants[index + 1]} ${MAKE:-make} --no-print-directory -o $repeat_dir/$name/3_pdn.odb cts \
     RESULT_DIR=$repeat_dir/$name > $repeat_dir/$name.log 2>&1 &
   jobs+=($!)
-done
-
-# Each database is compared as DEF, because the clock tree stage's
-# databases carry internal lists whose order differs from process to
-# process where the layout does not.
-cat > $repeat_dir/def.tcl <<'SCRIPT'
-read_db $::env(REPEAT_ODB)
-write_def $::env(REPEAT_DEF)
-SCRIPT
-write_def() {
-  REPEAT_ODB=$1 REPEAT_DEF=$2 openroad -exit -no_init $repeat_dir/def.tcl > $2.log 2>&1 && [ -s $2 ]
-}
-for stage in $stages; do
-  write_def $result_dir/$stage.odb $repeat_dir/$stage.def || { echo "repeat: FAIL no DEF of $result_dir/$stage.odb"; exit 1; }
 done
 
 failed=0

@@ -313,9 +313,9 @@ on one legalized database, all listed in the record.
 
 Note 23: signoff-23 was a ``make signoff`` from an empty build folder
 in a clean checkout of 7624700, moved to 4f35921 before the repair
-stages. The base judges ran at 4f35921 and passed. The shorter outline
-was stopped in the last round of its repair stage when the record
-landed, and its figures are those of its first route try.
+stages. The base judges ran at 4f35921 and passed. The shorter
+outline's repair stage failed in its last round (DRT-0352), and its
+figures are those of its first route try.
 
 The rows base-estimates and short-estimates stand for five
 analyses each, listed in their record.

@@ -635,9 +635,25 @@ scripts passed on the base outline:
 
 The shorter outline's first try left 24 slew violators and one load
 violator, and its last round split ``net_dout0[46]``, ``frames[0]``
-and ``net5172``. It was routing that round when this record landed.
-The shorter outline's detailed route already differed from
-signoff-21's, so its views cannot equal the committed ones.
+and ``net5172``. The detailed route of that round then stopped, which
+failed the try and the stage:
+
+.. code-block:: text
+
+   eco        last round: nets over their slew or load 3, split 3
+   [ERROR DRT-0352] Input route guides are congested.
+   Error: eco.tcl, 722 eco last round failed: child process exited abnormally
+   Error: eco.tcl, 842 eco route try 1 failed: child process exited abnormally
+
+The last round's incremental global route allows congestion, and the
+router refused its guides. That cause has not been read further. The
+shorter outline of signoff-23 therefore has no final database, its
+judges failed on the missing files, and so did the kept-pin comparison.
+Its detailed route already differed from signoff-21's, so its views
+could not have equalled the committed ones. The base outline's judges
+that ``make signoff`` started after the layouts stopped at once, since
+the judges started by hand held the sign-off command's output folder.
+The base verdict above is that of the judges started by hand.
 
 The picture shows the base outline's routed database.
 
@@ -647,13 +663,14 @@ The picture shows the base outline's routed database.
 9.5 What was not run
 --------------------
 
-The shorter outline of run signoff-23 had not finished its repair
-stage when this record landed, so it has not been through the clock
-repair, finish and GDS stages, its views, the sign-off command, the
-project's scripts or the kept-pin comparison. ``rebuilt`` and
-``record`` of the shorter outline stand in ``signoff/pending``. Its
-views and record must be written by a layout of the fixed flow and
+The shorter outline of the fixed flow has no final database, so its
+clock repair, finish and GDS stages, views, sign-off, project scripts
+and the kept-pin comparison did not run on it. ``short_repair``,
+``rebuilt`` and ``record`` of the shorter outline stand in
+``signoff/pending``. Once it routes, its views and record must be
 committed, and then one ``make signoff`` from an empty build folder at
-that commit is needed. The ``--release`` runs and ``make
+that commit is needed. The last round's rerun after a stop on a pin
+without access point (4f35921) was not met, since no route of
+signoff-23 stopped on such a pin. The ``--release`` runs and ``make
 handoff-check`` were not run. ``make repeat-check`` was run on the base
 outline only.

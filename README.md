@@ -23,9 +23,12 @@ folder in a clean checkout that holds signoff-21's views and record,
 built signoff-21's base layout again, with hand-off views equal byte
 for byte, and its judges gave SIGNOFF PASS for `signoff/vsd.toml`,
 `rebuilt` and `record` included. The fixed flow builds another layout
-of the shorter outline, so that outline's `rebuilt` and `record` stand
-in `signoff/pending`, and its repair stage was still running when this
-landed.
+of the shorter outline, and its repair stage failed in the last round:
+after splitting three nets over their slew or load, the detailed router
+refused the incremental global route (`DRT-0352`, input route guides
+congested). The shorter outline of the fixed flow therefore has no
+final database, and that stop, with the outline's `rebuilt` and
+`record`, stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -69,7 +72,7 @@ result of each outline.
 | Same netlist in both outlines | sign-off `[frozen]` ports, logic and pin order | | passes | met |
 | Scan chains | every flop on eight chains, shift passes | 6,925 flops, shift passes | shift passes | met |
 | No unknown control output after reset | four-state simulation | 0 unknown values in 265 cycles | 0 unknown values | met |
-| Sign-off | SIGNOFF PASS, both outlines | PASS in signoff-23 (fixed flow, from empty) | PASS in signoff-21; the fixed flow's layout not judged, `rebuilt` and `record` pending | not met |
+| Sign-off | SIGNOFF PASS, both outlines | PASS in signoff-23 (fixed flow, from empty) | PASS in signoff-21; in signoff-23 the repair stage stopped (`DRT-0352`), so no final database | not met |
 | Release bars | `signoff run --release`, both outlines | PASS at 884af44; not run since | open, with `rebuilt` and `record` pending | not met |
 | One layout from a clean checkout on any host | `make signoff` repeats | placement and clock tree: `make repeat-check` passes; signoff-23 rebuilt signoff-21's views | not shown | open |
 
@@ -145,7 +148,7 @@ Closed:
   point (DRT-1231). A net still over its slew or load after the route
   is split by a buffer halfway to its far loads in a last round of its
   own (commit 01ac291), which runs again with the net unrouted if it
-  stops on such a pin (commit 4f35921), because the incremental global route counts
+  stops on such a pin (commit 4f35921, not yet met by a run), because the incremental global route counts
   routed wires as blockages and lengthened some rerouted nets by up to
   2.15 times (runs/signoff.rst, section 14).
 - The clock tree is balanced at its gates, SRAM leaves and register
@@ -211,11 +214,19 @@ Open, and known weaknesses:
   outline's worst hold path (+0.036 ns at sign-off, +0.048 ns on the
   repair stage's last extraction), which starts at a register of one
   of those gates (runs/release-1.2.rst, section 8.5).
-- The shorter outline's layout of the fixed flow has not been judged,
-  and its timing models and record are not committed. Once they are, a
-  `make signoff` from an empty build folder at the commit that holds
-  them is still needed, because the models can be committed only after
-  their layout.
+- The fixed flow's shorter outline stops in the repair stage. In
+  signoff-23 its first route try left 24 slew violators and one load
+  violator, the last round split `net_dout0[46]`, `frames[0]` and
+  `net5172`, and the detailed route of that round stopped on
+  `DRT-0352` (input route guides congested) after the incremental
+  global route, which allows congestion. The cause has not been read.
+  Once the outline routes, its timing models and record must be
+  committed, and a `make signoff` from an empty build folder at that
+  commit is still needed, because the models can be committed only
+  after their layout.
+- The last round's rerun after a stop on a pin without access point
+  (commit 4f35921) has not been met by a run, since no route of
+  signoff-23 stopped on such a pin.
 - `make repeat-check` holds only the placement and clock tree stages
   to one result. The stages after them were compared between processes
   only in a few cases: two global routes of one clock tree gave equal
@@ -228,7 +239,7 @@ Open, and known weaknesses:
   order comes from has not been read.
 - The clock spread, clock slew and hold figures in these items are
   signoff-21's, which signoff-23 gave again in the base outline. The
-  fixed flow's shorter outline has not been measured.
+  fixed flow's shorter outline has no final database to measure.
 - The clock repair stage mends a leaf after the route, not its cause.
   The clock tree stage groups a leaf's sinks within a reach of 100 um
   of its driver, and the base outline's leaf of
